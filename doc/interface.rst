@@ -1,0 +1,965 @@
+=================================================
+Interface of the depth-stencil feedback arbiter
+=================================================
+
+The depth-stencil feedback arbiter (``dsfb``) lets shaders read the depth-stencil
+surface of one screen slice while the render backend is still writing it. The
+slice has 2,048 tiles of 8x8 pixels. The rasterizer registers every future quad
+write, the backend writes the quads, and a shader reads a quad back through the
+texture port at a version it names. The block returns the read once every write
+up to that version has landed. Tiles are cached in 64 slots, filled from the L2
+and written back to it.
+
+This document gives what is seen at the ports and registers. The testbench is
+written from it alone. The internal units and pipelines are in the Design plan.
+
+Conventions
+===========
+
+``clk`` (1.111 ns) clocks every port except the register port, which is on
+``reg_clk`` (10 ns). The two clocks are asynchronous. All sampling is on rising
+edges.
+
+Every output is driven from a flop and every input goes first into a flop, so no
+output depends combinationally on any input. The rules for the valid/ready links
+are the usual ones:
+
+* A transfer takes place at a rising edge at which valid and ready are both
+  high. We call it the accepting edge.
+* Once the sender raises valid, it keeps valid high and the payload unchanged
+  until the transfer. Valid must not wait for ready.
+* Ready may rise and fall in any cycle, with or without a transfer. Neither side
+  may rely on the other's ready being a function of its own valid.
+* The texture return has no ready. Each return is a single cycle with
+  ``tex_rsp_valid`` high.
+
+Cycles of a transaction are counted from its accepting edge, edge 0. Edge n is
+the n-th rising edge after it, and cycle n is the clock period that ends at edge
+n. A value that the block drives "in cycle n" is sampled by the neighbour at
+edge n.
+
+The port timing budgets below are those of the block's limits. They hold in the
+functional mode (``func``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - input arrives by
+     - output needed by
+   * - ``rast_*``, ``be_*``
+     - ``clk``
+     - 445 ps after the edge
+     - 445 ps before the edge
+   * - ``tex_*``
+     - ``clk``
+     - 610 ps
+     - 610 ps
+   * - ``l2_*``
+     - ``clk``
+     - 555 ps
+     - 555 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_*``, resets
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+
+In the scan shift mode (``shift``) both clocks run at 10 ns, ``reg_*`` keeps
+4.5 ns and every other port gets 50% of the period.
+
+Ports
+=====
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 10 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low, synchronized inside
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable and test enable of every clock gate, low in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - chain inputs, chain 15 on ``reg_clk``, not read by the RTL
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - chain outputs, chain 15 on ``reg_clk``, tied low in the RTL
+
+.. list-table:: Registration (west edge)
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``rast_valid``
+     - in
+     - 1
+     - ``clk``
+     - a registration is offered
+   * - ``rast_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block can apply a registration at once
+   * - ``rast_data``
+     - in
+     - 32
+     - ``clk``
+     - tile [10:0], sequence [20:11], reserved [31:21], which must be zero
+
+.. list-table:: Backend write (west edge)
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``be_valid``
+     - in
+     - 1
+     - ``clk``
+     - a quad write is offered
+   * - ``be_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes a write
+   * - ``be_tile``
+     - in
+     - 11
+     - ``clk``
+     - tile
+   * - ``be_quad``
+     - in
+     - 4
+     - ``clk``
+     - quad in the tile
+   * - ``be_seq``
+     - in
+     - 10
+     - ``clk``
+     - sequence number of the write, the one given at its registration
+   * - ``be_mask``
+     - in
+     - 4
+     - ``clk``
+     - bit s set writes sample s, zero for a quad whose samples were all
+       discarded
+   * - ``be_data``
+     - in
+     - 128
+     - ``clk``
+     - four D24S8 samples, sample s at [32s+31:32s]
+
+.. list-table:: Texture request and return (east edge)
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``tex_req_valid``
+     - in
+     - 1
+     - ``clk``
+     - a feedback read is offered
+   * - ``tex_req_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes a read
+   * - ``tex_req_id``
+     - in
+     - 8
+     - ``clk``
+     - read tag, returned with the data
+   * - ``tex_req_tile``
+     - in
+     - 11
+     - ``clk``
+     - tile
+   * - ``tex_req_quad``
+     - in
+     - 4
+     - ``clk``
+     - quad in the tile
+   * - ``tex_req_version``
+     - in
+     - 10
+     - ``clk``
+     - version V that the read depends on
+   * - ``tex_rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - a return, one cycle for each read
+   * - ``tex_rsp_id``
+     - out
+     - 8
+     - ``clk``
+     - tag of the read returned
+   * - ``tex_rsp_data``
+     - out
+     - 128
+     - ``clk``
+     - the quad, sample s at [32s+31:32s]
+
+.. list-table:: L2 fill and eviction (north edge)
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - a fill request is offered
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - the L2 takes the request
+   * - ``l2_req_tile``
+     - out
+     - 11
+     - ``clk``
+     - tile to fill
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - a fill beat is offered
+   * - ``l2_fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes a fill beat
+   * - ``l2_fill_data``
+     - in
+     - 256
+     - ``clk``
+     - two quads, layout below
+   * - ``l2_evict_valid``
+     - out
+     - 1
+     - ``clk``
+     - an eviction beat is offered
+   * - ``l2_evict_ready``
+     - in
+     - 1
+     - ``clk``
+     - the L2 takes the beat
+   * - ``l2_evict_tile``
+     - out
+     - 11
+     - ``clk``
+     - tile written back, the same for its eight beats
+   * - ``l2_evict_data``
+     - out
+     - 256
+     - ``clk``
+     - two quads, layout below
+
+.. list-table:: Register port (south edge)
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - access request, four-phase
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access done
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - high for a write, low for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+
+Data layout
+===========
+
+A quad is 128 bits and holds one D24S8 sample per pixel, sample s (0 to 3) at
+bits [32s+31:32s]. The block does not interpret sample bits, and quad and sample
+numbers are only indices to it.
+
+An L2 beat carries two quads. Beat b (0 to 7) of a tile carries quad 2b in bits
+[127:0] and quad 2b+1 in bits [255:128]. Fill and eviction beats use the same
+layout, and the beats of a tile always go in the order 0 to 7.
+
+Inside, quad q of a tile is held in bank {q[0], q[1]}, which is useful for the
+bank tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bank
+     - quads
+     - half of an L2 beat
+   * - 0
+     - 0, 4, 8, 12
+     - low
+   * - 1
+     - 2, 6, 10, 14
+     - low
+   * - 2
+     - 1, 5, 9, 13
+     - high
+   * - 3
+     - 3, 7, 11, 15
+     - high
+
+Versions
+========
+
+Each tile has a 10-bit committed version and a 6-bit pending count (registered
+writes that have not retired). After a core reset every tile starts at committed
+0 and pending 0. Sequence and version arithmetic is modulo 1024.
+
+Each resident tile also has an inflight count, the writes accepted at the backend
+port that have not retired. It is not visible, but it decides the write check.
+
+* A registration with sequence S is expected to have S = committed + pending + 1.
+  It adds one to pending.
+* A backend write is expected to have sequence committed + inflight + 1. Once
+  accepted it adds one to inflight.
+* When a write's samples are in the tile cache it retires. Retires happen in
+  acceptance order across all tiles. A retire sets committed to the write's
+  applied sequence and takes one from pending and from inflight.
+* A tile with pending above 0 is pinned and stays resident.
+
+Port errors change none of these counts except as stated in each section.
+
+Registration
+============
+
+A registration is one transfer on ``rast_valid``/``rast_ready``. At its
+accepting edge it is in force. A backend write accepted at any later edge sees
+its slot pinned and its pending count raised.
+
+* The tile becomes resident if it was not, and a fill is requested for it.
+* If ``rast_data[31:21]`` is not zero, RAST_RESERVED is recorded, and the
+  registration is applied with the tile and sequence in bits [20:0].
+* If the sequence is not committed + pending + 1, RAST_SEQ is recorded and the
+  registration is applied as if it were right. Pending rises by one.
+* Both errors can be recorded for one registration.
+
+``rast_ready`` is low while the block could not apply any registration at once.
+It is certainly low while some resident tile has pending at 62 or 63, because
+the ready is registered and the next registration may name that tile. It may
+also be low while 55 or more slots are pinned by writers, while no slot can be
+replaced at once, during a core reset and during the version-table clear. It
+rises again as writes retire and fills and evictions complete, provided the
+neighbours keep to the assumptions below.
+
+Backend write
+=============
+
+A write is one transfer on ``be_valid``/``be_ready``. The check at acceptance
+uses the tile's state including every registration accepted at an earlier edge
+and every write accepted earlier. A registration accepted at the same edge is not
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition at acceptance
+     - outcome
+   * - pending > inflight, sequence = committed + inflight + 1
+     - accepted and applied
+   * - pending > inflight, any other sequence
+     - BE_SEQ recorded, applied as the expected sequence
+   * - pending = inflight, or the tile is not resident
+     - BE_ORPHAN recorded, dropped, no count or sample changes
+
+An applied write changes exactly the samples of quad ``be_quad`` whose mask bits
+are set. A write with ``be_mask`` = 0 changes no sample, retires in order and
+commits its version like any other. A write to a tile whose fill is not complete
+waits and lands after the fill.
+
+``be_ready`` may be low while a write buffer or the retire queue is full, while
+earlier writes wait for a fill, during a core reset and during the
+version-table clear. Under read traffic on one bank the writes still make
+progress, as given under Bank sharing.
+
+Texture read and return
+=======================
+
+A read is one transfer on ``tex_req_valid``/``tex_req_ready``. It names a tile,
+a quad and a version V. Every accepted read is returned exactly once, with its
+``tex_rsp_id`` equal to its ``tex_req_id``. Returns come in any order, at most
+one per cycle.
+
+The block decides a read when it looks up its tile, and again each time a
+waiting read is replayed. With d = (V - committed) mod 1024, taken when the tile
+is resident and its fill complete:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - d
+     - outcome
+   * - 0, or 513 to 1023
+     - ready, served now
+   * - 1 to pending
+     - waits until committed reaches V
+   * - pending + 1 to 512
+     - TEX_WINDOW recorded, served now as if ready
+
+A read whose tile is not resident allocates a slot, requests the fill, and is
+decided when the fill completes. Waiting reads sit in the ordering queue, which
+has room for all 256 tags, so waiting reads never hold up the texture port for
+want of room.
+
+The returned quad
+-----------------
+
+For the checker we number the writes of a tile. Count the writes of tile T that
+were accepted and not dropped since the last core reset, in acceptance order, as
+1, 2, 3 and so on. Write k has applied sequence k mod 1024. Let X(k) be the
+tile's content after writes 1 to k, applied in order to the content that the L2
+held for T at the end of that reset (X(0)). For a read of tile T, quad q and
+version V, accepted at edge a and returned at edge r:
+
+* N is the number of writes of T accepted at edges before r.
+* R is the number of registrations of T accepted at edges before a.
+* k_V is the largest k with k no greater than R and k = V (mod 1024). It can be
+  negative, which means a version from before the reset.
+* C_a is the committed count of T at edge a (the writes of T retired by then).
+
+A read that is not a port error returns X(k)[q] for some k with
+max(k_V, 0) <= k <= N. In version terms it is the quad after some version W with
+V <= W <= the newest write accepted before the return. It holds every write up to
+V and may hold later ones.
+
+A read served as a TEX_WINDOW error returns X(k)[q] for some k with
+C_a <= k <= N. A checker that does not model retire timing can get C_a exactly by
+issuing such a read when no write of T is accepted and unretired, for instance
+after STATUS.IDLE has read 1 and no write of T has been accepted since.
+
+A read is never a port error when N - k_V <= 511. A read whose version is beyond
+every registration accepted before its return (by at most 512) is always one.
+Between these two, either outcome is allowed, and the checker must accept the
+error bit and the data of either. A read of a version older than N - 511 is
+outside the window and must not be issued, because its d wraps.
+
+Latency and throughput
+----------------------
+
+A read whose tile is resident, filled and ready at acceptance is returned by
+edge 7 (``tex_rsp_valid`` high in cycle 7 or earlier) when no other transfer is
+in flight at any port, none is accepted before the return, and no fill,
+eviction or flush is running. A filled tile stays resident while no other tile
+is allocated. The testbench reports the worst such case as ``FIGURE
+hit_latency_cycles``.
+
+At peak the block accepts one read and one write in every cycle, when reads find
+their tiles resident and ready and writes find theirs registered and filled. On
+the workload the testbench measures ``FIGURE read_quads_per_cycle`` and ``FIGURE
+write_quads_per_cycle``, and each must be at least 0.9.
+
+``tex_req_ready`` may be low while replayed reads use the lookup, during a core
+reset and during the version-table clear.
+
+L2 fill and eviction
+====================
+
+A fill request is one transfer on ``l2_req_valid``/``l2_req_ready`` naming a
+tile. The L2 answers every accepted request with eight beats on
+``l2_fill_valid``/``l2_fill_ready``, beat 0 first, and answers requests in the
+order it accepted them. The beats of one tile need not be back to back, and the
+beats of the next tile may follow the last beat of the previous one at once.
+
+* A tile is requested only when it is given a new slot, so it is never
+  requested again before its eighth beat.
+* The block requests a fill of a tile only after the last beat of any eviction
+  of that tile has been accepted.
+* ``l2_fill_ready`` may be low for as long as the victim of the slot being
+  filled has not been read out. It may also be low while no fill is
+  outstanding.
+* FILLS counts each accepted request.
+
+An eviction is eight transfers on ``l2_evict_valid``/``l2_evict_ready``, beat 0
+first, with ``l2_evict_tile`` the same for all eight. The beats of two evictions
+never interleave. A replaced tile is written back only if it is dirty. Its
+beats then hold X(C) for the tile, C being its committed count, because a tile
+with no pending write is never written. A flush eviction is described under
+Flush. EVICTIONS counts each eviction at its eighth beat.
+
+Flush
+=====
+
+Writing 1 to CONTROL.FLUSH starts a flush, which writes every dirty resident
+tile back to the L2 and leaves it resident and clean. STATUS.FLUSH_BUSY is set at
+the core edge at which the write is applied, which is before ``reg_ack`` rises
+for it, and stays high until every tile that was dirty at that edge has had the
+last beat of its eviction accepted. A second write of 1 while the flush runs
+extends it to every tile dirty at the second write.
+
+Traffic goes on during a flush, and no port is held for it. For a tile written
+during its flush eviction, each quad in the beats is X(k) for some k between the
+tile's committed count when the flush started and the number of writes accepted
+before the beat. If any write of the tile retired after the eviction began
+reading the tile, the tile stays dirty and a later eviction or flush writes it
+back again. Flush evictions are counted in EVICTIONS. A core reset ends a flush.
+
+Register port
+=============
+
+An access is a four-phase handshake on ``reg_clk``:
+
+#. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` set, and holds all four stable until it has seen ``reg_ack``
+   high.
+#. The block raises ``reg_ack`` when the access is done. After a read,
+   ``reg_rdata`` holds the data from the edge at which ``reg_ack`` is first high
+   and while it stays high.
+#. The requester drops ``reg_req``.
+#. The block drops ``reg_ack``. The requester raises ``reg_req`` for the next
+   access only after it has seen ``reg_ack`` low.
+
+The request crosses into the core through two-flop synchronizers, and the
+access takes effect at one core edge between the ``reg_clk`` edge that first
+samples ``reg_req`` high and the one at which ``reg_ack`` is first high. A read
+returns the register as it stood at that core edge.
+
+With the core out of reset, ``reg_ack`` rises no later than the eighth
+``reg_clk`` edge after the edge that first samples ``reg_req`` high, and falls no
+later than the sixth edge after the edge that first samples ``reg_req`` low.
+``reg_rdata`` is never unknown after a register-port reset, but after a write
+its value carries no meaning.
+
+Registers
+=========
+
+Word addresses on ``reg_addr``. Every register is 32 bits. Unlisted addresses
+(0x06, 0x07 and 0x0F to 0xFF) read 0 and ignore writes. Writes to read-only
+registers are ignored, and bits not listed read 0. Every register is in the core
+domain and takes its reset value at a core reset, and a register-port reset
+changes none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 50 18
+
+   * - addr
+     - name
+     - access
+     - fields
+     - reset value
+   * - 0x00
+     - ID
+     - RO
+     - identifier
+     - 0xD5FB0001
+   * - 0x01
+     - CONFIG
+     - RO
+     - [7:0] SB_DEPTH, [15:8] slots, [23:16] writer slots
+     - 0x00384030 (48, 64, 56)
+   * - 0x02
+     - CONTROL
+     - RW
+     - [0] FLUSH, writing 1 starts a flush, reads 0
+     - 0
+   * - 0x03
+     - STATUS
+     - RO
+     - [0] INIT_DONE, [1] FLUSH_BUSY, [2] IDLE
+     - 0 during the clear
+   * - 0x04
+     - ERROR
+     - RW1C
+     - [0] RAST_RESERVED, [1] RAST_SEQ, [2] BE_SEQ, [3] BE_ORPHAN,
+       [4] TEX_WINDOW
+     - 0
+   * - 0x05
+     - ERROR_INFO
+     - RO
+     - [10:0] tile, [20:11] sequence or version, [23:21] error bit index
+     - 0
+   * - 0x08
+     - READS
+     - RW
+     - texture reads accepted
+     - 0
+   * - 0x09
+     - WRITES
+     - RW
+     - backend writes accepted, dropped ones included
+     - 0
+   * - 0x0A
+     - REGISTRATIONS
+     - RW
+     - registrations accepted
+     - 0
+   * - 0x0B
+     - STALLS
+     - RW
+     - reads that waited at least once
+     - 0
+   * - 0x0C
+     - FILLS
+     - RW
+     - fill requests accepted by the L2
+     - 0
+   * - 0x0D
+     - EVICTIONS
+     - RW
+     - evictions completed, flush ones included
+     - 0
+   * - 0x0E
+     - OVERFLOWS
+     - RW
+     - joins of the overflow list
+     - 0
+
+CONFIG follows ``SB_DEPTH`` in ``dsfb_pkg``. The value given is for the planned
+48 entries.
+
+Status
+------
+
+* INIT_DONE is 0 from a core reset until the version-table clear has ended, and
+  1 after. The core ports open at the same point.
+* FLUSH_BUSY is described under Flush.
+* IDLE is 1 when no accepted read is waiting or in flight, every resident tile
+  has pending 0, no accepted registration or write is still in its ingress
+  pipeline, and no fill or eviction is requested, queued or in progress.
+
+With IDLE at 1, INIT_DONE at 1 and no flush running, ``rast_ready``,
+``be_ready`` and ``tex_req_ready`` are high.
+
+Errors
+------
+
+Each port error sets its bit in ERROR, and the bit stays set until a write of 1
+to it. A new error and a clear of the same bit in one core cycle leave the bit
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 40 36
+
+   * - bit
+     - name
+     - set by
+     - ERROR_INFO [20:11]
+   * - 0
+     - RAST_RESERVED
+     - a registration with ``rast_data[31:21]`` not zero
+     - its sequence field
+   * - 1
+     - RAST_SEQ
+     - a registration with the wrong sequence
+     - its sequence field
+   * - 2
+     - BE_SEQ
+     - an accepted write with the wrong sequence
+     - ``be_seq``
+   * - 3
+     - BE_ORPHAN
+     - a dropped write
+     - ``be_seq``
+   * - 4
+     - TEX_WINDOW
+     - a read decided in pending + 1 <= d <= 512
+     - ``tex_req_version``
+
+ERROR_INFO holds the first error recorded while ERROR, after any clear applied
+in the same cycle, was all clear. Its tile field holds the tile of the
+transfer. If more than one error is recorded in that cycle, it holds the one
+with the lowest bit index. It keeps its value until the next such capture,
+including after ERROR is cleared.
+
+Registration and write errors are recorded within 16 clk cycles of their
+accepting edge. A TEX_WINDOW error is recorded no later than the edge at which
+its read is returned.
+
+Counters
+--------
+
+Every counter is 32 bits and wraps. A write of any value clears it. An event in
+the core cycle of the clear is not counted. A counter counts its event within 16
+clk cycles of it, and for READS, WRITES, REGISTRATIONS, FILLS and EVICTIONS the
+event is the port transfer named in the table.
+
+STALLS counts each read once, when it first waits (for its fill, on the
+scoreboard or on the overflow list). OVERFLOWS counts each time a read joins the
+overflow list, except when a read replayed from that list goes straight back on
+it.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. "Free" means that the order is not specified and the checker must
+accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - read and write of one quad, accepted at the same edge
+     - The write counts as accepted before the return, so the read may return
+       the quad with or without it (free, within the window). A read of V equal
+       to that write's sequence waits for the write to retire.
+   * - read and write of one quad, both in flight
+     - The quad is X(k) for some k in the window. Which in-flight writes it
+       holds is free.
+   * - two reads of one quad
+     - Independent. Each is returned within its own window, in either order.
+   * - registration and write of one tile at the same edge
+     - The write is checked without that registration. Since a write's own
+       registration is at an earlier edge, legal traffic sees no effect.
+   * - registration and read of one tile at the same edge
+     - A read of the version being registered is free. It either waits for that
+       version or is served as a TEX_WINDOW error.
+   * - registration and read miss of one tile
+     - One slot and one fill request serve both.
+   * - fill and write of one tile
+     - The write waits and lands after the fill. The tile holds the fill data
+       with the write on top.
+   * - fill and read of one tile
+     - The read is decided when the fill completes.
+   * - replacement and read or registration of the victim
+     - The victim is no longer resident. The request allocates a new slot, and
+       its fill is requested after the eviction's last beat, so it sees every
+       write of the victim.
+   * - flush eviction and reads or writes of the tile
+     - The tile stays resident and the requests go on. The beats are described
+       under Flush.
+   * - retire or fill completion and a read waiting for it
+     - The read is woken wherever it is between its lookup and its insertion
+       in the ordering queue. No read keeps waiting once its version has
+       committed on a filled tile.
+   * - read, write, fill beat and eviction read on one bank
+     - Reads go first. A full write buffer, or a fill beat, eviction read or
+       write that has waited 4 cycles, takes the bank for one cycle, taking
+       turns when several have waited. An eligible write, fill beat or eviction
+       read reaches its bank within 8 cycles under any read traffic.
+   * - flush during traffic
+     - No port stops. FLUSH_BUSY covers the tiles dirty when the flush started.
+   * - two flush requests
+     - The flush is extended, as under Flush.
+   * - clear of ERROR and a new error in one core cycle
+     - The new bit is set. ERROR_INFO captures the new error if no other bit
+       remains set.
+   * - clear of a counter and its event in one core cycle
+     - The event is not counted.
+   * - register read during traffic
+     - The value at the core edge of the access.
+   * - register access during a reset
+     - Given under Resets.
+
+Resets
+======
+
+Both resets are synchronous inside. Each passes two synchronizer stages in its
+own domain. If edge p is the first edge of the domain that samples the reset
+port low, the domain's logic is reset at edges p+2 onwards. If edge q is the
+first that samples it high again, the logic runs normally from edge q+2.
+
+A reset may be asserted at any time, in any cycle of any transfer, and the
+other clock keeps running.
+
+Core reset alone
+----------------
+
+* Every transfer on a core port at edge p or later is void on both sides. Reads
+  outstanding are never returned, fills and evictions in progress are dropped,
+  and accepted registrations and writes are forgotten. Data not yet written
+  back to the L2 is lost.
+* The block's outputs may still show their old values at edges p to p+2. After
+  edge p+2, ``rast_ready``, ``be_ready``, ``tex_req_ready``, ``l2_fill_ready``,
+  ``tex_rsp_valid``, ``l2_req_valid`` and ``l2_evict_valid`` are low.
+* They stay low through the version-table clear of 128 cycles, which starts at
+  edge q+2. With no traffic, ``rast_ready``, ``be_ready`` and
+  ``tex_req_ready`` rise together no earlier than edge q+130 and no later than
+  edge q+140. INIT_DONE reads 1 from the same edge.
+* Every tile restarts at committed 0 and pending 0, and no tile is resident.
+* The core registers and counters take their reset values, and a flush ends.
+* The register port is held. An access that is in progress at the reset, or
+  started during it, completes after it as if it had been made then, and
+  ``reg_ack`` rises no later than the eighth ``reg_clk`` edge after core edge
+  q+2. A write applied just before the reset may be applied again after it,
+  which changes nothing visible.
+* ``scan_out`` and the register-port domain are not affected.
+
+Register-port reset alone
+-------------------------
+
+* ``reg_ack`` is low after the second ``reg_clk`` edge that follows the first
+  edge sampling ``reg_rst_n`` low, and ``reg_req`` is ignored until the reset
+  ends.
+* An access in progress is abandoned on both sides. A write that had already
+  reached the core may have taken effect, and nothing else is changed.
+* A request raised at or after the end of the reset is acknowledged no later
+  than the tenth ``reg_clk`` edge after the later of the first edge that samples
+  ``reg_rst_n`` high and the edge that first samples ``reg_req`` high.
+* Core ports, registers, counters and errors are not affected.
+
+Both resets
+-----------
+
+Each domain behaves as above, and a register access completes after both
+resets have ended.
+
+Minimum lengths
+---------------
+
+These hold with both clocks running at their nominal periods. The derivation is
+in the Design plan, under Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``rst_n``
+     - 32 ``clk`` cycles (35.6 ns)
+     - two synchronizer stages, and a hold of the register crossing long
+       enough that an acknowledge raised just before the reset is fully taken
+       by the ``reg_clk`` side before the core can serve the access again
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (40 ns)
+     - two synchronizer stages, and the core dropping its acknowledge and the
+       drop passing two ``reg_clk`` stages before a new request is taken
+
+First use after a reset
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - port
+     - after ``rst_n``
+     - after ``reg_rst_n``
+   * - ``rast_``, ``be_``, ``tex_req_``
+     - valid may be held from edge q. The first transfer is at the first edge
+       with ready high, edge q+130 to q+140.
+     - not affected
+   * - ``tex_rsp_``, ``l2_req_``, ``l2_evict_``
+     - low until the clear ends, then driven by traffic
+     - not affected
+   * - ``l2_fill_``
+     - beats only for requests accepted after the reset
+     - not affected
+   * - ``reg_``
+     - a request may be raised at any time, it is served from core edge q+2
+     - a request may be raised from the first edge sampling ``reg_rst_n``
+       high
+
+Assumptions about the neighbours
+================================
+
+The block relies on these, and the testbench must keep to them outside the
+runs that inject errors on purpose.
+
+* The rasterizer numbers the writes of each tile 1, 2, 3 and so on from a core
+  reset, modulo 1024, and keeps ``rast_data[31:21]`` at zero.
+* The backend sends exactly one write per registration, in registration order
+  across tiles and sequence order within a tile, with ``be_mask`` = 0 for a
+  quad whose samples were all discarded. A write is presented no earlier than
+  the cycle after the accepting edge of its registration.
+* A ``tex_req_id`` is not reused before its return, so at most 256 reads are
+  outstanding. A read names a version registered at an edge before its own, or
+  one no more than 511 behind the newest write accepted before its return.
+* The texture requester takes every return in the cycle it is given.
+* The L2 answers fill requests in the order it accepted them, with eight beats
+  each, and sends no beat that was not requested. It accepts eviction beats
+  without waiting for any fill request or fill beat to be transferred. A fill
+  requested after the last beat of an eviction of the same tile returns the
+  data of that eviction. No other agent writes this slice's tiles in the L2.
+* The neighbours' interface logic is reset by ``rst_n``, and the register-port
+  requester by ``reg_rst_n``, each with two synchronizer stages, so both sides
+  void the same transfers.
+* ``scan_en`` is low in ``func``.
+
+Test mode
+=========
+
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The 16 chains run
+from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the ``reg_clk`` domain and
+chains 0 to 14 the core. With ``scan_en`` high every clock gate passes its
+clock. Nothing at the functional ports is specified in ``shift``, and a reset is
+applied in ``func`` before functional use.
