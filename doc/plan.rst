@@ -1,0 +1,623 @@
+=================================
+Design plan of the dsfb arbiter
+=================================
+
+The depth-stencil feedback arbiter sits between the rasterizer, the render
+backend, the texture units and the L2 of one screen slice. Shaders may sample
+the depth-stencil surface that the backend is still writing, and the block makes
+each such read wait until the writes it depends on have landed. The slice has
+2,048 tiles of 8x8 pixels, the chip has 16 slices, and one copy of the block
+serves one slice. It is laid out flat on ASAP7 with a seven-layer stack (M1 to
+M7) at 900 MHz, with about 50,000 cells and 22 SRAM macros.
+
+What is seen at the ports and registers is in the Interface of the
+depth-stencil feedback arbiter. These notes give how the block is built, why it
+is built that way, and the sizes and margins we derived for it.
+
+What the block does
+===================
+
+The rasterizer registers every future quad write before the shader runs. For
+each tile we keep a 10-bit committed version and a 6-bit pending count. A
+registration adds one to pending. The backend later writes the quad, and once
+its samples are in the tile cache the write retires, which moves committed on
+by one and takes one from pending.
+
+A texture read names a tile, a quad and a version V. If committed has reached V
+(within a window of 512), the read is served from the tile cache at once. If V
+is registered but not committed, the read sleeps in the ordering queue under a
+wake-up scoreboard entry for (tile, V), and the retire that commits V wakes it.
+A read of a tile that is not resident allocates a slot, requests the fill from
+the L2 and sleeps until the fill completes.
+
+The tile cache holds 64 tiles in four banks of four 256x32 lanes. Writers may
+pin at most 56 slots, which leaves 8 for read misses, so a read can always get a
+slot eventually and no cycle of waits can form through the cache. Dirty tiles
+are written back to the L2 when replaced or flushed.
+
+The figures that drive the design are one read and one write per cycle at peak,
+at least 0.9 of each sustained on the workload, a hit returned within 7 cycles,
+and a retire seen by every scoreboard entry in the cycle after it.
+
+Units
+=====
+
+One module a file, with SRAMs, clock gates and synchronizers behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``rast_ingress``
+     - registration skid buffer, field checks, ``rast_ready``
+   * - ``write_ingress``
+     - backend write skid buffer
+   * - ``tag_store``
+     - 64 slots with tags, version entries, inflight counts, pins, read-hold
+       counts, dirty and fill state, three CAM lookups a cycle (read, write,
+       registration), victim choice
+   * - ``version_table``
+     - four 128x64 macros with every tile's entry, read on allocation, written
+       on replacement, cleared after reset
+   * - ``fill_evict``
+     - fill requests, fill beat and eviction sequencing, flush walk
+   * - ``write_path``
+     - four write buffers of 4 entries, the in-order retire queue, the retire
+       broadcast
+   * - ``cache_bank`` (x4)
+     - four lane macros, bank arbitration with ageing, lane enables from the
+       coverage mask
+   * - ``quad_xbar``
+     - write quad and read return chained bank to bank, fill and eviction
+       halves to bank pairs
+   * - ``read_path``
+     - texture ingress, lookup, ready decision, bank issue, return
+   * - ``order_queue``
+     - two 128x64 macros of read records, per-wait lists, overflow list,
+       replay
+   * - ``wake_scoreboard``
+     - ``SB_DEPTH`` entries of (tile, version, head, tail), matched on every
+       retire and fill completion
+   * - ``csr``
+     - registers, errors and counters in the core domain
+   * - ``reg_port``
+     - four-phase front end in the ``reg_clk`` domain and the crossing
+   * - wrappers
+     - ``sram_256x32``, ``rf_128x64``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+
+The entries of the 64 resident tiles live in the tag store's flops, and every
+registration, write check, retire, lookup and replay uses them there. The
+version-table macros see one read when a tile is allocated and one write when
+it is replaced. Keeping them in flops was the fix for the single read port of
+the macro, which limited one-tile traffic to 0.33 to 0.5 quads a cycle.
+
+Pipelines
+=========
+
+Cycle n is the period that ends at edge n, and edge 0 is the accepting edge of
+the port transfer. The cycle numbers below are those of the plan. Where the RTL
+differs, the RTL figures are given with it.
+
+Read hit
+--------
+
+#. Cycle 1. The request sits in the ``read_path`` input register. The tag CAM
+   compares its tile against the 64 tags and returns the slot, its fill state
+   and its version entry.
+#. Cycle 2. d = V - committed is formed and compared with pending and with 512.
+   A ready read requests its bank, and the bank grant is made in the same
+   cycle. Reads have the bank first.
+#. Cycle 3. Row {slot, quad[3:2]} and the lane enables go to the four lane
+   macros of the bank, which are clocked at edge 3.
+#. Cycle 4. Lane data (218 ps access at the typical view) runs through the read
+   return chain toward the east side into the return register.
+#. Cycle 5. The return register feeds the output flops at the east edge, and
+   ``tex_rsp_valid`` is high in cycle 6.
+
+This gives a latency of 6 against the cap of 7. The spare cycle covers the wire
+from the banks to the east edge if the return chain cannot make it in one.
+
+Read stall and replay
+---------------------
+
+A read that is not ready in cycle 2 is written into the ordering queue at the
+address of its tag, and joins the list of the scoreboard entry for its (tile,
+version) in cycle 3. If no entry exists, a free one is taken. If none is free,
+or the read missed and no slot could be allocated, the read joins the overflow
+list instead.
+
+The retire broadcast (tile, sequence) and the fill-completion broadcast (tile)
+are registered beside the scoreboard, and every entry compares them in the
+cycle after the event. A matching entry hands its list head to the replay
+queue and frees itself. The replay reads the record from the ordering queue
+macro, walks the list one read a cycle, and sends each read back into the read
+pipeline at cycle 1. Replays take the lookup ahead of new reads, so
+``tex_req_ready`` drops while a list is being walked.
+
+A read that looked up its tile before a broadcast and enters the scoreboard
+after it would miss its wake-up. The read pipeline therefore keeps the
+broadcasts of every cycle from its lookup to its insertion and compares its own
+tile and version against them. On a match it goes back to the lookup instead of
+to sleep. This covers fill completions as well as retires.
+
+Registration
+------------
+
+#. Cycle 1. The registration sits in the ``rast_ingress`` register. The tag CAM
+   looks up its tile. On a hit, pending rises by one at edge 1. On a miss the
+   victim slot chosen in the previous cycle takes the tile, pending is set to 1
+   and the slot is pinned at edge 1, and the version-table read of the new tile
+   is issued. The victim's entry is written back and its eviction is queued if
+   it is dirty, and the fill of the new tile is queued.
+#. Cycle 2. For a miss the committed version arrives from the macro and is
+   written into the slot. The sequence check uses committed + pending + 1 and
+   records RAST_SEQ if it fails.
+
+A write accepted at edge 1 looks up its tile in cycle 2, so it sees the
+registration in force. For a miss, its check takes the committed version from
+the macro output in the same cycle.
+
+``rast_ready`` is registered, so it is computed a cycle before the registration
+that it admits is known. It drops while any resident tile is at pending 62 or
+63, while too few slots are left for writers to pin, and while no victim is
+chosen for the next miss.
+
+Write and retire
+----------------
+
+#. Cycle 1. The write sits in the ``write_ingress`` register. The tag CAM looks
+   up its tile and the check is made against pending and inflight (inflight
+   includes the write accepted in the previous cycle). An accepted write raises
+   inflight at edge 1 and enters the retire queue and the write buffer of its
+   bank. A dropped write goes no further.
+#. Cycle 2 onwards. The write buffer asks for its bank. When granted, the
+   write goes to the lane macros with the lane enables taken from ``be_mask``,
+   and the retire queue entry is marked done.
+#. The head of the retire queue retires once it is done. The retire sets
+   committed to its applied sequence, lowers pending and inflight, marks the
+   tile dirty and is broadcast. Retires go in acceptance order across all
+   tiles, one a cycle.
+
+A write with ``be_mask`` = 0 takes no bank cycle. It is marked done as it enters
+the retire queue and retires in its turn. A write whose tile has its fill
+incomplete waits in its buffer and asks for the bank only after the fill.
+
+Fill
+----
+
+A fill request goes out for each allocation, in allocation order. Beat b of the
+answer writes quad 2b to bank {0, b[0]} and quad 2b+1 to bank {1, b[0]}, both at
+row {slot, b[2:1]}. The L2 data pins are split the same way along the north
+edge, so no L2 wire crosses the middle of the array.
+
+Fill beats of a slot whose victim has not yet been read out are held, and
+``l2_fill_ready`` stays low. When the eighth beat has been written, the slot is
+marked filled and the fill completion is broadcast to the scoreboard and the
+overflow list.
+
+Eviction
+--------
+
+A dirty victim is read out of the banks two quads a cycle into the eviction
+buffer in the north band, and sent as eight beats. The fill of the slot's new
+tile is held until every quad of the victim has been read, and a fill of the
+victim's own tile is not requested until its eighth eviction beat has been
+accepted. The victim's version entry is written back to the version table when
+the slot is taken.
+
+Flush
+-----
+
+A write of 1 to CONTROL.FLUSH sets a request flag and FLUSH_BUSY. The flush walk
+steps through the 64 slots and queues an eviction for each dirty, filled
+resident tile, which stays resident. The dirty bit is cleared when the
+eviction begins to read the tile, so a retire during the read-out sets it
+again. FLUSH_BUSY falls when the walk has finished and the last queued eviction
+has sent its eighth beat. A write of 1 while the flush runs sets the flag
+again, and the walk runs once more from slot 0 when the current one ends.
+
+Version-table clear
+-------------------
+
+After a core reset a 7-bit counter writes zero to word 0 to 127 of all four
+macros at once, with the mask all ones, one word a cycle. The ports stay closed
+and INIT_DONE stays low for these 128 cycles.
+
+Ordering rules
+==============
+
+Versions and sequences
+----------------------
+
+* A registration with sequence S must find S = committed + pending + 1 (mod
+  1024). A wrong sequence is recorded and applied as if right.
+* The backend sends one write per registration, in registration order across
+  tiles and sequence order within a tile. A quad whose samples were all
+  discarded is sent with ``be_mask`` = 0.
+* A write is checked against committed + inflight + 1, where inflight counts the
+  accepted, unretired writes of the tile including the one accepted in the
+  previous cycle. It is accepted when pending > inflight and applied as the
+  expected sequence, with BE_SEQ recorded if its own sequence differs. It is
+  dropped when pending = inflight.
+* Retires go in acceptance order and each moves committed on by one.
+
+The inflight count is what makes the write check safe. Without it, a duplicate
+sequence could pass while an earlier write was still unretired, and correct
+back-to-back writes would be dropped.
+
+Ready window
+------------
+
+With d = (V - committed) mod 1024, a read is ready at d = 0 or d >= 513, waits
+at 1 <= d <= pending, and is served as a TEX_WINDOW error at pending < d <= 512.
+A ready read returns the quad as it stands in the bank when it is read, which
+holds every write up to V and may hold later ones.
+
+Stalls and wake-ups
+-------------------
+
+* A waiting read sleeps under a scoreboard entry for (tile, V). Reads of the
+  same (tile, V) share the entry through a list in the ordering queue.
+* A read waiting for a fill sleeps under an entry for its tile that matches the
+  fill completion.
+* Every entry compares the registered retire and fill-completion broadcasts in
+  the cycle after the event.
+* The read pipeline compares its tile and version with every broadcast between
+  its lookup and its insertion.
+
+The ordering queue has 256 entries and is indexed by ``tex_req_id``, so it
+never fills.
+
+Overflow list
+-------------
+
+A read that finds no free scoreboard entry, or no slot to allocate, joins the
+overflow list. The list is replayed on every retire and every fill completion,
+and whenever a slot or a scoreboard entry frees, with the same bypass. The
+replay on retires is needed because reads for version 1 may overflow while the
+scoreboard is full of reads for version 2, and then no entry would ever free.
+
+Slot reservation
+----------------
+
+* A slot with pending > 0 is pinned by writers and is never replaced. At most
+  56 slots may be pinned by writers.
+* Each slot has a count of the reads that hold it. A read miss that allocates
+  the slot, and a woken read that replays into it, add one. The read takes one
+  away when it reads the bank. A slot with a count above zero is not replaced.
+* A slot is replaceable when it is not pinned, holds no read, has its fill
+  complete and is not being evicted.
+
+The read-hold count prevents a livelock in which a replayed overflow read takes
+a slot that was just filled for another read, before that read's replay.
+
+Bank sharing
+------------
+
+Reads have the bank first, then fill beats, eviction reads and write-buffer
+writes. A full write buffer, or a fill beat, eviction read or write that has
+waited 4 cycles, takes the bank ahead of reads for one cycle, and aged requesters
+take turns. A read stream on one bank therefore slows the backend and the L2
+but cannot stop them.
+
+Fills, evictions and flush
+--------------------------
+
+* Fill beats of a slot are written only after its victim's eviction has read
+  every quad.
+* A write to a slot whose fill is incomplete waits and lands after the fill.
+* A fill of a tile is requested only after any eviction of that tile has sent
+  its last beat.
+* Clean victims are not written back.
+* A flush writes back the tiles dirty at its start and leaves them resident.
+
+Resets
+======
+
+Both domains reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Each reset port goes through a ``reset_sync`` of two
+``sync_cell`` stages in its own domain. If edge p is the first edge that
+samples the port low, the domain's flops are reset at edges p+2 onwards, and if
+edge q is the first that samples it high, the domain runs from edge q+2.
+
+Every clock gate's enable is forced on while its domain is in reset, so the
+flops behind the gates see the reset edges.
+
+Core reset alone
+----------------
+
+The core resets every control flop at one edge. The macros keep their
+contents, which is harmless: no tile is resident, the ordering queue records are
+reached only through the scoreboard and overflow list, which are reset, and
+the version table is cleared in the 128 cycles after the reset. The
+neighbours' interface logic shares ``rst_n``, so transfers in progress are
+dropped on both sides.
+
+The register crossing is the only state that the core reset shares with the
+other domain. The core side is a two-flop synchronizer on the request and an
+acknowledge flop, with the read data in a hold register. The hold register is
+not reset and is loaded on every access, so a core reset cannot change it under
+the ``reg_clk`` side.
+
+If the core raises its acknowledge for an access just before the reset, the
+acknowledge may be cut to a pulse of a few core cycles. The ``reg_clk`` side may
+or may not catch it. If it misses it, the request is still up and the core
+serves it again after the reset. If it catches it, it loads the read data two
+``reg_clk`` edges after the first synchronizer stage saw the pulse, which is at
+most 20 ns after the pulse ended. After the reset the core needs two edges to
+see the request again and serves it at the third, so with a reset of N core
+cycles the hold register can change (N + 2) x 1.111 ns after the pulse ended at
+the earliest. N = 17 gives 21.1 ns. We set the minimum to 32 cycles (35.6 ns),
+which leaves margin for the synchronizer and for the phase of ``reg_clk``.
+
+Register-port reset alone
+-------------------------
+
+The front end drops its request and ``reg_ack`` at the first reset edge. The
+core sees the request low within three core cycles and drops its acknowledge,
+and the drop needs two ``reg_clk`` edges to come back through the synchronizer.
+The front end must not take a new request before that, or it would take the
+old acknowledge for the new access. With the reset held for N ``reg_clk``
+edges, this needs N >= 3. We set the minimum to 4 cycles (40 ns).
+
+Both resets
+-----------
+
+Each domain behaves as alone. The crossing starts from request and acknowledge
+both low once both resets have been held for their minimum, whatever the state
+before. The testbench drives the resets at these lengths, alone and together,
+from random states and in each cycle of a register access.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - mode
+     - clocks
+     - settings
+   * - ``func``
+     - ``clk`` 1.111 ns, ``reg_clk`` 10 ns
+     - ``scan_en`` = 0, port budgets of the limits
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1, every clock gate open, ``reg_*`` at 4.5 ns and other
+       ports at 50%
+
+Every flop is a scan flop. There are 16 chains, ``scan_in[i]`` to
+``scan_out[i]``. Chain 15 holds the ``reg_clk`` domain (the ``reg_port`` front
+end and its reset synchronizer), and chains 0 to 14 the core, balanced within
+10%. With about 10,000 core flops that is about 700 flops a chain and 7 us of
+shift at 10 ns. Flops are swapped after the floorplan and stitched by location
+after global placement. The RTL ties ``scan_out`` low and leaves ``scan_in``
+unread. The macros are not on any chain.
+
+Clock gates (``ICGx1`` behind ``clock_gate``) sit on the write buffers, the L2
+buffers, the scoreboard entries and the counters. Their test enable is
+``scan_en``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 16 40
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - arrangement
+   * - version table
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - macro tile[1:0], word tile[10:4], entry tile[3:2] at bits
+       [16e+15:16e]
+   * - tile cache
+     - ``fakeram7_256x32``
+     - 16
+     - 8.36 x 42.0
+     - bank {quad[0], quad[1]}, row {slot, quad[3:2]}, lane = sample
+   * - ordering queue
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 256 records of 64 bits, indexed by ``tex_req_id``
+
+The register files read and write the same word in one cycle with the old word
+returned. A tile whose entry is being written back can be allocated again in
+the same cycle, so the version table forwards the written entry to that read.
+
+The kit has a typical view only for these macros and no usable model. We wrote
+our own behavioural models, and timing uses the typical view with twice the
+derate (10%). Figures that rest on these views are estimates. The macro pins lie
+on M4 along one side edge, and the macros obstruct M1 to M4.
+
+Clocks and the clock tree
+=========================
+
+``clk`` and ``reg_clk`` are asynchronous. The only crossing is the register
+handshake, with the request, address, write flag and data held stable in the
+``reg_clk`` domain while the core synchronizes the request, and the
+acknowledge and read data coming back the same way. Each crossing path is
+bounded to one core period with ``set_max_delay -ignore_clock_latency``.
+
+``clk`` enters at the middle of the south edge. A trunk runs north to the core
+centre and an H-tree splits it to the four quadrants, with leaf buffers over
+the standard-cell regions and the channels. The 28 macro clock pins of 25 fF
+(one on each RAM, ``rclk`` and ``wclk`` on each register file) hang on leaf
+buffers of their own and are balanced with the flops. We aim at 300 ps of
+insertion at SS against the 350 ps cap. With no M8 or M9, the trunk runs on M7
+and M6 in the south band and between straps, and the H-tree branches avoid the
+tile cache so that they do not take M6 tracks over the banks.
+
+``reg_clk`` serves about 150 flops in the south band and gets a small tree of
+its own.
+
+Floorplan
+=========
+
+The core is a 1.5:1 rectangle of about 213 x 142 um. The figure comes from the
+plan's cell estimate and is replaced by the frozen netlist's at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - region
+     - contents
+     - pins
+   * - west strip, about 44 um
+     - registration and write ingress, write tag lookup
+     - ``rast_``, ``be_`` on the west edge
+   * - centre, about 125 x 90 um
+     - tile cache, banks 0 to 3 from west to east, each 2x2 macros with the
+       pairs facing a 10 um channel that holds the bank logic
+     -
+   * - north band
+     - L2 request, fill and eviction buffers
+     - ``l2_`` on the north edge, low halves west of the middle and high
+       halves east
+   * - south band
+     - version table as two facing pairs at the centre, tag store, ``csr``,
+       ``reg_port``
+     - ``reg_``, ``scan_``, ``clk``, ``reg_clk``, resets on the south edge
+   * - east strip, about 44 um
+     - texture ingress and return, scoreboard, ordering queue as one facing
+       pair
+     - ``tex_`` on the east edge
+
+Macro pins face channels of at least 8 um, which hold the hold buffers that
+the 50 ps macro hold time needs. Over the macros only M5 to M7 are free, so
+east-west data crosses them on M6 alone. The write quad and the read return are
+therefore chained from bank to bank, so that each bank boundary carries one
+128-bit bus each way. Macros and pins are placed by query from this data flow,
+never by typed coordinates for each instance.
+
+Power grid
+----------
+
+The grid uses M1 rails and M6 and M7 straps only.
+
+* M1 rails follow the rows, at the 0.27 um row pitch.
+* M7 straps run north-south over the whole core, a VDD and a VSS strap of
+  0.544 um in every period, at a pitch of at most 7.72 um.
+* M6 straps run east-west over the standard-cell regions only, and never over
+  the tile cache, where M6 is the only east-west signal layer.
+* Rails reach the straps through via stacks. Macro M4 power pins join the M7
+  straps through single-cut via stacks with minimum pads on M5 and M6, which
+  keep most M6 tracks over the banks free.
+* The block's supply pins are its M7 straps, and static IR analysis feeds them
+  there.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The macros take 16 x (8.36 x 42.0) + 6 x (8.36 x 33.6) = 5,618 + 1,685 = 7,303
+um2. The plan estimates 7,800 um2 of standard cells, scan flops included. At
+50% starting utilization, counting cells and macros over the core, the core is
+(7,800 + 7,303) / 0.5 = 30,206 um2. At 1.5:1 its height is sqrt(30,206 / 1.5) =
+141.9 um and its width 212.9 um.
+
+The centre region holds four banks of 2x2 macros. A bank is 2 x 8.36 + 10 =
+26.7 um wide and 2 x 42.0 = 84 um tall, so four banks with their gaps fit 125 x
+90 um. The two strips of 44 um make up the width (44 + 125 + 44 = 213 um). The
+remaining 52 um of height is split between the south band, which needs 33.6 um
+of register file plus channels (about 36 um), and the north band (about 16 um),
+which holds about 600 flops of L2 buffers.
+
+Port budgets
+------------
+
+The port delays count from the mean clock arrival at the registers, so the tree
+insertion cancels and what is left inside is the period less the outside
+budget, the setup uncertainty of 33 ps and about 35 ps of register setup or
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - outside
+     - left inside
+   * - ``rast_``, ``be_``
+     - 445 ps
+     - 1,111 - 445 - 33 - 35 = 598 ps
+   * - ``l2_``
+     - 555 ps
+     - 488 ps
+   * - ``tex_``
+     - 610 ps
+     - 433 ps
+   * - ``reg_``
+     - 4.5 ns
+     - about 5.4 ns of 10 ns
+
+Every input and output is registered next to its pin, so these margins pay only
+for the pin wire, the buffering and the skew of the port register from the
+mean arrival. The texture return is the tightest, which is why its output flops
+sit on the east edge and the read pipeline has a spare stage before them.
+
+Cycle-2 read timing
+-------------------
+
+Cycle 2 holds the longest read logic. From the lookup register it forms the
+10-bit difference d, compares it with pending (6 bits) and with 512, combines
+this with the fill state into ready, and makes the bank grant among the read
+and three aged requesters. That is about 17 gate levels, about 600 ps at the
+35 ps a level that we assume for LVT at SS. The budget is 1,111 - 33 - 35 = 1,043
+ps, so there is about 440 ps for wire and OCV. The tag CAM is kept in cycle 1 for
+this reason.
+
+Scoreboard area
+---------------
+
+An entry holds the tile (11 bits), the version (10), the list head and tail (8
+each) and about two state bits, some 40 flops. Each entry compares two
+registered broadcasts (21 bits each) in the same cycle, about 60 cells, and
+needs about 40 cells of load muxing. With the free-entry and match encoders this
+is about 8,000 cells at 48 entries, about 5,300 at 32 and 10,700 at 64. It is
+the part of the design whose size moves most with ``SB_DEPTH``, and it sits in
+the east strip beside the ordering queue.
+
+M7 strap share
+--------------
+
+M7 runs north-south at a 0.064 um track pitch, and a wire needs 0.072 um of
+spacing to a wide strap. A 0.544 um strap therefore blocks every track whose
+centre lies within 0.272 + 0.072 + 0.016 = 0.36 um of its own, which is 11 or 12
+tracks. Every macro must have a whole VDD and a whole VSS strap across it
+wherever it is placed, which needs a pitch of at most 8.36 - 0.544 - 2 x 0.048 =
+7.72 um. On the M7 grid we take 7.68 um (120 tracks), so two straps take at most
+24 tracks of 120, 20% against the 25% limit.
+
+M6 straps (0.288 um, a pair every 8.64 um over the standard-cell regions) block
+8 tracks each, 16 of 135 tracks, or 11.9% where they lie. The tile cache has
+none, so the share over the whole core is lower, against the 15% limit.
+
+IR drop
+-------
+
+The limit is 3% of 0.63 V, 18.9 mV a rail. The macros count 2 mW each for the
+16 RAMs and 3 mW each for the 6 register files, 50 mW in all, added to the
+cells' power from the workload activity. With every M7 strap fed as a supply
+pin, the drop from the strap through the via stacks and rails to the farthest
+cell was recomputed at about 7 mV. It is measured on the routed database.
+
+Clock insertion
+---------------
+
+From the south edge to the centre is 71 um, and the H-tree adds two levels to
+the quadrant centres and a leaf level below. With about 10,000 flops and 28
+macro pins on about 300 leaf buffers, we expect six to eight buffer stages and
+about 300 ps at SS, against the 350 ps cap.
