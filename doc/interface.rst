@@ -39,7 +39,8 @@ n. A value that the block drives "in cycle n" is sampled by the neighbour at
 edge n.
 
 The port timing budgets below are those of the block's limits. They hold in the
-functional mode (``func``).
+functional mode (``func``) and count from the mean clock arrival at the port
+registers, so the clock tree's insertion does not enter them.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +62,16 @@ functional mode (``func``).
      - ``clk``
      - 555 ps
      - 555 ps
-   * - ``reg_*``
+   * - ``reg_*``, ``reg_rst_n``
      - ``reg_clk``
      - 4.5 ns
      - 4.5 ns
-   * - ``scan_*``, resets
+   * - ``rst_n``, ``scan_en``, chains 0 to 14
      - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - chain 15
+     - ``reg_clk``
      - 40% of the period
      - 40% of the period
 
