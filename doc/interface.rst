@@ -500,10 +500,11 @@ tile's content after writes 1 to k, applied in order to the content that the L2
 held for T at the end of that reset (X(0)). For a read of tile T, quad q and
 version V, accepted at edge a and returned at edge r:
 
-* N is the number of writes of T accepted at edges before r.
-* R is the number of registrations of T accepted at edges before a.
-* k_V is the largest k with k no greater than R and k = V (mod 1024). It can be
-  negative, which means a version from before the reset.
+* N is the number of writes of T accepted, and not dropped, at edges before r.
+* R_a and R_r are the numbers of registrations of T accepted at edges before a
+  and before r.
+* k_V is the largest k with k no greater than R_a and k = V (mod 1024). It can
+  be negative, which means a version from before the reset.
 * C_a is the committed count of T at edge a (the writes of T retired by then).
 
 A read that is not a port error returns X(k)[q] for some k with
@@ -516,11 +517,19 @@ C_a <= k <= N. A checker that does not model retire timing can get C_a exactly b
 issuing such a read when no write of T is accepted and unretired, for instance
 after STATUS.IDLE has read 1 and no write of T has been accepted since.
 
-A read is never a port error when N - k_V <= 511. A read whose version is beyond
-every registration accepted before its return (by at most 512) is always one.
-Between these two, either outcome is allowed, and the checker must accept the
-error bit and the data of either. A read of a version older than N - 511 is
-outside the window and must not be issued, because its d wraps.
+Which reads are port errors:
+
+* A read with N - k_V <= 511 is never an error. Its version was registered
+  before its acceptance and is at most 511 behind the newest write.
+* A read whose version lies a beyond every registration accepted before its
+  return (a = (V - R_r) mod 1024) is always an error when 1 <= a and
+  a + R_r - C_a <= 512.
+* In every other case either outcome is allowed, and the checker must accept the
+  error bit and the data of either. This includes a read whose version is
+  registered between its acceptance and its return.
+
+A read of a version more than 511 behind N must not be issued, because its d
+wraps and it could wait for a version 1024 later.
 
 Latency and throughput
 ----------------------
