@@ -1,0 +1,32 @@
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT    := $(CURDIR)
+BUILD   := build
+THREADS ?= 4
+
+RTL_FILES := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
+MODEL_FILES := models/fakeram7_256x32.sv models/fakeregfile_128x64.sv
+SIGNOFF_CONFIG := signoff/dsfb.toml
+
+include $(sort $(wildcard mk/*.mk))
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: help
+help:
+	@echo "make test       the checks that CI runs (see README)"
+	@echo "make sim        every testbench run on the RTL"
+	@echo "make model      the protocol models (outside CI)"
+	@echo "make synth      synthesis"
+	@echo "make place      the flow through detailed placement and a global route"
+	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
+
+# SIGN-OFF
+.PHONY: signoff-function signoff-early
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: $(BUILD)/flow/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def
