@@ -424,9 +424,10 @@ its slot pinned and its pending count raised.
 ``rast_ready`` is low while the block could not apply any registration at once.
 It is certainly low while some resident tile has pending at 62 or 63, because
 the ready is registered and the next registration may name that tile. It may
-also be low while 55 or more slots are pinned by writers, while no slot can be
-replaced at once, during a core reset and during the version-table clear. It
-rises again as writes retire and fills and evictions complete, provided the
+also be low while 55 or more slots are pinned by writers, while fewer than 5
+slots are free for allocation, while many fills are queued, while a read miss
+waits for the version-table port, during a core reset and during the
+version-table clear. It rises again as writes retire and fills and evictions complete, provided the
 neighbours keep to the assumptions below.
 
 Backend write
@@ -537,8 +538,10 @@ Latency and throughput
 A read whose tile is resident, filled and ready at acceptance is returned by
 edge 7 (``tex_rsp_valid`` high in cycle 7 or earlier) when no other transfer is
 in flight at any port, none is accepted before the return, and no fill,
-eviction or flush is running. A filled tile stays resident while no other tile
-is allocated. The testbench reports the worst such case as ``FIGURE
+eviction or flush is running. The block keeps ``FREE_TARGET`` slots (6 in
+``dsfb_pkg``) free by writing back and freeing unpinned tiles ahead of need.
+Until 59 tiles have been allocated after a core reset the pool is not below
+that mark, so every filled tile stays resident. The testbench reports the worst such case as ``FIGURE
 hit_latency_cycles``.
 
 At peak the block accepts one read and one write in every cycle, when reads find
@@ -866,7 +869,7 @@ Core reset alone
 * They stay low through the version-table clear of 128 cycles, which starts at
   edge q+2. With no traffic, ``rast_ready``, ``be_ready`` and
   ``tex_req_ready`` rise together no earlier than edge q+130 and no later than
-  edge q+140. INIT_DONE reads 1 from the same edge.
+  edge q+140. INIT_DONE is 1 by then.
 * Every tile restarts at committed 0 and pending 0, and no tile is resident.
 * The core registers and counters take their reset values, and a flush ends.
 * The register port is held. An access that is in progress at the reset, or
