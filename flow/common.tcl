@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $NUM_CORES
+
+proc read_views {} {
+    read_lef $::TECH_LEF
+    foreach lef [concat $::SC_LEF $::MACRO_LEFS] { read_lef $lef }
+    foreach lib $::LIB_FILES { read_liberty $lib }
+}
+
+proc open_stage {name} {
+    read_views
+    read_db [file join $::RESULTS_DIR $name.odb]
+    read_constraints
+    source $::SET_RC_TCL
+    set_dont_use $::DONT_USE_CELLS
+}
+
+proc save_stage {name} {
+    write_db [file join $::RESULTS_DIR $name.odb]
+    write_def [file join $::RESULTS_DIR $name.def]
+}
+
+proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+proc dbu {um} { expr {int(round($um * [[ord::get_db_block] getDbUnitsPerMicron]))} }
+
+# CONSTRAINTS
+
+# A name in the SDC that matches nothing is only a warning in the timer, so the
+# messages of read_sdc are caught and any "not found" stops the stage.
+proc read_constraints {} {
+    with_output_to_variable messages { read_sdc $::SDC_FILE }
+    puts -nonewline $messages
+    set misses [regexp -all -line -inline {^.*not found.*$} $messages]
+    if {[llength $misses]} {
+        error "constraints name [llength $misses] objects that do not exist:\n[join $misses \n]"
+    }
+}
+
+# Scan inputs stay open from the swap to the stitching, so those stages pass the
+# pins that may be unconstrained until then.
+proc check_constraints {{open_pins {}}} {
+    with_output_to_variable messages {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    }
+    set faults 0
+    set passed 0
+    foreach line [split $messages \n] {
+        if {[regexp {^\s+(\S+)$} $line -> item]} {
+            set open 0
+            foreach pattern $open_pins {
+                if {[string match $pattern $item]} { set open 1 }
+            }
+            if {$open} { incr passed } else { incr faults; puts $line }
+        } elseif {[string trim $line] ne ""} {
+            puts $line
+            if {![string match "Warning: There*" $line]} { incr faults }
+        }
+    }
+    if {$passed} { puts "$passed open scan pins passed until stitching" }
+    if {$faults} { error "check_setup found unclocked, unconstrained or looped timing" }
+}
+
+# MACROS
+
+proc macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set faults {}
+    set placed [macros]
+    foreach inst $placed {
+        set box [$inst getBBox]
+        if {![$inst isFixed]} { lappend faults "[$inst getName] is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "[$inst getName] lies outside the core"
+        }
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            lappend faults "[$inst getName] has the orientation [$inst getOrient]"
+        }
+    }
+    foreach first $placed {
+        foreach second [lrange $placed [expr {[lsearch $placed $first] + 1}] end] {
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend faults "[$first getName] overlaps [$second getName]"
+            }
+        }
+    }
+    if {[llength $faults]} { error "illegal macros:\n[join $faults \n]" }
+    puts "[llength $placed] macros inside the core, fixed, legal and apart"
+}
+
+# REPORTS
+
+proc report_stage_timing {title {paths 0}} {
+    puts "\n$title"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    if {$paths > 0} { report_worst_paths $paths }
+}
+
+# Start, end, slack and the number of cells between the two registers, so the
+# long paths can be taken back to the RTL.
+proc report_worst_paths {count} {
+    set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set paths [lrange [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 $count-1]
+    puts [format "%-8s %-6s  %-50s %s" slack levels start end]
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        set start_cell [get_full_name [get_cells -quiet -of_objects $start]]
+        set cells {}
+        foreach point [lrange [get_property $path points] 1 end-1] {
+            set cell [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
+            if {$cell ne "" && $cell ne $start_cell && $cell ni $cells} { lappend cells $cell }
+        }
+        puts [format "%-8.1f %-6d  %-50s %s" [get_property $path slack] [llength $cells] \
+            [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+    }
+}

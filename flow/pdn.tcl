@@ -1,0 +1,185 @@
+source [file join [file dirname [info script]] common.tcl]
+source $FLOW_DIR/settings_floorplan.tcl
+source $FLOW_DIR/settings_pdn.tcl
+
+open_stage 1_floorplan
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M7 straps on the grid that the macro columns were placed on, so every macro
+# has a VDD and a VSS strap across it. The block's supply pins are the M7 straps.
+set grid_origin [[odb::dbDoubleProperty_find $block strap_grid_origin] getValue]
+set m7_offset [expr {fmod($grid_origin - [um [$core xMin]] + 10 * $STRAP_PITCH, $STRAP_PITCH)}]
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $RAIL_WIDTH -followpins
+
+add_pdn_stripe -grid core -layer M7 -width $STRAP_WIDTH -pitch $STRAP_PITCH -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M7} -max_rows 1 -max_columns 1
+
+# MACRO GRID
+# A single cut on each layer from the M4 pins to M7 keeps the M5 and M6 pads
+# at their least size, so M6 stays open for the signals that cross the banks.
+define_pdn_grid -name macros -macro -cells [list $TILE_CACHE_MASTER $REGFILE_MASTER] -voltage_domains CORE -halo 0
+add_pdn_connect -grid macros -layers {M4 M7} -max_rows 1 -max_columns 1
+
+pdngen
+
+# M6 STRAPS
+# pdngen keeps every rail's via stack some 0.7 um away from a wide M6 strap and
+# then reports those rails as unconnected (PDN-0178), so the M6 straps are drawn
+# here, each right over a rail of its own net. The other net's stacks on the
+# rails beside it clear the strap by 0.099 um. Rails alternate VSS and VDD from
+# the core edge, so a VDD strap lies an odd number of rows up and its VSS strap
+# an odd number of rows above it. A piece too short to cross an M7 strap of its
+# net is left out.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+if {$M6_STRAP_PITCH % 4 != 2 || $M6_STRAP_FIRST % 2 != 1} { error "M6 straps would lie over rails of the other net" }
+set m6 [$tech findLayer M6]
+set half_width [dbu [expr {$M6_STRAP_WIDTH / 2}]]
+set keep_out [dbu $M6_MACRO_KEEP_OUT]
+set shortest [dbu [expr {$STRAP_PITCH + $STRAP_WIDTH}]]
+
+proc swire_of {net} { lindex [[[ord::get_db_block] findNet $net] getSWires] 0 }
+
+# Macros, and the whole tile cache with its pin channels, since a strap piece
+# in a channel would take the track across the banks all the same.
+set blocked {}
+set tile_cache {}
+foreach inst [macros] {
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend blocked $outline
+    if {[[$inst getMaster] getName] ne $TILE_CACHE_MASTER} continue
+    if {$tile_cache eq ""} { set tile_cache $outline }
+    lassign $tile_cache a b c d
+    set tile_cache [list [expr {min($a, [$box xMin])}] [expr {min($b, [$box yMin])}] \
+        [expr {max($c, [$box xMax])}] [expr {max($d, [$box yMax])}]]
+}
+lappend blocked $tile_cache
+
+proc free_spans {x0 x1 y0 y1 blocked keep_out} {
+    set spans [list [list $x0 $x1]]
+    foreach box $blocked {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_y1 + $keep_out <= $y0 || $box_y0 - $keep_out >= $y1} continue
+        set cut_x0 [expr {$box_x0 - $keep_out}]
+        set cut_x1 [expr {$box_x1 + $keep_out}]
+        set kept {}
+        foreach span $spans {
+            lassign $span a b
+            if {$cut_x1 <= $a || $cut_x0 >= $b} {
+                lappend kept $span
+                continue
+            }
+            if {$cut_x0 > $a} { lappend kept [list $a $cut_x0] }
+            if {$cut_x1 < $b} { lappend kept [list $cut_x1 $b] }
+        }
+        set spans $kept
+    }
+    return $spans
+}
+
+set pieces 0
+set straps {}
+for {set index 0} {1} {incr index} {
+    set row [expr {$M6_STRAP_FIRST + $index * $M6_STRAP_PITCH / 2}]
+    set centre [expr {[$core yMin] + [dbu [expr {$row * $row_height}]]}]
+    if {$centre + $half_width > [$core yMax]} break
+    set net [expr {$index % 2 ? "VSS" : "VDD"}]
+    set drawn {}
+    foreach span [free_spans [$core xMin] [$core xMax] [expr {$centre - $half_width}] [expr {$centre + $half_width}] $blocked $keep_out] {
+        lassign $span x0 x1
+        if {$x1 - $x0 < $shortest} continue
+        odb::dbSBox_create [swire_of $net] $m6 $x0 [expr {$centre - $half_width}] $x1 [expr {$centre + $half_width}] STRIPE
+        lappend drawn $span
+        incr pieces
+    }
+    lappend straps [list $net $centre $drawn]
+}
+puts "[llength $straps] M6 straps in $pieces pieces"
+
+# The rail under a strap has a single V6 cut at each M7 strap of its net, right
+# where the strap's own via array goes: it is taken out first.
+set removed 0
+foreach strap $straps {
+    lassign $strap net centre drawn
+    foreach box [[swire_of $net] getWires] {
+        if {![$box isVia] || ([$box yMin] + [$box yMax]) / 2 != $centre} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne "M6"} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach span $drawn {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                odb::dbSBox_destroy $box
+                incr removed
+                break
+            }
+        }
+    }
+}
+puts "$removed single V6 cuts replaced"
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name straps -existing
+add_pdn_connect -grid straps -layers {M6 M7} -cut_pitch $M6_CUT_PITCH
+pdngen
+
+# TRACK SHARES
+# A track counts as taken wherever a strap, widened by its spacing and half a
+# wire, covers it. The share is the taken length over all track length in the core.
+proc track_share {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set core [$block getCoreArea]
+    set grid [$block findTrackGrid $layer]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    if {$vertical} {
+        set tracks [$grid getGridX]
+        set lo [$core xMin]; set hi [$core xMax]; set along [expr {[$core yMax] - [$core yMin]}]
+    } else {
+        set tracks [$grid getGridY]
+        set lo [$core yMin]; set hi [$core yMax]; set along [expr {[$core xMax] - [$core xMin]}]
+    }
+    set tracks [lmap t $tracks { if {$t < $lo || $t > $hi} continue; set t }]
+    set taken 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                if {$vertical} {
+                    set width [expr {[$box xMax] - [$box xMin]}]
+                    set a [$box xMin]; set b [$box xMax]; set length [expr {[$box yMax] - [$box yMin]}]
+                } else {
+                    set width [expr {[$box yMax] - [$box yMin]}]
+                    set a [$box yMin]; set b [$box yMax]; set length [expr {[$box xMax] - [$box xMin]}]
+                }
+                set reach [expr {[$layer getSpacing $width $length] + [$layer getWidth] / 2}]
+                foreach t $tracks {
+                    if {$t > $a - $reach && $t < $b + $reach} { incr taken $length }
+                }
+            }
+        }
+    }
+    expr {100.0 * $taken / ([llength $tracks] * double($along))}
+}
+
+foreach {layer limit} [list M7 $M7_SHARE_LIMIT M6 $M6_SHARE_LIMIT] {
+    set share [track_share $layer]
+    puts [format "%s straps take %.1f%% of the tracks (limit %.0f%%)" $layer $share $limit]
+    if {$share > $limit} { error "$layer straps take more than $limit% of the tracks" }
+}
+
+# CHECKS
+foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
+
+save_stage 2_pdn

@@ -1,0 +1,11 @@
+# RAILS AND STRAPS
+set RAIL_WIDTH 0.018
+set M6_STRAP_WIDTH 0.288
+set M6_STRAP_PITCH 42           ;# rows for a VDD and VSS pair, twice an odd number
+set M6_STRAP_FIRST 5            ;# rows from the core edge to the first VDD strap
+set M6_CUT_PITCH 0.078          ;# V6 cuts 0.045 apart at least
+set M6_MACRO_KEEP_OUT 1.0
+
+# TRACK SHARES
+set M7_SHARE_LIMIT 25.0
+set M6_SHARE_LIMIT 15.0
