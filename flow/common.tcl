@@ -76,8 +76,14 @@ proc check_macros {} {
     set core [$block getCoreArea]
     set faults {}
     set placed [macros]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
     foreach inst $placed {
         set box [$inst getBBox]
+        if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+            lappend faults "[$inst getName] is off the placement grid"
+        }
         if {![$inst isFixed]} { lappend faults "[$inst getName] is not fixed" }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
             || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -97,7 +103,7 @@ proc check_macros {} {
         }
     }
     if {[llength $faults]} { error "illegal macros:\n[join $faults \n]" }
-    puts "[llength $placed] macros inside the core, fixed, legal and apart"
+    puts "[llength $placed] macros on the placement grid inside the core, fixed, legal and apart"
 }
 
 # REPORTS

@@ -139,9 +139,8 @@ proc put_macro {inst x y orient} {
 # two facing columns of two macros, the bank logic in the channel between them.
 set bank_span [expr {(3 * ($facing_step + $back_step) + $facing_step) * $half_pitch + $macro_width}]
 set bank_first [column_index [expr {$core_xc - $bank_span / 2}]]
-set bank_top [snap_down [expr {$core_y1 - $NORTH_BAND}] $CORE_GRID_Y]
 set ram_step [expr {ceil($ram_height / $CORE_GRID_Y - 1e-9) * $CORE_GRID_Y}]
-set bank_bottom [expr {$bank_top - $ram_step - $ram_height}]
+set bank_bottom [snap_down [expr {$core_y1 - $NORTH_BAND - $ram_step - $ram_height}] $CORE_GRID_Y]
 foreach bank {0 1 2 3} {
     set west [expr {$bank_first + $bank * ($facing_step + $back_step)}]
     foreach inst [dict get $banks $bank] lane {0 1 2 3} {

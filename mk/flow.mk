@@ -1,6 +1,5 @@
 # PHYSICAL FLOW
-
-include tools/pnr.mk
+# The router's command line (pnr_run) comes from tools/pnr.mk.
 
 FLOW_RESULTS ?= build/flow
 FLOW_NETLIST ?= build/synth/dsfb.v
@@ -20,9 +19,10 @@ export SDC_FILE = $(FLOW_SDC)
 
 FLOW_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_global_route
 
-.PHONY: flow flow-floorplan flow-pdn flow-scan-swap flow-global-place flow-scan-stitch flow-detail-place \
+.PHONY: place flow flow-floorplan flow-pdn flow-scan-swap flow-global-place flow-scan-stitch flow-detail-place \
 	flow-global-route flow-check flow-images
 
+place: flow
 flow: flow-global-route flow-check flow-images
 flow-floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 flow-pdn: $(FLOW_RESULTS)/2_pdn.odb

@@ -71,15 +71,24 @@ proc gap_toward {inst side} {
     return $gap
 }
 
+set row [lindex [$block getRows] 0]
+set site_width [um [[$row getSite] getWidth]]
+set row_height [um [[$row getSite] getHeight]]
 set narrow {}
 set orients {}
+set off_grid {}
 foreach inst $macros {
     dict incr orients [$inst getOrient]
+    lassign [box_um [$inst getBBox]] x0 y0
+    foreach {offset step} [list [expr {$x0 - $core_x0}] $site_width [expr {$y0 - $core_y0}] $row_height] {
+        if {abs($offset / $step - round($offset / $step)) > 1e-6} { lappend off_grid [$inst getName] }
+    }
     set gap [gap_toward $inst [pin_side $inst]]
     if {$gap < 8.0} { lappend narrow [format "%s %.2f um" [$inst getName] $gap] }
 }
-result [expr {[llength $macros] == 22 && [llength [dict keys $orients]] && ![llength [dict remove $orients R0 MY]]}] \
-    "macro orientation" "[llength $macros] macros, [join [lmap {o n} $orients {list $n $o}] {, }]"
+result [expr {[llength $macros] == 22 && [llength [dict keys $orients]] && ![llength [dict remove $orients R0 MY]]
+        && ![llength $off_grid]}] "macro orientation" \
+    "[llength $macros] macros, [join [lmap {o n} $orients {list $n $o}] {, }], [expr {[llength $off_grid] ? "off the placement grid: [lsort -unique $off_grid]" : "all on the placement grid"}]"
 result [expr {![llength $narrow]}] "pins facing channels" \
     [expr {[llength $narrow] ? "under 8 um: [join $narrow {, }]" : "every macro's pins face at least 8 um"}]
 
