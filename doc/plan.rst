@@ -57,7 +57,7 @@ One module a file, with SRAMs, clock gates and synchronizers behind wrappers.
    * - ``tag_store``
      - 64 slots with tags, version entries, inflight counts, pins, read-hold
        counts, dirty and fill state, three CAM lookups a cycle (read, write,
-       registration), victim choice
+       registration), the free list and background replacement
    * - ``version_table``
      - four 128x64 macros with every tile's entry, read on allocation, written
        on replacement, cleared after reset
@@ -75,8 +75,8 @@ One module a file, with SRAMs, clock gates and synchronizers behind wrappers.
    * - ``read_path``
      - texture ingress, lookup, ready decision, bank issue, return
    * - ``order_queue``
-     - two 128x64 macros of read records, per-wait lists, overflow list,
-       replay
+     - read records and list links in one 128x64 macro each, per-wait lists,
+       overflow list, replay
    * - ``wake_scoreboard``
      - ``SB_DEPTH`` entries of (tile, version, head, tail), matched on every
        retire and fill completion
@@ -98,133 +98,165 @@ Pipelines
 =========
 
 Cycle n is the period that ends at edge n, and edge 0 is the accepting edge of
-the port transfer. The cycle numbers below are those of the plan. Where the RTL
-differs, the RTL figures are given with it.
+the port transfer. The cycle numbers are those of the RTL.
 
 Read hit
 --------
 
-#. Cycle 1. The request sits in the ``read_path`` input register. The tag CAM
-   compares its tile against the 64 tags and returns the slot, its fill state
-   and its version entry.
-#. Cycle 2. d = V - committed is formed and compared with pending and with 512.
-   A ready read requests its bank, and the bank grant is made in the same
-   cycle. Reads have the bank first.
-#. Cycle 3. Row {slot, quad[3:2]} and the lane enables go to the four lane
-   macros of the bank, which are clocked at edge 3.
-#. Cycle 4. Lane data (218 ps access at the typical view) runs through the read
-   return chain toward the east side into the return register.
-#. Cycle 5. The return register feeds the output flops at the east edge, and
-   ``tex_rsp_valid`` is high in cycle 6.
+#. Edge 0. The read enters a two-entry skid buffer in ``read_path``.
+   ``tex_req_ready`` is registered and stays high while the buffer has room for
+   the read on the port and one more.
+#. Cycle 1 (lookup). The oldest read, or a replay, which goes first, is looked
+   up in the tag CAM, which returns its slot, fill state, committed version and
+   pending count. A read whose bank is reserved for an aged requester in the
+   next cycle waits here.
+#. Cycle 2 (decision). d = V - committed is compared with pending and with 512,
+   and a ready read is issued straight to its bank. Reads need no grant,
+   because the lookup already kept them off a reserved bank. Row {slot,
+   quad[3:2]} and the lane enables are registered in ``cache_bank`` at edge 2.
+#. Cycle 3. The four lane macros of the bank are clocked at edge 3.
+#. Cycle 4. Lane data (218 ps at the typical view) runs along the return chain
+   toward the east side and into the return register at edge 4.
+#. Cycle 5. The return register feeds the output flops at the east edge at edge
+   5, and ``tex_rsp_valid`` is high in cycle 6.
 
-This gives a latency of 6 against the cap of 7. The spare cycle covers the wire
-from the banks to the east edge if the return chain cannot make it in one.
+The latency is 6 against the cap of 7. Nothing in the hit path depends on the
+ordering queue or the scoreboard.
 
 Read stall and replay
 ---------------------
 
-A read that is not ready in cycle 2 is written into the ordering queue at the
-address of its tag, and joins the list of the scoreboard entry for its (tile,
-version) in cycle 3. If no entry exists, a free one is taken. If none is free,
-or the read missed and no slot could be allocated, the read joins the overflow
-list instead.
+A read that is not ready in cycle 2 is parked at edge 2. The ordering queue
+writes its record at the address of its tag, and the link from the old tail of
+its list in the same cycle. The scoreboard either joins it to the entry that
+matches its (tile, version), or to the entry that waits for its tile's fill, or
+opens a free entry.
 
-The retire broadcast (tile, sequence) and the fill-completion broadcast (tile)
-are registered beside the scoreboard, and every entry compares them in the
-cycle after the event. A matching entry hands its list head to the replay
-queue and frees itself. The replay reads the record from the ordering queue
-macro, walks the list one read a cycle, and sends each read back into the read
-pipeline at cycle 1. Replays take the lookup ahead of new reads, so
-``tex_req_ready`` drops while a list is being walked.
+The retire and fill-completion broadcasts are registered, so an event of cycle
+t is seen by the scoreboard entries in cycle t+1. The lookup of cycle 1 sees
+every event up to cycle 0 in the tag store. The event of cycle 1 reaches the
+read as a broadcast in cycle 2, and the decision folds it in: a fill completion
+of the slot counts as filled, and a retire of the slot moves committed on by
+one. The event of cycle 2 is broadcast in cycle 3 and compared by the entry
+that the read opened or joined at edge 2. The bypass therefore has to cover one
+broadcast, and no event can fall between the lookup and the insertion.
 
-A read that looked up its tile before a broadcast and enters the scoreboard
-after it would miss its wake-up. The read pipeline therefore keeps the
-broadcasts of every cycle from its lookup to its insertion and compares its own
-tile and version against them. On a match it goes back to the lookup instead of
-to sleep. This covers fill completions as well as retires.
+A matching entry sets its woken flag. The ordering queue takes one woken entry
+at a time, reads its list one record a cycle (each link read gives the next
+tag) and hands each read to the lookup, where replays go ahead of new reads.
+
+Read miss
+---------
+
+A read that finds no slot in cycle 2 allocates one from the free list when at
+least 4 slots are free, the fill queue has room, the version-table load queue
+has room and a scoreboard entry is free. The slot takes the tile, the read's
+hold, and a fill request. The read sleeps under the fill entry of its tile. A
+read of a tile that a registration or another read allocated at edge 1, which
+its lookup could not see, takes that slot instead. If allocation is not
+possible, or no scoreboard entry is free, the read joins the overflow list.
+
+The version-table load of a read miss waits behind registration reads for the
+table port. A load that has waited 3 cycles drops ``rast_ready`` until it is
+issued.
 
 Registration
 ------------
 
-#. Cycle 1. The registration sits in the ``rast_ingress`` register. The tag CAM
-   looks up its tile. On a hit, pending rises by one at edge 1. On a miss the
-   victim slot chosen in the previous cycle takes the tile, pending is set to 1
-   and the slot is pinned at edge 1, and the version-table read of the new tile
-   is issued. The victim's entry is written back and its eviction is queued if
-   it is dirty, and the fill of the new tile is queued.
-#. Cycle 2. For a miss the committed version arrives from the macro and is
-   written into the slot. The sequence check uses committed + pending + 1 and
-   records RAST_SEQ if it fails.
+#. Edge 0. The registration enters the ``rast_ingress`` input register.
+#. Cycle 1. The tag CAM looks up its tile. On a hit pending rises by one at
+   edge 1, and a tile that goes from 0 to 1 is pinned. On a miss the next free
+   slot takes the tile with pending 1, or the slot of a read miss of the same
+   tile in the same cycle, and the version-table read of the tile is issued.
+#. Cycle 2. The table word is registered at edge 2.
+#. Cycle 3. The sequence check uses committed + pending + 1, with committed
+   from the table for a miss, and the committed version is written into the
+   slot at edge 3. The errors are registered at edge 3.
 
-A write accepted at edge 1 looks up its tile in cycle 2, so it sees the
-registration in force. For a miss, its check takes the committed version from
-the macro output in the same cycle.
-
-``rast_ready`` is registered, so it is computed a cycle before the registration
-that it admits is known. It drops while any resident tile is at pending 62 or
-63, while too few slots are left for writers to pin, and while no victim is
-chosen for the next miss.
+A write accepted at edge 1 looks up its tile in cycle 2, so it finds the
+registration in force. ``rast_ready`` is registered and the registration of the
+next edge may already be on the port, so the ready leaves room for two more:
+pins at most 54 after this cycle, no tile at pending 62 or above, at least 5
+free slots and room in the fill queue.
 
 Write and retire
 ----------------
 
-#. Cycle 1. The write sits in the ``write_ingress`` register. The tag CAM looks
-   up its tile and the check is made against pending and inflight (inflight
-   includes the write accepted in the previous cycle). An accepted write raises
-   inflight at edge 1 and enters the retire queue and the write buffer of its
-   bank. A dropped write goes no further.
-#. Cycle 2 onwards. The write buffer asks for its bank. When granted, the
-   write goes to the lane macros with the lane enables taken from ``be_mask``,
-   and the retire queue entry is marked done.
-#. The head of the retire queue retires once it is done. The retire sets
-   committed to its applied sequence, lowers pending and inflight, marks the
-   tile dirty and is broadcast. Retires go in acceptance order across all
-   tiles, one a cycle.
+#. Edge 0. The write enters the ``write_ingress`` input register.
+#. Cycle 1. The tag CAM looks up its tile. The write is accepted when pending >
+   inflight. It then raises inflight at edge 1 and enters the write buffer of
+   its bank (4 entries) and the retire queue (16 entries). Its sequence is
+   checked against committed + inflight + 1. If the slot's version entry is
+   still loading, the check waits in a queue of 4 until the entry arrives,
+   which is safe because no write of that slot can retire before its fill. A
+   dropped write goes no further, and BE_ORPHAN is registered at edge 2.
+#. Cycle 2 onwards. The head of the write buffer asks for its bank once its
+   slot is filled. At the grant the row, data and lane enables (``be_mask``)
+   are registered, the macros write at the next edge, and the retire queue
+   entry is marked landed.
+#. The head of the retire queue retires in the cycle after it has landed. The
+   retire sets committed, lowers pending and inflight and marks the tile dirty
+   at the end of that cycle, and the broadcast is registered at the same edge.
 
-A write with ``be_mask`` = 0 takes no bank cycle. It is marked done as it enters
-the retire queue and retires in its turn. A write whose tile has its fill
-incomplete waits in its buffer and asks for the bank only after the fill.
+A write with ``be_mask`` = 0 is marked landed as it enters the retire queue and
+retires in its turn without a bank cycle. The fastest write is granted in cycle
+2 and retires in cycle 3. A read that sees that retire can reach the bank in
+cycle 3 at the earliest, after the macro write at edge 3.
+
+Replacement
+-----------
+
+Slots are freed in the background. Each cycle the tag store picks a candidate
+among the replaceable slots (not pinned, no read holding it, loaded, filled,
+not evicting), going round from a pointer. While fewer than ``FREE_TARGET`` (6)
+slots are free, the candidate is checked again against the lookups of this
+cycle and then freed. Its tag is invalidated, its version entry is written back
+to the version table, a dirty tile is queued for eviction, and the slot goes to
+the tail of the free list. Allocation is then a pop of the free list and never
+waits for a victim.
 
 Fill
 ----
 
-A fill request goes out for each allocation, in allocation order. Beat b of the
-answer writes quad 2b to bank {0, b[0]} and quad 2b+1 to bank {1, b[0]}, both at
-row {slot, b[2:1]}. The L2 data pins are split the same way along the north
-edge, so no L2 wire crosses the middle of the array.
+Every allocation queues a fill (16 entries). Requests go in allocation order,
+and a tile is not requested while an eviction of it is queued or running, so
+the L2 has the evicted data before it answers. Beat b writes quad 2b to bank
+{0, b[0]} and quad 2b+1 to bank {1, b[0]}, both at row {slot, b[2:1]}. The L2
+data pins are split the same way along the north edge, so no L2 wire crosses
+the middle of the array.
 
-Fill beats of a slot whose victim has not yet been read out are held, and
-``l2_fill_ready`` stays low. When the eighth beat has been written, the slot is
-marked filled and the fill completion is broadcast to the scoreboard and the
-overflow list.
+A beat waits in a small buffer until its slot's version entry has arrived and
+the slot's previous tile has been read out, and each half takes its bank as an
+aged requester can. After the eighth beat the slot is marked filled and the
+completion is broadcast.
 
 Eviction
 --------
 
-A dirty victim is read out of the banks two quads a cycle into the eviction
-buffer in the north band, and sent as eight beats. The fill of the slot's new
-tile is held until every quad of the victim has been read, and a fill of the
-victim's own tile is not requested until its eighth eviction beat has been
-accepted. The victim's version entry is written back to the version table when
-the slot is taken.
+Evictions wait in a queue of 4 behind the active one. Beat b reads quad 2b from
+bank b[0] and quad 2b+1 from bank 2 + b[0]. The halves come back two cycles
+after their grants into one of two assembly registers, and each assembled beat
+goes to the output register on the north edge. The slot's evicting flag, which
+holds the fill of its next tile, clears when the eighth pair has been read.
+EVICTIONS counts the eighth beat at the port.
 
 Flush
 -----
 
-A write of 1 to CONTROL.FLUSH sets a request flag and FLUSH_BUSY. The flush walk
-steps through the 64 slots and queues an eviction for each dirty, filled
-resident tile, which stays resident. The dirty bit is cleared when the
-eviction begins to read the tile, so a retire during the read-out sets it
-again. FLUSH_BUSY falls when the walk has finished and the last queued eviction
-has sent its eighth beat. A write of 1 while the flush runs sets the flag
-again, and the walk runs once more from slot 0 when the current one ends.
+A write of 1 to CONTROL.FLUSH starts a walk over the 64 slots, one a cycle. A
+slot that is dirty, filled and not being evicted is queued for eviction and
+stays resident, and the walk waits on it while the eviction queue is full. The
+dirty bit is cleared when the eviction starts, so a retire during the read-out
+sets it again. At the end of the walk FLUSH_BUSY waits for exactly the
+evictions queued or running then. A new write of 1 restarts the walk at slot 0.
 
 Version-table clear
 -------------------
 
-After a core reset a 7-bit counter writes zero to word 0 to 127 of all four
-macros at once, with the mask all ones, one word a cycle. The ports stay closed
-and INIT_DONE stays low for these 128 cycles.
+While ``init_done`` is low, a 7-bit counter writes zero to one word of all four
+macros a cycle with the mask all ones. It starts at the first edge out of reset
+(q+2) and sets ``init_done`` at edge q+129. The readies, which are registered,
+rise at edge q+130.
 
 Ordering rules
 ==============
@@ -285,11 +317,17 @@ Slot reservation
 
 * A slot with pending > 0 is pinned by writers and is never replaced. At most
   56 slots may be pinned by writers.
-* Each slot has a count of the reads that hold it. A read miss that allocates
-  the slot, and a woken read that replays into it, add one. The read takes one
-  away when it reads the bank. A slot with a count above zero is not replaced.
-* A slot is replaceable when it is not pinned, holds no read, has its fill
-  complete and is not being evicted.
+* Each slot has a count of the reads that hold it. Every read that finds the
+  slot at its lookup adds one, and so does a read miss that allocates it. The
+  read takes one away when it reads the bank or moves to the overflow list. A
+  slot with a count above zero is not replaced.
+* A slot is replaceable when it is not pinned, holds no read, has its version
+  entry and its fill, and is not being evicted.
+
+The rule asks only that reads allocated to a slot or replaying into it hold it.
+The RTL holds the slot for every read between lookup and bank, which costs
+nothing more, because a read that sleeps on a version sleeps on a pinned tile
+anyway.
 
 The read-hold count prevents a livelock in which a replayed overflow read takes
 a slot that was just filled for another read, before that read's replay.
@@ -306,12 +344,12 @@ but cannot stop them.
 Fills, evictions and flush
 --------------------------
 
-* Fill beats of a slot are written only after its victim's eviction has read
-  every quad.
+* Fill beats of a slot are written only after the eviction of the slot's
+  previous tile has read every quad.
 * A write to a slot whose fill is incomplete waits and lands after the fill.
 * A fill of a tile is requested only after any eviction of that tile has sent
   its last beat.
-* Clean victims are not written back.
+* Clean tiles are freed without a write-back.
 * A flush writes back the tiles dirty at its start and leaves them resident.
 
 Resets
@@ -323,8 +361,10 @@ asynchronous reset. Each reset port goes through a ``reset_sync`` of two
 samples the port low, the domain's flops are reset at edges p+2 onwards, and if
 edge q is the first that samples it high, the domain runs from edge q+2.
 
-Every clock gate's enable is forced on while its domain is in reset, so the
-flops behind the gates see the reset edges.
+A clock gate in front of flops that have a reset takes the reset into its
+enable, so those flops see the reset edges. Gated flops that hold only data
+(scoreboard fields, write-buffer entries, fill and eviction beats) have no
+reset and are qualified by valid bits that do.
 
 Core reset alone
 ----------------
@@ -338,20 +378,22 @@ dropped on both sides.
 
 The register crossing is the only state that the core reset shares with the
 other domain. The core side is a two-flop synchronizer on the request and an
-acknowledge flop, with the read data in a hold register. The hold register is
-not reset and is loaded on every access, so a core reset cannot change it under
-the ``reg_clk`` side.
+acknowledge flop, with the read data in a hold register. Neither the
+synchronizer nor the hold register is reset. The hold register is loaded on
+every access, and it must not be loaded while the core is in reset, so a core
+reset cannot change it under the ``reg_clk`` side.
 
 If the core raises its acknowledge for an access just before the reset, the
 acknowledge may be cut to a pulse of a few core cycles. The ``reg_clk`` side may
 or may not catch it. If it misses it, the request is still up and the core
 serves it again after the reset. If it catches it, it loads the read data two
 ``reg_clk`` edges after the first synchronizer stage saw the pulse, which is at
-most 20 ns after the pulse ended. After the reset the core needs two edges to
-see the request again and serves it at the third, so with a reset of N core
-cycles the hold register can change (N + 2) x 1.111 ns after the pulse ended at
-the earliest. N = 17 gives 21.1 ns. We set the minimum to 32 cycles (35.6 ns),
-which leaves margin for the synchronizer and for the phase of ``reg_clk``.
+most 20 ns after the pulse ended. The request synchronizer keeps sampling
+during the reset, so the core serves the request again at its first edge out of
+reset. With a reset of N core cycles the hold register can therefore change N x
+1.111 ns after the pulse ended at the earliest. N = 19 gives 21.1 ns. We set the
+minimum to 32 cycles (35.6 ns), which leaves margin for the synchronizer and
+for the phase of ``reg_clk``.
 
 Register-port reset alone
 -------------------------
@@ -428,11 +470,15 @@ Memories
      - ``fakeregfile_128x64``
      - 2
      - 8.36 x 33.6
-     - 256 records of 64 bits, indexed by ``tex_req_id``
+     - records in one macro and links in the other, 32 bits a read, indexed by
+       ``tex_req_id`` (word id[7:1], half id[0])
 
 The register files read and write the same word in one cycle with the old word
-returned. A tile whose entry is being written back can be allocated again in
-the same cycle, so the version table forwards the written entry to that read.
+returned. A freed tile's entry is written one edge after it is freed, and the
+tile can be allocated again at that edge, so the version table forwards the
+written entry to that read. The ordering queue keeps records and links in
+separate macros, so a read's record and the link to it from the old tail of its
+list are written in the same cycle.
 
 The kit has a typical view only for these macros and no usable model. We wrote
 our own behavioural models, and timing uses the typical view with twice the
