@@ -714,9 +714,10 @@ Status
 * INIT_DONE is 0 from a core reset until the version-table clear has ended, and
   1 after. The core ports open at the same point.
 * FLUSH_BUSY is described under Flush.
-* IDLE is 1 when no accepted read is waiting or in flight, every resident tile
-  has pending 0, no accepted registration or write is still in its ingress
-  pipeline, and no fill or eviction is requested, queued or in progress.
+* IDLE is 1 when INIT_DONE is 1, no accepted read is waiting or in flight,
+  every resident tile has pending 0, no accepted registration or write is still
+  in its ingress pipeline or write buffer, and no fill or eviction is requested,
+  queued or in progress. It lags these conditions by one core cycle.
 
 With IDLE at 1, INIT_DONE at 1 and no flush running, ``rast_ready``,
 ``be_ready`` and ``tex_req_ready`` are high.
