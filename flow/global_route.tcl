@@ -11,8 +11,8 @@ global_route -allow_congestion -verbose \
     -guide_file [file join $RESULTS_DIR $ROUTE_GUIDES]
 
 # OVERFLOW
-# Each overflowing gcell edge of the report counts, in total and where it
-# lies over the tile cache (the banks with their pin channels).
+# Each overflowing gcell of the report counts, in total and where it lies over
+# the tile cache (the banks with their pin channels).
 source $FLOW_DIR/settings_floorplan.tcl
 set banks {}
 foreach inst [macros] {
@@ -29,22 +29,22 @@ set channel [open [file join $RESULTS_DIR $CONGESTION_REPORT]]
 set report [read $channel]
 close $channel
 set total 0
-set edges 0
+set gcells 0
 set over_banks 0
-set bank_edges 0
+set bank_gcells 0
 foreach {- excess x0 y0 x1 y1} [regexp -all -inline \
         {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
     incr total $excess
-    incr edges
+    incr gcells
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
     if {$x >= $bank_x0 && $x <= $bank_x1 && $y >= $bank_y0 && $y <= $bank_y1} {
         incr over_banks $excess
-        incr bank_edges
+        incr bank_gcells
     }
 }
-puts [format "overflow %d tracks on %d gcell edges, %d tracks on %d edges over the banks (%.1f, %.1f) to (%.1f, %.1f) um" \
-    $total $edges $over_banks $bank_edges $bank_x0 $bank_y0 $bank_x1 $bank_y1]
+puts [format "overflow %d tracks in %d gcells, %d tracks in %d gcells over the banks (%.1f, %.1f) to (%.1f, %.1f) um" \
+    $total $gcells $over_banks $bank_gcells $bank_x0 $bank_y0 $bank_x1 $bank_y1]
 
 estimate_parasitics -global_routing
 report_stage_timing "global route, SS, ideal clocks"

@@ -8,6 +8,7 @@ set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 
 # SUPPLIES
+proc swire_of {net} { lindex [[[ord::get_db_block] findNet $net] getSWires] 0 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -32,6 +33,36 @@ add_pdn_connect -grid macros -layers {M4 M7} -max_rows 1 -max_columns 1
 
 pdngen
 
+# Each stack's M6 pad takes two or three M6 tracks, and a macro has a supply
+# pin every 0.384 um, which would close two tracks in five over the banks to
+# the signals that cross them. Only every MACRO_STACK_STEP-th stack of each
+# strap is kept: a macro draws a few milliamperes, which one cut carries.
+set removed 0
+foreach inst [macros] {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set stacks [dict create]
+        foreach sbox [[swire_of $net] getWires] {
+            if {![$sbox isVia]} continue
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+            dict lappend stacks $x [list $y $sbox]
+        }
+        dict for {x column} $stacks {
+            set rows [lsort -unique -integer [lmap entry $column { lindex $entry 0 }]]
+            foreach entry $column {
+                lassign $entry y sbox
+                if {[lsearch -exact $rows $y] % $MACRO_STACK_STEP} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                }
+            }
+        }
+    }
+}
+puts "$removed macro stack vias removed, one stack in $MACRO_STACK_STEP kept"
+
 # M6 STRAPS
 # pdngen keeps every rail's via stack some 0.7 um away from a wide M6 strap and
 # then reports those rails as unconnected (PDN-0178), so the M6 straps are drawn
@@ -46,8 +77,6 @@ set m6 [$tech findLayer M6]
 set half_width [dbu [expr {$M6_STRAP_WIDTH / 2}]]
 set keep_out [dbu $M6_MACRO_KEEP_OUT]
 set shortest [dbu [expr {$STRAP_PITCH + $STRAP_WIDTH}]]
-
-proc swire_of {net} { lindex [[[ord::get_db_block] findNet $net] getSWires] 0 }
 
 # Macros, and the whole tile cache with its pin channels, since a strap piece
 # in a channel would take the track across the banks all the same.

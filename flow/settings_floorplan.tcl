@@ -9,8 +9,8 @@ set CORE_GRID_Y 2.16            ;# rows and M4 tracks, also the macro origins in
 set TILE_CACHE_MASTER fakeram7_256x32
 set REGFILE_MASTER fakeregfile_128x64
 set BANK_PATTERN {bank\D*?(\d+)}
-set VERSION_TABLE_PATTERN *version*
-set ORDER_QUEUE_PATTERN *order*
+set VERSION_TABLE_PATTERN u_version.*
+set ORDER_QUEUE_PATTERN u_queue.*
 set MACRO_HALO 1.08
 set PIN_CHANNEL 10.0            ;# least gap between two facing macros
 set BACK_GAP 2.0                ;# least gap between two macros back to back

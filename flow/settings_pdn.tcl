@@ -5,6 +5,7 @@ set M6_STRAP_PITCH 42           ;# rows for a VDD and VSS pair, twice an odd num
 set M6_STRAP_FIRST 5            ;# rows from the core edge to the first VDD strap
 set M6_CUT_PITCH 0.078          ;# V6 cuts 0.045 apart at least
 set M6_MACRO_KEEP_OUT 1.0
+set MACRO_STACK_STEP 4           ;# keep one macro supply stack in four
 
 # TRACK SHARES
 set M7_SHARE_LIMIT 25.0
