@@ -427,8 +427,8 @@ the ready is registered and the next registration may name that tile. It may
 also be low while 55 or more slots are pinned by writers, while fewer than 5
 slots are free for allocation, while many fills are queued, while a read miss
 waits for the version-table port, during a core reset and during the
-version-table clear. It rises again as writes retire and fills and evictions complete, provided the
-neighbours keep to the assumptions below.
+version-table clear. It rises again as writes retire and fills and evictions
+complete, provided the neighbours keep to the assumptions below.
 
 Backend write
 =============
@@ -565,15 +565,15 @@ beats of the next tile may follow the last beat of the previous one at once.
   requested again before its eighth beat.
 * The block requests a fill of a tile only after the last beat of any eviction
   of that tile has been accepted.
-* ``l2_fill_ready`` may be low for as long as the victim of the slot being
-  filled has not been read out. It may also be low while no fill is
-  outstanding.
+* ``l2_fill_ready`` may be low for as long as the previous tile of the slot
+  being filled has not been read out of the banks. It may also be low while no
+  fill is outstanding.
 * FILLS counts each accepted request.
 
 An eviction is eight transfers on ``l2_evict_valid``/``l2_evict_ready``, beat 0
 first, with ``l2_evict_tile`` the same for all eight. The beats of two evictions
-never interleave. A replaced tile is written back only if it is dirty. Its
-beats then hold X(C) for the tile, C being its committed count, because a tile
+never interleave. A tile freed to make room is written back only if it is
+dirty. Its beats then hold X(C) for the tile, C being its committed count, because a tile
 with no pending write is never written. A flush eviction is described under
 Flush. EVICTIONS counts each eviction at its eighth beat.
 
@@ -617,8 +617,8 @@ returns the register as it stood at that core edge.
 With the core out of reset, ``reg_ack`` rises no later than the eighth
 ``reg_clk`` edge after the edge that first samples ``reg_req`` high, and falls no
 later than the sixth edge after the edge that first samples ``reg_req`` low.
-``reg_rdata`` is never unknown after a register-port reset, but after a write
-its value carries no meaning.
+``reg_rdata`` is zero while ``reg_ack`` is low, and after a write its value
+carries no meaning.
 
 Registers
 =========
