@@ -44,5 +44,5 @@ estimate_parasitics -placement
 report_stage_timing "placed, SS, ideal clocks" $WORST_PATHS
 
 write_def [file join $RESULTS_DIR $PLACED_DEF]
-write_verilog [file join $RESULTS_DIR $PLACED_NETLIST]
+write_verilog -remove_cells [list $TAP_CELL_NAME] [file join $RESULTS_DIR $PLACED_NETLIST]
 save_stage 6_detail_place

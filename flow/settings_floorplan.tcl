@@ -14,7 +14,7 @@ set ORDER_QUEUE_PATTERN u_queue.*
 set MACRO_HALO 1.08
 set PIN_CHANNEL 10.0            ;# least gap between two facing macros
 set BACK_GAP 2.0                ;# least gap between two macros back to back
-set NORTH_BAND 16.0             ;# above the banks, for the L2 buffers
+set NORTH_BAND 6.0              ;# above the banks, for the L2 buffers
 
 # M7 STRAPS
 # Each macro column sits on the strap grid so that one VDD and one VSS strap
