@@ -17,13 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M7 straps on the grid that the macro columns were placed on, so every macro
 # has a VDD and a VSS strap across it. The block's supply pins are the M7 straps.
+# Each rail meets them through a single-cut stack whose pads sit on the routing
+# tracks: off the tracks, a pad closed two M4 or M6 tracks where one will do.
 set grid_origin [[odb::dbDoubleProperty_find $block strap_grid_origin] getValue]
 set m7_offset [expr {fmod($grid_origin - [um [$core xMin]] + 10 * $STRAP_PITCH, $STRAP_PITCH)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $RAIL_WIDTH -followpins
 
 add_pdn_stripe -grid core -layer M7 -width $STRAP_WIDTH -pitch $STRAP_PITCH -offset $m7_offset
-add_pdn_connect -grid core -layers {M1 M7} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {M1 M7} -max_rows 1 -max_columns 1 -ongrid {M2 M3 M4 M5 M6}
 
 # MACRO GRID
 # A single cut on each layer from the M4 pins to M7 keeps the M5 and M6 pads
