@@ -64,7 +64,7 @@ One module a file, with SRAMs, clock gates and synchronizers behind wrappers.
    * - ``fill_evict``
      - fill requests, fill beat and eviction sequencing, flush walk
    * - ``write_path``
-     - four write buffers of 4 entries, the in-order retire queue, the retire
+     - a write buffer per bank, the in-order retire queue, the retire
        broadcast
    * - ``cache_bank`` (x4)
      - four lane macros, bank arbitration with ageing, lane enables from the
@@ -185,11 +185,12 @@ Write and retire
 #. Edge 0. The write enters the ``write_ingress`` input register.
 #. Cycle 1. The tag CAM looks up its tile. The write is accepted when pending >
    inflight. It then raises inflight at edge 1 and enters the write buffer of
-   its bank (4 entries) and the retire queue (16 entries). Its sequence is
-   checked against committed + inflight + 1. If the slot's version entry is
-   still loading, the check waits in a queue of 4 until the entry arrives,
-   which is safe because no write of that slot can retire before its fill. A
-   dropped write goes no further, and BE_ORPHAN is registered at edge 2.
+   its bank (``WB_DEPTH`` entries) and the retire queue (``RQ_DEPTH``). Its
+   sequence is checked against committed + inflight + 1. If the slot's version
+   entry is still loading, the check waits in a queue of 4 until the entry
+   arrives, which is safe because no write of that slot can retire before its
+   fill. A dropped write goes no further, and BE_ORPHAN is registered at edge
+   2.
 #. Cycle 2 onwards. The head of the write buffer asks for its bank once its
    slot is filled. At the grant the row, data and lane enables (``be_mask``)
    are registered, the macros write at the next edge, and the retire queue
@@ -218,7 +219,7 @@ waits for a victim.
 Fill
 ----
 
-Every allocation queues a fill (16 entries). Requests go in allocation order,
+Every allocation queues a fill (``FQ_DEPTH`` entries). Requests go in allocation order,
 and a tile is not requested while an eviction of it is queued or running, so
 the L2 has the evicted data before it answers. Beat b writes quad 2b to bank
 {0, b[0]} and quad 2b+1 to bank {1, b[0]}, both at row {slot, b[2:1]}. The L2
@@ -233,7 +234,7 @@ completion is broadcast.
 Eviction
 --------
 
-Evictions wait in a queue of 4 behind the active one. Beat b reads quad 2b from
+Evictions wait in a queue of ``EQ_DEPTH`` behind the active one. Beat b reads quad 2b from
 bank b[0] and quad 2b+1 from bank 2 + b[0]. The halves come back two cycles
 after their grants into one of two assembly registers, and each assembled beat
 goes to the output register on the north edge. The slot's evicting flag, which
