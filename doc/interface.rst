@@ -424,9 +424,9 @@ its slot pinned and its pending count raised.
 ``rast_ready`` is low while the block could not apply any registration at once.
 It is certainly low while some resident tile has pending at 62 or 63, because
 the ready is registered and the next registration may name that tile. It may
-also be low while 55 or more slots are pinned by writers, while fewer than 5
-slots are free for allocation, while many fills are queued, while a read miss
-waits for the version-table port, during a core reset and during the
+also be low while 55 or more slots are pinned by writers, while few slots are
+free for allocation, while many fills are queued, while a read miss waits for
+the version-table port, during a core reset and during the
 version-table clear. It rises again as writes retire and fills and evictions
 complete, provided the neighbours keep to the assumptions below.
 

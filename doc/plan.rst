@@ -111,9 +111,8 @@ Read hit
    pending count. A read whose bank is reserved for an aged requester in the
    next cycle waits here.
 #. Cycle 2 (decision). d = V - committed is compared with pending and with 512,
-   and a ready read is issued straight to its bank. Reads need no grant,
-   because the lookup already kept them off a reserved bank. Row {slot,
-   quad[3:2]} and the lane enables are registered in ``cache_bank`` at edge 2.
+   and a ready read is issued to its bank. Row {slot, quad[3:2]} and the lane
+   enables are registered in ``cache_bank`` at edge 2.
 #. Cycle 3. The four lane macros of the bank are clocked at edge 3.
 #. Cycle 4. Lane data (218 ps at the typical view) runs along the return chain
    toward the east side and into the return register at edge 4.
@@ -122,6 +121,13 @@ Read hit
 
 The latency is 6 against the cap of 7. Nothing in the hit path depends on the
 ordering queue or the scoreboard.
+
+One read a cycle goes to the banks, which is also the rate of the return path.
+A ready read whose bank is kept for an aged requester in its cycle, or which
+finds an older read waiting, joins an issue queue of 8 entries, and the oldest
+queued read goes first. New lookups stop two entries before the queue is full,
+so that ``tex_req_ready`` drops through the skid buffer rather than a read
+being lost.
 
 Read stall and replay
 ---------------------
@@ -142,15 +148,19 @@ that the read opened or joined at edge 2. The bypass therefore has to cover one
 broadcast, and no event can fall between the lookup and the insertion.
 
 A matching entry sets its woken flag. The ordering queue takes one woken entry
-at a time, reads its list one record a cycle (each link read gives the next
-tag) and hands each read to the lookup, where replays go ahead of new reads.
+at a time and reads its list one record a cycle (each link read gives the next
+tag). A replayed read that holds its slot is decided from the slot's entry
+without a lookup. If it is ready it goes straight to the issue stage, and
+otherwise it takes the lookup like a new read, ahead of new reads, with the
+bypass of the lookup path.
 
 Read miss
 ---------
 
-A read that finds no slot in cycle 2 allocates one from the free list when at
-least 4 slots are free, the fill queue has room, the version-table load queue
-has room and a scoreboard entry is free. The slot takes the tile, the read's
+A read that finds no slot in cycle 2 allocates one from the free list when
+enough slots are free (a few are kept back for registrations), the fill queue
+has room, the version-table load queue has room and a scoreboard entry is
+free. The slot takes the tile, the read's
 hold, and a fill request. The read sleeps under the fill entry of its tile. A
 read of a tile that a registration or another read allocated at edge 1, which
 its lookup could not see, takes that slot instead. If allocation is not
@@ -176,8 +186,8 @@ Registration
 A write accepted at edge 1 looks up its tile in cycle 2, so it finds the
 registration in force. ``rast_ready`` is registered and the registration of the
 next edge may already be on the port, so the ready leaves room for two more:
-pins at most 54 after this cycle, no tile at pending 62 or above, at least 5
-free slots and room in the fill queue.
+pins at most 54 after this cycle, no tile at pending 62 or above, and free
+slots and fill-queue room for both and for a read miss between them.
 
 Write and retire
 ----------------
@@ -209,7 +219,8 @@ Replacement
 
 Slots are freed in the background. Each cycle the tag store picks a candidate
 among the replaceable slots (not pinned, no read holding it, loaded, filled,
-not evicting), going round from a pointer. While fewer than ``FREE_TARGET`` (6)
+not evicting), clean tiles first, going round from the slot after the last one
+freed. While fewer than ``FREE_TARGET`` (6)
 slots are free, the candidate is checked again against the lookups of this
 cycle and then freed. Its tag is invalidated, its version entry is written back
 to the version table, a dirty tile is queued for eviction, and the slot goes to
