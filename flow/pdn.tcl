@@ -38,32 +38,51 @@ pdngen
 # Each stack's M6 pad takes two or three M6 tracks, and a macro has a supply
 # pin every 0.384 um, which would close two tracks in five over the banks to
 # the signals that cross them. Only every MACRO_STACK_STEP-th stack of each
-# strap is kept: a macro draws a few milliamperes, which one cut carries.
+# strap is kept: a macro draws a few milliamperes, which one cut carries. A
+# macro meets one strap of each net, and the vias and pads of a stack lie
+# within 0.1 um of each other in y.
+proc clusters {values} {
+    set groups {}
+    foreach value [lsort -integer -unique $values] {
+        if {[llength $groups] && $value - [lindex $groups end end] < 100} {
+            lset groups end [concat [lindex $groups end] $value]
+        } else {
+            lappend groups [list $value]
+        }
+    }
+    return $groups
+}
+proc cluster_of {value groups} {
+    set index 0
+    foreach group $groups {
+        if {$value in $group} { return $index }
+        incr index
+    }
+}
+
 set removed 0
 foreach inst [macros] {
     set box [$inst getBBox]
     foreach net {VDD VSS} {
-        set stacks [dict create]
+        set vias {}
         foreach sbox [[swire_of $net] getWires] {
-            if {![$sbox isVia]} continue
+            if {[$sbox getDX] > 1000 || [$sbox getDY] > 1000} continue
             set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
             set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
             if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-            dict lappend stacks $x [list $y $sbox]
+            lappend vias [list $x $y $sbox]
         }
-        dict for {x column} $stacks {
-            set rows [lsort -unique -integer [lmap entry $column { lindex $entry 0 }]]
-            foreach entry $column {
-                lassign $entry y sbox
-                if {[lsearch -exact $rows $y] % $MACRO_STACK_STEP} {
-                    odb::dbSBox_destroy $sbox
-                    incr removed
-                }
+        set rows [clusters [lmap via $vias { lindex $via 1 }]]
+        foreach via $vias {
+            lassign $via x y sbox
+            if {[cluster_of $y $rows] % $MACRO_STACK_STEP} {
+                odb::dbSBox_destroy $sbox
+                incr removed
             }
         }
     }
 }
-puts "$removed macro stack vias removed, one stack in $MACRO_STACK_STEP kept"
+puts "$removed vias and pads of macro stacks removed, one stack in $MACRO_STACK_STEP kept"
 
 # M6 STRAPS
 # pdngen keeps every rail's via stack some 0.7 um away from a wide M6 strap and
@@ -138,12 +157,13 @@ for {set index 0} {1} {incr index} {
 puts "[llength $straps] M6 straps in $pieces pieces"
 
 # The rail under a strap has a single V6 cut at each M7 strap of its net, right
-# where the strap's own via array goes: it is taken out first.
+# where the strap's own via array goes: it is taken out first. The pads of
+# that stack lie on the tracks, a little off the rail.
 set removed 0
 foreach strap $straps {
     lassign $strap net centre drawn
     foreach box [[swire_of $net] getWires] {
-        if {![$box isVia] || ([$box yMin] + [$box yMax]) / 2 != $centre} continue
+        if {![$box isVia] || abs(([$box yMin] + [$box yMax]) / 2 - $centre) > $half_width} continue
         set via [$box getTechVia]
         if {$via eq "NULL"} { set via [$box getBlockVia] }
         if {[[$via getBottomLayer] getName] ne "M6"} continue
