@@ -137,6 +137,12 @@ proc cut_chains {entries count clock} {
     return $chains
 }
 
+set first_stages {}
+foreach inst $flops {
+    if {[first_stage $inst [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]]} { lappend first_stages [$inst getName] }
+}
+puts "[llength $first_stages] first synchronizer stages, kept off the chain ends: [join $first_stages {, }]"
+
 set core_chains [cut_chains [dict get $domains $CORE_CLOCK_PORT] [expr {$SCAN_CHAINS - 1}] $CORE_CLOCK_PORT]
 set register_chain [cut_chains [dict get $domains $REGISTER_CLOCK_PORT] 1 $REGISTER_CLOCK_PORT]
 set chains [concat $core_chains $register_chain]
