@@ -105,8 +105,16 @@ module csr
   logic [COUNTERS-1:0]        counter_event;
   logic [COUNTERS-1:0][REG_DATA_W-1:0] counter;
 
-  assign counter_event = {overflow_event, eviction_event, fill_event, stall_event,
-                          registration_event, write_event, read_event};
+  // Events are registered first, because some start at a port handshake and the
+  // 32-bit increment would not fit behind the port budget.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counter_event <= '0;
+    end else begin
+      counter_event <= {overflow_event, eviction_event, fill_event, stall_event,
+                        registration_event, write_event, read_event};
+    end
+  end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic                  clear;
