@@ -21,7 +21,7 @@ module cache_bank
   input  logic [LANES-1:0]       write_mask,
   input  logic [QUAD_DATA_W-1:0] write_data,
   output logic                   write_grant,
-  output logic                   reserve_next,    // no read may be sent for the next cycle
+  output logic                   reserved,        // no read may be sent in this cycle
 
   // DATA OUT
   output logic [QUAD_DATA_W-1:0] read_data,
@@ -41,7 +41,7 @@ module cache_bank
   logic [2:0] grant;
   logic [2:0] aged;
   logic [2:0] age [3];
-  logic       reserved;
+  logic       reserve_next;
   logic [1:0] owner;
   logic [1:0] turn;
   logic [1:0] next_owner;

@@ -141,6 +141,8 @@ module dsfb
   logic [SLOT_W-1:0]      hold_add_slot;
   logic                   hold_release;
   logic [SLOT_W-1:0]      hold_release_slot;
+  logic                   hold_drop;
+  logic [SLOT_W-1:0]      hold_drop_slot;
 
   // allocation and replacement
   logic                   read_alloc;
@@ -149,7 +151,9 @@ module dsfb
   logic                   rast_alloc;
   logic [SLOT_W-1:0]      rast_alloc_slot;
   logic [6:0]             free_count;
+  logic [6:0]             free_count_next;
   logic [FQ_W:0]          fill_queue_count;
+  logic [FQ_W:0]          fill_queue_count_next;
   logic                   clean_evict_room;
   logic                   clean_fire;
   logic [SLOT_W-1:0]      clean_slot;
@@ -200,7 +204,7 @@ module dsfb
   // banks
   logic [BANKS-1:0]                  bank_read;
   logic [ROW_W-1:0]                  bank_read_row;
-  logic [BANKS-1:0]                  reserve_next;
+  logic [BANKS-1:0]                  bank_reserved;
   logic [BANKS-1:0]                  fill_request;
   logic [ROW_W-1:0]                  fill_row;
   logic [L2_DATA_W-1:0]              fill_beat;
@@ -247,6 +251,7 @@ module dsfb
   logic [QUAD_W-1:0]      park_quad;
   logic [SEQ_W-1:0]       park_version;
   logic                   park_held;
+  logic [SLOT_W-1:0]      park_slot;
   logic                   park_join;
   logic [TEX_ID_W-1:0]    park_join_tail;
   logic                   park_overflow;
@@ -256,6 +261,11 @@ module dsfb
   logic [QUAD_W-1:0]      replay_quad;
   logic [SEQ_W-1:0]       replay_version;
   logic                   replay_held;
+  logic [SLOT_W-1:0]      replay_slot;
+  logic [SLOT_W-1:0]      probe_slot;
+  logic                   probe_filled;
+  logic [SEQ_W-1:0]       probe_committed;
+  logic [PEND_W-1:0]      probe_pending;
   logic                   replay_from_overflow;
   logic                   replay_take;
   logic                   overflow_trigger;
@@ -301,8 +311,8 @@ module dsfb
     .load_slot        (rast_load_slot),
     .load_committed   (rast_load_committed),
     .room_next        (rast_room_next),
-    .free_count       (free_count),
-    .fill_queue_count (fill_queue_count),
+    .free_count_next  (free_count_next),
+    .fill_queue_count_next (fill_queue_count_next),
     .version_load_aged(load_aged),
     .table_committed  (table_committed),
     .reserved_error   (rast_reserved_error),
@@ -408,12 +418,15 @@ module dsfb
     .hold_add_slot        (hold_add_slot),
     .hold_release         (hold_release),
     .hold_release_slot    (hold_release_slot),
+    .hold_drop            (hold_drop),
+    .hold_drop_slot       (hold_drop_slot),
     .read_alloc           (read_alloc),
     .read_alloc_tile      (read_alloc_tile),
     .read_alloc_slot      (read_alloc_slot),
     .rast_alloc           (rast_alloc),
     .rast_alloc_slot      (rast_alloc_slot),
     .free_count           (free_count),
+    .free_count_next      (free_count_next),
     .clean_evict_room     (clean_evict_room),
     .clean_fire           (clean_fire),
     .clean_slot           (clean_slot),
@@ -444,6 +457,10 @@ module dsfb
     .check_loaded         (check_loaded),
     .check_filled         (check_filled),
     .check_committed      (check_committed),
+    .probe_slot           (probe_slot),
+    .probe_filled         (probe_filled),
+    .probe_committed      (probe_committed),
+    .probe_pending        (probe_pending),
     .filled_vector        (filled_vector),
     .loaded_vector        (loaded_vector),
     .evicting_vector      (evicting_vector),
@@ -466,6 +483,7 @@ module dsfb
     .alloc_b_slot         (rast_alloc_slot),
     .alloc_b_tile         (rast_lookup_tile),
     .fill_queue_count     (fill_queue_count),
+    .fill_queue_count_next(fill_queue_count_next),
     .clean_fire           (clean_fire),
     .clean_slot           (clean_slot),
     .clean_tile           (clean_tile),
@@ -568,7 +586,7 @@ module dsfb
       .write_mask    (write_mask[k]),
       .write_data    (write_data[k]),
       .write_grant   (write_grant[k]),
-      .reserve_next  (reserve_next[k]),
+      .reserved      (bank_reserved[k]),
       .read_data     (bank_read_data[k]),
       .read_return   (bank_read_return[k]),
       .evict_return  (bank_evict_return[k])
@@ -614,8 +632,13 @@ module dsfb
     .replay_quad          (replay_quad),
     .replay_version       (replay_version),
     .replay_held          (replay_held),
+    .replay_slot          (replay_slot),
     .replay_from_overflow (replay_from_overflow),
     .replay_take          (replay_take),
+    .probe_slot           (probe_slot),
+    .probe_filled         (probe_filled),
+    .probe_committed      (probe_committed),
+    .probe_pending        (probe_pending),
     .lookup_valid         (read_lookup_valid),
     .lookup_advance       (read_lookup_advance),
     .lookup_held          (read_lookup_held),
@@ -629,6 +652,8 @@ module dsfb
     .hold_add_slot        (hold_add_slot),
     .hold_release         (hold_release),
     .hold_release_slot    (hold_release_slot),
+    .hold_drop            (hold_drop),
+    .hold_drop_slot       (hold_drop_slot),
     .read_alloc           (read_alloc),
     .read_alloc_tile      (read_alloc_tile),
     .read_alloc_slot      (read_alloc_slot),
@@ -657,10 +682,11 @@ module dsfb
     .park_quad            (park_quad),
     .park_version         (park_version),
     .park_held            (park_held),
+    .park_slot            (park_slot),
     .park_join            (park_join),
     .park_join_tail       (park_join_tail),
     .park_overflow        (park_overflow),
-    .reserve_next         (reserve_next),
+    .bank_reserved        (bank_reserved),
     .bank_read            (bank_read),
     .bank_row             (bank_read_row),
     .return_data          (return_data),
@@ -711,6 +737,7 @@ module dsfb
     .park_quad            (park_quad),
     .park_version         (park_version),
     .park_held            (park_held),
+    .park_slot            (park_slot),
     .park_join            (park_join),
     .park_join_tail       (park_join_tail),
     .park_overflow        (park_overflow),
@@ -725,6 +752,7 @@ module dsfb
     .replay_quad          (replay_quad),
     .replay_version       (replay_version),
     .replay_held          (replay_held),
+    .replay_slot          (replay_slot),
     .replay_from_overflow (replay_from_overflow),
     .replay_take          (replay_take)
   );

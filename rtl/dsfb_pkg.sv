@@ -24,8 +24,8 @@ package dsfb_pkg;
   localparam int ROW_W     = 8;           // bank row = {slot, quad[3:2]}
 
   // QUEUES
-  localparam int WB_DEPTH  = 4;           // write buffer entries per bank
-  localparam int RQ_DEPTH  = 16;          // retire queue, accepted writes not yet retired
+  localparam int WB_DEPTH  = 6;           // write buffer entries per bank
+  localparam int RQ_DEPTH  = 32;          // retire queue, accepted writes not yet retired
   localparam int RQ_W      = $clog2(RQ_DEPTH);
   localparam int FQ_DEPTH  = 16;          // allocations waiting for their fill
   localparam int FQ_W      = $clog2(FQ_DEPTH);

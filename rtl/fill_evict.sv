@@ -15,6 +15,7 @@ module fill_evict
   input  logic [SLOT_W-1:0]      alloc_b_slot,
   input  logic [TILE_W-1:0]      alloc_b_tile,
   output logic [FQ_W:0]          fill_queue_count,
+  output logic [FQ_W:0]          fill_queue_count_next,
 
   // REPLACEMENTS
   input  logic                   clean_fire,
@@ -104,6 +105,9 @@ module fill_evict
     end
   end
 
+
+  assign fill_queue_count_next = fill_queue_count + (FQ_W+1)'(alloc_a_valid) + (FQ_W+1)'(alloc_b_valid)
+                                 - (FQ_W+1)'(fill_complete);
 
   // ============================================================
   // EVICTION QUEUE
@@ -315,8 +319,7 @@ module fill_evict
     end else begin
       fq_head              <= fq_head + FQ_W'(fill_complete);
       fq_tail              <= fq_tail + FQ_W'(alloc_a_valid) + FQ_W'(alloc_b_valid);
-      fill_queue_count     <= fill_queue_count + (FQ_W+1)'(alloc_a_valid) + (FQ_W+1)'(alloc_b_valid)
-                              - (FQ_W+1)'(fill_complete);
+      fill_queue_count     <= fill_queue_count_next;
       fill_broadcast_valid <= fill_complete;
     end
   end

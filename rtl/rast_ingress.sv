@@ -25,8 +25,8 @@ module rast_ingress
 
   // READY TERMS
   input  logic                room_next,          // pins and pending
-  input  logic [6:0]          free_count,
-  input  logic [FQ_W:0]       fill_queue_count,
+  input  logic [6:0]          free_count_next,
+  input  logic [FQ_W:0]       fill_queue_count_next,
   input  logic                version_load_aged,
 
   // VERSION TABLE
@@ -63,12 +63,13 @@ module rast_ingress
   // READY
   // Every registration taken is applied in its first cycle, so the ready for
   // the next edge must already leave room for the one now on the port. A free
-  // slot, fill queue room and the version-table read port are kept for both.
+  // slot and fill queue room are kept for both, and for a read miss between
+  // them, which may allocate only while four slots are free.
   logic ready_next;
 
   assign ready_next = init_done && room_next
-                      && (free_count >= 7'd5)
-                      && (fill_queue_count <= (FQ_W+1)'(FQ_DEPTH - 5))
+                      && (free_count_next >= 7'd3)
+                      && (fill_queue_count_next <= (FQ_W+1)'(FQ_DEPTH - 4))
                       && !version_load_aged;
 
   always_ff @(posedge clk) begin

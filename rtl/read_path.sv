@@ -24,8 +24,13 @@ module read_path
   input  logic [QUAD_W-1:0]      replay_quad,
   input  logic [SEQ_W-1:0]       replay_version,
   input  logic                   replay_held,
+  input  logic [SLOT_W-1:0]      replay_slot,
   input  logic                   replay_from_overflow,
   output logic                   replay_take,
+  output logic [SLOT_W-1:0]      probe_slot,
+  input  logic                   probe_filled,
+  input  logic [SEQ_W-1:0]       probe_committed,
+  input  logic [PEND_W-1:0]      probe_pending,
 
   // TAG STORE
   output logic                   lookup_valid,
@@ -41,6 +46,8 @@ module read_path
   output logic [SLOT_W-1:0]      hold_add_slot,
   output logic                   hold_release,
   output logic [SLOT_W-1:0]      hold_release_slot,
+  output logic                   hold_drop,
+  output logic [SLOT_W-1:0]      hold_drop_slot,
   output logic                   read_alloc,
   output logic [TILE_W-1:0]      read_alloc_tile,
   input  logic [SLOT_W-1:0]      read_alloc_slot,
@@ -75,12 +82,13 @@ module read_path
   output logic [QUAD_W-1:0]      park_quad,
   output logic [SEQ_W-1:0]       park_version,
   output logic                   park_held,
+  output logic [SLOT_W-1:0]      park_slot,
   output logic                   park_join,
   output logic [TEX_ID_W-1:0]    park_join_tail,
   output logic                   park_overflow,
 
   // BANKS
-  input  logic [BANKS-1:0]       reserve_next,
+  input  logic [BANKS-1:0]       bank_reserved,
   output logic [BANKS-1:0]       bank_read,
   output logic [ROW_W-1:0]       bank_row,
   input  logic [QUAD_DATA_W-1:0] return_data,
@@ -94,6 +102,11 @@ module read_path
   output logic [SEQ_W-1:0]       window_version,
   output logic                   busy
 );
+
+  // The issue queue takes up to two reads a cycle, so new lookups stop two
+  // entries before it is full.
+  localparam int IQ_DEPTH = 16;
+  localparam int IQ_W     = $clog2(IQ_DEPTH);
 
   // ============================================================
   // INPUT SKID
@@ -133,10 +146,61 @@ module read_path
   end
 
   // ============================================================
+  // REPLAY DECISION
+  // ============================================================
+  // A read that holds its slot is decided from the slot's entry, with no
+  // lookup. A ready one goes straight to the issue stage, the others take the
+  // lookup like new reads.
+  logic                rd_valid;
+  logic                rd_direct;
+  logic                rd_window;
+  logic [TEX_ID_W-1:0] rd_id;
+  logic [TILE_W-1:0]   rd_tile;
+  logic [QUAD_W-1:0]   rd_quad;
+  logic [SEQ_W-1:0]    rd_version;
+  logic                rd_held;
+  logic [SLOT_W-1:0]   rd_slot;
+  logic                rd_overflow;
+  logic                rd_take;
+  logic                rd_load;
+  logic [SEQ_W-1:0]    probe_distance;
+  logic                probe_waits;
+  logic [IQ_W:0]       issue_count;
+  logic                stall;
+
+  assign probe_slot     = replay_slot;
+  assign probe_distance = replay_version - probe_committed;
+  assign probe_waits    = (probe_distance != '0) && (probe_distance <= SEQ_W'(probe_pending));
+  assign rd_load        = replay_valid && (!rd_valid || rd_take);
+  assign replay_take    = rd_load;
+
+  always_ff @(posedge clk) begin
+    if (rd_load) begin
+      rd_id       <= replay_id;
+      rd_tile     <= replay_tile;
+      rd_quad     <= replay_quad;
+      rd_version  <= replay_version;
+      rd_held     <= replay_held;
+      rd_slot     <= replay_slot;
+      rd_overflow <= replay_from_overflow;
+      rd_direct   <= replay_held && probe_filled && !probe_waits;
+      rd_window   <= (probe_distance != '0) && (probe_distance <= SEQ_W'(512)) && !probe_waits;
+    end
+    if (!reset_n) begin
+      rd_valid <= 1'b0;
+    end else if (rd_load) begin
+      rd_valid <= 1'b1;
+    end else if (rd_take) begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+  // ============================================================
   // LOOKUP (P1)
   // ============================================================
-  // Replays take the lookup ahead of new reads. A read whose bank is kept for
-  // an aged requester in the next cycle waits here.
+  // Replays take the lookup ahead of new reads. New lookups stop while the
+  // issue queue is filling.
+  logic                lookup_replay;
   logic                src_valid;
   logic [TEX_ID_W-1:0] src_id;
   logic [TILE_W-1:0]   src_tile;
@@ -144,17 +208,17 @@ module read_path
   logic [SEQ_W-1:0]    src_version;
   logic                src_held;
   logic                src_overflow;
-  logic                stall;
   logic                advance;
+  logic                direct_take;
 
   always_comb begin
-    if (replay_valid) begin
-      src_id       = replay_id;
-      src_tile     = replay_tile;
-      src_quad     = replay_quad;
-      src_version  = replay_version;
-      src_held     = replay_held;
-      src_overflow = replay_from_overflow;
+    if (lookup_replay) begin
+      src_id       = rd_id;
+      src_tile     = rd_tile;
+      src_quad     = rd_quad;
+      src_version  = rd_version;
+      src_held     = rd_held;
+      src_overflow = rd_overflow;
     end else begin
       src_id       = skid_id[skid_head];
       src_tile     = skid_tile[skid_head];
@@ -165,11 +229,13 @@ module read_path
     end
   end
 
-  assign src_valid      = replay_valid || (skid_count != '0);
-  assign stall          = reserve_next[{src_quad[0], src_quad[1]}];
+  assign lookup_replay  = rd_valid && !rd_direct;
+  assign direct_take    = rd_valid && rd_direct && (issue_count <= (IQ_W+1)'(IQ_DEPTH - 2));
+  assign src_valid      = lookup_replay || (skid_count != '0);
+  assign stall          = issue_count >= (IQ_W+1)'(IQ_DEPTH - 2);
   assign advance        = src_valid && !stall;
-  assign replay_take    = replay_valid && !stall;
-  assign skid_pop       = !replay_valid && (skid_count != '0) && !stall;
+  assign rd_take        = (lookup_replay && !stall) || direct_take;
+  assign skid_pop       = !lookup_replay && (skid_count != '0) && !stall;
   assign lookup_valid   = src_valid;
   assign lookup_advance = advance;
   assign lookup_held    = src_held;
@@ -205,7 +271,7 @@ module read_path
       p2_tile      <= src_tile;
       p2_quad      <= src_quad;
       p2_version   <= src_version;
-      p2_replay    <= replay_valid;
+      p2_replay    <= lookup_replay;
       p2_overflow  <= src_overflow;
       p2_hit       <= lookup_hit;
       p2_slot      <= lookup_slot;
@@ -299,8 +365,8 @@ module read_path
   // reads the bank or moves to the overflow list.
   assign hold_add          = fresh && wait_fill && !overflow;
   assign hold_add_slot     = fresh_slot;
-  assign hold_release      = p2_valid && p2_hit && (issue || overflow);
-  assign hold_release_slot = p2_slot;
+  assign hold_drop         = p2_valid && p2_hit && overflow;
+  assign hold_drop_slot    = p2_slot;
 
   assign park_valid     = waits || allocate || overflow;
   assign park_id        = p2_id;
@@ -308,6 +374,7 @@ module read_path
   assign park_quad      = p2_quad;
   assign park_version   = p2_version;
   assign park_held      = !overflow;
+  assign park_slot      = allocate ? read_alloc_slot : slot;
   assign park_join      = sb_join;
   assign park_join_tail = sb_match_tail;
   assign park_overflow  = overflow;
@@ -315,20 +382,103 @@ module read_path
   assign stall_event    = park_valid && !p2_replay;
   assign overflow_event = overflow && !p2_overflow;
 
+  // ============================================================
+  // ISSUE
+  // ============================================================
+  // One read a cycle goes to the banks, which is also the rate of the return
+  // path. The oldest read in the issue queue goes first. A read that cannot go
+  // in its cycle, because another read goes or its bank is kept for an aged
+  // requester, joins the queue.
+  logic [TEX_ID_W-1:0] iq_id   [IQ_DEPTH];
+  logic [SLOT_W-1:0]   iq_slot [IQ_DEPTH];
+  logic [QUAD_W-1:0]   iq_quad [IQ_DEPTH];
+  logic [IQ_W-1:0]     iq_head;
+  logic [IQ_W-1:0]     iq_tail;
+
+  logic [1:0]          head_bank;
+  logic [1:0]          p2_bank;
+  logic [1:0]          direct_bank;
+  logic                head_go;
+  logic                p2_go;
+  logic                direct_go;
+  logic                p2_push;
+  logic                direct_push;
+  logic [TEX_ID_W-1:0] issue_id;
+  logic [SLOT_W-1:0]   issue_slot;
+  logic [QUAD_W-1:0]   issue_quad;
+  logic                issue_valid;
+
+  assign head_bank   = {iq_quad[iq_head][0], iq_quad[iq_head][1]};
+  assign p2_bank     = {p2_quad[0], p2_quad[1]};
+  assign direct_bank = {rd_quad[0], rd_quad[1]};
+  assign head_go     = (issue_count != '0) && !bank_reserved[head_bank];
+  assign p2_go       = issue && !head_go && !bank_reserved[p2_bank];
+  assign direct_go   = direct_take && !head_go && !p2_go && !bank_reserved[direct_bank];
+  assign p2_push     = issue && !p2_go;
+  assign direct_push = direct_take && !direct_go;
+  assign issue_valid = head_go || p2_go || direct_go;
+
   always_comb begin
-    bank_read = '0;
-    bank_read[{p2_quad[0], p2_quad[1]}] = issue;
+    if (head_go) begin
+      issue_id   = iq_id[iq_head];
+      issue_slot = iq_slot[iq_head];
+      issue_quad = iq_quad[iq_head];
+    end else if (p2_go) begin
+      issue_id   = p2_id;
+      issue_slot = p2_slot;
+      issue_quad = p2_quad;
+    end else begin
+      issue_id   = rd_id;
+      issue_slot = rd_slot;
+      issue_quad = rd_quad;
+    end
   end
 
-  assign bank_row = {slot, p2_quad[3:2]};
+  always_ff @(posedge clk) begin
+    if (p2_push) begin
+      iq_id[iq_tail]   <= p2_id;
+      iq_slot[iq_tail] <= p2_slot;
+      iq_quad[iq_tail] <= p2_quad;
+    end
+    if (direct_push) begin
+      iq_id[iq_tail + IQ_W'(p2_push)]   <= rd_id;
+      iq_slot[iq_tail + IQ_W'(p2_push)] <= rd_slot;
+      iq_quad[iq_tail + IQ_W'(p2_push)] <= rd_quad;
+    end
+    if (!reset_n) begin
+      iq_head     <= '0;
+      iq_tail     <= '0;
+      issue_count <= '0;
+    end else begin
+      iq_head     <= iq_head + IQ_W'(head_go);
+      iq_tail     <= iq_tail + IQ_W'(p2_push) + IQ_W'(direct_push);
+      issue_count <= issue_count + (IQ_W+1)'(p2_push) + (IQ_W+1)'(direct_push) - (IQ_W+1)'(head_go);
+    end
+  end
+
+  always_comb begin
+    bank_read = '0;
+    bank_read[{issue_quad[0], issue_quad[1]}] = issue_valid;
+  end
+
+  assign bank_row          = {issue_slot, issue_quad[3:2]};
+  assign hold_release      = issue_valid;
+  assign hold_release_slot = issue_slot;
 
   always_ff @(posedge clk) begin
-    window_tile    <= p2_tile;
-    window_version <= p2_version;
+    // A read decided in the lookup pipeline and one decided on replay can
+    // both be window errors in one cycle, and the first is recorded.
+    if (issue && !ready) begin
+      window_tile    <= p2_tile;
+      window_version <= p2_version;
+    end else begin
+      window_tile    <= rd_tile;
+      window_version <= rd_version;
+    end
     if (!reset_n) begin
       window_error <= 1'b0;
     end else begin
-      window_error <= issue && !ready;
+      window_error <= (issue && !ready) || (direct_take && rd_window);
     end
   end
 
@@ -346,7 +496,7 @@ module read_path
   logic [QUAD_DATA_W-1:0] return_3_data;
 
   always_ff @(posedge clk) begin
-    return_1_id   <= p2_id;
+    return_1_id   <= issue_id;
     return_2_id   <= return_1_id;
     return_3_id   <= return_2_id;
     return_3_data <= return_data;
@@ -358,7 +508,7 @@ module read_path
       return_3_valid <= 1'b0;
       tex_rsp_valid  <= 1'b0;
     end else begin
-      return_1_valid <= issue;
+      return_1_valid <= issue_valid;
       return_2_valid <= return_1_valid;
       return_3_valid <= return_2_valid;
       tex_rsp_valid  <= return_3_valid;
@@ -382,6 +532,7 @@ module read_path
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(p2_valid && p2_replay && !p2_overflow && !p2_hit));
+      assert (issue_count + (IQ_W+1)'(p2_push) + (IQ_W+1)'(direct_push) - (IQ_W+1)'(head_go) <= (IQ_W+1)'(IQ_DEPTH));
     end
   end
 

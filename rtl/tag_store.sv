@@ -39,12 +39,15 @@ module tag_store
   input  logic [SLOT_W-1:0]   hold_add_slot,
   input  logic                hold_release,
   input  logic [SLOT_W-1:0]   hold_release_slot,
+  input  logic                hold_drop,
+  input  logic [SLOT_W-1:0]   hold_drop_slot,
   input  logic                read_alloc,
   input  logic [TILE_W-1:0]   read_alloc_tile,
   output logic [SLOT_W-1:0]   read_alloc_slot,
   output logic                rast_alloc,
   output logic [SLOT_W-1:0]   rast_alloc_slot,
   output logic [6:0]          free_count,
+  output logic [6:0]          free_count_next,
 
   // BACKGROUND REPLACEMENT
   input  logic                clean_evict_room,
@@ -83,6 +86,12 @@ module tag_store
   output logic                check_loaded,
   output logic                check_filled,
   output logic [SEQ_W-1:0]    check_committed,
+
+  // REPLAY PROBE
+  input  logic [SLOT_W-1:0]   probe_slot,
+  output logic                probe_filled,
+  output logic [SEQ_W-1:0]    probe_committed,
+  output logic [PEND_W-1:0]   probe_pending,
 
   // STATE VECTORS AND READY TERMS
   output logic [SLOTS-1:0]    filled_vector,
@@ -225,29 +234,38 @@ module tag_store
   assign clean_fire      = candidate_valid && replaceable[candidate_slot] && !candidate_conflict
                            && (free_count < 7'(FREE_TARGET)) && (!clean_dirty || clean_evict_room);
 
+  // Clean tiles are taken first, since they need no write-back. Within each
+  // kind the search starts after the last slot freed.
   logic [SLOTS-1:0]  candidate_vector;
-  logic [SLOTS-1:0]  candidate_upper;
+  logic [SLOTS-1:0]  clean_vector;
   logic              next_candidate_valid;
   logic [SLOT_W-1:0] next_candidate_slot;
+  logic [SLOT_W-1:0] clean_candidate_slot;
+  logic [SLOT_W-1:0] any_candidate_slot;
+
+  function automatic logic [SLOT_W-1:0] first_from(input logic [SLOTS-1:0] vector, input logic [SLOT_W-1:0] start);
+    logic [SLOT_W-1:0] pick;
+    pick = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (vector[s]) begin
+        pick = SLOT_W'(s);
+      end
+    end
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (vector[s] && (SLOT_W'(s) >= start)) begin
+        pick = SLOT_W'(s);
+      end
+    end
+    return pick;
+  endfunction
 
   always_comb begin
-    candidate_vector = replaceable & ~flush_exclude;
-    candidate_upper  = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      candidate_upper[s] = candidate_vector[s] && (SLOT_W'(s) >= clean_pointer);
-    end
+    candidate_vector     = replaceable & ~flush_exclude;
+    clean_vector         = candidate_vector & ~dirty;
+    clean_candidate_slot = first_from(clean_vector, clean_pointer);
+    any_candidate_slot   = first_from(candidate_vector, clean_pointer);
     next_candidate_valid = |candidate_vector;
-    next_candidate_slot  = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (candidate_vector[s]) begin
-        next_candidate_slot = SLOT_W'(s);
-      end
-    end
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (candidate_upper[s]) begin
-        next_candidate_slot = SLOT_W'(s);
-      end
-    end
+    next_candidate_slot  = (|clean_vector) ? clean_candidate_slot : any_candidate_slot;
   end
 
   // RETIRE SEQUENCE
@@ -262,6 +280,9 @@ module tag_store
   assign check_loaded      = loaded[check_slot];
   assign check_filled      = filled[check_slot];
   assign check_committed   = committed[check_slot];
+  assign probe_filled      = filled[probe_slot];
+  assign probe_committed   = committed[probe_slot];
+  assign probe_pending     = pending[probe_slot];
 
   // NEXT STATE OF THE COUNTS
   logic [SLOTS-1:0]  rast_here;
@@ -273,6 +294,7 @@ module tag_store
   logic [SLOTS-1:0]  hold_up;
   logic [SLOTS-1:0]  hold_again;
   logic [SLOTS-1:0]  hold_down;
+  logic [SLOTS-1:0]  hold_dropped;
   logic [PEND_W-1:0] pending_next [SLOTS];
   logic [SLOTS-1:0]  pending_high_next;
   logic [SLOTS-1:0]  pending_nonzero_next;
@@ -288,12 +310,13 @@ module tag_store
       hold_up[s]         = read_advance && !read_held && read_match[s];
       hold_again[s]      = hold_add && (hold_add_slot == SLOT_W'(s));
       hold_down[s]       = hold_release && (hold_release_slot == SLOT_W'(s));
+      hold_dropped[s]    = hold_drop && (hold_drop_slot == SLOT_W'(s));
       if (read_alloc_here[s] || rast_alloc_here[s]) begin
         pending_next[s] = rast_here[s] || rast_alloc_here[s] ? PEND_W'(1) : '0;
       end else begin
         pending_next[s] = pending[s] + PEND_W'(rast_here[s]) - PEND_W'(retire_here[s]);
       end
-      pending_high_next[s]    = valid[s] && (pending_next[s] >= PEND_W'(62));
+      pending_high_next[s]    = valid[s] && (pending_next[s] >= PEND_W'(61));
       pending_nonzero_next[s] = pending_next[s] != '0;
     end
   end
@@ -314,7 +337,8 @@ module tag_store
   // FREE POOL COUNT
   logic [6:0] free_pops;
 
-  assign free_pops = 7'(read_alloc) + 7'(rast_alloc);
+  assign free_pops       = 7'(read_alloc) + 7'(rast_alloc);
+  assign free_count_next = free_count - free_pops + 7'(clean_fire);
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
@@ -326,7 +350,8 @@ module tag_store
         hold[s]     <= HOLD_W'(read_alloc_here[s]);
       end else begin
         inflight[s] <= inflight[s] + PEND_W'(write_here[s]) - PEND_W'(retire_here[s]);
-        hold[s]     <= hold[s] + HOLD_W'(hold_up[s]) + HOLD_W'(hold_again[s]) - HOLD_W'(hold_down[s]);
+        hold[s]     <= hold[s] + HOLD_W'(hold_up[s]) + HOLD_W'(hold_again[s])
+                       - HOLD_W'(hold_down[s]) - HOLD_W'(hold_dropped[s]);
       end
       if (retire_here[s]) begin
         committed[s] <= retire_seq;
@@ -394,7 +419,7 @@ module tag_store
         free_tail <= free_tail + SLOT_W'(1);
       end
       free_head  <= free_head + SLOT_W'(free_pops);
-      free_count <= free_count - free_pops + 7'(clean_fire);
+      free_count <= free_count_next;
     end
   end
 
@@ -422,7 +447,9 @@ module tag_store
     if (reset_n) begin
       assert (!(rast_valid && rast_hit && (rast_hit_pending == '1)));
       assert (!(retire_fire && (pending[retire_slot] == '0)));
+      assert (!(retire_fire && !filled[retire_slot]));
       assert (!(hold_release && (hold[hold_release_slot] == '0)));
+      assert (!(hold_drop && (hold[hold_drop_slot] == '0)));
       assert (free_count >= free_pops);
       assert (pinned_count <= (SLOT_W+1)'(WRITER_SLOTS));
     end

@@ -62,9 +62,18 @@ module wake_scoreboard
   end
 
   // PICKS
-  logic [SB_W-1:0] match_index;
-  logic [SB_W-1:0] free_index;
-  logic [SB_W-1:0] woken_index;
+  // Woken entries are taken in turn from the one after the last taken, so an
+  // entry cannot be passed over for ever while others keep waking. The pick
+  // is registered and stays valid until taken, since only a take clears a
+  // woken entry.
+  logic [SB_W-1:0]     match_index;
+  logic [SB_W-1:0]     free_index;
+  logic                pick_valid;
+  logic [SB_W-1:0]     woken_index;
+  logic [SB_DEPTH-1:0] woken_left;
+  logic [SB_DEPTH-1:0] woken_upper;
+  logic                next_pick_valid;
+  logic [SB_W-1:0]     next_pick;
 
   always_comb begin
     match_valid = |match;
@@ -76,17 +85,50 @@ module wake_scoreboard
     end
     free_valid  = |free;
     free_index  = '0;
-    woken_valid = |woken;
-    woken_index = '0;
     for (int e = SB_DEPTH - 1; e >= 0; e--) begin
       if (free[e]) begin
         free_index = SB_W'(e);
       end
-      if (woken[e]) begin
-        woken_index = SB_W'(e);
+    end
+  end
+
+  always_comb begin
+    woken_left = woken;
+    if (woken_take) begin
+      woken_left[woken_index] = 1'b0;
+    end
+    woken_left  = woken_left | wake;
+    woken_upper = '0;
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      woken_upper[e] = woken_left[e] && (SB_W'(e) > woken_index);
+    end
+    next_pick_valid = |woken_left;
+    next_pick       = '0;
+    for (int e = SB_DEPTH - 1; e >= 0; e--) begin
+      if (woken_left[e]) begin
+        next_pick = SB_W'(e);
+      end
+    end
+    for (int e = SB_DEPTH - 1; e >= 0; e--) begin
+      if (woken_upper[e]) begin
+        next_pick = SB_W'(e);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_valid  <= 1'b0;
+      woken_index <= '0;
+    end else begin
+      pick_valid <= next_pick_valid;
+      if (woken_take || !pick_valid) begin
+        woken_index <= next_pick;
+      end
+    end
+  end
+
+  assign woken_valid = pick_valid;
 
   assign woken_head = entry_head[woken_index];
   assign woken_tail = entry_tail[woken_index];

@@ -48,7 +48,9 @@ module write_path
   logic [RQ_W:0]     rq_count;
   logic [RQ_W-1:0]   landed_index [BANKS];
 
-  assign retire_fire = (rq_count != '0) && landed[rq_head];
+  // A write with no sample to change skips the banks but still retires only
+  // after its tile's fill, when committed has been loaded.
+  assign retire_fire = (rq_count != '0) && landed[rq_head] && filled_vector[retire_queue_slot[rq_head]];
   assign retire_slot = retire_queue_slot[rq_head];
 
   always_ff @(posedge clk) begin
@@ -58,7 +60,6 @@ module write_path
     end
     for (int i = 0; i < RQ_DEPTH; i++) begin
       if (push_valid && (rq_tail == RQ_W'(i))) begin
-        // A write with no sample to change needs no bank cycle.
         landed[i] <= push_mask == '0;
       end
       for (int k = 0; k < BANKS; k++) begin
@@ -143,8 +144,12 @@ module write_path
         tail        <= '0;
         count <= '0;
       end else begin
-        head        <= head + WB_W'(bank_grant[k]);
-        tail        <= tail + WB_W'(push_here);
+        if (bank_grant[k]) begin
+          head <= (head == WB_W'(WB_DEPTH - 1)) ? '0 : head + WB_W'(1);
+        end
+        if (push_here) begin
+          tail <= (tail == WB_W'(WB_DEPTH - 1)) ? '0 : tail + WB_W'(1);
+        end
         count <= count + (WB_W+1)'(push_here) - (WB_W+1)'(bank_grant[k]);
       end
     end
@@ -156,13 +161,14 @@ module write_path
     assign bank_mask[k]    = entry_mask[head];
     assign bank_data[k]    = entry_data[head];
     assign landed_index[k] = entry_index[head];
-    assign room[k]         = (count + (WB_W+1)'(push_here)) <= (WB_W+1)'(WB_DEPTH - 2);
+    assign room[k]         = (count + (WB_W+1)'(push_here) - (WB_W+1)'(bank_grant[k])) <= (WB_W+1)'(WB_DEPTH - 2);
   end
 
   // READY TERM
   // Room is kept for the write now checked and the one that may arrive at
   // the next edge.
-  assign room_next = (&room) && ((rq_count + (RQ_W+1)'(push_valid)) <= (RQ_W+1)'(RQ_DEPTH - 2));
+  assign room_next = (&room)
+                     && ((rq_count + (RQ_W+1)'(push_valid) - (RQ_W+1)'(retire_fire)) <= (RQ_W+1)'(RQ_DEPTH - 2));
 
   always_comb begin
     busy = rq_count != '0;
