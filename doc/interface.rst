@@ -771,8 +771,8 @@ its read is returned.
 Counters
 --------
 
-Every counter is 32 bits and wraps. A write of any value clears it. An event in
-the core cycle of the clear is not counted. A counter counts its event within 16
+Every counter is 32 bits and wraps. A write of any value clears it. An event
+whose increment falls in the core cycle of the clear is not counted. A counter counts its event within 16
 clk cycles of it, and for READS, WRITES, REGISTRATIONS, FILLS and EVICTIONS the
 event is the port transfer named in the table.
 

@@ -210,7 +210,9 @@ Write and retire
    at the end of that cycle, and the broadcast is registered at the same edge.
 
 A write with ``be_mask`` = 0 is marked landed as it enters the retire queue and
-retires in its turn without a bank cycle. The fastest write is granted in cycle
+takes no bank cycle. Like every write it retires only once its tile's fill is
+complete, because before that the slot may not yet hold the committed version
+that the retire moves on. The fastest write is granted in cycle
 2 and retires in cycle 3. A read that sees that retire can reach the bank in
 cycle 3 at the earliest, after the macro write at edge 3.
 
