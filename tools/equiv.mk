@@ -1,5 +1,7 @@
 # EQUIVALENCE
 
+SYNTH_DIR ?= build/synth
+
 # The netlist to prove against the RTL, and the synthesis stages that guide the proof
 EQUIV_NETLIST ?= $(SYNTH_DIR)/dsfb.v
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
@@ -7,6 +9,7 @@ EQUIV_DIR ?= build/equiv
 EQUIV_LIBS ?= $(SYNTH_LIBS)
 EQUIV_THREADS ?= $(or $(THREADS),4)
 EQUIV_WALL_S ?= 3600
+EQUIV_GOLDEN_X ?= dont_care
 
 EQUIV_EMPTY :=
 EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
@@ -14,7 +17,9 @@ EQUIV_COMMA := ,
 EQUIV_LIB_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
 # Two clocks, so the glitch and crossing rule is off. Scan is held in its
-# functional state, and the scan outputs are taken off both designs.
+# functional state, and the scan outputs are taken off both designs. The
+# reference has x where the RTL reads past the end of an array, which the
+# netlist may fill with any value, so an x of the reference is a don't-care.
 define EQUIV_JOB
 input_paths:
   - ['in/dsfb_ref.v', 'in/dsfb_ref.v.boxes']
@@ -23,7 +28,7 @@ verilog_design1_top: 'dsfb'
 verilog_design2_top: 'dsfb'
 liberty_files: [$(EQUIV_LIB_LIST)]
 mode: replace
-golden_x: free
+golden_x: $(EQUIV_GOLDEN_X)
 coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
