@@ -26,7 +26,26 @@ help:
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 signoff-early: $(BUILD)/flow/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
+
+# CI
+# Each step runs even when an earlier one fails, so one CI run shows every miss.
+CI_STEPS := lint check-stack-cases signoff-function place equiv-placed signoff-early
+
+.PHONY: test lint-ci equiv-placed
+test:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+equiv-placed: $(BUILD)/flow/placed.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/flow/placed.v
