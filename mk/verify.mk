@@ -1,4 +1,4 @@
-# SCAN SHIFT CHECK
+# SCAN SHIFT AND RESET CHECKS
 # The simulator's command line (four_state_run) comes from tools/sim.mk.
 
 # Seconds that one simulation may take
@@ -87,3 +87,79 @@ scan-shift-selftest: $(CELL_MODELS)
 	  done; \
 	done
 	@echo "SCAN SHIFT SELFTEST PASS: $(words $(SCAN_CASES)) of $(words $(SCAN_CASES)) damaged netlists rejected"
+
+# RESET X CHECK
+# Both resets are held for their minimum lengths, read in cycles from the
+# table of minimum lengths in the specification.
+XCHECK_DIR := build/xcheck
+XCHECK_RUN ?= $(XCHECK_DIR)/run
+XCHECK_SEED ?= 1
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_SPEC := doc/interface.rst
+XCHECK_CASES := $(basename $(notdir $(wildcard tests/cases/xcheck/*.patch)))
+XCHECK_DESIGN = $(if $(NETLIST),$(GATE_MODELS) $(NETLIST),$(XCHECK_RTL) $(MODEL_FILES) tb/scan/clock_gates.sv)
+
+# $(call minimum_reset,PORT,CLOCK)
+minimum_reset = awk '/^Minimum lengths/ { table = 1 } \
+  table && $$1 == "*" && $$2 == "-" && $$3 == "``$(1)``" && NF == 3 { \
+    getline; if ($$1 == "-" && $$3 == "``$(2)``" && $$4 == "cycles") print $$2; exit }' $(XCHECK_SPEC)
+
+.PHONY: xcheck xcheck-selftest
+
+xcheck: $(if $(NETLIST),$(CELL_MODELS))
+	@core_cycles=$$($(call minimum_reset,rst_n,clk) || true); \
+	reg_cycles=$$($(call minimum_reset,reg_rst_n,reg_clk) || true); \
+	if [ -z "$$core_cycles" ] || [ -z "$$reg_cycles" ]; then \
+	  echo "XCHECK FAIL: no minimum reset lengths in cycles in $(XCHECK_SPEC)"; exit 1; \
+	fi; \
+	for file in $(XCHECK_DESIGN); do \
+	  test -s $$file || { echo "XCHECK FAIL: $$file is missing"; exit 1; }; \
+	done; \
+	rm -rf $(XCHECK_RUN) && mkdir -p $(XCHECK_RUN); \
+	printf '%s\n' $(XCHECK_DESIGN) tb/xcheck/xcheck_tb.sv > $(XCHECK_RUN)/files.f; \
+	echo "$(or $(NETLIST),RTL) from x: rst_n low $$core_cycles clk cycles, reg_rst_n low $$reg_cycles reg_clk cycles"; \
+	start=$$(date +%s); \
+	status=0; \
+	plusargs="+core_reset_cycles=$$core_cycles +reg_reset_cycles=$$reg_cycles +seed=$(XCHECK_SEED)"; \
+	timeout $(VERIFY_TIMEOUT) \
+	  $(call four_state_run,$(XCHECK_RUN)/files.f,xcheck_tb,$(XCHECK_SEED),$(XCHECK_RUN)/sim.log,$$plusargs) \
+	  || status=$$?; \
+	grep -E '^ERROR' $(XCHECK_RUN)/sim.log | head -12 || true; \
+	grep -E '^(unknown|checked|UNKNOWNS )' $(XCHECK_RUN)/sim.log || true; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then \
+	  echo "XCHECK FAIL: the simulation ran out of its $(VERIFY_TIMEOUT) s"; exit 1; \
+	fi; \
+	if ! grep -q '^UNKNOWNS ' $(XCHECK_RUN)/sim.log; then \
+	  tail -20 $(XCHECK_RUN)/sim.log; \
+	  echo "XCHECK FAIL: the simulation stopped with status $$status and no result ($(XCHECK_RUN)/sim.log)"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^UNKNOWNS PASS' $(XCHECK_RUN)/sim.log; then \
+	  echo "XCHECK FAIL: $(or $(NETLIST),RTL), seed $(XCHECK_SEED), simulation status $$status ($$seconds s)"; exit 1; \
+	fi; \
+	echo "XCHECK PASS: $(or $(NETLIST),RTL), seed $(XCHECK_SEED), no unknown control output after reset ($$seconds s)"
+
+# Each case is a patch to a copy of the RTL. Its lines "expected: TEXT" ahead
+# of the diff name what the rejection must print.
+xcheck-selftest:
+	@test -n "$(XCHECK_CASES)" || { echo "XCHECK SELFTEST FAIL: no cases in tests/cases/xcheck"; exit 1; }
+	@for name in $(XCHECK_CASES); do \
+	  case=tests/cases/xcheck/$$name.patch; \
+	  folder=$(XCHECK_DIR)/cases/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  cp --parents $(XCHECK_RTL) $$folder/; \
+	  patch -s -d $$folder -p1 < $$case \
+	    || { echo "XCHECK SELFTEST FAIL: $$name no longer applies to the RTL"; exit 1; }; \
+	  if $(MAKE) --no-print-directory xcheck NETLIST= XCHECK_RTL="$(addprefix $$folder/,$(XCHECK_RTL))" \
+	      XCHECK_RUN=$$folder/run > $$folder/check.log 2>&1; then \
+	    echo "XCHECK SELFTEST FAIL: the check passed $$name"; exit 1; \
+	  fi; \
+	  grep -q '^XCHECK FAIL' $$folder/check.log \
+	    || { tail -5 $$folder/check.log; echo "XCHECK SELFTEST FAIL: $$name gave no verdict"; exit 1; }; \
+	  sed -n 's/^expected: //p' $$case | while IFS= read -r line; do \
+	    grep -qF -- "$$line" $$folder/check.log \
+	      || { echo "XCHECK SELFTEST FAIL: $$name did not print '$$line' ($$folder/check.log)"; exit 1; }; \
+	    echo "rejected $$name: $$line"; \
+	  done; \
+	done
+	@echo "XCHECK SELFTEST PASS: $(words $(XCHECK_CASES)) of $(words $(XCHECK_CASES)) damaged designs rejected"
