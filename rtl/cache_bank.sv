@@ -37,18 +37,19 @@ module cache_bank
   // Reads have the bank first. A fill beat, eviction read or write that has
   // waited 4 cycles, or a full write buffer, is given the next cycle, and the
   // aged requesters take turns.
-  logic [2:0] request;
-  logic [2:0] grant;
-  logic [2:0] aged;
+  logic [3:0] request;                            // padded to the owner code range
+  logic [3:0] grant;
+  logic [3:0] aged;
   logic [2:0] age [3];
   logic       reserve_next;
   logic [1:0] owner;
   logic [1:0] turn;
   logic [1:0] next_owner;
 
-  assign request = {write_request, evict_request, fill_request};
+  assign request = {1'b0, write_request, evict_request, fill_request};
 
   always_comb begin
+    aged = '0;
     for (int i = 0; i < 3; i++) begin
       aged[i] = request[i] && (age[i] >= 3'd3);
     end
@@ -56,7 +57,7 @@ module cache_bank
     reserve_next = |aged;
     next_owner = 2'(FILL);
     for (int step = 2; step >= 0; step--) begin
-      if (aged[(int'(turn) + step) % 3]) begin
+      if (aged[2'((int'(turn) + step) % 3)]) begin
         next_owner = 2'((int'(turn) + step) % 3);
       end
     end

@@ -103,7 +103,7 @@ module csr
 
   // COUNTERS
   logic [COUNTERS-1:0]        counter_event;
-  logic [COUNTERS-1:0][REG_DATA_W-1:0] counter;
+  logic [7:0][REG_DATA_W-1:0] counter;               // padded to the eight counter addresses
 
   // Events are registered first, because some start at a port handshake and the
   // 32-bit increment would not fit behind the port budget.
@@ -141,6 +141,8 @@ module csr
 
     assign counter[i] = count;
   end
+
+  assign counter[7] = '0;
 
   // READ MUX
   logic                  idle_registered;

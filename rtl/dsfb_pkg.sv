@@ -27,7 +27,7 @@ package dsfb_pkg;
   localparam int WB_DEPTH  = 6;           // write buffer entries per bank
   localparam int RQ_DEPTH  = 32;          // retire queue, accepted writes not yet retired
   localparam int RQ_W      = $clog2(RQ_DEPTH);
-  localparam int FQ_DEPTH  = 16;          // allocations waiting for their fill
+  localparam int FQ_DEPTH  = 32;          // allocations waiting for their fill
   localparam int FQ_W      = $clog2(FQ_DEPTH);
   localparam int EQ_DEPTH  = 4;           // evictions queued behind the active one
   localparam int FREE_TARGET = 6;         // free slots the background replacement keeps ready

@@ -93,6 +93,7 @@ module fill_evict
   logic [FQ_W-1:0]   fq_tail;
   logic [FQ_W:0]     unrequested;
   logic [2:0]        receive_beat;
+  logic              fill_complete;                 // the last beat of the oldest fill has gone to the banks
 
   always_ff @(posedge clk) begin
     if (alloc_a_valid) begin
@@ -203,9 +204,11 @@ module fill_evict
   // ============================================================
   // FILL BEATS
   // ============================================================
-  logic [FB_DEPTH-1:0][L2_DATA_W-1:0] fb_data;
-  logic [FB_DEPTH-1:0][SLOT_W-1:0]    fb_slot;
-  logic [FB_DEPTH-1:0][2:0]           fb_beat;
+  // The entry arrays are padded to four so that every head value selects a
+  // defined entry.
+  logic [3:0][L2_DATA_W-1:0] fb_data;
+  logic [3:0][SLOT_W-1:0]    fb_slot;
+  logic [3:0][2:0]           fb_beat;
   logic [1:0]           fb_head;
   logic [1:0]           fb_tail;
   logic [1:0]           fb_count;
@@ -213,7 +216,6 @@ module fill_evict
   logic                 fb_pop;
   logic                 low_done;
   logic                 high_done;
-  logic                 fill_complete;
 
   assign fb_push = l2_fill_valid && l2_fill_ready;
 
@@ -240,6 +242,10 @@ module fill_evict
     assign fb_slot[e] = slot;
     assign fb_beat[e] = beat;
   end
+
+  assign fb_data[3] = '0;
+  assign fb_slot[3] = '0;
+  assign fb_beat[3] = '0;
 
   // HEAD BEAT TO ITS TWO BANKS
   // Beats wait while the victim of their slot is still being read out, and
@@ -344,7 +350,7 @@ module fill_evict
   logic [1:0]             evict_high_bank;
   logic                   evict_low_grant;
   logic                   evict_high_grant;
-  logic                   issue_begin;
+  logic                   requesting;
   logic                   issue_end;
   logic                   out_load;
   logic                   out_take;
@@ -354,13 +360,13 @@ module fill_evict
   assign evict_row        = {active_slot, issue_beat[2:1]};
   assign evict_low_grant  = evict_grant[evict_low_bank];
   assign evict_high_grant = evict_grant[evict_high_bank];
-  assign issue_begin      = active_valid && !issuing && !issue_beat[3] && !claimed[issue_beat[0]];
-  assign issue_end        = issuing && (issue_low_done || evict_low_grant) && (issue_high_done || evict_high_grant);
+  assign requesting       = active_valid && !issue_beat[3] && (issuing || !claimed[issue_beat[0]]);
+  assign issue_end        = requesting && (issue_low_done || evict_low_grant) && (issue_high_done || evict_high_grant);
 
   always_comb begin
     evict_request = '0;
-    evict_request[evict_low_bank]  = issuing && !issue_low_done;
-    evict_request[evict_high_bank] = issuing && !issue_high_done;
+    evict_request[evict_low_bank]  = requesting && !issue_low_done;
+    evict_request[evict_high_bank] = requesting && !issue_high_done;
   end
 
   assign evict_read_done      = issue_end && (issue_beat[2:0] == 3'd7);
@@ -453,7 +459,7 @@ module fill_evict
         active_valid <= 1'b0;
       end
 
-      if (issue_begin) begin
+      if (requesting && !issuing) begin
         issuing <= 1'b1;
         claimed[issue_beat[0]] <= 1'b1;
       end
@@ -463,8 +469,8 @@ module fill_evict
         issue_high_done <= 1'b0;
         issue_beat      <= issue_beat + 4'd1;
       end else begin
-        issue_low_done  <= issue_low_done || (issuing && evict_low_grant);
-        issue_high_done <= issue_high_done || (issuing && evict_high_grant);
+        issue_low_done  <= issue_low_done || evict_low_grant;
+        issue_high_done <= issue_high_done || evict_high_grant;
       end
 
       if (evict_low_valid) begin

@@ -316,7 +316,7 @@ module tag_store
       end else begin
         pending_next[s] = pending[s] + PEND_W'(rast_here[s]) - PEND_W'(retire_here[s]);
       end
-      pending_high_next[s]    = valid[s] && (pending_next[s] >= PEND_W'(61));
+      pending_high_next[s]    = valid[s] && ((pending[s] + PEND_W'(rast_valid && rast_match[s])) >= PEND_W'(61));
       pending_nonzero_next[s] = pending_next[s] != '0;
     end
   end
@@ -331,8 +331,10 @@ module tag_store
   assign pinned_next = pinned_count + (SLOT_W+1)'(pin_up) - (SLOT_W+1)'(pin_down);
 
   // The port ready is registered and the next registration is already on its
-  // way, so the room asked for covers two more registrations.
-  assign rast_room_next = (pinned_next <= (SLOT_W+1)'(WRITER_SLOTS - 2)) && !(|pending_high_next);
+  // way, so the room asked for covers two more registrations. Retires are left
+  // out to keep the term short, which only holds the ready low a cycle longer.
+  assign rast_room_next = ((pinned_count + (SLOT_W+1)'(pin_up)) <= (SLOT_W+1)'(WRITER_SLOTS - 2))
+                          && !(|pending_high_next);
 
   // FREE POOL COUNT
   logic [6:0] free_pops;

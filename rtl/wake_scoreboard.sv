@@ -38,8 +38,8 @@ module wake_scoreboard
   logic [SB_DEPTH-1:0]                entry_fill;
   logic [SB_DEPTH-1:0][TILE_W-1:0]     entry_tile;
   logic [SB_DEPTH-1:0][SEQ_W-1:0]      entry_version;
-  logic [SB_DEPTH-1:0][TEX_ID_W-1:0]   entry_head;
-  logic [SB_DEPTH-1:0][TEX_ID_W-1:0]   entry_tail;
+  logic [2**SB_W-1:0][TEX_ID_W-1:0]   entry_head;      // padded to a power of two
+  logic [2**SB_W-1:0][TEX_ID_W-1:0]   entry_tail;
 
   // COMPARES
   // Every entry compares both broadcasts and the lookup in each cycle.
@@ -49,16 +49,19 @@ module wake_scoreboard
 
   always_comb begin
     for (int e = 0; e < SB_DEPTH; e++) begin
-      if (entry_fill[e]) begin
-        wake[e] = waiting[e] && fill_valid && (entry_tile[e] == fill_tile);
-      end else begin
-        wake[e] = waiting[e] && retire_valid && (entry_tile[e] == retire_tile)
-                  && (entry_version[e] == retire_seq);
-      end
+      wake[e]  = waiting[e]
+                 && ((entry_fill[e] && fill_valid && (entry_tile[e] == fill_tile))
+                     || (!entry_fill[e] && retire_valid && (entry_tile[e] == retire_tile)
+                         && (entry_version[e] == retire_seq)));
       match[e] = waiting[e] && (entry_fill[e] == lookup_fill) && (entry_tile[e] == lookup_tile)
                  && (lookup_fill || (entry_version[e] == lookup_version));
       free[e]  = !waiting[e] && !woken[e];
     end
+  end
+
+  for (genvar e = SB_DEPTH; e < 2**SB_W; e++) begin : g_pad
+    assign entry_head[e] = '0;
+    assign entry_tail[e] = '0;
   end
 
   // PICKS
@@ -93,11 +96,9 @@ module wake_scoreboard
   end
 
   always_comb begin
-    woken_left = woken;
-    if (woken_take) begin
-      woken_left[woken_index] = 1'b0;
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      woken_left[e] = (woken[e] && !(woken_take && (woken_index == SB_W'(e)))) || wake[e];
     end
-    woken_left  = woken_left | wake;
     woken_upper = '0;
     for (int e = 0; e < SB_DEPTH; e++) begin
       woken_upper[e] = woken_left[e] && (SB_W'(e) > woken_index);

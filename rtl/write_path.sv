@@ -99,11 +99,13 @@ module write_path
     logic [WB_W-1:0]        tail;
     logic [WB_W:0]          count;
     logic                   push_here;
-    logic [WB_DEPTH-1:0][ROW_W-1:0]       entry_row;
-    logic [WB_DEPTH-1:0][LANES-1:0]       entry_mask;
-    logic [WB_DEPTH-1:0][SLOT_W-1:0]      entry_slot;
-    logic [WB_DEPTH-1:0][RQ_W-1:0]        entry_index;
-    logic [WB_DEPTH-1:0][QUAD_DATA_W-1:0] entry_data;
+    // The entry arrays are padded to a power of two so that every head value
+    // selects a defined entry.
+    logic [2**WB_W-1:0][ROW_W-1:0]       entry_row;
+    logic [2**WB_W-1:0][LANES-1:0]       entry_mask;
+    logic [2**WB_W-1:0][SLOT_W-1:0]      entry_slot;
+    logic [2**WB_W-1:0][RQ_W-1:0]        entry_index;
+    logic [2**WB_W-1:0][QUAD_DATA_W-1:0] entry_data;
 
     assign push_here = push_valid && (push_bank == 2'(k)) && (push_mask != '0);
 
@@ -138,6 +140,14 @@ module write_path
       assign entry_data[e]  = data;
     end
 
+    for (genvar e = WB_DEPTH; e < 2**WB_W; e++) begin : g_pad
+      assign entry_row[e]   = '0;
+      assign entry_mask[e]  = '0;
+      assign entry_slot[e]  = '0;
+      assign entry_index[e] = '0;
+      assign entry_data[e]  = '0;
+    end
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head        <= '0;
@@ -161,14 +171,14 @@ module write_path
     assign bank_mask[k]    = entry_mask[head];
     assign bank_data[k]    = entry_data[head];
     assign landed_index[k] = entry_index[head];
-    assign room[k]         = (count + (WB_W+1)'(push_here) - (WB_W+1)'(bank_grant[k])) <= (WB_W+1)'(WB_DEPTH - 2);
+    assign room[k]         = (count + (WB_W+1)'(push_here)) <= (WB_W+1)'(WB_DEPTH - 2);
   end
 
   // READY TERM
   // Room is kept for the write now checked and the one that may arrive at
-  // the next edge.
-  assign room_next = (&room)
-                     && ((rq_count + (RQ_W+1)'(push_valid) - (RQ_W+1)'(retire_fire)) <= (RQ_W+1)'(RQ_DEPTH - 2));
+  // the next edge. This cycle's grants and retire are left out to keep the
+  // term short.
+  assign room_next = (&room) && ((rq_count + (RQ_W+1)'(push_valid)) <= (RQ_W+1)'(RQ_DEPTH - 2));
 
   always_comb begin
     busy = rq_count != '0;
