@@ -68,7 +68,7 @@ module wake_scoreboard
   // Woken entries are taken in turn from the one after the last taken, so an
   // entry cannot be passed over for ever while others keep waking. The pick
   // is registered and stays valid until taken, since only a take clears a
-  // woken entry.
+  // woken entry. An entry woken in this cycle is picked from the next.
   logic [SB_W-1:0]     match_index;
   logic [SB_W-1:0]     free_index;
   logic                pick_valid;
@@ -97,7 +97,7 @@ module wake_scoreboard
 
   always_comb begin
     for (int e = 0; e < SB_DEPTH; e++) begin
-      woken_left[e] = (woken[e] && !(woken_take && (woken_index == SB_W'(e)))) || wake[e];
+      woken_left[e] = woken[e] && !(woken_take && (woken_index == SB_W'(e)));
     end
     woken_upper = '0;
     for (int e = 0; e < SB_DEPTH; e++) begin

@@ -127,20 +127,34 @@ module write_ingress
   end
 
   // ERROR EVENTS
-  logic [SEQ_W-1:0] expected_now;
-  logic [SEQ_W-1:0] expected_later;
-  logic             seq_error_now;
-  logic             seq_error_later;
+  // A deferred check is compared in the cycle after the entry arrives.
+  logic              later_valid;
+  logic [SEQ_W-1:0]  later_expected;
+  logic [SEQ_W-1:0]  later_seq;
+  logic [TILE_W-1:0] later_tile;
+  logic [SEQ_W-1:0]  expected_now;
+  logic              seq_error_now;
+  logic              seq_error_later;
+
+  always_ff @(posedge clk) begin
+    later_expected <= check_committed + SEQ_W'(defer_inflight[defer_head]) + SEQ_W'(1);
+    later_seq      <= defer_seq[defer_head];
+    later_tile     <= defer_tile[defer_head];
+    if (!reset_n) begin
+      later_valid <= 1'b0;
+    end else begin
+      later_valid <= defer_pop;
+    end
+  end
 
   assign expected_now    = lookup_committed + SEQ_W'(lookup_inflight) + SEQ_W'(1);
-  assign expected_later  = check_committed + SEQ_W'(defer_inflight[defer_head]) + SEQ_W'(1);
   assign seq_error_now   = accept && lookup_loaded && (w_seq != expected_now);
-  assign seq_error_later = defer_pop && (defer_seq[defer_head] != expected_later);
+  assign seq_error_later = later_valid && (later_seq != later_expected);
 
   always_ff @(posedge clk) begin
     if (seq_error_later) begin
-      seq_error_tile <= defer_tile[defer_head];
-      seq_error_seq  <= defer_seq[defer_head];
+      seq_error_tile <= later_tile;
+      seq_error_seq  <= later_seq;
     end else begin
       seq_error_tile <= w_tile;
       seq_error_seq  <= w_seq;
@@ -172,7 +186,7 @@ module write_ingress
     end
   end
 
-  assign busy = w_valid || (defer_count != '0);
+  assign busy = w_valid || (defer_count != '0) || later_valid;
 
   // INVARIANTS
   always_ff @(posedge clk) begin
