@@ -361,26 +361,6 @@ module read_path
   assign read_alloc      = allocate;
   assign read_alloc_tile = p2_tile;
 
-  // Every read that hit holds its slot from the lookup on. It lets go when it
-  // reads the bank or moves to the overflow list. The hold changes made here
-  // reach the tag store a cycle later, which is safe: a slot just allocated
-  // cannot be replaced before its fill, and a late release only keeps a slot
-  // a cycle longer.
-  always_ff @(posedge clk) begin
-    hold_add_slot     <= fresh_slot;
-    hold_drop_slot    <= p2_slot;
-    hold_release_slot <= issue_slot;
-    if (!reset_n) begin
-      hold_add     <= 1'b0;
-      hold_drop    <= 1'b0;
-      hold_release <= 1'b0;
-    end else begin
-      hold_add     <= fresh && wait_fill && !overflow;
-      hold_drop    <= p2_valid && p2_hit && overflow;
-      hold_release <= issue_valid;
-    end
-  end
-
   assign park_valid     = waits || allocate || overflow;
   assign park_id        = p2_id;
   assign park_tile      = p2_tile;
@@ -475,6 +455,27 @@ module read_path
   end
 
   assign bank_row = {issue_slot, issue_quad[3:2]};
+
+  // HOLDS
+  // Every read that hit holds its slot from the lookup on. It lets go when it
+  // reads the bank or moves to the overflow list. The hold changes made here
+  // reach the tag store a cycle later, which is safe: a slot just allocated
+  // cannot be replaced before its fill, and a late release only keeps a slot
+  // a cycle longer.
+  always_ff @(posedge clk) begin
+    hold_add_slot     <= fresh_slot;
+    hold_drop_slot    <= p2_slot;
+    hold_release_slot <= issue_slot;
+    if (!reset_n) begin
+      hold_add     <= 1'b0;
+      hold_drop    <= 1'b0;
+      hold_release <= 1'b0;
+    end else begin
+      hold_add     <= fresh && wait_fill && !overflow;
+      hold_drop    <= p2_valid && p2_hit && overflow;
+      hold_release <= issue_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     // A read decided in the lookup pipeline and one decided on replay can
