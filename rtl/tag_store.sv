@@ -297,7 +297,7 @@ module tag_store
   logic [SLOTS-1:0]  hold_dropped;
   logic [PEND_W-1:0] pending_next [SLOTS];
   logic [SLOTS-1:0]  pending_high_next;
-  logic [SLOTS-1:0]  pending_nonzero_next;
+  logic [SLOTS-1:0]  pending_nonzero;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -317,7 +317,7 @@ module tag_store
         pending_next[s] = pending[s] + PEND_W'(rast_here[s]) - PEND_W'(retire_here[s]);
       end
       pending_high_next[s]    = valid[s] && ((pending[s] + PEND_W'(rast_valid && rast_match[s])) >= PEND_W'(61));
-      pending_nonzero_next[s] = pending_next[s] != '0;
+      pending_nonzero[s]      = pending[s] != '0;
     end
   end
 
@@ -440,7 +440,7 @@ module tag_store
         clean_pointer <= candidate_slot + SLOT_W'(1);
       end
       pinned_count <= pinned_next;
-      any_pending  <= |pending_nonzero_next;
+      any_pending  <= |pending_nonzero;
     end
   end
 

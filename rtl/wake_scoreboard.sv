@@ -95,12 +95,11 @@ module wake_scoreboard
     end
   end
 
+  // The next pick leaves out the current one, as if it were taken now, so the
+  // take itself only enables the register.
   always_comb begin
     for (int e = 0; e < SB_DEPTH; e++) begin
-      woken_left[e] = woken[e] && !(woken_take && (woken_index == SB_W'(e)));
-    end
-    woken_upper = '0;
-    for (int e = 0; e < SB_DEPTH; e++) begin
+      woken_left[e]  = woken[e] && !(pick_valid && (woken_index == SB_W'(e)));
       woken_upper[e] = woken_left[e] && (SB_W'(e) > woken_index);
     end
     next_pick_valid = |woken_left;
@@ -121,11 +120,9 @@ module wake_scoreboard
     if (!reset_n) begin
       pick_valid  <= 1'b0;
       woken_index <= '0;
-    end else begin
-      pick_valid <= next_pick_valid;
-      if (woken_take || !pick_valid) begin
-        woken_index <= next_pick;
-      end
+    end else if (woken_take || !pick_valid) begin
+      pick_valid  <= next_pick_valid;
+      woken_index <= next_pick;
     end
   end
 

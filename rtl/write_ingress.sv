@@ -127,28 +127,36 @@ module write_ingress
   end
 
   // ERROR EVENTS
-  // A deferred check is compared in the cycle after the entry arrives.
+  // Both checks are compared a cycle after their inputs are taken, a deferred
+  // one after its version entry arrives.
+  logic              now_valid;
+  logic [SEQ_W-1:0]  now_expected;
+  logic [SEQ_W-1:0]  now_seq;
+  logic [TILE_W-1:0] now_tile;
   logic              later_valid;
   logic [SEQ_W-1:0]  later_expected;
   logic [SEQ_W-1:0]  later_seq;
   logic [TILE_W-1:0] later_tile;
-  logic [SEQ_W-1:0]  expected_now;
   logic              seq_error_now;
   logic              seq_error_later;
 
   always_ff @(posedge clk) begin
+    now_expected   <= lookup_committed + SEQ_W'(lookup_inflight) + SEQ_W'(1);
+    now_seq        <= w_seq;
+    now_tile       <= w_tile;
     later_expected <= check_committed + SEQ_W'(defer_inflight[defer_head]) + SEQ_W'(1);
     later_seq      <= defer_seq[defer_head];
     later_tile     <= defer_tile[defer_head];
     if (!reset_n) begin
+      now_valid   <= 1'b0;
       later_valid <= 1'b0;
     end else begin
+      now_valid   <= accept && lookup_loaded;
       later_valid <= defer_pop;
     end
   end
 
-  assign expected_now    = lookup_committed + SEQ_W'(lookup_inflight) + SEQ_W'(1);
-  assign seq_error_now   = accept && lookup_loaded && (w_seq != expected_now);
+  assign seq_error_now   = now_valid && (now_seq != now_expected);
   assign seq_error_later = later_valid && (later_seq != later_expected);
 
   always_ff @(posedge clk) begin
@@ -156,8 +164,8 @@ module write_ingress
       seq_error_tile <= later_tile;
       seq_error_seq  <= later_seq;
     end else begin
-      seq_error_tile <= w_tile;
-      seq_error_seq  <= w_seq;
+      seq_error_tile <= now_tile;
+      seq_error_seq  <= now_seq;
     end
     orphan_error_tile <= w_tile;
     orphan_error_seq  <= w_seq;
@@ -186,7 +194,7 @@ module write_ingress
     end
   end
 
-  assign busy = w_valid || (defer_count != '0) || later_valid;
+  assign busy = w_valid || (defer_count != '0) || now_valid || later_valid;
 
   // INVARIANTS
   always_ff @(posedge clk) begin
