@@ -300,8 +300,8 @@ module fill_evict
         low_done  <= 1'b0;
         high_done <= 1'b0;
       end else begin
-        low_done  <= low_done || low_grant;
-        high_done <= high_done || high_grant;
+        low_done  <= low_done || (head_ready && low_grant);
+        high_done <= high_done || (head_ready && high_grant);
       end
       fb_count      <= fb_count + 2'(fb_push) - 2'(fb_pop);
       fill_complete <= fb_pop && (head_beat == 3'd7);
