@@ -269,9 +269,9 @@ module fill_evict
   assign high_grant = fill_grant[high_bank];
 
   always_comb begin
-    fill_request = '0;
-    fill_request[low_bank]  = head_ready && !low_done;
-    fill_request[high_bank] = head_ready && !high_done;
+    for (int k = 0; k < BANKS; k++) begin
+      fill_request[k] = head_ready && (((low_bank == 2'(k)) && !low_done) || ((high_bank == 2'(k)) && !high_done));
+    end
   end
 
   assign fb_pop = head_ready && (low_done || low_grant) && (high_done || high_grant);
@@ -364,9 +364,10 @@ module fill_evict
   assign issue_end        = requesting && (issue_low_done || evict_low_grant) && (issue_high_done || evict_high_grant);
 
   always_comb begin
-    evict_request = '0;
-    evict_request[evict_low_bank]  = requesting && !issue_low_done;
-    evict_request[evict_high_bank] = requesting && !issue_high_done;
+    for (int k = 0; k < BANKS; k++) begin
+      evict_request[k] = requesting && (((evict_low_bank == 2'(k)) && !issue_low_done)
+                                        || ((evict_high_bank == 2'(k)) && !issue_high_done));
+    end
   end
 
   assign evict_read_done      = issue_end && (issue_beat[2:0] == 3'd7);

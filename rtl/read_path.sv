@@ -450,8 +450,9 @@ module read_path
   end
 
   always_comb begin
-    bank_read = '0;
-    bank_read[{issue_quad[0], issue_quad[1]}] = issue_valid;
+    for (int k = 0; k < BANKS; k++) begin
+      bank_read[k] = issue_valid && ({issue_quad[0], issue_quad[1]} == 2'(k));
+    end
   end
 
   assign bank_row = {issue_slot, issue_quad[3:2]};
