@@ -536,6 +536,15 @@ package dsfb_ref_pkg;
       return record;
     endfunction
 
+    // Writes that the tile can still take before an outstanding read would fall 511 behind.
+    function bit write_room(int tile);
+      if (outstanding == 0) return 1;
+      foreach (reads[id]) begin
+        if (reads[id].live && reads[id].tile == tile && written[tile] + 1 - reads[id].k_version > WINDOW - 16) return 0;
+      end
+      return 1;
+    endfunction
+
     // All writes accepted before a quiet point have retired.
     function void all_retired();
       for (int tile = 0; tile < TILES; tile++) committed_floor[tile] = written[tile];

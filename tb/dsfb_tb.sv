@@ -105,6 +105,7 @@ module automatic dsfb_tb;
   // TRAFFIC ITEMS
   localparam int WRITE_APPLIED = 0;                 // the sequence the registration was applied as
   localparam int WRITE_SENT    = 1;                 // the sequence field the registration carried
+  localparam int WRITE_WRONG   = 4;                 // applied sequence plus seven
   localparam int WRITE_FIXED   = 2;                 // orphan writes carry their own sequence
   localparam int WRITE_NEXT    = 3;                 // orphan writes with the next expected sequence
 
@@ -173,6 +174,7 @@ module automatic dsfb_tb;
   longint      last_activity = 0;
   longint      last_bench_idle = -1;
   int          latency_worst = 0;
+  int          read_longest = 0;                  // edges from acceptance to return, over every read
   bit          latency_probe = 0;
   int          be_stall_run = 0;
   int          be_stall_worst = 0;
@@ -275,6 +277,7 @@ module automatic dsfb_tb;
       if (record.live) begin
         int latency = int'(cycle - record.accept_cycle);
         if (latency_probe && latency > latency_worst) latency_worst = latency;
+        if (latency > read_longest) read_longest = latency;
         free_ids.push_back(int'(tex_rsp_id));
         returns++;
       end
@@ -312,6 +315,7 @@ module automatic dsfb_tb;
         item.mode = WRITE_FIXED;
         case (rast_current.write_mode)
           WRITE_SENT:   item.seq = int'(rast_data[20:11]);
+          WRITE_WRONG:  item.seq = (applied + 7) % SEQ_MOD;
           default:      item.seq = applied;
         endcase
         item.not_before = cycle + rast_current.write_delay;
@@ -354,7 +358,9 @@ module automatic dsfb_tb;
 
     // backend writes
     if (!be_valid || be_ready) begin
-      if (be_queue.size() != 0 && !be_pause && cycle >= be_queue[0].not_before && !rng.chance(be_gap)) begin
+      // A write that would leave an outstanding read more than 511 behind waits for that read.
+      if (be_queue.size() != 0 && !be_pause && cycle >= be_queue[0].not_before && !rng.chance(be_gap) &&
+          model.write_room(be_queue[0].tile)) begin
         write_t item = be_queue.pop_front();
         be_valid <= 1;
         be_tile <= 11'(item.tile);
@@ -779,6 +785,10 @@ module automatic dsfb_tb;
     int write_bank;
     int discard_percent;
     int partial_percent;
+    int hit_base;                                   // with hit_span above 0, reads go only to these tiles
+    int hit_span;
+    int lag_min;
+    int write_bank_share;                           // percent of writes on write_bank, the rest on other banks
   } profile_t;
 
   profile_t    profile;
@@ -804,6 +814,10 @@ module automatic dsfb_tb;
     value.write_bank = -1;
     value.discard_percent = 8;
     value.partial_percent = 30;
+    value.hit_base = 0;
+    value.hit_span = 0;
+    value.lag_min = 0;
+    value.write_bank_share = 100;
     return value;
   endfunction
 
@@ -820,7 +834,7 @@ module automatic dsfb_tb;
   endfunction
 
   function int next_pool_tile();
-    int tile = profile.tiles_base + tile_cursor;
+    int tile = (profile.tiles_base + tile_cursor) % TILES;
     tile_cursor = (tile_cursor + 1) % profile.tiles_span;
     return tile;
   endfunction
@@ -844,7 +858,10 @@ module automatic dsfb_tb;
     int burst = rng.range(1, profile.burst_max);
     int delay = rng.range(profile.write_delay_min, profile.write_delay_max);
     for (int index = 0; index < burst; index++) begin
-      fragment_t item = fragment(tile, quad_on_bank(profile.write_bank), profile_mask(), delay);
+      int bank = profile.write_bank;
+      fragment_t item;
+      if (bank >= 0 && !rng.chance(profile.write_bank_share)) bank = (bank + rng.range(1, 3)) % 4;
+      item = fragment(tile, quad_on_bank(bank), profile_mask(), delay);
       rast_queue.push_back(item);
     end
     active_left[slot] -= burst;
@@ -859,12 +876,13 @@ module automatic dsfb_tb;
   function void push_read();
     int roll = rng.range(0, 99);
     int tile;
-    if (roll < profile.far_percent) tile = profile.tiles_base + rng.range(0, profile.tiles_span - 1);
+    if (profile.hit_span > 0) tile = profile.hit_base + rng.range(0, profile.hit_span - 1);
+    else if (roll < profile.far_percent) tile = (profile.tiles_base + rng.range(0, profile.tiles_span - 1)) % TILES;
     else if (roll < profile.far_percent + profile.recent_percent && recent_tiles.size() != 0) begin
       tile = recent_tiles[rng.range(0, recent_tiles.size() - 1)];
     end else tile = active_tiles[rng.range(0, active_tiles.size() - 1)];
     if (rng.chance(profile.wait_percent)) read(tile, quad_on_bank(profile.read_bank), VERSION_REGISTERED, 0);
-    else read(tile, quad_on_bank(profile.read_bank), VERSION_WRITTEN, rng.range(0, profile.lag_max));
+    else read(tile, quad_on_bank(profile.read_bank), VERSION_WRITTEN, rng.range(profile.lag_min, profile.lag_max));
   endfunction
 
   // Keeps both streams offered for a number of cycles.
@@ -992,9 +1010,10 @@ module automatic dsfb_tb;
     writes_start = writes_accepted;
     tex_refused = 0;
     tex_idle = 0;
+    read_longest = 0;
     run_traffic(6000);
-    $display("workload: %0d cycles with a read refused and %0d with none offered, %0d reads waited", tex_refused, tex_idle,
-             model.count_low[CNT_STALLS]);
+    $display("workload: %0d cycles with a read refused and %0d with none offered, %0d reads waited, longest read %0d cycles",
+             tex_refused, tex_idle, model.count_low[CNT_STALLS], read_longest);
     read_rate = real'(reads_accepted - reads_start) / real'(cycle - window_start);
     write_rate = real'(writes_accepted - writes_start) / real'(cycle - window_start);
     $display("FIGURE read_quads_per_cycle %.3f", read_rate);
@@ -1023,11 +1042,13 @@ module automatic dsfb_tb;
     window_start = cycle;
     reads_start = reads_accepted;
     writes_start = writes_accepted;
+    read_longest = 0;
     run_traffic(1000);
     read_rate = real'(reads_accepted - reads_start) / real'(cycle - window_start);
     write_rate = real'(writes_accepted - writes_start) / real'(cycle - window_start);
     $display("FIGURE one_tile_read_quads_per_cycle %.3f", read_rate);
     $display("FIGURE one_tile_write_quads_per_cycle %.3f", write_rate);
+    $display("workload: one-tile phase, longest read %0d cycles", read_longest);
     if (read_rate < 0.6 || write_rate < 0.6) fail($sformatf("one-tile traffic reaches only %.3f reads and %.3f writes a cycle",
                                                             read_rate, write_rate));
     final_checks();
@@ -1116,6 +1137,18 @@ module automatic dsfb_tb;
     for (int index = 0; index < 160; index++) register(420 + (index % 24), rng.range(0, 15), random_mask(), 0);
     for (int index = 0; index < 40; index++) register(420 + (index % 3), rng.range(0, 15), random_mask(), 0);
     drain();
+
+    // a read miss and the registration of the same absent tile at one edge, its write one cycle later
+    for (int index = 0; index < 8; index++) begin
+      fragment_t item = fragment(470 + index, index, (index % 2 == 0) ? 4'h0 : 4'hF, 0);
+      longint target = cycle + 8;
+      item.not_before = target;
+      rast_queue.push_back(item);
+      read(470 + index, (index + 5) & 15, VERSION_WRITTEN, 0, target);
+      register(470 + index, (index + 3) & 15, 4'hF, 0);
+      drain(8);
+      check_errors(5'b0);
+    end
 
     // 56 slots pinned by writers
     pin_writers(500, 60, pinned);
@@ -1211,6 +1244,9 @@ module automatic dsfb_tb;
     drain();
     expect_counter(8'h0B, 3 * tiles, "STALLS");
 
+    // every entry woken by its own fill and its own retire
+    entry_staircase(depth);
+
     // read misses on more tiles than the slots left free by writers
     pin_writers(1000, 60, pinned);
     $display("overflow: %0d tiles pinned by writers", pinned);
@@ -1227,6 +1263,67 @@ module automatic dsfb_tb;
     wait_reads();
     drain();
     final_checks();
+  endtask
+
+  // Waits until no more than a number of reads are out, and says whether that happened in time.
+  task automatic reads_down_to(int count, output bit done, input int limit = 3000);
+    longint start = cycle;
+    while ((model.outstanding > count || tex_queue.size() != 0 || tex_req_valid) && cycle - start < limit) step();
+    done = model.outstanding <= count && tex_queue.size() == 0 && !tex_req_valid;
+  endtask
+
+  // Each scoreboard entry in turn takes a fill wait and then a retire wait, while the entries below it are held by
+  // reads of unwritten versions, so only the right broadcast can wake the new wait. The fill wait is a read of a tile
+  // whose registration has started a fill that the L2 holds at its last beat.
+  task automatic entry_staircase(int depth);
+    int tile;
+    bit done;
+    longint start;
+    for (int level = 0; level < depth; level++) register_only(1300 + level / 48, level & 15);
+    wait_registrations();
+    wait_l2_quiet(32);
+    for (int level = 0; level < depth; level++) begin
+      tile = 1500 + level;
+
+      // fill wait
+      l2.last_beat_hold = 1;
+      register_only(tile, level & 15);
+      start = cycle;
+      while (!(l2.fills.size() != 0 && l2.fills[0].tile == tile && l2.beat == 7) && cycle - start < 3000) step();
+      read(tile, (level + 1) & 15, VERSION_WRITTEN, 0);
+      step(24);
+      l2.last_beat_hold = 0;
+      reads_down_to(level, done);
+      if (!done) begin
+        fail($sformatf("a read of a filling tile with %0d other waits was not woken by the fill", level));
+        break;
+      end
+
+      // retire wait
+      read(tile, (level + 2) & 15, VERSION_REGISTERED, 0);
+      step(24);
+      send_write(tile, level & 15);
+      reads_down_to(level, done);
+      if (!done) begin
+        fail($sformatf("a read with %0d other waits was not woken by its retire", level));
+        break;
+      end
+
+      // read miss that allocates
+      read(1600 + level, level & 15, VERSION_WRITTEN, 0);
+      reads_down_to(level, done);
+      if (!done) begin
+        fail($sformatf("a read miss with %0d other waits was not served after its fill", level));
+        break;
+      end
+
+      // one more entry held
+      read(1300 + level / 48, level & 15, VERSION_ABSOLUTE, level % 48 + 1);
+      step(24);
+    end
+    for (int level = 0; level < depth; level++) send_write(1300 + level / 48, level & 15);
+    wait_reads();
+    drain();
   endtask
 
   task automatic settle_counters();
@@ -1270,11 +1367,13 @@ module automatic dsfb_tb;
     fill_sweep(1200, 1);
     fill_sweep(1220, 0);
 
-    // every slot dirty, then evictions held by the L2 while new tiles are filled
+    // every slot dirty, then evictions held by the L2 while new tiles are filled, until every slot has been replaced
     prepare_tiles(1240, 66);
     l2.evict_stall_cycles = 100;
-    l2.evict_ready_percent = 30;
-    for (int tile = 1320; tile < 1332; tile++) begin
+    l2.evict_ready_percent = 20;
+    l2.latency_min = 1;
+    l2.latency_max = 3;
+    for (int tile = 1320; tile < 1400; tile++) begin
       register(tile, rng.range(0, 15), 4'hF, 2);
       read(tile, rng.range(0, 15), VERSION_REGISTERED, 0);
     end
@@ -1325,15 +1424,14 @@ module automatic dsfb_tb;
   endtask
 
   // BANK SHARING
-  task automatic test_bank();
+  // Read hits of long-committed versions take one bank in every cycle, while a trickle of writes, the fills of a few
+  // new tiles and a flush need the same bank. Fewer than 59 tiles are allocated, so the read tiles stay resident.
+  task automatic bank_saturation(int bank);
     profile_t value = default_profile();
-    longint start;
-    longint writes_start;
-    int evictions_start;
-    wait_open();
-    prepare_tiles(1600, 16);
-
-    // every read on bank 0 while writes go to every bank of resident tiles
+    longint start = cycle;
+    longint reads_start = reads_accepted;
+    longint flush_start;
+    longint flush_time;
     value.tiles_base = 1600;
     value.tiles_span = 16;
     value.active = 16;
@@ -1341,53 +1439,116 @@ module automatic dsfb_tb;
     value.recent_percent = 0;
     value.far_percent = 0;
     value.wait_percent = 0;
-    value.read_bank = 0;
+    value.lag_min = 64;
+    value.lag_max = 128;
+    value.read_bank = bank;
+    value.write_bank = bank;
+    value.write_bank_share = 30;
     value.write_delay_min = 4;
     value.write_delay_max = 8;
+    value.hit_base = 1600;
+    value.hit_span = 16;
     start_profile(value);
     be_stall_worst = 0;
-    start = cycle;
-    writes_start = writes_accepted;
-    run_traffic(1500);
-    $display("bank: reads on bank 0, writes anywhere: %.3f writes a cycle, worst backend stall %0d cycles",
-             real'(writes_accepted - writes_start) / real'(cycle - start), be_stall_worst);
-    if (be_stall_worst > 40) fail($sformatf("a backend write waited %0d cycles under reads of one bank", be_stall_worst));
-
-    // writes on the read-bound bank only
-    value.write_bank = 0;
-    start_profile(value);
-    be_stall_worst = 0;
-    start = cycle;
-    writes_start = writes_accepted;
-    run_traffic(1500);
-    $display("bank: reads and writes on bank 0: %.3f writes a cycle, worst backend stall %0d cycles",
-             real'(writes_accepted - writes_start) / real'(cycle - start), be_stall_worst);
-    if (be_stall_worst > 40) fail($sformatf("a backend write waited %0d cycles under reads of its bank", be_stall_worst));
-    if (writes_accepted - writes_start < (cycle - start) / 10) fail("writes to the read-bound bank hardly moved");
-
-    // fills and dirty evictions under the read stream
-    drain();
-    prepare_tiles(1620, 50);
-    value = default_profile();
-    value.tiles_base = 1680;
-    value.tiles_span = 200;
-    value.active = 16;
-    value.visit = 16;
-    value.read_bank = 0;
-    value.recent_percent = 0;
-    value.far_percent = 0;
-    start_profile(value);
-    evictions_start = int'(l2.evictions_done);
     l2.evict_longest = 0;
     l2.fill_longest = 0;
-    l2.latency_min = 10;
-    l2.latency_max = 20;
-    run_traffic(3000);
-    $display("bank: %0d evictions under reads of bank 0, longest eviction %0d cycles, longest fill %0d cycles",
-             l2.evictions_done - evictions_start, l2.evict_longest, l2.fill_longest);
-    if (l2.evictions_done == evictions_start) fail("no eviction happened under reads of one bank");
-    if (l2.evict_longest > 120) fail($sformatf("an eviction took %0d cycles under reads of one bank", l2.evict_longest));
-    if (l2.fill_longest > 160) fail($sformatf("a fill took %0d cycles under reads of one bank", l2.fill_longest));
+    tex_refused = 0;
+    rast_gap = 80;
+    fork
+      begin
+        run_traffic(1200);
+        rast_gap = 0;
+        reads_start = reads_accepted - reads_start;
+        start = cycle - start;
+      end
+      begin
+        for (int index = 0; index < 3; index++) begin
+          step(100);
+          register(1700 + 3 * bank + index, quad_on_bank((bank + 1) % 4), 4'hF, 80);
+        end
+        step(100);
+        flush_start = cycle;
+        flush_and_wait();
+        flush_time = cycle - flush_start;
+      end
+    join
+    $display("bank: read hits on bank %0d: %.3f reads a cycle, longest fill %0d, longest eviction %0d, flush %0d cycles, %s", bank,
+             real'(reads_start) / real'(start), l2.fill_longest, l2.evict_longest, flush_time,
+             $sformatf("worst backend stall %0d", be_stall_worst));
+    if (l2.fill_longest > 100) fail($sformatf("a fill took %0d cycles under read hits on bank %0d", l2.fill_longest, bank));
+    if (l2.evict_longest > 100) fail($sformatf("an eviction took %0d cycles under read hits on bank %0d", l2.evict_longest, bank));
+    if (be_stall_worst > 24) fail($sformatf("a backend write waited %0d cycles under read hits on bank %0d", be_stall_worst, bank));
+  endtask
+
+  // Read hits take one bank in every cycle while a flush reads every dirty tile out, a burst of fills arrives and a
+  // burst of writes waits for the same bank, so the aged requesters must take turns.
+  task automatic bank_contention(int bank);
+    longint writes_start;
+    for (int tile = 1600; tile < 1616; tile++) register(tile, quad_on_bank((bank + 2) % 4), 4'hF, 1);
+    drain();
+    be_stall_worst = 0;
+    writes_start = writes_accepted;
+    fork
+      begin
+        repeat (600) begin
+          step();
+          while (tex_queue.size() < 6) read(1600 + rng.range(0, 15), quad_on_bank(bank), VERSION_WRITTEN, rng.range(64, 128));
+        end
+      end
+      begin
+        step(40);
+        fork
+          flush_and_wait();
+          begin
+            step(20);
+            for (int index = 0; index < 6; index++) register(1720 + 6 * bank + index, quad_on_bank((bank + 1) % 4), 4'hF, 150);
+            for (int index = 0; index < 16; index++) register(1600 + index, quad_on_bank(bank), 4'hF, 0);
+          end
+        join
+      end
+    join
+    drain();
+    $display("bank: flush and writes against read hits on bank %0d: worst backend stall %0d", bank, be_stall_worst);
+    if (be_stall_worst > 24) fail($sformatf("a backend write waited %0d cycles behind eviction reads on bank %0d", be_stall_worst, bank));
+  endtask
+
+  task automatic test_bank();
+    profile_t value;
+    int evictions_start;
+    wait_open();
+    prepare_tiles(1600, 16, 8);
+    l2.latency_min = 4;
+    l2.latency_max = 12;
+    for (int bank = 0; bank < 4; bank++) bank_saturation(bank);
+    for (int bank = 0; bank < 4; bank++) bank_contention(bank);
+
+    // each bank in turn carries every read and every write while tiles are filled and dirty ones evicted
+    drain();
+    prepare_tiles(1620, 50);
+    for (int bank = 0; bank < 4; bank++) begin
+      value = default_profile();
+      value.tiles_base = 1680 + 90 * bank;
+      value.tiles_span = 90;
+      value.active = 12;
+      value.visit = 16;
+      value.read_bank = bank;
+      value.write_bank = bank;
+      value.recent_percent = 10;
+      value.far_percent = 3;
+      value.write_delay_min = 40;
+      value.write_delay_max = 60;
+      start_profile(value);
+      be_stall_worst = 0;
+      evictions_start = int'(l2.evictions_done);
+      l2.evict_longest = 0;
+      l2.fill_longest = 0;
+      run_traffic(1200);
+      $display("bank: bank %0d bound: %0d evictions, longest eviction %0d cycles, longest fill %0d, worst backend stall %0d", bank,
+               l2.evictions_done - evictions_start, l2.evict_longest, l2.fill_longest, be_stall_worst);
+      if (l2.evictions_done == evictions_start) fail($sformatf("no eviction happened under reads of bank %0d", bank));
+      if (l2.evict_longest > 120) fail($sformatf("an eviction took %0d cycles under reads of bank %0d", l2.evict_longest, bank));
+      if (l2.fill_longest > 160) fail($sformatf("a fill took %0d cycles under reads of bank %0d", l2.fill_longest, bank));
+    end
     final_checks();
   endtask
 
@@ -1399,6 +1560,7 @@ module automatic dsfb_tb;
   endtask
 
   task automatic test_errors();
+    int window_behind [] = '{511, 510, 509, 508, 400, 1, 0};
     int tile;
     int seq;
     logic [31:0] info;
@@ -1498,6 +1660,19 @@ module automatic dsfb_tb;
     check_errors(5'b00100, info_word(2, seq, tile));
     reg_write_word(8'h04, 32'h4);
 
+    // wrong write sequence in the cycle after the registration that allocates the tile
+    tile = 1992;
+    begin
+      fragment_t item = fragment(tile, 3, 4'hF, 0);
+      item.write_mode = WRITE_WRONG;
+      rast_queue.push_back(item);
+    end
+    drain();
+    check_errors(5'b00100, info_word(2, 8, tile));
+    read(tile, 3, VERSION_WRITTEN, 0);
+    wait_reads();
+    reg_write_word(8'h04, 32'h4);
+
     // correct writes back to back on one tile
     for (int index = 0; index < 8; index++) register(tile, index, 4'hF, 0);
     drain();
@@ -1538,6 +1713,28 @@ module automatic dsfb_tb;
     drain();
     check_errors(5'b0);
 
+    // versions at the edges of the ready window
+    tile = 1995;
+    for (int index = 0; index < 520; index++) register(tile, index & 15, random_mask(), 2);
+    settle();
+    foreach (window_behind[index]) read(tile, index & 15, VERSION_WRITTEN, window_behind[index]);
+    wait_reads();
+    check_errors(5'b0);
+    for (int index = 0; index < 3; index++) register_only(tile, index);
+    wait_registrations();
+    for (int ahead = 1; ahead <= 3; ahead++) read(tile, ahead, VERSION_WRITTEN, -ahead);
+    read(tile, 4, VERSION_WRITTEN, -4);
+    read(tile, 5, VERSION_WRITTEN, -512);
+    read(tile, 6, VERSION_WRITTEN, -513);
+    wait_l2_quiet();
+    step(200);
+    if (model.outstanding != 3) fail($sformatf("%0d reads out at the pending edge, expected the 3 that wait", model.outstanding));
+    for (int index = 0; index < 3; index++) send_write(tile, index);
+    wait_reads();
+    drain();
+    check_errors(5'b10000, info_word(4, (520 + 4) % SEQ_MOD, tile));
+    reg_write_word(8'h04, 32'h10);
+
     // counts after the errors
     settle();
     expect_counter(8'h08, reads_accepted - reads_mark, "READS");
@@ -1550,6 +1747,7 @@ module automatic dsfb_tb;
   // REGISTER PORT
   task automatic test_regport();
     logic [31:0] value;
+    int listed [] = '{0, 1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 13, 14};
     profile_t traffic = default_profile();
     longint requests_mark;
     wait_open();
@@ -1574,6 +1772,16 @@ module automatic dsfb_tb;
         reg_write_word(8'h02, 32'hFFFF_FFFE);
         for (int address = 0; address < 8; address++) reg_read(8'(address), value);
         reg_read(8'hA5, value);
+
+        // every upper address bit, on top of each listed register
+        for (int high = 4; high < 8; high++) begin
+          foreach (listed[index]) reg_read(8'(listed[index] | (1 << high)), value);
+          reg_write_word(8'(8'h02 | (1 << high)), 32'h1);
+          reg_write_word(8'(8'h04 | (1 << high)), 32'h1F);
+          reg_write_word(8'(8'h09 | (1 << high)), 32'h0);
+          reg_read(8'h03, value);
+          reg_read(8'h09, value);
+        end
         for (int round = 0; round < 4; round++) begin
           reg_write_word(8'(8 + rng.range(0, 6)), rng.next());
           for (int address = 8; address < 15; address++) reg_read(8'(address), value);
@@ -1683,13 +1891,25 @@ module automatic dsfb_tb;
   endtask
 
   // A register access with a reset started at every offset from its request, core cycles for the core reset and
-  // reg_clk cycles for the register-port reset.
+  // reg_clk cycles for the register-port reset, over the whole access and a little beyond.
   task automatic reset_sweep();
     logic [31:0] value;
-    for (int offset = 0; offset < 90; offset += 2) begin
-      bit write_access = (offset % 4) == 2;
+    longint core_start;
+    longint reg_start_edge;
+    int core_length;
+    int reg_length;
+
+    // length of one access
+    core_start = cycle;
+    reg_start_edge = reg_cycle;
+    reg_read(8'h0A, value);
+    core_length = int'(cycle - core_start);
+    reg_length = int'(reg_cycle - reg_start_edge);
+    $display("resets: a register access takes %0d core cycles, %0d reg_clk cycles", core_length, reg_length);
+
+    for (int offset = 0; offset <= core_length + 4; offset++) begin
       fork
-        if (write_access) reg_write_word(8'h0B, 32'h0);
+        if (offset % 2 == 1) reg_write_word(8'h0B, 32'h0);
         else reg_read(8'h0A, value);
         begin
           @(negedge reg_clk);
@@ -1702,7 +1922,7 @@ module automatic dsfb_tb;
       register(1800 + offset, 0, 4'hF, 1);
       drain(8);
     end
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset <= reg_length + 2; offset++) begin
       fork
         if (offset % 2 == 0) reg_read(8'h00, value);
         else reg_write_word(8'h0C, 32'h0);
@@ -1713,7 +1933,7 @@ module automatic dsfb_tb;
         end
       join
       reg_read(8'h01, value);
-      register(1850 + offset, 0, 4'hF, 1);
+      register(1900 + offset, 0, 4'hF, 1);
       drain(8);
     end
   endtask
