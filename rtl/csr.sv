@@ -57,7 +57,9 @@ module csr
     .data_out (request_sync)
   );
 
-  assign access = request_sync && !ack_level;
+  // No access is taken while the core is in reset, so a request held over a
+  // core reset completes after it and the read data never loads in reset.
+  assign access = reset_n && request_sync && !ack_level;
 
   logic access_write;
 
