@@ -2,7 +2,7 @@
 package dsfb_pkg;
 
   // SIZING
-  localparam int SB_DEPTH = 48;           // wake-up scoreboard entries, 32 to 64 allowed
+  localparam int SB_DEPTH = 32;           // wake-up scoreboard entries, 32 to 64 allowed
   localparam int SB_W     = $clog2(SB_DEPTH);
 
   // TILES AND SLOTS
