@@ -647,7 +647,7 @@ changes none of them.
      - CONFIG
      - RO
      - [7:0] SB_DEPTH, [15:8] slots, [23:16] writer slots
-     - 0x00384030 (48, 64, 56)
+     - 0x00384020 (32, 64, 56)
    * - 0x02
      - CONTROL
      - RW
@@ -705,8 +705,8 @@ changes none of them.
      - joins of the overflow list
      - 0
 
-CONFIG follows ``SB_DEPTH`` in ``dsfb_pkg``. The value given is for the planned
-48 entries.
+CONFIG follows ``SB_DEPTH`` in ``dsfb_pkg``. The value given is for the 32
+entries that trial synthesis chose.
 
 Status
 ------

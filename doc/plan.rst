@@ -650,6 +650,11 @@ is about 8,000 cells at 48 entries, about 5,300 at 32 and 10,700 at 64. It is
 the part of the design whose size moves most with ``SB_DEPTH``, and it sits in
 the east strip beside the ordering queue.
 
+The plan put the depth at 48. The first full synthesis gave 54,438 cells there
+and 50,403 at 32, and the RTL grew with the queues that the workload rate
+needed, so we set ``SB_DEPTH`` to 32, the allowed depth nearest 50,000 cells
+(run 01 of the run table).
+
 M7 strap share
 --------------
 
