@@ -181,6 +181,24 @@ puts [format "north band %.1f um, south band %.1f um" [expr {$core_y1 - $bank_y1
 odb::dbDoubleProperty_create $block strap_grid_origin $grid_origin
 check_macros
 
+# PIN EDGE ON M5
+# Macro pins are 24 nm squares on M4 at the very edge, 24 nm short of the
+# supply stripes. Where an M5 track crosses a pin, the router dropped a V4
+# onto it, and its M4 pad broke the spacing to the stripes. An M5 blockage
+# along each pin edge makes the router enter every pin on M4 from outside.
+set m5 [[$db getTech] findLayer M5]
+foreach inst [macros] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x0 [expr {[$box xMin] - [dbu $PIN_EDGE_OUTSIDE]}]
+        set x1 [expr {[$box xMin] + [dbu $PIN_EDGE_INSIDE]}]
+    } else {
+        set x0 [expr {[$box xMax] - [dbu $PIN_EDGE_INSIDE]}]
+        set x1 [expr {[$box xMax] + [dbu $PIN_EDGE_OUTSIDE]}]
+    }
+    odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
+
 # KEEP-OUTS
 # A gap between macros, or between a macro and the core edge, that is too
 # narrow for a tapped row gets a hard blockage, so no cell is left untapped.

@@ -84,6 +84,79 @@ foreach inst [macros] {
 }
 puts "$removed vias and pads of macro stacks removed, one stack in $MACRO_STACK_STEP kept"
 
+# RAIL STACKS
+# Each rail stack puts pads on M2, M4 and M6 in the gcell of its M7 strap, and
+# east-west wires must pass every strap column. With a stack on every rail at
+# every strap of its net, the strap columns overflowed first, most of all in
+# the band between the version table and the tile cache. A rail piece now
+# meets only every RAIL_STACK_STEP-th strap of its net, staggered from rail to
+# rail, and always its first and last, so it is fed at least every 15.4 um.
+# Rails under an M6 strap keep all their stacks, which also join the strap.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set strap_rows {}
+for {set row $M6_STRAP_FIRST} {$row * $row_height < [um [$core dy]]} {incr row [expr {$M6_STRAP_PITCH / 2}]} {
+    lappend strap_rows $row
+}
+proc row_of {y} { expr {round(([um $y] - [um [[[ord::get_db_block] getCoreArea] yMin]]) / $::row_height)} }
+set macro_boxes [lmap inst [macros] { $inst getBBox }]
+set removed 0
+foreach net {VDD VSS} {
+    set straps {}
+    set pieces [dict create]
+    foreach box [[swire_of $net] getWires] {
+        if {[$box isVia]} continue
+        switch [[$box getTechLayer] getName] {
+            M7 { lappend straps [expr {([$box xMin] + [$box xMax]) / 2}] }
+            M1 { dict lappend pieces [row_of [expr {([$box yMin] + [$box yMax]) / 2}]] [list [$box xMin] [$box xMax]] }
+        }
+    }
+    set straps [lsort -integer $straps]
+    set half_strap [dbu [expr {$STRAP_WIDTH / 2}]]
+
+    # stacks by rail and strap
+    set stacks [dict create]
+    foreach box [[swire_of $net] getWires] {
+        if {[$box getDX] > 1000 || [$box getDY] > 1000} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach macro $macro_boxes {
+            if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} { set inside 1 }
+        }
+        if {$inside} continue
+        set strap [lsearch -exact -integer [lmap centre $straps { expr {abs($x - $centre) <= $half_strap} }] 1]
+        if {$strap < 0} continue
+        set row [row_of $y]
+        if {$row in $strap_rows} continue
+        dict lappend stacks [list $row $strap] $box
+    }
+
+    # thin each rail piece, keeping its ends
+    set on_piece [dict create]
+    dict for {key boxes} $stacks {
+        lassign $key row strap
+        if {![dict exists $pieces $row]} continue
+        set x [lindex $straps $strap]
+        set index 0
+        foreach piece [dict get $pieces $row] {
+            if {$x >= [lindex $piece 0] && $x <= [lindex $piece 1]} { dict lappend on_piece [list $row $index] $strap }
+            incr index
+        }
+    }
+    dict for {key members} $on_piece {
+        set row [lindex $key 0]
+        set members [lsort -integer $members]
+        foreach strap [lrange $members 1 end-1] {
+            if {($row / 2 + $strap) % $RAIL_STACK_STEP == 0} continue
+            foreach box [dict get $stacks [list $row $strap]] {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+puts "$removed vias and pads of rail stacks removed, a rail meets one strap in $RAIL_STACK_STEP of its net"
+
 # M6 STRAPS
 # pdngen keeps every rail's via stack some 0.7 um away from a wide M6 strap and
 # then reports those rails as unconnected (PDN-0178), so the M6 straps are drawn
@@ -184,6 +257,59 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -existing
 add_pdn_connect -grid straps -layers {M6 M7} -cut_pitch $M6_CUT_PITCH
 pdngen
+
+# M5 JOGS
+# Where a stack's M4 and M6 pads sit on tracks of different height, pdngen
+# joins its V4 and V5 with a narrow M5 jog under the wider V5 pad. M5 takes
+# rectangles only, so each such group of M5 shapes is covered by one
+# rectangle of their extent.
+set m5 [$tech findLayer M5]
+set patched 0
+foreach net {VDD VSS} {
+    set groups [dict create]
+    set shapes {}
+    foreach box [[swire_of $net] getWires] {
+        if {[$box isVia]} {
+            foreach shape [$box getViaBoxes] {
+                if {[$shape getTechLayer] eq $m5} { lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+            }
+        } elseif {[$box getTechLayer] eq $m5 && [$box getDX] < 1000 && [$box getDY] < 1000} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape x0 y0 x1 y1
+        dict lappend groups [list [expr {($x0 + $x1) / 2 / 200}] [expr {($y0 + $y1) / 2 / 200}]] $shape
+    }
+    # Shapes of one stack lie within 0.2 um of each other, so a stack may
+    # straddle two cells of this grid: neighbours are merged.
+    set done [dict create]
+    dict for {key members} $groups {
+        if {[dict exists $done $key]} continue
+        lassign $key gx gy
+        set all {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set other [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+                if {[dict exists $groups $other] && ![dict exists $done $other]} {
+                    lappend all {*}[dict get $groups $other]
+                    dict set done $other 1
+                }
+            }
+        }
+        set all [lsort -unique $all]
+        if {[llength $all] < 2} continue
+        set x0 [tcl::mathfunc::min {*}[lmap shape $all { lindex $shape 0 }]]
+        set y0 [tcl::mathfunc::min {*}[lmap shape $all { lindex $shape 1 }]]
+        set x1 [tcl::mathfunc::max {*}[lmap shape $all { lindex $shape 2 }]]
+        set y1 [tcl::mathfunc::max {*}[lmap shape $all { lindex $shape 3 }]]
+        if {$x1 - $x0 > 200 || $y1 - $y0 > 300} continue
+        if {[lsearch -exact $all [list $x0 $y0 $x1 $y1]] >= 0} continue
+        odb::dbSBox_create [swire_of $net] $m5 $x0 $y0 $x1 $y1 STRIPE
+        incr patched
+    }
+}
+puts "$patched M5 jogs covered by one rectangle"
 
 # TRACK SHARES
 # A track counts as taken wherever a strap, widened by its spacing and half a

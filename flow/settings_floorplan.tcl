@@ -15,6 +15,8 @@ set MACRO_HALO 1.08
 set PIN_CHANNEL 10.0            ;# least gap between two facing macros
 set BACK_GAP 2.0                ;# least gap between two macros back to back
 set NORTH_BAND 6.0              ;# above the banks, for the L2 buffers
+set PIN_EDGE_INSIDE 0.060        ;# M5 blockage over each macro's pin edge
+set PIN_EDGE_OUTSIDE 0.024
 
 # M7 STRAPS
 # Each macro column sits on the strap grid so that one VDD and one VSS strap

@@ -1,11 +1,12 @@
 # RAILS AND STRAPS
 set RAIL_WIDTH 0.018
-set M6_STRAP_WIDTH 0.288
+set M6_STRAP_WIDTH 0.160          ;# clears the other net's M6 pads on the rails beside it by 0.072 um
 set M6_STRAP_PITCH 42           ;# rows for a VDD and VSS pair, twice an odd number
 set M6_STRAP_FIRST 5            ;# rows from the core edge to the first VDD strap
 set M6_CUT_PITCH 0.078          ;# V6 cuts 0.045 apart at least
 set M6_MACRO_KEEP_OUT 1.0
 set MACRO_STACK_STEP 4           ;# keep one macro supply stack in four
+set RAIL_STACK_STEP 2            ;# a rail meets one M7 strap of its net in two
 
 # TRACK SHARES
 set M7_SHARE_LIMIT 25.0
