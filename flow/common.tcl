@@ -2,14 +2,22 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $NUM_CORES
 
-proc read_views {} {
+# From the clock tree on, the stages repair and report at the slow and the fast
+# corner together.
+proc read_views {{corners slow}} {
     read_lef $::TECH_LEF
     foreach lef [concat $::SC_LEF $::MACRO_LEFS] { read_lef $lef }
-    foreach lib $::LIB_FILES { read_liberty $lib }
+    if {$corners eq "slow"} {
+        foreach lib $::LIB_FILES { read_liberty $lib }
+        return
+    }
+    define_corners slow fast
+    foreach lib $::LIB_FILES { read_liberty -corner slow $lib }
+    foreach lib $::FAST_LIB_FILES { read_liberty -corner fast $lib }
 }
 
-proc open_stage {name} {
-    read_views
+proc open_stage {name {corners slow}} {
+    read_views $corners
     read_db [file join $::RESULTS_DIR $name.odb]
     read_constraints
     source $::SET_RC_TCL
@@ -19,6 +27,19 @@ proc open_stage {name} {
 proc save_stage {name} {
     write_db [file join $::RESULTS_DIR $name.odb]
     write_def [file join $::RESULTS_DIR $name.def]
+}
+
+# Extracted parasitics reach the timer through a SPEF file, read for every
+# corner of the session.
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::RCX_RULES
+    write_spef $spef
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $corners] > 1} {
+        foreach corner $corners { read_spef -corner $corner $spef }
+    } else {
+        read_spef $spef
+    }
 }
 
 proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
@@ -132,4 +153,41 @@ proc report_worst_paths {count} {
         puts [format "%-8.1f %-6d  %-50s %s" [get_property $path slack] [llength $cells] \
             [get_full_name $start] [get_full_name [get_property $path endpoint]]]
     }
+}
+
+# Each overflowing gcell of the router's report counts, in total and where it
+# lies over the tile cache (the banks with their pin channels).
+proc report_overflow {report_file} {
+    set banks {}
+    foreach inst [macros] {
+        if {[[$inst getMaster] getName] ne $::TILE_CACHE_MASTER} continue
+        set box [$inst getBBox]
+        set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        if {$banks eq ""} { set banks $outline }
+        lassign $banks a b c d
+        set banks [list [expr {min($a, [lindex $outline 0])}] [expr {min($b, [lindex $outline 1])}] \
+            [expr {max($c, [lindex $outline 2])}] [expr {max($d, [lindex $outline 3])}]]
+    }
+    lassign $banks bank_x0 bank_y0 bank_x1 bank_y1
+    set channel [open $report_file]
+    set report [read $channel]
+    close $channel
+    set total 0
+    set gcells 0
+    set over_banks 0
+    set bank_gcells 0
+    foreach {- excess x0 y0 x1 y1} [regexp -all -inline \
+            {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+        incr total $excess
+        incr gcells
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {$x >= $bank_x0 && $x <= $bank_x1 && $y >= $bank_y0 && $y <= $bank_y1} {
+            incr over_banks $excess
+            incr bank_gcells
+        }
+    }
+    puts [format "overflow %d tracks in %d gcells, %d tracks in %d gcells over the banks (%.1f, %.1f) to (%.1f, %.1f) um" \
+        $total $gcells $over_banks $bank_gcells $bank_x0 $bank_y0 $bank_x1 $bank_y1]
+    return $total
 }

@@ -36,6 +36,16 @@ foreach vt {LVT SLVT} {
 }
 lappend LIB_FILES $PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
 
+# FAST CORNER (FF, 0.77 V, 0 C)
+# The macros have a typical view only, which serves both corners.
+set FAST_LIB_FILES {}
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend FAST_LIB_FILES [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+    }
+}
+lappend FAST_LIB_FILES $PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
+
 # NETLIST AND CONSTRAINTS
 set SYNTH_NETLIST_FILES $::env(SYNTH_NETLIST_FILES)
 set SDC_FILE $::env(SDC_FILE)

@@ -1,4 +1,23 @@
 # GLOBAL ROUTING
 set ROUTING_LAYER_ADJUSTMENT 0.25
+set UPPER_LAYER_ADJUSTMENT 0.10    ;# M6 and M7
 set CONGESTION_REPORT congestion.rpt
 set ROUTE_GUIDES route.guide
+
+# ROUTING AFTER THE TREE
+set ROUTE_THREADS [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set ROUTE_TIME_LIMIT 5400       ;# s of detailed routing before it stops with violations left
+set ROUTE_CONGESTION_REPORT route_congestion.rpt
+set ROUTE_DRC_REPORT route_drc.rpt
+set ANTENNA_REPORT antenna.rpt
+set ROUTE_SETUP_MARGIN 10       ;# ps, repair on global routes
+set ROUTE_HOLD_MARGIN 15
+
+# ECO ON THE ROUTED DATABASE
+set ECO_SETUP_MARGIN 5          ;# ps
+set ECO_HOLD_MARGIN 8
+set ECO_DRC_REPORT eco_drc.rpt
+
+# FINAL
+set FILLER_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set FINAL_NAME final

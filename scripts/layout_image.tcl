@@ -29,4 +29,5 @@ if {[info exists ::env(LAYOUT_MARKERS)]} {
         -display_option {Nets/Ground false} -display_option {Layers/* false} -display_option {Layers/M7 true}
 }
 
-save_image -width 1600 {*}$options $::env(LAYOUT_IMAGE)
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(LAYOUT_IMAGE)

@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] common.tcl]
+source $FLOW_DIR/settings_floorplan.tcl
+source $FLOW_DIR/settings_place.tcl
+source $FLOW_DIR/settings_route.tcl
+
+set ::clock_tree_built 1
+open_stage 10_route_detail both
+set_propagated_clock [all_clocks]
+set_thread_count $ROUTE_THREADS
+set block [ord::get_db_block]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+extract_for_timing [file join $RESULTS_DIR 11_eco.spef]
+report_stage_timing "routed, before the ECO"
+report_worst_slack -min -digits 1
+
+# REPAIR ON EXTRACTED WIRES
+# Cells that stand are locked, so only new and resized cells move when the
+# rows are legalized, and only their nets are routed again.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend standing $inst
+        }
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+    detailed_placement
+    foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+
+    # Nets of new or resized cells lose their wires and are routed again.
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    puts "[expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets unrouted for the ECO"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT] -droute_time_limit $ROUTE_TIME_LIMIT -verbose 1
+    extract_for_timing [file join $RESULTS_DIR 11_eco.spef]
+}
+
+# ROUTING LEFT OVER
+# A route that stopped with violations goes on from its wires.
+set left [detailed_route -check_only -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT]]
+if {$left ne "" && $left > 0} {
+    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT] -droute_time_limit $ROUTE_TIME_LIMIT -verbose 1
+    extract_for_timing [file join $RESULTS_DIR 11_eco.spef]
+}
+
+report_stage_timing "after the ECO, both corners" $WORST_PATHS
+report_worst_slack -min -digits 1
+save_stage 11_eco
