@@ -37,3 +37,21 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - not run
      - 9,905 at entry
      - `First placement <02_first_placement.rst>`_
+   * - 03
+     - global route at placement
+     - +18.0
+     - 0
+     - not timed
+     - 10 (none over the banks)
+     - not run
+     - 9,730 at entry
+     - `Overflow at placement <03_placement_overflow.rst>`_
+   * - 04
+     - GDS
+     - +59.5
+     - 0
+     - +5.2 (FF)
+     - 17 after the tree (none over the banks)
+     - 0 (router)
+     - 11,428
+     - `First route <04_first_route.rst>`_
