@@ -136,6 +136,22 @@ proc report_stage_timing {title {paths 0}} {
     if {$paths > 0} { report_worst_paths $paths }
 }
 
+# Setup and hold, worst and total negative slack, at each corner of the session.
+proc report_corner_timing {title} {
+    puts "\n$title"
+    puts [format "%-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set row [list $corner]
+        foreach delay {max min} {
+            set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0] { get_property $path slack }]
+            set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+            lappend row [get_property $worst slack] [expr {[llength $slacks] ? [tcl::mathop::+ {*}$slacks] : 0.0}]
+        }
+        puts [format "%-6s %10.1f %12.1f %10.1f %12.1f" {*}$row]
+    }
+}
+
 # Start, end, slack and the number of cells between the two registers, so the
 # long paths can be taken back to the RTL.
 proc report_worst_paths {count} {
@@ -189,5 +205,5 @@ proc report_overflow {report_file} {
     }
     puts [format "overflow %d tracks in %d gcells, %d tracks in %d gcells over the banks (%.1f, %.1f) to (%.1f, %.1f) um" \
         $total $gcells $over_banks $bank_gcells $bank_x0 $bank_y0 $bank_x1 $bank_y1]
-    return $total
+    list $total $over_banks
 }

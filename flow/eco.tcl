@@ -68,5 +68,6 @@ if {$left ne "" && $left > 0} {
 }
 
 report_stage_timing "after the ECO, both corners" $WORST_PATHS
+report_corner_timing "after the ECO, by corner"
 report_worst_slack -min -digits 1
 save_stage 11_eco

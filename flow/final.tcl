@@ -28,6 +28,7 @@ write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILLER_CELLS] [file j
 # FINAL REPORT
 extract_for_timing [file join $RESULTS_DIR $FINAL_NAME.spef]
 report_stage_timing "final, extracted, both corners" $WORST_PATHS
+report_corner_timing "final, extracted, by corner"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_clock_skew -digits 1

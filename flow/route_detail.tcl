@@ -22,4 +22,5 @@ save_stage 10_route_detail
 
 extract_for_timing [file join $RESULTS_DIR 10_route_detail.spef]
 report_stage_timing "routed, extracted, both corners" $WORST_PATHS
+report_corner_timing "routed, extracted, by corner"
 report_worst_slack -min -digits 1

@@ -31,7 +31,16 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing "global route, repaired" $WORST_PATHS
 report_worst_slack -min -digits 1
-report_overflow [file join $RESULTS_DIR $ROUTE_CONGESTION_REPORT]
+lassign [report_overflow [file join $RESULTS_DIR $ROUTE_CONGESTION_REPORT]] overflow over_banks
+
+# GATE TO DETAILED ROUTING
+# The router clears a few tracks of overflow beside the version table, but
+# none over the banks, where only M5 to M7 are free.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$over_banks > 0 || $overflow > $ROUTE_OVERFLOW_LIMIT || $setup_slack < $ROUTE_START_SLACK} {
+    error [format "not ready for detailed routing: overflow %d tracks, %d over the banks, setup slack %.1f ps" \
+        $overflow $over_banks $setup_slack]
+}
 
 # ANTENNAS
 # The derived technology LEF carries the kit's antenna rules, if any; the
