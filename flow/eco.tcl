@@ -54,16 +54,18 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "[expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets unrouted for the ECO"
     global_route -end_incremental
     detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-        -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT] -droute_time_limit $ROUTE_TIME_LIMIT -verbose 1
+        -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT] -verbose 1 {*}$ROUTE_EXTRA_ARGS
     extract_for_timing [file join $RESULTS_DIR 11_eco.spef]
 }
 
 # ROUTING LEFT OVER
 # A route that stopped with violations goes on from its wires.
-set left [detailed_route -check_only -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT]]
-if {$left ne "" && $left > 0} {
+set channel [open [file join $RESULTS_DIR $ROUTE_DRC_REPORT]]
+set left [regexp -all {violation type:} [read $channel]]
+close $channel
+if {$left > 0} {
     detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-        -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT] -droute_time_limit $ROUTE_TIME_LIMIT -verbose 1
+        -output_drc [file join $RESULTS_DIR $ECO_DRC_REPORT] -verbose 1 {*}$ROUTE_EXTRA_ARGS
     extract_for_timing [file join $RESULTS_DIR 11_eco.spef]
 }
 

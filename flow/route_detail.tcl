@@ -13,7 +13,7 @@ set_thread_count $ROUTE_THREADS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 read_guides [file join $RESULTS_DIR $ROUTE_GUIDES]
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-    -output_drc [file join $RESULTS_DIR $ROUTE_DRC_REPORT] -droute_time_limit $ROUTE_TIME_LIMIT -verbose 1
+    -output_drc [file join $RESULTS_DIR $ROUTE_DRC_REPORT] -verbose 1 {*}$ROUTE_EXTRA_ARGS
 
 set antennas [check_antennas -report_file [file join $RESULTS_DIR $ANTENNA_REPORT]]
 puts "antenna violations after detailed routing: $antennas"

@@ -6,7 +6,8 @@ set ROUTE_GUIDES route.guide
 
 # ROUTING AFTER THE TREE
 set ROUTE_THREADS [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
-set ROUTE_TIME_LIMIT 5400       ;# s of detailed routing before it stops with violations left
+# Options of the router's own, such as a time limit, come from its make include.
+set ROUTE_EXTRA_ARGS [expr {[info exists ::env(ROUTE_EXTRA_ARGS)] ? $::env(ROUTE_EXTRA_ARGS) : {}}]
 set ROUTE_CONGESTION_REPORT route_congestion.rpt
 set ROUTE_DRC_REPORT route_drc.rpt
 set ANTENNA_REPORT antenna.rpt

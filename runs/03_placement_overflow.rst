@@ -38,47 +38,36 @@ Fix
    * - trial
      - overflow (tracks)
      - over the banks
-     - tightest gcell
    * - as before
      - 574 (M6 446)
      - 13
-     - 106% at (109.4, 37.6)
    * - placement density 0.50
      - 602
      - 19
-     - 107%
    * - placement density 0.45
      - 468
      - 12
-     - 102%
    * - routability-driven placement
      - 574
      - 13
-     - 106%
    * - ingress registers held in the west strip
      - 2,443
      - 34
-     - 109% at the version table
    * - no M6 straps south of the banks
      - 637
      - 9
-     - 106%
    * - rail stacks one in two
      - 135 (M6 120)
      - 3
-     - 108%
    * - rail stacks one in three
      - 171
      - 2
-     - 110%
    * - one in two, M6 and M7 at 0.15
      - 62
      - 1
-     - 111%
    * - one in two, M6 and M7 at 0.10
      - 7
      - 0
-     - 122% over the version table
 
 Overflowing gcells at placement, before and after (each drawn 1.5 um square):
 
@@ -106,8 +95,34 @@ The first detailed routes then left violations that the router could not move
   onto them. An M5 blockage along each macro's pin edge makes the router
   enter on M4 from outside.
 
-Not checked
-===========
+On the netlist of 01:53 the whole flow was also run with a stack on every
+rail: 32 tracks at placement, 85 after the tree with 2 over the banks, and
+the flow stopped before detailed routing.
 
-Static IR drop with one macro stack in four and one rail stack in two has
-not been run.
+IR drop
+=======
+
+The thinning costs supply drop. The flow's own grid analysis after the tree
+(SS, 0.63 V, 0.2 activity at every input, 2 and 3 mW for the macros, fed on
+the M7 straps) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail stacks
+     - worst drop
+     - mean drop
+     - cell pins over 3%
+   * - on every strap of the net
+     - 5.0%
+     - 0.38%
+     - 0.14%
+   * - one in two
+     - 6.1%
+     - 0.61%
+     - 1.38%
+
+The worst pins lie in clusters of buffers in the band above the version
+table, where the overflow was. The activity is assumed, not the workload's,
+so these figures only compare the two grids. The sign-off analysis with the
+workload at TT has not been read yet, and the 3% limit is not shown to hold.
