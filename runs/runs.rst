@@ -55,3 +55,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0 (router)
      - 11,428
      - `First route <04_first_route.rst>`_
+   * - 05
+     - sign-off
+     - +65.8
+     - 0
+     - +7.7
+     - 
+     - 13 (V1.S.3)
+     - 11,229
+     - `First sign-off <05_first_signoff.rst>`_
