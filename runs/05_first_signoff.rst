@@ -3,8 +3,8 @@ First sign-off
 ===============
 
 The whole sign-off on a copy of the routed database of 01:54 (run 04's flow on
-the RTL of commit cf72779 with ``SB_DEPTH`` = 32), with the configuration of
-commit dsfb.toml before the crossings were listed. It took 24 minutes on 8
+the RTL of commit cf72779 with ``SB_DEPTH`` = 32), with the configuration as it stood before commit dd30909,
+which lists the crossings. It took 24 minutes on 8
 cores. Figures with macros in them are estimates, because the macros have a
 typical timing view only.
 
@@ -59,6 +59,7 @@ What failed
 - The drop comes from the macro supply stacks, of which only one in four was
   kept to free M6 tracks over the banks. The stacks are to be restored on every
   macro as far as the routing allows.
-- The V1 corner-to-corner markers lie in the flow's via pattern, not in the
-  router's output, and stock blocks do not show the rule.
+- The 13 V1 corner-to-corner markers all lie on the supply rail rows, scattered
+  over the die. Whether the rail vias of the grid or the router's vias make
+  them is not traced yet. Stock blocks do not show the rule.
 - The mutants that survived are answered by better tests in the bench.
