@@ -9,6 +9,8 @@ module dsfb_protocol (
   input  logic         be_ready,
   input  logic         tex_req_ready,
   input  logic         tex_rsp_valid,
+  input  logic [7:0]   tex_rsp_id,
+  input  logic [127:0] tex_rsp_data,
   input  logic         l2_req_valid,
   input  logic         l2_req_ready,
   input  logic [10:0]  l2_req_tile,
@@ -71,6 +73,16 @@ module dsfb_protocol (
       open_edge = -1;
     end
 
+    // No output is unknown once reset has acted, nor a payload while its valid is high.
+    if (reset_seen && !(in_reset && cycle < reset_edge + 3)) begin
+      if ($isunknown({rast_ready, be_ready, tex_req_ready, tex_rsp_valid, l2_req_valid, l2_fill_ready, l2_evict_valid})) begin
+        fail("a core control output is unknown after reset");
+      end
+      if (tex_rsp_valid && $isunknown({tex_rsp_id, tex_rsp_data})) fail("tex_rsp_id or tex_rsp_data is unknown in a return");
+      if (l2_req_valid && $isunknown(l2_req_tile)) fail("l2_req_tile is unknown in a fill request");
+      if (l2_evict_valid && $isunknown({l2_evict_tile, l2_evict_data})) fail("l2_evict_tile or l2_evict_data is unknown in a beat");
+    end
+
     if (closed_window()) begin
       if (rast_ready || be_ready || tex_req_ready || l2_fill_ready) begin
         fail($sformatf("a ready is high %0d edges after the core reset began (rast %b be %b tex %b fill %b)",
@@ -131,6 +143,9 @@ module dsfb_protocol (
       if (reg_cycle >= reg_reset_edge + 3 && reg_ack) fail("reg_ack is high during the register-port reset");
     end else begin
       reg_in_reset = 0;
+    end
+    if (reg_reset_seen && reg_cycle >= reg_reset_edge + 3 && $isunknown({reg_ack, reg_rdata})) begin
+      fail("reg_ack or reg_rdata is unknown after the register-port reset");
     end
     if (reg_reset_seen && !reg_in_reset && reg_cycle >= reg_reset_edge + 3) begin
       if (reg_ack && !ack_seen && !req_seen) fail("reg_ack rose with no request");

@@ -201,11 +201,11 @@ package dsfb_ref_pkg;
     function quad_t value_at(int tile, int quad, int index);
       int key = tile * QUADS + quad;
       quad_t value = base_quad(key);
-      if (history.exists(key)) begin
-        foreach (history[key][i]) begin
-          if (history[key][i].index > index) break;
-          value = history[key][i].value;
-        end
+      quad_version_t versions [$];
+      if (history.exists(key)) versions = history[key];
+      foreach (versions[i]) begin
+        if (versions[i].index > index) break;
+        value = versions[i].value;
       end
       return value;
     endfunction
@@ -219,18 +219,18 @@ package dsfb_ref_pkg;
       int key = tile * QUADS + quad;
       int start = 0;
       quad_t value = base_quad(key);
+      quad_version_t versions [$];
       first = NONE;
       last = NONE;
-      if (history.exists(key)) begin
-        foreach (history[key][i]) begin
-          int index = history[key][i].index;
-          if (value === data && index - 1 >= low && start <= high) begin
-            if (first == NONE) first = (start > low) ? start : low;
-            last = (index - 1 < high) ? index - 1 : high;
-          end
-          start = index;
-          value = history[key][i].value;
+      if (history.exists(key)) versions = history[key];
+      foreach (versions[i]) begin
+        int index = versions[i].index;
+        if (value === data && index - 1 >= low && start <= high) begin
+          if (first == NONE) first = (start > low) ? start : low;
+          last = (index - 1 < high) ? index - 1 : high;
         end
+        start = index;
+        value = versions[i].value;
       end
       if (value === data && start <= high && high >= low) begin
         if (first == NONE) first = (start > low) ? start : low;

@@ -88,6 +88,8 @@ module automatic dsfb_tb;
     .be_ready      (be_ready),
     .tex_req_ready (tex_req_ready),
     .tex_rsp_valid (tex_rsp_valid),
+    .tex_rsp_id    (tex_rsp_id),
+    .tex_rsp_data  (tex_rsp_data),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
     .l2_req_tile   (l2_req_tile),
@@ -1258,6 +1260,18 @@ module automatic dsfb_tb;
     step(20000 / 4);
     if (model.outstanding != 4) begin
       fail($sformatf("%0d read misses still out with writers pinning %0d slots", model.outstanding - 4, pinned));
+    end
+
+    // rounds of misses on more tiles than the free slots, all at once, so that a filled slot is wanted by a replayed
+    // overflow read before its own read has used it
+    for (int round = 0; round < 12; round++) begin
+      bit done;
+      for (int index = 0; index < 64 - pinned + 2; index++) read(1130 + 12 * round + index, index & 15, VERSION_WRITTEN, 0);
+      reads_down_to(4, done, 4000);
+      if (!done) begin
+        fail($sformatf("round %0d of read misses did not finish with writers pinning %0d slots", round, pinned));
+        break;
+      end
     end
     be_pause = 0;
     wait_reads();
