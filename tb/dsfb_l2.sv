@@ -108,6 +108,7 @@ module dsfb_l2 (
       // FILL BEATS
       if (l2_fill_valid && l2_fill_ready) begin
         if (beat == 7) begin
+          model.fill_completed(fills[0].tile);
           if (cycle - fill_started > fill_longest) fill_longest = cycle - fill_started;
           fill_started = -1;
           filling[fills[0].tile] = 0;

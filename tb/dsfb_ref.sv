@@ -46,6 +46,9 @@ package dsfb_ref_pkg;
     int     committed_floor;          // lower bound of C_a
     bit     may_error;
     bit     must_wait;
+    bit     alone;                    // no other read or registration of the tile since this read
+    bit     filled_for;               // a fill of the tile requested after this read has completed
+    bit     fill_asked;
   } read_record_t;
 
   typedef struct {
@@ -415,12 +418,28 @@ package dsfb_ref_pkg;
       if (old_floor >= 62 && new_floor < 62) tiles_near_limit--;
     endfunction
 
+    // READ HOLDS
+    // A read that alone asked for its tile holds the filled slot until it has read the bank, so the tile cannot be
+    // requested again before that read returns.
+    function void not_alone(int tile);
+      if (outstanding == 0) return;
+      foreach (reads[id]) if (reads[id].live && reads[id].tile == tile) reads[id].alone = 0;
+    endfunction
+
+    function void fill_completed(int tile);
+      if (outstanding == 0) return;
+      foreach (reads[id]) begin
+        if (reads[id].live && reads[id].tile == tile && reads[id].alone && reads[id].fill_asked) reads[id].filled_for = 1;
+      end
+    endfunction
+
     // REGISTRATION
     function int accept_registration(logic [31:0] data);
       int tile = int'(data[10:0]);
       int seq = int'(data[20:11]);
       int expected = next_registration_seq(tile);
       count(CNT_REGISTRATIONS, 1, 1);
+      not_alone(tile);
       if (tiles_near_limit > 0) fail($sformatf("registration of tile %0d accepted while a tile has 62 writes pending", tile));
       if (pending_floor(tile) == 0 && pinned_floor >= 56)  begin
         fail($sformatf("registration of tile %0d accepted with 56 tiles already pinned by writers", tile));
@@ -479,6 +498,10 @@ package dsfb_ref_pkg;
       count(CNT_STALLS, record.must_wait ? 1 : 0, 1);
       count(CNT_OVERFLOWS, 0, 2);
       if (record.may_error) outstanding_may_error++;
+      record.alone = 1;
+      record.filled_for = 0;
+      record.fill_asked = 0;
+      not_alone(tile);
       touched[tile] = 1;
       reads[id] = record;
       outstanding++;
@@ -554,6 +577,14 @@ package dsfb_ref_pkg;
     function void fill_requested(int tile);
       count(CNT_FILLS, 1, 1);
       if (evicting && evict_tile == tile) fail($sformatf("fill of tile %0d requested before its eviction completed", tile));
+      if (outstanding != 0) begin
+        foreach (reads[id]) begin
+          if (reads[id].live && reads[id].tile == tile && reads[id].alone) begin
+            if (reads[id].filled_for) fail($sformatf("tile %0d requested again before read id %0d, filled for it, was served", tile, id));
+            reads[id].fill_asked = 1;
+          end
+        end
+      end
     endfunction
 
     // FLUSH
