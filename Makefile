@@ -21,6 +21,7 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      the flow through detailed placement and a global route"
+	@echo "make final      the flow to the routed database and GDS"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
 
 # SIGN-OFF
@@ -49,3 +50,30 @@ test:
 
 equiv-placed: $(BUILD)/flow/placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/flow/placed.v
+
+# SIGN-OFF OF THE WHOLE BLOCK
+# The project's own checks cover the targets that the sign-off command does not
+# measure. One that fails is open, not failed, while signoff/pending lists it
+# under its own name (a key without a colon).
+OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-share \
+              check-gds-layers scan-shift-final xcheck
+
+.PHONY: signoff own-checks scan-shift-final
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@failed=""; opened=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then continue; fi; \
+	  if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then opened="$$opened $$check"; \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	echo "own checks open:$${opened:- none}"; \
+	echo "own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+scan-shift-final: $(BUILD)/flow/final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/flow/final.v
