@@ -46,7 +46,6 @@ module dsfb_l2 (
 
   // STATISTICS
   longint    requests = 0;
-  longint    fills_done = 0;
   longint    last_fill_end = -1;                // edge of the latest eighth beat
   int        last_fill_tile = -1;
   longint    evictions_done = 0;
@@ -55,7 +54,6 @@ module dsfb_l2 (
   longint    evict_longest = 0;                 // edges from a first beat to the eighth
   longint    fill_started = -1;
   longint    fill_longest = 0;                  // edges from the first beat offered to the eighth taken
-  int        last_evict_tile = -1;
 
   function void void_all();
     fills.delete();
@@ -115,7 +113,6 @@ module dsfb_l2 (
           last_fill_tile = fills[0].tile;
           void'(fills.pop_front());
           beat = 0;
-          fills_done++;
           last_fill_end = cycle;
         end else begin
           beat++;
@@ -141,7 +138,6 @@ module dsfb_l2 (
           if (cycle - evict_started > evict_longest) evict_longest = cycle - evict_started;
           evictions_done++;
           last_evict_end = cycle;
-          last_evict_tile = int'(l2_evict_tile);
           evict_started = -1;
         end
       end

@@ -169,7 +169,6 @@ module automatic dsfb_tb;
   longint      reads_accepted = 0;
   longint      writes_accepted = 0;
   longint      registrations_accepted = 0;
-  longint      returns = 0;
   longint      last_read_accept = -1;
   longint      last_write_accept = -1;
   longint      last_registration_accept = -1;
@@ -194,7 +193,6 @@ module automatic dsfb_tb;
   reg_request_t reg_pending;
   bit          reg_start = 0;
   bit          reg_done = 0;
-  bit          reg_aborted = 0;
   logic [31:0] reg_result = '0;
   int          reg_state = 0;
   longint      reg_cycle = 0;
@@ -281,7 +279,6 @@ module automatic dsfb_tb;
         if (latency_probe && latency > latency_worst) latency_worst = latency;
         if (latency > read_longest) read_longest = latency;
         free_ids.push_back(int'(tex_rsp_id));
-        returns++;
       end
       last_activity = cycle;
     end
@@ -440,7 +437,6 @@ module automatic dsfb_tb;
         if (!reg_in_reset) begin
           reg_in_reset = 1;
           if (reg_state != REG_IDLE) begin
-            reg_aborted = 1;
             reg_done = 1;
             if (reg_pending.write) write_maybe_applied(reg_pending.addr, reg_pending.data);
           end
@@ -628,7 +624,6 @@ module automatic dsfb_tb;
     reg_pending.data = data;
     reg_pending.check = check;
     reg_done = 0;
-    reg_aborted = 0;
     reg_start = 1;
     while (!reg_done) @(negedge reg_clk);
     result = reg_result;
@@ -1879,7 +1874,6 @@ module automatic dsfb_tb;
             reg_pending.data = 0;
             reg_pending.check = 1;
             reg_done = 0;
-            reg_aborted = 0;
             reg_start = 1;
             while (!reg_done) @(negedge reg_clk);
           end
