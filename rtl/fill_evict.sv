@@ -127,9 +127,11 @@ module fill_evict
   logic [SLOT_W-1:0] active_slot;
   logic [TILE_W-1:0] active_tile;
   logic              active_done;
+  logic              probe_evicting;
 
   // The flush walk has the queue first, a replacement waits for room.
-  assign flush_mark       = flush_active && flush_probe_dirty && (eq_count != (EQ_W+1)'(EQ_DEPTH));
+  assign probe_evicting   = evicting_vector[flush_probe_slot];
+  assign flush_mark       = flush_active && flush_probe_dirty && !probe_evicting && (eq_count != (EQ_W+1)'(EQ_DEPTH));
   assign clean_evict_room = (eq_count != (EQ_W+1)'(EQ_DEPTH)) && !flush_mark;
   assign eq_push          = flush_mark || (clean_fire && clean_dirty);
   assign eq_push_slot     = flush_mark ? flush_probe_slot : clean_slot;
@@ -503,10 +505,18 @@ module fill_evict
   // waits for exactly the evictions queued or running when the walk ended,
   // which come first out of the queue.
   logic [EQ_W+1:0] flush_remaining;
+  logic            flush_step;
+  logic            probe_reading;
   logic            walk_end;
   logic [EQ_W+1:0] evictions_after;
 
-  assign walk_end        = flush_active && (!flush_probe_dirty || flush_mark) && (flush_probe_slot == SLOT_W'(SLOTS - 1));
+  // A dirty slot that the active eviction is still reading was written after
+  // the read-out began, so the walk waits for the read-out and queues the slot
+  // again. A dirty slot whose eviction is only queued is passed, because that
+  // eviction reads every quad later.
+  assign probe_reading   = active_valid && !issue_beat[3] && (active_slot == flush_probe_slot);
+  assign flush_step      = flush_active && (flush_mark || !flush_probe_dirty || (probe_evicting && !probe_reading));
+  assign walk_end        = flush_step && (flush_probe_slot == SLOT_W'(SLOTS - 1));
   assign evictions_after = (EQ_W+2)'(eq_count) + (EQ_W+2)'(eq_push) - (EQ_W+2)'(eq_pop)
                            + (EQ_W+2)'((active_valid && !active_done) || eq_pop);
   assign flush_busy      = flush_active || (flush_remaining != '0);
@@ -520,7 +530,7 @@ module fill_evict
       if (flush_start) begin
         flush_active     <= 1'b1;
         flush_probe_slot <= '0;
-      end else if (flush_active && (!flush_probe_dirty || flush_mark)) begin
+      end else if (flush_step) begin
         flush_probe_slot <= flush_probe_slot + SLOT_W'(1);
         if (walk_end) begin
           flush_active <= 1'b0;

@@ -78,7 +78,7 @@ module tag_store
   input  logic                flush_active,
   input  logic [SLOT_W-1:0]   flush_probe_slot,
   input  logic                flush_mark,
-  output logic                flush_probe_dirty,
+  output logic                flush_probe_dirty,  // evicting or not
   output logic [TILE_W-1:0]   flush_probe_tile,
 
   // DEFERRED WRITE CHECK
@@ -274,8 +274,7 @@ module tag_store
   assign retire_seq = committed[retire_slot] + SEQ_W'(1);
 
   // PROBES
-  assign flush_probe_dirty = valid[flush_probe_slot] && dirty[flush_probe_slot]
-                             && filled[flush_probe_slot] && !evicting[flush_probe_slot];
+  assign flush_probe_dirty = valid[flush_probe_slot] && dirty[flush_probe_slot] && filled[flush_probe_slot];
   assign flush_probe_tile  = tag[flush_probe_slot];
   assign check_loaded      = loaded[check_slot];
   assign check_filled      = filled[check_slot];
