@@ -22,6 +22,7 @@ help:
 	@echo "make synth      synthesis"
 	@echo "make place      the flow through detailed placement and a global route"
 	@echo "make final      the flow to the routed database and GDS"
+	@echo "make views      the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
 
 # SIGN-OFF
