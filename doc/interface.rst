@@ -33,6 +33,11 @@ are the usual ones:
 * The texture return has no ready. Each return is a single cycle with
   ``tex_rsp_valid`` high.
 
+The payload outputs ``tex_rsp_id``, ``tex_rsp_data``, ``l2_req_tile``,
+``l2_evict_tile`` and ``l2_evict_data`` are zero in every cycle in which their
+valid is low, except that after a core reset begins they may keep their old
+value up to edge p+3 (p as under Resets).
+
 Cycles of a transaction are counted from its accepting edge, edge 0. Edge n is
 the n-th rising edge after it, and cycle n is the clock period that ends at edge
 n. A value that the block drives "in cycle n" is sampled by the neighbour at
@@ -421,14 +426,34 @@ its slot pinned and its pending count raised.
   registration is applied as if it were right. Pending rises by one.
 * Both errors can be recorded for one registration.
 
-``rast_ready`` is low while the block could not apply any registration at once.
-It is certainly low while some resident tile has pending at 62 or 63, because
-the ready is registered and the next registration may name that tile. It may
-also be low while 55 or more slots are pinned by writers, while few slots are
-free for allocation, while many fills are queued, while a read miss waits for
-the version-table port, during a core reset and during the
-version-table clear. It rises again as writes retire and fills and evictions
-complete, provided the neighbours keep to the assumptions below.
+``rast_ready`` is registered, so it leaves room for two more registrations,
+one accepted at the edge that ends the cycle in which it is decided and one at
+the next edge. It is low in the cycle after one in which any of the following
+holds. The counts are those at the end of that cycle, with its registration
+applied, except that its retires are not taken off pending counts and writer
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - ``rast_ready`` low when
+   * - pending count of any resident tile
+     - 61 or more
+   * - slots pinned by writers
+     - 55 or more
+   * - free slots
+     - fewer than 3
+   * - fills allocated and not yet complete
+     - more than 28
+   * - wait of a read miss's version-table load for the table port
+     - 3 cycles
+
+Pending therefore peaks at 62 and writer pins at 56. ``rast_ready`` is also low
+during a core reset and the version-table clear. It rises again as writes
+retire and fills and evictions complete, provided the neighbours keep to the
+assumptions below.
 
 Backend write
 =============
@@ -456,10 +481,28 @@ are set. A write with ``be_mask`` = 0 changes no sample, retires in order and
 commits its version like any other. A write to a tile whose fill is not complete
 waits and lands after the fill.
 
-``be_ready`` may be low while a write buffer or the retire queue is full, while
-earlier writes wait for a fill, during a core reset and during the
+``be_ready`` is registered and leaves room for the write being checked and
+the one that may be accepted at the next edge. It is low in the cycle after one
+in which any of the following holds, counted after that cycle's accepted write
+and without its bank grants and retire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - ``be_ready`` low when
+   * - writes in the buffer of any bank
+     - more than 4 of 6
+   * - accepted writes not yet retired (retire queue)
+     - more than 30 of 32
+   * - sequence checks waiting for their slot's version entry
+     - 3 or more of 4
+
+Writes to a tile whose fill is not complete wait in these buffers, so a slow
+fill can hold ``be_ready`` low. It is also low during a core reset and the
 version-table clear. Under read traffic on one bank the writes still make
-progress, as given under Bank sharing.
+progress, as given under Where requests meet.
 
 Texture read and return
 =======================
@@ -538,10 +581,9 @@ Latency and throughput
 A read whose tile is resident, filled and ready at acceptance is returned by
 edge 7 (``tex_rsp_valid`` high in cycle 7 or earlier) when no other transfer is
 in flight at any port, none is accepted before the return, and no fill,
-eviction or flush is running. The block keeps ``FREE_TARGET`` slots (6 in
-``dsfb_pkg``) free by writing back and freeing unpinned tiles ahead of need.
-Until 59 tiles have been allocated after a core reset the pool is not below
-that mark, so every filled tile stays resident. The testbench reports the worst such case as ``FIGURE
+eviction or flush is running. The tile must still be resident, which holds for
+every tile until the background replacement starts (under L2 fill and
+eviction). The testbench reports the worst such case as ``FIGURE
 hit_latency_cycles``.
 
 At peak the block accepts one read and one write in every cycle, when reads find
@@ -549,8 +591,12 @@ their tiles resident and ready and writes find theirs registered and filled. On
 the workload the testbench measures ``FIGURE read_quads_per_cycle`` and ``FIGURE
 write_quads_per_cycle``, and each must be at least 0.9.
 
-``tex_req_ready`` may be low while replayed reads use the lookup, during a core
-reset and during the version-table clear.
+``tex_req_ready`` is registered and is high while the two-entry input buffer
+has room for the read on the port and one more. Reads leave the buffer for the
+lookup, except while a replayed read takes the lookup, which goes first, or
+while the issue queue holds 14 or more of its 16 reads (ready reads waiting
+for their bank). ``tex_req_ready`` is also low during a core reset and the
+version-table clear.
 
 L2 fill and eviction
 ====================
@@ -563,36 +609,71 @@ beats of the next tile may follow the last beat of the previous one at once.
 
 * A tile is requested only when it is given a new slot, so it is never
   requested again before its eighth beat.
+* Fills are requested in the order in which their slots were allocated.
+  ``l2_req_valid`` is low for at least one cycle after each accepted request.
 * The block requests a fill of a tile only after the last beat of any eviction
-  of that tile has been accepted.
-* ``l2_fill_ready`` may be low for as long as the previous tile of the slot
-  being filled has not been read out of the banks. It may also be low while no
-  fill is outstanding.
+  of that tile has been accepted. While such a request waits, the requests
+  allocated after it wait too.
+* ``l2_fill_ready`` depends only on a fill buffer of three beats. Outside a
+  core reset and the version-table clear it is high in a cycle when the buffer
+  held at most one beat during the cycle before, whether or not a fill is
+  outstanding. Beats leave the buffer when their banks take them, and the
+  beats of a slot wait until the slot's previous tile has been read out of the
+  banks.
 * FILLS counts each accepted request.
 
 An eviction is eight transfers on ``l2_evict_valid``/``l2_evict_ready``, beat 0
 first, with ``l2_evict_tile`` the same for all eight. The beats of two evictions
-never interleave. A tile freed to make room is written back only if it is
-dirty. Its beats then hold X(C) for the tile, C being its committed count, because a tile
-with no pending write is never written. A flush eviction is described under
+never interleave.
+
+Tiles are replaced in the background. The block keeps 6 slots free
+(``FREE_TARGET`` in ``dsfb_pkg``). While fewer are free it may replace any
+resident tile whose fill is complete, whose pending count is 0, on which no
+read waits and which is not being evicted, clean tiles first. A replacement is
+not tied to the allocation that used up the slot and can come some cycles
+after it, and a later read or registration of the replaced tile requests its
+fill again. Until 59 tiles have been allocated after a core reset the pool is
+not below the mark and no tile is replaced.
+
+A replaced tile is written back only if it is dirty. Its beats then hold X(C)
+for the tile, C being its committed count, because a tile with no pending write
+is never written. A flush eviction is described under
 Flush. EVICTIONS counts each eviction at its eighth beat.
 
 Flush
 =====
 
 Writing 1 to CONTROL.FLUSH starts a flush, which writes every dirty resident
-tile back to the L2 and leaves it resident and clean. STATUS.FLUSH_BUSY is set at
-the core edge at which the write is applied, which is before ``reg_ack`` rises
-for it, and stays high until every tile that was dirty at that edge has had the
-last beat of its eviction accepted. A second write of 1 while the flush runs
-extends it to every tile dirty at the second write.
+tile back to the L2 and leaves it resident and clean. A tile is dirty from the
+retire of one of its writes until an eviction begins reading the tile out after
+that retire. STATUS.FLUSH_BUSY is set at the core edge at which the write is
+applied, which is before ``reg_ack`` rises for it. It stays high until every
+tile that was dirty at that edge has had the last beat accepted of an eviction
+that began reading it after its last retire before that edge.
+
+Only retired writes count. A write accepted before the FLUSH write that retires
+after it may or may not be in the write-back, and its tile may stay dirty. To
+have such writes written back, software waits until they have retired (a read
+of the last version has returned, not as a TEX_WINDOW error, or IDLE reads 1)
+before writing FLUSH.
+
+The block walks the 64 slots, one a cycle, and queues an eviction for each
+dirty tile. FLUSH_BUSY falls once the walk has ended and every eviction that
+was queued or under way at its end has had its eighth beat accepted, so it may
+also wait for evictions of replaced tiles. A second write of 1 while
+FLUSH_BUSY is high restarts the walk at the first slot and extends the flush to
+every tile dirty at the second write. This includes a tile whose flush
+eviction is under way and that was written again after the eviction began
+reading it. The walk waits for that eviction to finish reading the tile and
+then writes it back a second time.
 
 Traffic goes on during a flush, and no port is held for it. For a tile written
 during its flush eviction, each quad in the beats is X(k) for some k between the
-tile's committed count when the flush started and the number of writes accepted
-before the beat. If any write of the tile retired after the eviction began
-reading the tile, the tile stays dirty and a later eviction or flush writes it
-back again. Flush evictions are counted in EVICTIONS. A core reset ends a flush.
+tile's committed count at the first FLUSH write of the flush and the number of
+writes accepted before the beat. If any write of the tile retired after the
+eviction began reading the tile, the tile stays dirty and a later eviction or
+flush writes it back again. Flush evictions are counted in EVICTIONS. A core
+reset ends a flush.
 
 Register port
 =============
@@ -717,7 +798,9 @@ Status
 * IDLE is 1 when INIT_DONE is 1, no accepted read is waiting or in flight,
   every resident tile has pending 0, no accepted registration or write is still
   in its ingress pipeline or write buffer, and no fill or eviction is requested,
-  queued or in progress. It lags these conditions by one core cycle.
+  queued or in progress. It follows these conditions one core edge late, and
+  the pending counts two edges late, so it rises two edges after the last
+  retire.
 
 With IDLE at 1, INIT_DONE at 1 and no flush running, ``rast_ready``,
 ``be_ready`` and ``tex_req_ready`` are high.
@@ -764,17 +847,35 @@ transfer. If more than one error is recorded in that cycle, it holds the one
 with the lowest bit index. It keeps its value until the next such capture,
 including after ERROR is cleared.
 
-Registration and write errors are recorded within 16 clk cycles of their
-accepting edge. A TEX_WINDOW error is recorded no later than the edge at which
-its read is returned.
+An error bit is set at the edge given below, counted from the accepting edge
+of the transfer, and a register read that takes effect at a later edge sees
+it. ERROR_INFO is captured at the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - error
+     - set at edge
+   * - RAST_RESERVED, RAST_SEQ
+     - 3
+   * - BE_ORPHAN
+     - 2
+   * - BE_SEQ
+     - 3, or 3 edges after the slot's version entry arrives when the write was
+       accepted while the tile was still being allocated, and no later than 16
+   * - TEX_WINDOW
+     - 3 for a read looked up in cycle 1 and served at once, and for every read
+       before the edge at which it is returned
 
 Counters
 --------
 
 Every counter is 32 bits and wraps. A write of any value clears it. An event
-whose increment falls in the core cycle of the clear is not counted. A counter counts its event within 16
-clk cycles of it, and for READS, WRITES, REGISTRATIONS, FILLS and EVICTIONS the
-event is the port transfer named in the table.
+whose increment falls in the core cycle of the clear is not counted. A counter
+counts its event within 16 clk cycles of it, and for READS, WRITES,
+REGISTRATIONS, FILLS and EVICTIONS the event is the port transfer named in the
+table.
 
 STALLS counts each read once, when it first waits (for its fill, on the
 scoreboard or on the overflow list). OVERFLOWS counts each time a read joins the
