@@ -108,8 +108,7 @@ Read hit
    the read on the port and one more.
 #. Cycle 1 (lookup). The oldest read, or a replay, which goes first, is looked
    up in the tag CAM, which returns its slot, fill state, committed version and
-   pending count. A read whose bank is reserved for an aged requester in the
-   next cycle waits here.
+   pending count.
 #. Cycle 2 (decision). d = V - committed is compared with pending and with 512,
    and a ready read is issued to its bank. Row {slot, quad[3:2]} and the lane
    enables are registered in ``cache_bank`` at edge 2.
@@ -124,10 +123,11 @@ ordering queue or the scoreboard.
 
 One read a cycle goes to the banks, which is also the rate of the return path.
 A ready read whose bank is kept for an aged requester in its cycle, or which
-finds an older read waiting, joins an issue queue of 8 entries, and the oldest
-queued read goes first. New lookups stop two entries before the queue is full,
-so that ``tex_req_ready`` drops through the skid buffer rather than a read
-being lost.
+finds an older read waiting, joins an issue queue of 16 entries, and the oldest
+queued read goes first. A decided read and a replay that skips the lookup can
+both join in one cycle, so new lookups stop while the queue holds 14 or more.
+``tex_req_ready`` then drops through the skid buffer rather than a read being
+lost.
 
 Read stall and replay
 ---------------------
@@ -157,14 +157,14 @@ bypass of the lookup path.
 Read miss
 ---------
 
-A read that finds no slot in cycle 2 allocates one from the free list when
-enough slots are free (a few are kept back for registrations), the fill queue
-has room, the version-table load queue has room and a scoreboard entry is
-free. The slot takes the tile, the read's
-hold, and a fill request. The read sleeps under the fill entry of its tile. A
-read of a tile that a registration or another read allocated at edge 1, which
-its lookup could not see, takes that slot instead. If allocation is not
-possible, or no scoreboard entry is free, the read joins the overflow list.
+A read that finds no slot in cycle 2 allocates one from the free list when at
+least 4 slots are free (the rest are kept for registrations), at most 28 fills
+are queued, the version-table load queue (2 entries) has room and a scoreboard
+entry is free. The slot takes the tile, the read's hold, and a fill request. The
+read sleeps under the fill entry of its tile. A read of a tile that a
+registration or another read allocated at edge 1, which its lookup could not
+see, takes that slot instead. If allocation is not possible, or no scoreboard
+entry is free, the read joins the overflow list.
 
 The version-table load of a read miss waits behind registration reads for the
 table port. A load that has waited 3 cycles drops ``rast_ready`` until it is
@@ -185,9 +185,12 @@ Registration
 
 A write accepted at edge 1 looks up its tile in cycle 2, so it finds the
 registration in force. ``rast_ready`` is registered and the registration of the
-next edge may already be on the port, so the ready leaves room for two more:
-pins at most 54 after this cycle, no tile at pending 62 or above, and free
-slots and fill-queue room for both and for a read miss between them.
+next edge may already be on the port, so the ready leaves room for two more.
+It needs, after this cycle, at most 54 writer pins, no tile at pending 61 or
+above, at least 3 free slots and at most 28 fills queued. Retires of the cycle
+are left out of the pins and pending to keep the term short, which only holds
+the ready low a cycle longer. Pending therefore peaks at 62, one below the
+limit of the 6-bit count.
 
 Write and retire
 ----------------
@@ -195,12 +198,12 @@ Write and retire
 #. Edge 0. The write enters the ``write_ingress`` input register.
 #. Cycle 1. The tag CAM looks up its tile. The write is accepted when pending >
    inflight. It then raises inflight at edge 1 and enters the write buffer of
-   its bank (``WB_DEPTH`` entries) and the retire queue (``RQ_DEPTH``). Its
-   sequence is checked against committed + inflight + 1. If the slot's version
-   entry is still loading, the check waits in a queue of 4 until the entry
-   arrives, which is safe because no write of that slot can retire before its
-   fill. A dropped write goes no further, and BE_ORPHAN is registered at edge
-   2.
+   its bank (``WB_DEPTH``, 6 entries) and the retire queue (``RQ_DEPTH``, 32).
+   Its sequence is checked against committed + inflight + 1. If the slot's
+   version entry is still loading, the check waits in a queue of 4 until the
+   entry arrives, which is safe because no write of that slot can retire before
+   its fill. A dropped write goes no further, and BE_ORPHAN is registered at
+   edge 2.
 #. Cycle 2 onwards. The head of the write buffer asks for its bank once its
    slot is filled. At the grant the row, data and lane enables (``be_mask``)
    are registered, the macros write at the next edge, and the retire queue
@@ -208,6 +211,11 @@ Write and retire
 #. The head of the retire queue retires in the cycle after it has landed. The
    retire sets committed, lowers pending and inflight and marks the tile dirty
    at the end of that cycle, and the broadcast is registered at the same edge.
+
+``be_ready`` is registered and keeps room for the write in cycle 1 and the one
+on the port. It needs, after this cycle, at most 4 writes in every bank
+buffer, at most 30 in the retire queue and at most 2 deferred checks. This
+cycle's grants and retire are left out to keep the term short.
 
 A write with ``be_mask`` = 0 is marked landed as it enters the retire queue and
 takes no bank cycle. Like every write it retires only once its tile's fill is
@@ -220,39 +228,54 @@ Replacement
 -----------
 
 Slots are freed in the background. Each cycle the tag store picks a candidate
-among the replaceable slots (not pinned, no read holding it, loaded, filled,
-not evicting), clean tiles first, going round from the slot after the last one
-freed. While fewer than ``FREE_TARGET`` (6)
-slots are free, the candidate is checked again against the lookups of this
-cycle and then freed. Its tag is invalidated, its version entry is written back
-to the version table, a dirty tile is queued for eviction, and the slot goes to
-the tail of the free list. Allocation is then a pop of the free list and never
-waits for a victim.
+among the replaceable slots (not pinned, no read holding it, loaded, filled, not
+evicting), clean tiles first, going round from the slot after the last one
+freed. The slot under the flush walk and the next one are skipped. While fewer
+than ``FREE_TARGET`` (6) slots are free, the candidate is checked again against
+the lookups of this cycle and then freed. Its tag is invalidated, its version
+entry is written back to the version table, a dirty tile is queued for eviction,
+and the slot goes to the tail of the free list. Allocation is then a pop of the
+free list and never waits for a victim. A slot can therefore be freed some
+cycles after the allocation that took the pool below 6, and from any tile that
+has become replaceable by then.
 
 Fill
 ----
 
-Every allocation queues a fill (``FQ_DEPTH`` entries). Requests go in allocation order,
-and a tile is not requested while an eviction of it is queued or running, so
-the L2 has the evicted data before it answers. Beat b writes quad 2b to bank
-{0, b[0]} and quad 2b+1 to bank {1, b[0]}, both at row {slot, b[2:1]}. The L2
-data pins are split the same way along the north edge, so no L2 wire crosses
-the middle of the array.
+Every allocation queues a fill (``FQ_DEPTH``, 32 entries). The fill queue is
+one list from allocation to completion, and the L2 returns the beats in request
+order, so requests go in allocation order. ``l2_req_valid`` drops for a cycle
+after each accepted request, so requests come at most every other cycle, well
+above the rate of one tile each eight beats.
 
-A beat waits in a small buffer until its slot's version entry has arrived and
-the slot's previous tile has been read out, and each half takes its bank as an
-aged requester can. After the eighth beat the slot is marked filled and the
-completion is broadcast.
+A tile is not requested while an eviction of it is queued or running, so the L2
+has the evicted data before it answers. Such a request also holds back every
+request allocated after it. This costs fill bandwidth only when a dirty tile is
+allocated again soon after its replacement, and it cannot deadlock. The
+eviction it waits for needs nothing from the fill side: its bank reads take the
+bank as aged requesters, the L2 takes eviction beats without waiting for fill
+requests or beats, and the evictions ahead of it in the queue end the same way.
+
+Beat b writes quad 2b to bank {0, b[0]} and quad 2b+1 to bank {1, b[0]}, both
+at row {slot, b[2:1]}. The L2 data pins are split the same way along the north
+edge, so no L2 wire crosses the middle of the array.
+
+A beat waits in a buffer of three until its slot's version entry has arrived
+and the slot's previous tile has been read out, and each half takes its bank as
+an aged requester can. ``l2_fill_ready`` is registered and is high while the
+buffer holds at most one beat, which leaves room for the beat on the port and
+the next. After the eighth beat the slot is marked filled and the completion
+is broadcast.
 
 Eviction
 --------
 
-Evictions wait in a queue of ``EQ_DEPTH`` behind the active one. Beat b reads quad 2b from
-bank b[0] and quad 2b+1 from bank 2 + b[0]. The halves come back two cycles
-after their grants into one of two assembly registers, and each assembled beat
-goes to the output register on the north edge. The slot's evicting flag, which
-holds the fill of its next tile, clears when the eighth pair has been read.
-EVICTIONS counts the eighth beat at the port.
+Evictions wait in a queue of ``EQ_DEPTH`` behind the active one. Beat b reads
+quad 2b from bank b[0] and quad 2b+1 from bank 2 + b[0]. The halves come back
+two cycles after their grants into one of two assembly registers, and each
+assembled beat goes to the output register on the north edge. The slot's
+evicting flag, which holds the fill of its next tile, clears when the eighth
+pair has been read. EVICTIONS counts the eighth beat at the port.
 
 Flush
 -----
@@ -262,7 +285,20 @@ slot that is dirty, filled and not being evicted is queued for eviction and
 stays resident, and the walk waits on it while the eviction queue is full. The
 dirty bit is cleared when the eviction starts, so a retire during the read-out
 sets it again. At the end of the walk FLUSH_BUSY waits for exactly the
-evictions queued or running then. A new write of 1 restarts the walk at slot 0.
+evictions queued or running then, which leave the queue first. A new write of
+1 restarts the walk at slot 0.
+
+The walk meets a dirty slot that is being evicted only after such a restart.
+If the slot's eviction is still queued, the walk passes it, because that
+eviction reads every quad later. If the active eviction is reading the slot,
+the dirty bit means a write retired after the read-out began, and the quad it
+wrote may already have been read. The walk then waits until the read-out ends
+and queues the slot again. Passing it would let FLUSH_BUSY fall with that write
+missing from the L2.
+
+Only retired writes make a tile dirty. A write accepted before the FLUSH write
+that retires after the walk has passed its slot is not written back by that
+flush, which the specification allows.
 
 Version-table clear
 -------------------
@@ -314,8 +350,10 @@ Stalls and wake-ups
 * The read pipeline compares its tile and version with every broadcast between
   its lookup and its insertion.
 
-The ordering queue has 256 entries and is indexed by ``tex_req_id``, so it
-never fills.
+The ordering queue holds a record and a link for each of the 256 tags, indexed
+by ``tex_req_id``, so it never fills. Records (32 bits) sit two to a word in
+one register file and links (8 bits in a 32-bit half) two to a word in the
+other.
 
 Overflow list
 -------------
@@ -351,9 +389,9 @@ Bank sharing
 
 Reads have the bank first, then fill beats, eviction reads and write-buffer
 writes. A full write buffer, or a fill beat, eviction read or write that has
-waited 4 cycles, takes the bank ahead of reads for one cycle, and aged requesters
-take turns. A read stream on one bank therefore slows the backend and the L2
-but cannot stop them.
+waited 4 cycles, takes the bank ahead of reads for one cycle, and aged
+requesters take turns. A read stream on one bank therefore slows the backend and
+the L2 but cannot stop them.
 
 Fills, evictions and flush
 --------------------------
@@ -364,7 +402,8 @@ Fills, evictions and flush
 * A fill of a tile is requested only after any eviction of that tile has sent
   its last beat.
 * Clean tiles are freed without a write-back.
-* A flush writes back the tiles dirty at its start and leaves them resident.
+* A flush writes back the tiles dirty at each FLUSH write and leaves them
+  resident.
 
 Resets
 ======
@@ -633,11 +672,11 @@ Cycle-2 read timing
 
 Cycle 2 holds the longest read logic. From the lookup register it forms the
 10-bit difference d, compares it with pending (6 bits) and with 512, combines
-this with the fill state into ready, and makes the bank grant among the read
-and three aged requesters. That is about 17 gate levels, about 600 ps at the
-35 ps a level that we assume for LVT at SS. The budget is 1,111 - 33 - 35 = 1,043
-ps, so there is about 440 ps for wire and OCV. The tag CAM is kept in cycle 1 for
-this reason.
+this with the fill state into ready, and makes the bank grant among the read and
+three aged requesters. That is about 17 gate levels, about 600 ps at the 35 ps a
+level that we assume for LVT at SS. The budget is 1,111 - 33 - 35 = 1,043 ps, so
+there is about 440 ps for wire and OCV. The tag CAM is kept in cycle 1 for this
+reason.
 
 Scoreboard area
 ---------------
