@@ -405,6 +405,38 @@ Fills, evictions and flush
 * A flush writes back the tiles dirty at each FLUSH write and leaves them
   resident.
 
+Protocol models
+---------------
+
+The Protocol models check these rules at the smallest sizes at which requests
+collide. What they decided, and what the specification must therefore keep:
+
+* The allocation bypass of Read miss is a rule, not an optimisation. A read
+  decided in the cycle after a registration or another read allocated its tile
+  must take that slot, and a registration miss and a read miss of one tile at
+  one edge must share a slot. Otherwise the tile is allocated twice.
+* A read that waits for a fill sleeps under its tile's fill entry, and one that
+  waits for a version under the entry of (tile, version). A fill completion
+  wakes only fill entries and a retire only version entries.
+* A read holds its slot from the lookup that finds or allocates it until it
+  reads the bank, and lets go when it moves to the overflow list. A miss
+  allocates only when a scoreboard entry is free, so an allocating read never
+  overflows.
+* The window is judged again at every replay. Retires between a wake-up and its
+  replay can move a version into the error band, but only for a read more than
+  511 behind the newest accepted write. The interface must keep that band open
+  to either outcome and keep the requester's limit of 511.
+* A fill of a tile is requested only after the L2 has taken the last beat of
+  its eviction, and the L2 answers from the copy it holds at the request.
+* Replays of woken and overflow reads may come in any order, and a read may see
+  a write that has landed and not yet retired. The interface promises neither
+  order.
+* An aged bank requester waits for at most two further grants.
+
+The models leave out a second FLUSH write during a flush, which is when the
+walk must wait on a tile that its eviction is still reading (Flush), so that
+case rests on the testbench.
+
 Resets
 ======
 
