@@ -131,6 +131,14 @@ foreach iterm $sinks {
 dict for {name net} $quadrants { puts "quadrant $name: [llength [$net getITerms]] pins on [$net getName]" }
 detailed_placement
 
+# CLOCK CELL SPACING
+# Clock buffers and gates switch every cycle. Two leaf buffers and a gate copy
+# side by side read 3.1% of supply drop, so each keeps a few sites clear on
+# either side whenever the rows are legalized.
+set_placement_padding -masters [concat $TREE_BUFFERS [list $MACRO_CLOCK_BUFFER $TRUNK_BUFFER $QUADRANT_DELAY_BUFFER] \
+    [lsort -unique [lmap inst [$block getInsts] { if {[string match ICG* [[$inst getMaster] getName]]} { [$inst getMaster] getName } else continue }]]] \
+    -left $CLOCK_CELL_PADDING -right $CLOCK_CELL_PADDING
+
 # TREES BELOW THE TAPS
 # The trees behind the clock gates come first, so the quadrant trees see the
 # time behind each gate and clock it early enough to balance its flops with
@@ -279,6 +287,7 @@ report_stage_timing "clock tree, before repair"
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,6 +7,10 @@ set block [ord::get_db_block]
 check_constraints
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+# PORT BUFFERS
+# Every port that switches reaches its logic through a buffer of its own.
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -19,7 +19,9 @@ report_worst_slack -min -digits 1
 # rows are legalized, and only their nets are routed again.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "$limit_faults slew and capacitance violations"
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -31,6 +33,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
     detailed_placement

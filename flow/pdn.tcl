@@ -37,8 +37,9 @@ pdngen
 
 # Each stack's M6 pad takes two or three M6 tracks, and a macro has a supply
 # pin every 0.384 um, which would close two tracks in five over the banks to
-# the signals that cross them. Only every MACRO_STACK_STEP-th stack of each
-# strap is kept: a macro draws a few milliamperes, which one cut carries. A
+# the signals that cross them. Only one stack in MACRO_STACK_STEPS of each
+# strap is kept. With one in four, the tile cache's 2 mW macros read 2.8% of
+# drop at sign-off and the register files' 3 mW 6.1%, over the 3% limit. A
 # macro meets one strap of each net, and the vias and pads of a stack lie
 # within 0.1 um of each other in y.
 proc clusters {values} {
@@ -75,14 +76,14 @@ foreach inst [macros] {
         set rows [clusters [lmap via $vias { lindex $via 1 }]]
         foreach via $vias {
             lassign $via x y sbox
-            if {[cluster_of $y $rows] % $MACRO_STACK_STEP} {
+            if {[cluster_of $y $rows] % [dict get $MACRO_STACK_STEPS [[$inst getMaster] getName]]} {
                 odb::dbSBox_destroy $sbox
                 incr removed
             }
         }
     }
 }
-puts "$removed vias and pads of macro stacks removed, one stack in $MACRO_STACK_STEP kept"
+puts "$removed vias and pads of macro stacks removed, kept one in: $MACRO_STACK_STEPS"
 
 # RAIL STACKS
 # Each rail stack puts pads on M2, M4 and M6 in the gcell of its M7 strap, and

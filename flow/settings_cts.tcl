@@ -6,6 +6,7 @@ set MACRO_CLOCK_PINS {clk rclk wclk}
 set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
 set MACRO_CLOCK_COUNT 28
 set GATE_SPAN 30.0               ;# um, widest spread of one clock gate's flops
+set CLOCK_CELL_PADDING 2         ;# sites each side of a clock buffer or gate
 set QUADRANT_TOLERANCE 20        ;# ps between the mean flop latencies of the quadrants
 set QUADRANT_SAMPLES 300
 set QUADRANT_STEPS 12

@@ -5,7 +5,9 @@ set M6_STRAP_PITCH 42           ;# rows for a VDD and VSS pair, twice an odd num
 set M6_STRAP_FIRST 5            ;# rows from the core edge to the first VDD strap
 set M6_CUT_PITCH 0.078          ;# V6 cuts 0.045 apart at least
 set M6_MACRO_KEEP_OUT 1.0
-set MACRO_STACK_STEP 4           ;# keep one macro supply stack in four
+# Macro supply stacks kept, one in so many of each macro type. A register
+# file draws 3 mW on a shorter column of supply pins and needs every stack.
+set MACRO_STACK_STEPS {fakeram7_256x32 4 fakeregfile_128x64 1}
 set RAIL_STACK_STEP 2            ;# a rail meets one M7 strap of its net in two
 
 # TRACK SHARES

@@ -13,7 +13,7 @@ set ROUTE_DRC_REPORT route_drc.rpt
 set ANTENNA_REPORT antenna.rpt
 set ROUTE_SETUP_MARGIN 10       ;# ps, repair on global routes
 set ROUTE_HOLD_MARGIN 15
-set ROUTE_OVERFLOW_LIMIT 50     ;# tracks after repair, and none over the banks
+set ROUTE_OVERFLOW_LIMIT 200    ;# tracks after repair, and none over the banks
 set ROUTE_START_SLACK -20       ;# ps of setup at SS on global routes
 
 # ECO ON THE ROUTED DATABASE
