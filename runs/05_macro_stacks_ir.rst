@@ -89,3 +89,37 @@ instead, with the same result:
      - 171, none over the banks
 
 The tile cache sets the worst drop now, at 2.77% against 3%.
+
+Result
+======
+
+The whole flow on the netlist of 03:03, with these stacks, the clock cells
+spaced, a buffer at every port (503 inputs, 470 outputs) and slew repaired
+after hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - overflow at placement
+     - 112 tracks, none over the banks
+   * - overflow after the tree and repair
+     - 93 tracks, none over the banks
+   * - detailed routing
+     - 0 violations
+   * - SS setup and hold (extracted)
+     - +49.0 ps and +26.7 ps, no negative slack
+   * - FF setup and hold (extracted)
+     - +243.9 ps and +9.6 ps, no negative slack
+   * - clk insertion, routed (worst, mean, least)
+     - 272.9, 247.5 and 228.2 ps, skew 44.7 ps
+   * - standard-cell area after routing
+     - 11,259 um2, with 7,303 um2 of macros
+   * - supply drop, VDD and VSS
+     - 2.77% and 2.78% (sign-off's analysis run by hand with the first
+       route's instance powers, so an estimate)
+
+Not checked: the sign-off run itself on this layout, its DRC (the first
+route had 13 V1 corner-spacing markers, V1.S.3, that the router's rules do
+not hold) and its electrical check after the port buffers.
