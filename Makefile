@@ -21,6 +21,7 @@ help:
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make synth      synthesis"
 	@echo "make place      the flow through detailed placement and a global route"
+	@echo "make route      the flow on to the clock tree and detailed routing"
 	@echo "make final      the flow to the routed database and GDS"
 	@echo "make views      the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"

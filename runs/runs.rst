@@ -64,7 +64,7 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 13 (V1.S.3)
      - 11,229
      - `First sign-off <05_first_signoff.rst>`_
-   * - 05
+   * - 06
      - GDS
      - +49.0
      - 0
@@ -72,4 +72,4 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 112 at placement, 93 after the tree (none over the banks)
      - 0 (router)
      - 11,259
-     - `IR drop of the macro stacks <05_macro_stacks_ir.rst>`_
+     - `IR drop of the macro stacks <06_macro_stacks_ir.rst>`_
