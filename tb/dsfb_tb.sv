@@ -1568,6 +1568,25 @@ module automatic dsfb_tb;
     drain();
   endtask
 
+  // Registers and writes each tile of a group in turn until every one has the given number of writes, then gives
+  // each a write with nothing registered followed by a registered one.
+  task automatic long_histories(int first, int count, int writes);
+    for (int pass = 0; pass < writes; pass++) begin
+      for (int tile = first; tile < first + count; tile++) register(tile, pass & 15, (pass % 3 == 0) ? 4'h0 : 4'hF, 2);
+      while (rast_queue.size() > 64) step();
+    end
+    drain();
+    for (int tile = first; tile < first + count; tile++) orphan_then_registered(tile);
+    drain();
+  endtask
+
+  task automatic orphan_then_registered(int tile);
+    send_write(tile, tile & 15, model.next_write_seq(tile));
+    while (be_queue.size() != 0 || be_valid) step();
+    register(tile, (tile + 1) & 15, 4'hF, 2);
+    wait_registrations();
+  endtask
+
   task automatic test_errors();
     int window_behind [] = '{511, 510, 509, 508, 400, 1, 0};
     int tile;
@@ -1743,6 +1762,15 @@ module automatic dsfb_tb;
     drain();
     check_errors(5'b10000, info_word(4, (520 + 4) % SEQ_MOD, tile));
     reg_write_word(8'h04, 32'h10);
+
+    // tiles in every slot taken past version 128, each registration and write checked against the count, then a
+    // dropped write on each while it is resident and a proper one that must not be dropped
+    long_histories(1700, 40, 136);
+    long_histories(1740, 40, 136);
+    for (int tile = 1780; tile < TILES; tile++) if (model.touched[tile]) orphan_then_registered(tile);
+    drain();
+    check_errors(5'b01000);
+    reg_write_word(8'h04, 32'h8);
 
     // counts after the errors
     settle();
