@@ -24,26 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": true}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "dsfb_tb",
-    "files": ["tb/dsfb_ref.sv", "tb/dsfb_tb.sv"],
+    "files": [
+      "tb/dsfb_ref.sv",
+      "tb/dsfb_l2.sv",
+      "tb/dsfb_protocol.sv",
+      "tb/dsfb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 15,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls",
+      "+test=overflow",
+      "+test=fill_evict",
+      "+test=bank",
+      "+test=errors",
+      "+test=regport",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dsfb_ref.sv",
-  "macros": ["fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
