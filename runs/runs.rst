@@ -73,3 +73,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0 (router)
      - 11,259
      - `IR drop of the macro stacks <06_macro_stacks_ir.rst>`_
+   * - 07
+     - sign-off
+     - +64.3
+     - 0
+     - +8.6
+     - 
+     - 12 (V1.S.3)
+     - 11,259
+     - `Second sign-off <07_second_signoff.rst>`_
