@@ -162,9 +162,9 @@ FLOW_CASES = tests/cases/flow
 KIT_LAYER_MAP = $(FLOW_PLATFORM)/KLayout/asap7.lyt
 
 .PHONY: flow-checks check-clock-insertion check-strap-share check-vt-share check-gds-layers check-outline \
-	flow-check-cases
+	check-v1-corners flow-check-cases
 
-flow-checks: check-outline check-clock-insertion check-strap-share check-vt-share check-gds-layers
+flow-checks: check-outline check-clock-insertion check-strap-share check-vt-share check-gds-layers check-v1-corners
 
 check-outline: $(FLOW_RESULTS)/3_scan_swap.odb
 	OUTLINE_INPUT=$< $(call pnr_run,scripts/outline.tcl,$(FLOW_LOGS)/outline.log)
@@ -180,6 +180,9 @@ check-vt-share: $(FLOW_RESULTS)/final.v
 
 check-gds-layers: $(FLOW_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $< $(KIT_LAYER_MAP)
+
+check-v1-corners: $(FLOW_RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/v1_corners.py $<
 
 # Each check must reject its bad input with the expected message.
 # $(call expect_failure,NAME,COMMAND,MESSAGE)
@@ -209,3 +212,6 @@ flow-check-cases: $(TECH_DIR)/stack.checked
 	$(PYTHON_EXE) $(FLOW_CASES)/m8_shape.py $(FLOW_LOGS)/cases/m8_shape.gds
 	$(call expect_failure,m8_shape,$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_LOGS)/cases/m8_shape.gds $(KIT_LAYER_MAP),FAIL M8)
 	$(call expect_failure,missing_gds,$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_CASES)/missing.gds $(KIT_LAYER_MAP),FAIL GDS layers: cannot read)
+	$(PYTHON_EXE) $(FLOW_CASES)/v1_corner.py $(FLOW_LOGS)/cases/v1_corner.gds
+	$(call expect_failure,v1_corner,$(PYTHON_EXE) scripts/v1_corners.py $(FLOW_LOGS)/cases/v1_corner.gds,FAIL V1 uncapped pairs)
+	$(call expect_failure,missing_v1_gds,$(PYTHON_EXE) scripts/v1_corners.py $(FLOW_CASES)/missing.gds,FAIL V1 corners: cannot read)
