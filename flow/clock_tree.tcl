@@ -182,6 +182,22 @@ while {[llength $pending]} {
 }
 puts "[llength $leaves] leaf buffers under the quadrant taps"
 
+# The macro clock buffer is the strongest switching cell beside a macro. At the
+# macro's edge it lay 4 um along the rails from the nearest supply stack and
+# read up to 2.6% of drop, so it stands midway between the nearest VDD and VSS
+# strap on the pin side instead.
+set strap_columns [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                dict lappend strap_columns $net [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set buffer_width [um [[$db findMaster $MACRO_CLOCK_BUFFER] getWidth]]
+
 set macro_buffers 0
 foreach inst [macros] {
     set pins [lmap iterm $macro_clock_pins { if {[$iterm getInst] eq $inst} { set iterm } else continue }]
@@ -199,8 +215,18 @@ foreach inst [macros] {
         }
     }
     set macro_box [$inst getBBox]
-    set outside [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? [um [$macro_box xMin]] - 2.0 : [um [$macro_box xMax]] + 1.0}]
-    set net [tree_buffer [$inst getName]_clock_buffer $MACRO_CLOCK_BUFFER [[$best findITerm A] getNet] $outside [um $pin_y]]
+    set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
+    set centre 0.0
+    foreach net {VDD VSS} {
+        set outside [lmap x [dict get $strap_columns $net] {
+            if {$west ? $x < [$macro_box xMin] : $x > [$macro_box xMax]} { set x } else continue
+        }]
+        set outside [lsort -integer $outside]
+        set nearest [lindex $outside [expr {$west ? "end" : 0}]]
+        set centre [expr {$centre + [um $nearest] / 2}]
+    }
+    set net [tree_buffer [$inst getName]_clock_buffer $MACRO_CLOCK_BUFFER [[$best findITerm A] getNet] \
+        [expr {$centre - $buffer_width / 2}] [um $pin_y]]
     foreach iterm $pins { $iterm connect $net }
     incr macro_buffers
 }

@@ -39,9 +39,9 @@ pdngen
 # pin every 0.384 um, which would close two tracks in five over the banks to
 # the signals that cross them. Only one stack in MACRO_STACK_STEPS of each
 # strap is kept. With one in four, the tile cache's 2 mW macros read 2.8% of
-# drop at sign-off and the register files' 3 mW 6.1%, over the 3% limit. A
-# macro meets one strap of each net, and the vias and pads of a stack lie
-# within 0.1 um of each other in y.
+# drop at sign-off and the register files' 3 mW 6.1%, over the 3% limit, and
+# one in two brings the tile cache to 1.4%. A macro meets one strap of each
+# net, and the vias and pads of a stack lie within 0.1 um of each other in y.
 proc clusters {values} {
     set groups {}
     foreach value [lsort -integer -unique $values] {
@@ -259,6 +259,53 @@ define_pdn_grid -name straps -existing
 add_pdn_connect -grid straps -layers {M6 M7} -cut_pitch $M6_CUT_PITCH
 pdngen
 
+# RAIL END BRIDGES
+# A rail piece that ends at a macro's halo or in a pin channel is fed from one
+# side only, and 4 um of M1 between its end and the first stack read up to 2.6%
+# of drop. Such an end gets a V1 and an M2 strip over the rail back to the
+# stack, which takes the M2 track above the rail there and nothing else.
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set v1 [$tech findLayer V1]
+set reach [dbu $RAIL_END_REACH]
+set inset [dbu $RAIL_END_INSET]
+set bridged 0
+foreach net {VDD VSS} {
+    set cuts [dict create]
+    set rails {}
+    foreach box [[swire_of $net] getWires] {
+        if {![$box isVia]} {
+            if {[$box getTechLayer] eq $m1} { lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            continue
+        }
+        foreach shape [$box getViaBoxes] {
+            if {[$shape getTechLayer] ne $v1} continue
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            dict lappend cuts $y $x
+            lassign [$box getViaXY] via_x via_y
+            set rail_via [list [$box getBlockVia] [expr {$via_x - $x}] [expr {$via_y - $y}] \
+                [expr {([$shape xMax] - [$shape xMin]) / 2}]]
+        }
+    }
+    lassign $rail_via via offset_x offset_y half_cut
+    foreach rail $rails {
+        lassign $rail x0 y0 x1 y1
+        set y [expr {($y0 + $y1) / 2}]
+        if {![dict exists $cuts $y]} continue
+        set on_rail [lsort -integer [lmap x [dict get $cuts $y] { if {$x > $x0 && $x < $x1} { set x } else continue }]]
+        if {![llength $on_rail]} continue
+        foreach end [list [expr {$x0 + $inset}] [expr {$x1 - $inset}]] stack [list [lindex $on_rail 0] [lindex $on_rail end]] {
+            if {abs($stack - $end) <= $reach} continue
+            odb::dbSBox_create [swire_of $net] $via [expr {$end + $offset_x}] [expr {$y + $offset_y}] STRIPE
+            odb::dbSBox_create [swire_of $net] $m2 [expr {min($end, $stack) - $half_cut}] $y0 \
+                [expr {max($end, $stack) + $half_cut}] $y1 STRIPE
+            incr bridged
+        }
+    }
+}
+puts "$bridged rail ends further than $RAIL_END_REACH um from a stack bridged on M2"
+
 # M5 JOGS
 # Where a stack's M4 and M6 pads sit on tracks of different height, pdngen
 # joins its V4 and V5 with a narrow M5 jog under the wider V5 pad. M5 takes
@@ -311,6 +358,32 @@ foreach net {VDD VSS} {
     }
 }
 puts "$patched M5 jogs covered by one rectangle"
+
+# M2 END CAPS
+# The M2 pad of a rail stack is the union of its V1 and V2 enclosures, and the
+# V2 sits on an M3 track beside the V1, so one side of the V1 has only 2 to 4 nm
+# of M2. The deck then counts the cut as uncapped and holds it 30 nm corner to
+# corner from the router's pin vias on the next M2 track (V1.S.3), which the
+# router's rules do not know. Every V1 of the grid, the bridges' too, gets M2
+# past both of its ends, and the deck holds it to 27 nm instead (V1.S.4), which
+# that track always gives.
+set cap [dbu $RAIL_VIA_CAP]
+set capped 0
+foreach net {VDD VSS} {
+    set cuts {}
+    foreach box [[swire_of $net] getWires] {
+        if {![$box isVia]} continue
+        foreach shape [$box getViaBoxes] {
+            if {[$shape getTechLayer] eq $v1} { lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+        }
+    }
+    foreach cut $cuts {
+        lassign $cut x0 y0 x1 y1
+        odb::dbSBox_create [swire_of $net] $m2 [expr {$x0 - $cap}] $y0 [expr {$x1 + $cap}] $y1 STRIPE
+        incr capped
+    }
+}
+puts "$capped V1 cuts given M2 end caps of $RAIL_VIA_CAP um"
 
 # TRACK SHARES
 # A track counts as taken wherever a strap, widened by its spacing and half a

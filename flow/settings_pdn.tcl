@@ -7,8 +7,12 @@ set M6_CUT_PITCH 0.078          ;# V6 cuts 0.045 apart at least
 set M6_MACRO_KEEP_OUT 1.0
 # Macro supply stacks kept, one in so many of each macro type. A register
 # file draws 3 mW on a shorter column of supply pins and needs every stack.
-set MACRO_STACK_STEPS {fakeram7_256x32 4 fakeregfile_128x64 1}
+# Every stack on the tile cache overflowed the banks at placement.
+set MACRO_STACK_STEPS {fakeram7_256x32 2 fakeregfile_128x64 1}
 set RAIL_STACK_STEP 2            ;# a rail meets one M7 strap of its net in two
+set RAIL_END_REACH 1.0           ;# rail ends further from a stack get an M2 strip
+set RAIL_END_INSET 0.1
+set RAIL_VIA_CAP 0.010          ;# M2 past each end of a grid V1, over the deck's 5 nm end cap
 
 # TRACK SHARES
 set M7_SHARE_LIMIT 25.0
