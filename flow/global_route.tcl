@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 set_global_routing_layer_adjustment M6-M7 $UPPER_LAYER_ADJUSTMENT
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $RESULTS_DIR $CONGESTION_REPORT] \
-    -guide_file [file join $RESULTS_DIR $ROUTE_GUIDES]
+    -guide_file [file join $RESULTS_DIR $PLACEMENT_GUIDES]
 
 report_overflow [file join $RESULTS_DIR $CONGESTION_REPORT]
 

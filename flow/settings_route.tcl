@@ -3,6 +3,7 @@ set ROUTING_LAYER_ADJUSTMENT 0.25
 set UPPER_LAYER_ADJUSTMENT 0.10    ;# M6 and M7
 set CONGESTION_REPORT congestion.rpt
 set ROUTE_GUIDES route.guide
+set PLACEMENT_GUIDES placement.guide  ;# kept apart from the guides that detailed routing reads
 
 # ROUTING AFTER THE TREE
 set ROUTE_THREADS [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
