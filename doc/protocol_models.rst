@@ -160,7 +160,7 @@ Results
 =======
 
 Run with ``make model`` on 2 threads, which takes about seven minutes with the
-compiles. ``make model-faults`` takes about six.
+compiles. ``make model-faults`` takes about five.
 
 .. list-table::
    :header-rows: 1
