@@ -1366,9 +1366,46 @@ module automatic dsfb_tb;
     end
   endtask
 
+  // Slots are handed out in order after a reset, so the layout below is known: tiles that were only read in slots 0
+  // to 33 and 48 to 57, dirty tiles in slots 34 to 47. New tiles are then registered with their writes held back. They
+  // use up the clean tiles first, and then only dirty tiles are left, all below the last slot freed, so the search for
+  // the next victim has to wrap round to slot 34 past the pinned slots under it.
+  task automatic dirty_replacement_wrap();
+    for (int tile = 1700; tile < 1734; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    wait_reads();
+    drain();
+    for (int tile = 1734; tile < 1748; tile++) register(tile, tile & 15, 4'hF, 2);
+    drain();
+    for (int tile = 1748; tile < 1758; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    wait_reads();
+    drain();
+
+    for (int tile = 1760; tile < 1810; tile++) register_only(tile, tile & 15);
+    wait_registrations(4000);
+    for (int tile = 1760; tile < 1810; tile++) send_write(tile, tile & 15);
+    drain();
+  endtask
+
+  // Two reads of one tile in back-to-back cycles, the second looked up while the first allocates the slot. The second
+  // must hold the slot as well, or the slot is freed while it is still wanted and the pool leaks.
+  task automatic paired_read_misses(int first_tile, int pairs);
+    for (int batch = 0; batch < pairs; batch += 8) begin
+      for (int tile = first_tile + batch; tile < first_tile + batch + 8 && tile < first_tile + pairs; tile++) begin
+        read(tile, tile & 15, VERSION_WRITTEN, 0);
+        read(tile, (tile + 1) & 15, VERSION_WRITTEN, 0);
+      end
+      wait_reads(4000);
+    end
+    drain();
+  endtask
+
   task automatic test_fill_evict();
     profile_t value = default_profile();
     wait_open();
+
+    // replacement of dirty tiles only, then pairs of read misses on more tiles than the slots
+    dirty_replacement_wrap();
+    paired_read_misses(1820, 96);
 
     // reads around the last fill beat
     l2.latency_min = 4;
