@@ -530,9 +530,12 @@ is resident and its fill complete:
      - TEX_WINDOW recorded, served now as if ready
 
 A read whose tile is not resident allocates a slot, requests the fill, and is
-decided when the fill completes. Waiting reads sit in the ordering queue, which
-has room for all 256 tags, so waiting reads never hold up the texture port for
-want of room.
+decided when the fill completes. A full scoreboard does not delay the
+allocation or the fill request, even when every entry is taken by reads that
+wait for writes held back until the miss returns. The allocated slot is not
+replaced before the read is served. Waiting reads sit in the ordering queue,
+which has room for all 256 tags, so waiting reads never hold up the texture
+port for want of room.
 
 The returned quad
 -----------------
@@ -629,7 +632,8 @@ never interleave.
 Tiles are replaced in the background. The block keeps 6 slots free
 (``FREE_TARGET`` in ``dsfb_pkg``). While fewer are free it may replace any
 resident tile whose fill is complete, whose pending count is 0, on which no
-read waits and which is not being evicted, clean tiles first. A replacement is
+read waits (a read miss on the overflow list waits on the slot it allocated)
+and which is not being evicted, clean tiles first. A replacement is
 not tied to the allocation that used up the slot and can come some cycles
 after it, and a later read or registration of the replaced tile requests its
 fill again. Until 59 tiles have been allocated after a core reset the pool is

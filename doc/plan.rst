@@ -159,12 +159,19 @@ Read miss
 
 A read that finds no slot in cycle 2 allocates one from the free list when at
 least 4 slots are free (the rest are kept for registrations), at most 28 fills
-are queued, the version-table load queue (2 entries) has room and a scoreboard
-entry is free. The slot takes the tile, the read's hold, and a fill request. The
-read sleeps under the fill entry of its tile. A read of a tile that a
-registration or another read allocated at edge 1, which its lookup could not
-see, takes that slot instead. If allocation is not possible, or no scoreboard
-entry is free, the read joins the overflow list.
+are queued and the version-table load queue (2 entries) has room. A free
+scoreboard entry is not needed. The slot takes the tile, the read's hold, and a
+fill request. The read sleeps under the fill entry of its tile, or joins the
+overflow list if no entry is free. An overflowed miss keeps its hold on the slot,
+and the overflow replay at the fill completion finds the tile filled. A read of
+a tile that a registration or another read allocated at edge 1, which its
+lookup could not see, takes that slot instead. If allocation is not possible,
+the read joins the overflow list without a slot.
+
+A miss must not wait for an entry. Every entry can be taken by reads of
+versions whose writes queue at the backend behind a write that the miss's own
+fragment holds back (a fragment can read one tile and write another). No
+retire, fill or free entry would then come, and the block would hang.
 
 The version-table load of a read miss waits behind registration reads for the
 table port. A load that has waited 3 cycles drops ``rast_ready`` until it is
@@ -373,6 +380,9 @@ Slot reservation
   slot at its lookup adds one, and so does a read miss that allocates it. The
   read takes one away when it reads the bank or moves to the overflow list. A
   slot with a count above zero is not replaced.
+* A read miss that allocated its slot keeps its hold on the overflow list, and
+  takes it away only when it reads the bank. Its replays from the overflow list
+  add no second hold and do not allocate again.
 * A slot is replaceable when it is not pinned, holds no read, has its version
   entry and its fill, and is not being evicted.
 
@@ -420,8 +430,9 @@ collide. What they decided, and what the specification must therefore keep:
   wakes only fill entries and a retire only version entries.
 * A read holds its slot from the lookup that finds or allocates it until it
   reads the bank, and lets go when it moves to the overflow list. A miss
-  allocates only when a scoreboard entry is free, so an allocating read never
-  overflows.
+  allocates whether or not a scoreboard entry is free, and one that finds none
+  joins the overflow list keeping the hold on the slot it allocated. A miss
+  that waited for an entry could deadlock behind its own fragment's write.
 * The window is judged again at every replay. Retires between a wake-up and its
   replay can move a version into the error band, but only for a read more than
   511 behind the newest accepted write. The interface must keep that band open

@@ -251,6 +251,7 @@ module read_path
   logic [SEQ_W-1:0]    p2_version;
   logic                p2_replay;
   logic                p2_overflow;
+  logic                p2_held;
   logic                p2_hit;
   logic [SLOT_W-1:0]   p2_slot;
   logic                p2_filled;
@@ -273,6 +274,7 @@ module read_path
       p2_version   <= src_version;
       p2_replay    <= lookup_replay;
       p2_overflow  <= src_overflow;
+      p2_held      <= src_held;
       p2_hit       <= lookup_hit;
       p2_slot      <= lookup_slot;
       p2_filled    <= lookup_filled;
@@ -341,15 +343,20 @@ module read_path
   logic waits;
   logic allocate;
   logic overflow;
+  logic keep_hold;
 
+  // A miss allocates even with every entry taken, and then waits on the
+  // overflow list holding its slot. Making it wait for an entry can deadlock
+  // when the entries wait on writes that its own fragment holds back.
   assign issue     = p2_valid && filled && !wait_version;
   assign wait_fill = p2_valid && hit && !filled;
   assign waits     = wait_fill || (p2_valid && filled && wait_version);
   assign allocate  = p2_valid && !hit
                      && (free_count >= 7'd4)
                      && (fill_queue_count <= (FQ_W+1)'(FQ_DEPTH - 4))
-                     && load_room && sb_free;
-  assign overflow  = (p2_valid && !hit && !allocate) || (waits && !sb_match && !sb_free);
+                     && load_room;
+  assign overflow  = (p2_valid && !hit && !allocate) || ((waits || allocate) && !sb_match && !sb_free);
+  assign keep_hold = allocate || (p2_overflow && p2_held);
 
   assign sb_tile    = p2_tile;
   assign sb_version = p2_version;
@@ -366,7 +373,7 @@ module read_path
   assign park_tile      = p2_tile;
   assign park_quad      = p2_quad;
   assign park_version   = p2_version;
-  assign park_held      = !overflow;
+  assign park_held      = !overflow || keep_hold;
   assign park_slot      = allocate ? read_alloc_slot : slot;
   assign park_join      = sb_join;
   assign park_join_tail = sb_match_tail;
@@ -459,10 +466,11 @@ module read_path
 
   // HOLDS
   // Every read that hit holds its slot from the lookup on. It lets go when it
-  // reads the bank or moves to the overflow list. The hold changes made here
-  // reach the tag store a cycle later, which is safe: a slot just allocated
-  // cannot be replaced before its fill, and a late release only keeps a slot
-  // a cycle longer.
+  // reads the bank or moves to the overflow list. A miss parked on the overflow
+  // list keeps the hold on the slot it allocated until it reads the bank. The
+  // hold changes made here reach the tag store a cycle later, which is safe: a
+  // slot just allocated cannot be replaced before its fill, and a late release
+  // only keeps a slot a cycle longer.
   always_ff @(posedge clk) begin
     hold_add_slot     <= fresh_slot;
     hold_drop_slot    <= p2_slot;
@@ -473,7 +481,7 @@ module read_path
       hold_release <= 1'b0;
     end else begin
       hold_add     <= fresh && wait_fill && !overflow;
-      hold_drop    <= p2_valid && p2_hit && overflow;
+      hold_drop    <= p2_valid && p2_hit && overflow && !keep_hold;
       hold_release <= issue_valid;
     end
   end
