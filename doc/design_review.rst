@@ -183,3 +183,43 @@ testbench.
      - A write with the wrong sequence is applied as the expected one while a
        registered write is outstanding, and dropped only when none is.
      - ``+test=errors``, and the message model under ``make model``
+
+Protocol models
+===============
+
+The two Murphi models (Protocol models) were run on the ordering rules of the
+plan before the ordering RTL was final. They found one fault and confirmed one
+rule that looks like an optimisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A read miss allocated a slot only when a scoreboard entry was free, and
+       otherwise waited on the overflow list without a slot. With every entry
+       held by reads whose writes queue at the backend behind a write that the
+       missing read's fragment holds back, no retire, fill or free entry came,
+       and the block hung with every port idle (5 steps in the cross-tile
+       message run).
+     - high
+     - A miss allocates its slot and requests the fill whether or not an entry
+       is free. Without an entry it waits on the overflow list holding its
+       slot, and is served at the replay after the fill (commit cc5413a).
+     - ``messages_cross_tile`` under ``make model``, and its fault run under
+       ``make model-faults``
+   * - P2
+     - Without the allocation bypass, a read looked up in the cycle in which a
+       registration or another read allocates its tile allocated the tile a
+       second time.
+     - high
+     - None needed: the plan's bypass is kept, and a registration miss and a
+       read miss of one tile at one edge share one slot.
+     - the pipeline model under ``make model``, its fault run, and
+       ``+test=stalls`` with a read miss and a registration of one tile at one
+       edge
