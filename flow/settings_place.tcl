@@ -1,5 +1,5 @@
 # GLOBAL PLACEMENT
-set PLACE_DENSITY 0.60
+set PLACE_DENSITY 0.55           ;# at 0.60 a netlist 240 cells larger overflowed the banks after the tree
 set PLACE_SEED 1
 
 # REPORTS
