@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
 set core_height [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $CORE_GRID_Y) * $CORE_GRID_Y}]
 set core_width [expr {round($core_height * $CORE_ASPECT_RATIO / $CORE_GRID_X) * $CORE_GRID_X}]
+
+# The outline was fixed at RTL freeze. A netlist that would size it otherwise
+# is reported, and the frozen outline is kept.
+if {abs($core_width - $FROZEN_CORE_WIDTH) > 1e-6 || abs($core_height - $FROZEN_CORE_HEIGHT) > 1e-6} {
+    puts [format "note: this netlist would size the core %.3f x %.3f um, the frozen outline is kept" $core_width $core_height]
+}
+set core_width $FROZEN_CORE_WIDTH
+set core_height $FROZEN_CORE_HEIGHT
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
 

@@ -4,6 +4,8 @@ set CORE_ASPECT_RATIO 1.5       ;# width over height
 set CORE_MARGIN 2.16
 set CORE_GRID_X 0.432           ;# sites, M3 and M5 tracks
 set CORE_GRID_Y 2.16            ;# rows and M4 tracks, also the macro origins in y
+set FROZEN_CORE_WIDTH 226.800  ;# fixed at RTL freeze, from 9,771 um2 of cells and 7,303 um2 of macros
+set FROZEN_CORE_HEIGHT 151.200
 
 # MACROS
 set TILE_CACHE_MASTER fakeram7_256x32
