@@ -58,7 +58,7 @@ equiv-placed: $(BUILD)/flow/placed.v
 # measure. One that fails is open, not failed, while signoff/pending lists it
 # under its own name (a key without a colon).
 OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-share \
-              check-gds-layers scan-shift-final xcheck
+              check-gds-layers check-v1-corners scan-shift-final xcheck
 
 .PHONY: signoff own-checks scan-shift-final
 signoff: final
