@@ -677,6 +677,38 @@ remaining 52 um of height is split between the south band, which needs 33.6 um
 of register file plus channels (about 36 um), and the north band (about 16 um),
 which holds about 600 flops of L2 buffers.
 
+Outline at RTL freeze
+---------------------
+
+The outline was fixed at RTL freeze (commit cc5413a) from the frozen netlist as
+it enters placement, with every flop counted at the size of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - standard cells entering placement
+     - 58,293 cells, 9,771 um2
+   * - macros
+     - 7,303 um2
+   * - core area at 50%
+     - (9,771 + 7,303) / 0.5 = 34,148 um2
+   * - core height at 1.5:1
+     - sqrt(34,148 / 1.5) = 150.9 um, 151.2 um on the 2.16 um row grid
+   * - core width
+     - 1.5 x 151.2 = 226.8 um, on the 0.432 um site grid
+   * - core
+     - 226.8 x 151.2 um, 34,292 um2, 49.8% starting utilization
+   * - die (2.16 um margin)
+     - 231.12 x 155.52 um, 35,944 um2
+
+The netlist is 29% larger in area than the plan's estimate, mostly from the
+deeper write buffers, retire and fill queues and the read issue queue that the
+throughput needed, so the outline is 6.5% wider and taller than the plan's.
+The strips, bands and channels keep the plan's arrangement (Floorplan).
+
 Port budgets
 ------------
 
