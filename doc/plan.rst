@@ -704,7 +704,7 @@ it enters placement, with every flop counted at the size of its scan twin.
    * - die (2.16 um margin)
      - 231.12 x 155.52 um, 35,944 um2
 
-The netlist is 29% larger in area than the plan's estimate, mostly from the
+The netlist is 25% larger in area than the plan's estimate, partly from the
 deeper write buffers, retire and fill queues and the read issue queue that the
 throughput needed, so the outline is 6.5% wider and taller than the plan's.
 The strips, bands and channels keep the plan's arrangement (Floorplan).
