@@ -1158,6 +1158,26 @@ module automatic dsfb_tb;
     be_pause = 0;
     drain();
 
+    // writes in the cycle after their registrations, on absent tiles, each registration the 55th pin that the block
+    // takes before it stops registration
+    for (int tile = 1040; tile < 1094; tile++) register_only(tile, tile & 15);
+    wait_registrations();
+    if (model.pinned_floor != 54) fail($sformatf("%0d tiles pinned by writers, expected 54", model.pinned_floor));
+    for (int tile = 1100; tile < 1108; tile++) begin
+      register(tile, tile & 15, (tile % 2 == 0) ? 4'h0 : 4'hF, 0);
+      wait_registrations();
+      while (be_queue.size() != 0 || be_valid) step();
+      if (last_write_accept != last_registration_accept + 1) begin
+        fail($sformatf("the write of tile %0d was taken %0d cycles after its registration", tile,
+                       last_write_accept - last_registration_accept));
+      end
+    end
+    for (int tile = 1100; tile < 1108; tile++) read(tile, tile & 15, VERSION_ABSOLUTE, 1);
+    wait_reads();
+    check_errors(5'b0);
+    for (int tile = 1040; tile < 1094; tile++) send_write(tile, tile & 15);
+    drain();
+
     // one tile to 62 pending, with a read waiting on each version
     tile = 700;
     for (int index = 0; index < 64; index++) register_only(tile, index & 15);
@@ -1203,6 +1223,9 @@ module automatic dsfb_tb;
     depth = int'(config_word[7:0]);
     tiles = (depth + 2) / 2;
     $display("overflow: SB_DEPTH %0d, %0d tiles with three registered writes each", depth, tiles);
+
+    // read miss with every scoreboard entry taken, from a fresh slot pool
+    miss_without_entry(depth);
 
     // scoreboard full of waits for versions 2 and 3, then version 1 overflows
     for (int tile = 900; tile < 900 + tiles; tile++) begin
@@ -1272,6 +1295,57 @@ module automatic dsfb_tb;
     wait_reads();
     drain();
     final_checks();
+  endtask
+
+  // Every scoreboard entry waits for a write queued behind write 2 of tile 1, which the bench holds until the read
+  // miss of absent tile 0 has returned. A miss that waits for a free entry instead of allocating hangs the block here
+  // with every port idle.
+  task automatic miss_without_entry(int depth);
+    int counts [$];
+    int left = depth - 1;
+    int quad = 6;
+    longint start;
+
+    // depth + 1 registrations, two on tile 1 and up to 12 on each tile after it
+    counts.push_back(2);
+    while (left > 0) begin
+      counts.push_back((left > 12) ? 12 : left);
+      left -= counts[counts.size() - 1];
+    end
+    foreach (counts[index]) begin
+      for (int count = 0; count < counts[index]; count++) register_only(index + 1, quad);
+    end
+    wait_registrations();
+    wait_l2_quiet(32);
+    settle_counters();
+
+    // one entry for each version
+    read(1, quad, VERSION_ABSOLUTE, 2);
+    for (int tile = 2; tile <= counts.size(); tile++) begin
+      for (int version = 1; version <= counts[tile - 1]; version++) read(tile, quad, VERSION_ABSOLUTE, version);
+    end
+    step(200);
+    if (model.outstanding != depth) fail($sformatf("%0d of %0d reads of unwritten versions returned", depth - model.outstanding,
+                                                   depth));
+
+    // the miss, and the one write its fragment lets through
+    read(0, quad, VERSION_WRITTEN, 0);
+    while (tex_queue.size() != 0 || tex_req_valid) step();
+    send_write(1, quad);
+    start = cycle;
+    while (reads_out_for(0, -1) != 0 && cycle - start < 3000) step();
+    if (reads_out_for(0, -1) != 0) fail("a read miss with the scoreboard full did not return");
+    if (model.outstanding != depth) fail($sformatf("%0d reads out beside the miss, expected %0d", model.outstanding, depth));
+    expect_counter(8'h0B, depth + 1, "STALLS");
+    expect_counter(8'h0E, 1, "OVERFLOWS");
+
+    // held writes in registration order
+    send_write(1, quad);
+    for (int tile = 2; tile <= counts.size(); tile++) begin
+      for (int count = 0; count < counts[tile - 1]; count++) send_write(tile, quad);
+    end
+    wait_reads();
+    drain();
   endtask
 
   // Waits until no more than a number of reads are out, and says whether that happened in time.
@@ -1399,6 +1473,35 @@ module automatic dsfb_tb;
     drain();
   endtask
 
+  // A read of an absent tile accepted at every offset from the registration that allocates it, then pairs of read
+  // misses one cycle apart. Each tile must be filled exactly once.
+  task automatic allocation_sweep(int first_tile);
+    bit covered [int];
+    int tile = first_tile;
+    settle_counters();
+    for (int offset = -2; offset <= 3; offset++) begin
+      longint target = cycle + 8;
+      fragment_t item = fragment(tile, 0, 4'hF, 2);
+      item.not_before = target;
+      rast_queue.push_back(item);
+      read(tile, 1, VERSION_WRITTEN, 0, target + offset);
+      drain(8);
+      covered[int'(last_read_accept - last_registration_accept)] = 1;
+      tile++;
+    end
+    for (int offset = -2; offset <= 3; offset++) begin
+      if (!covered.exists(offset)) fail($sformatf("no read was accepted %0d cycles from the registration of its tile", offset));
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      read(tile, 2, VERSION_WRITTEN, 0);
+      read(tile, 3, VERSION_WRITTEN, 0);
+      wait_reads(2000);
+      tile++;
+    end
+    drain(8);
+    expect_counter(8'h0C, tile - first_tile, "FILLS");
+  endtask
+
   task automatic test_fill_evict();
     profile_t value = default_profile();
     wait_open();
@@ -1406,6 +1509,7 @@ module automatic dsfb_tb;
     // replacement of dirty tiles only, then pairs of read misses on more tiles than the slots
     dirty_replacement_wrap();
     paired_read_misses(1820, 96);
+    allocation_sweep(1930);
 
     // reads around the last fill beat
     l2.latency_min = 4;
@@ -1442,6 +1546,13 @@ module automatic dsfb_tb;
       read(tile, rng.range(0, 15), VERSION_REGISTERED, 0);
       read(tile, rng.range(0, 15), VERSION_REGISTERED, 2);
     end
+    drain();
+
+    // empty writes behind slow fills, read back at their own version
+    for (int tile = 1408; tile < 1412; tile++) register(tile, tile & 15, 4'h0, 0);
+    wait_registrations();
+    for (int tile = 1408; tile < 1412; tile++) read(tile, tile & 15, VERSION_ABSOLUTE, 1);
+    wait_reads(2000);
     drain();
 
     // mixed traffic with slow and bursty L2 and a flush in the middle
@@ -1699,6 +1810,21 @@ module automatic dsfb_tb;
     check_errors(5'b01000, info_word(3, seq, 1900));
     reg_write_word(8'h04, 32'h8);
 
+    // a write with nothing of its own registered takes the place of a registered one, which is then dropped
+    tile = 1903;
+    register_only(tile, 10);
+    wait_registrations();
+    read(tile, 10, VERSION_REGISTERED, 0);
+    step(100);
+    if (reads_out_for(tile, -1) != 1) fail("a read of a registered, unwritten version returned early");
+    seq = model.next_write_seq(tile);
+    send_write(tile, 10, seq);
+    wait_reads();
+    send_write(tile, 10, seq);
+    drain();
+    check_errors(5'b01000, info_word(3, seq, tile));
+    reg_write_word(8'h04, 32'h8);
+
     // read of a version beyond every registration, served from the committed count
     settle();
     tile = 1901;
@@ -1722,6 +1848,8 @@ module automatic dsfb_tb;
     send_write(tile, 8, seq, 4'hF, cycle + 4);
     send_write(tile, 9, seq, 4'hF, cycle + 4);
     drain();
+    read(tile, 9, VERSION_WRITTEN, 0);
+    wait_reads();
     check_errors(5'b00100, info_word(2, seq, tile));
     reg_write_word(8'h04, 32'h4);
 
