@@ -159,6 +159,7 @@ module automatic dsfb_tb;
   int          free_ids [$];
   bit          rast_pause = 0;
   bit          be_pause = 0;
+  bit          write_guard = 1;                   // hold writes that would put a read more than 496 behind
   bit          tex_pause = 0;
   int          rast_gap = 0;
   int          be_gap = 0;
@@ -359,7 +360,7 @@ module automatic dsfb_tb;
     if (!be_valid || be_ready) begin
       // A write that would leave an outstanding read more than 511 behind waits for that read.
       if (be_queue.size() != 0 && !be_pause && cycle >= be_queue[0].not_before && !rng.chance(be_gap) &&
-          model.write_room(be_queue[0].tile)) begin
+          (!write_guard || model.write_room(be_queue[0].tile))) begin
         write_t item = be_queue.pop_front();
         be_valid <= 1;
         be_tile <= 11'(item.tile);
@@ -1158,8 +1159,8 @@ module automatic dsfb_tb;
     be_pause = 0;
     drain();
 
-    // writes in the cycle after their registrations, on absent tiles, each registration the 55th pin that the block
-    // takes before it stops registration
+    // writes in the cycle after their registrations, on absent tiles, each registration pinning a 55th slot, after
+    // which the block takes no lone registration
     for (int tile = 1040; tile < 1094; tile++) register_only(tile, tile & 15);
     wait_registrations();
     if (model.pinned_floor != 54) fail($sformatf("%0d tiles pinned by writers, expected 54", model.pinned_floor));
@@ -1735,6 +1736,41 @@ module automatic dsfb_tb;
     wait_registrations();
   endtask
 
+  // A read 500 behind the newest write of a tile that is being filled, then writes that land after the fill. The
+  // retires between the fill completion and the replay can move the read into the error band, so either outcome
+  // must be accepted. The write guard of the requester is lifted for this, because it would hold these writes.
+  task automatic window_replay(int tile);
+    logic [31:0] error;
+    longint start;
+    for (int other = 1820; other < 1948; other++) register(other, other & 15, 4'hF, 2);
+    drain();
+
+    // slow fill of the tile, with its writes registered
+    l2.latency_min = 200;
+    l2.latency_max = 200;
+    for (int index = 0; index < 24; index++) register_only(tile, index & 15);
+    wait_registrations();
+    start = cycle;
+    while (!l2.filling[tile] && cycle - start < 100) step();
+    if (!l2.filling[tile]) fail($sformatf("tile %0d is still resident, so its fill cannot be raced", tile));
+
+    // the read, then its writes past the window
+    read(tile, 7, VERSION_WRITTEN, 500);
+    while (tex_queue.size() != 0 || tex_req_valid) step();
+    write_guard = 0;
+    for (int index = 0; index < 24; index++) send_write(tile, index & 15);
+    wait_reads();
+    drain();
+    write_guard = 1;
+    l2.latency_min = 10;
+    l2.latency_max = 30;
+
+    while (!model.errors_settled(cycle, 40)) step();
+    reg_read(8'h04, error);
+    $display("errors: read of a filling tile 524 behind at its return %s TEX_WINDOW", error[4] ? "recorded" : "did not record");
+    reg_write_word(8'h04, 32'h10);
+  endtask
+
   task automatic test_errors();
     int window_behind [] = '{511, 510, 509, 508, 400, 1, 0};
     int tile;
@@ -1936,6 +1972,7 @@ module automatic dsfb_tb;
     drain();
     check_errors(5'b01000);
     reg_write_word(8'h04, 32'h8);
+    window_replay(1995);
 
     // counts after the errors
     settle();
@@ -2013,6 +2050,30 @@ module automatic dsfb_tb;
       wait_reads();
     end
     if (l2.requests != requests_mark) fail("a flushed tile was filled again, so the flush did not leave it resident");
+
+    // writes to the tile being written back during a flush, which the final flush must carry
+    for (int tile = 520; tile < 528; tile++) register(tile, tile & 15, 4'hF, 2);
+    drain();
+    requests_mark = l2.requests;
+    fork
+      flush_and_wait();
+      begin
+        int hits = 0;
+        repeat (300) begin
+          step();
+          if (l2_evict_valid && hits < 6) begin
+            register(int'(l2_evict_tile), rng.range(0, 15), 4'hF, 0);
+            hits++;
+            step(12);
+          end
+        end
+        if (hits == 0) fail("no eviction beat was seen during the flush");
+      end
+    join
+    drain();
+    for (int tile = 520; tile < 528; tile++) read(tile, rng.range(0, 15));
+    wait_reads();
+    if (l2.requests != requests_mark) fail("a tile written during a flush was filled again");
     final_checks();
   endtask
 
