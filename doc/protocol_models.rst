@@ -371,89 +371,139 @@ What the models leave out
 Directed bench cases
 ====================
 
-Each counterexample and decision above should become a directed run of the
-testbench, named by its ``+test`` argument.
+Every counterexample and decision above has a directed case in the testbench.
+The bench may have at most twelve runs, so the cases are steps inside the
+existing runs, and the table names the run (its ``+test`` argument) that holds
+each one. All of them run in ``make sim``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 16 12 14 58
 
    * - case
      - from
+     - run
      - stimulus and check
    * - ``miss_no_entry``
      - miss without an entry
-     - ``SB_DEPTH`` reads wait for versions of tile A whose writes are queued
-       behind a write of tile A that the bench holds until a read of absent
-       tile B returns, and that read is issued last. Every read returns. The
-       plan as written hangs here.
+     - ``+test=overflow``
+     - After reset, ``SB_DEPTH`` + 1 registrations (two on tile 1, then
+       twelve a tile on tiles 2 and 3 and seven on tile 4) and ``SB_DEPTH``
+       reads of one quad: version 2 of tile 1 and every registered version
+       of the other tiles, each in its own entry. Then a read of absent tile
+       0 and the write of tile 1 version 1. Every later write is held until
+       the read of tile 0 returns. Every read must return once, STALLS must
+       read ``SB_DEPTH`` + 1 and OVERFLOWS 1. The read path before the fix
+       fails here with all 33 reads out.
    * - ``fill_edge``
      - fill fold (R2)
-     - A read of a filling tile accepted in each cycle from 3 before to 3
-       after the last fill beat. Every read returns the filled data.
+     - ``+test=fill_evict``
+     - A read accepted in each cycle from 6 before to 6 after the last fill
+       beat, once with the fill started by a registration and once by a read
+       miss. Every offset must occur and every read returns the filled data.
    * - ``retire_edge``
      - retire fold
-     - A read of version V of a pinned tile accepted in each cycle from 3
-       before to 3 after the retire of V. Every read returns V or later.
+     - ``+test=stalls``
+     - Two reads of version 1 of a pinned tile accepted in each cycle from 4
+       before to 12 after the acceptance of that write, which spans its
+       retire. Every read returns version 1 or later. The offsets are counted
+       from the acceptance because the retire is not seen at the ports.
    * - ``alloc_edge``
      - allocation bypass
-     - Two reads of one absent tile one cycle apart, and a read accepted in the
-       cycle after a registration that allocates its tile. FILLS rises by one
-       and every read returns.
+     - ``+test=fill_evict``
+     - A read of an absent tile accepted in each cycle from 2 before to 3
+       after the registration that allocates it, and four pairs of read
+       misses one cycle apart. FILLS must read exactly one a tile and every
+       read returns. ``+test=stalls`` adds a read and a registration of one
+       absent tile at one edge.
    * - ``overflow_retire``
      - R3
-     - ``SB_DEPTH`` reads waiting for version 2 of distinct tiles, then a read
-       of version 1 of one of them, whose fragment's write of version 2 the
-       bench sends only after that read returns. All reads return.
+     - ``+test=overflow``
+     - Reads of versions 3 and 2 of 17 tiles fill the scoreboard, and reads
+       of version 1 go to the overflow list. Version 1 is written on every
+       tile and each read of it must return within 600 cycles, before the
+       writes of version 2 are sent. STALLS and OVERFLOWS are checked
+       exactly.
    * - ``hold_slot``
      - S3
-     - 56 slots pinned by writers, read misses on more tiles than the free
-       slots, and a registration or read miss of a new tile in the cycle after
-       each fill completes. Every read returns and each tile is filled once
-       while its reads wait.
+     - ``+test=overflow``
+     - Writers pin 56 slots, where registration stops. Read
+       misses go to 24 tiles, then in 12 rounds to more tiles than the free
+       slots, all at once, so that replayed overflow reads want each slot as
+       it fills. The reference fails a second fill of a tile before the read
+       it was filled for has returned. A registration of a new tile cannot
+       be accepted at the writer limit, so only read misses race the fill.
    * - ``reg_next_cycle``
      - R5
-     - A write in the cycle after its registration is accepted, with the tile
-       absent and 55 slots pinned. No BE_ORPHAN, and pending drains.
+     - ``+test=stalls``
+     - With 54 slots pinned, a registration of an absent tile pins a 55th,
+       after which the block accepts no lone registration, and its write
+       follows in the next cycle, which is checked. Eight tiles, half of
+       them with empty writes. No error is
+       recorded, a read of each version returns, and STATUS.IDLE rises at the
+       end of the run.
    * - ``evict_held``
      - R4
-     - A dirty victim with ``l2_evict_ready`` held low while the new tile's fill
-       beats are offered. The eviction beats carry the victim's data.
+     - ``+test=fill_evict``
+     - Every slot dirty, then 80 new tiles with ``l2_evict_ready`` low for
+       100 cycles after each first eviction beat and 20% of cycles after
+       that, while fills return in 1 to 3 cycles. Every eviction beat is
+       checked against the victim's writes.
    * - ``refill_writeback``
      - R4
-     - A dirty tile replaced and read again at once, with ``l2_evict_ready``
-       held low. The fill request comes after the eighth eviction beat and the
-       read returns the written data.
+     - ``+test=fill_evict``
+     - In the same phase, the tile of each eviction is read as its first
+       beat is offered. The L2 model fails a fill request for a tile before
+       its eighth eviction beat, and the read returns the written data.
    * - ``bank_evict_stream``
      - S2
-     - A read stream on one bank while an eviction, a fill and writes use it.
-       Each of them gets the bank within a bounded number of cycles.
+     - ``+test=bank``
+     - Read hits on one bank in every cycle while fills, flush evictions and
+       writes need that bank, for each bank. A fill or eviction must finish
+       within 100 cycles and a backend write must wait at most 24.
    * - ``empty_mask``
      - S1
-     - A registered quad written with ``be_mask`` = 0 to a tile whose fill is
-       slow. It retires after the fill, committed moves on and no sample
-       changes.
+     - ``+test=fill_evict``
+     - Four absent tiles registered with an empty write in the next cycle
+       while fills take 300 cycles. A read of version 1 of each must return
+       the quad as the L2 holds it.
    * - ``wrong_seq_twice``
      - S4
-     - Two writes of one tile carrying the same wrong sequence back to back.
-       Both are applied as the next two expected sequences, BE_SEQ is recorded,
-       and pending drains.
+     - ``+test=errors``
+     - Two registered writes of one tile carrying the same sequence back to
+       back. BE_SEQ and ERROR_INFO are checked exactly, a read of the newest
+       write returns with no TEX_WINDOW, and STATUS.IDLE rises at the next
+       settle, so pending has drained.
    * - ``wrong_reg_write``
      - S5
-     - A registration with the wrong sequence, then its write. RAST_SEQ and
-       BE_SEQ are recorded, pending drains to 0 and the tile can be replaced.
+     - ``+test=errors``
+     - A registration 2 ahead, then its write carrying the sequence that was
+       sent. RAST_SEQ, BE_SEQ and ERROR_INFO are checked exactly, and
+       STATUS.IDLE rises at the next settle. The later steps cycle every slot
+       through 80 new tiles, but the replacement of this tile is not checked
+       on its own.
    * - ``orphan_in_place``
      - port errors
-     - A write with no registration while a registered write of the tile is
-       still unsent. It is accepted in its place, the registered write is then
-       dropped with BE_ORPHAN, and pending drains. A read that holds back the
-       dropped write still returns.
+     - ``+test=errors``
+     - A registered write is held and a read of its version waits. A write
+       with the same sequence and nothing else registered is accepted in its
+       place and the read returns. The held write is then sent and dropped
+       with BE_ORPHAN, checked exactly, and pending drains.
    * - ``window_replay``
      - window
-     - A read of a version near 511 behind the newest accepted write of a
-       filling tile, with writes retiring between the fill and the replay. The
-       checker accepts the data and error bit of either outcome.
+     - ``+test=errors``
+     - A tile with 523 writes is evicted, 24 writes are registered and its
+       fill takes 200 cycles. A read of the version 500 behind is accepted
+       during the fill, and then the 24 writes, which land after the fill.
+       The requester's guard against writes past the window is lifted for
+       this step. The checker accepts the data and TEX_WINDOW of either
+       outcome. With seed 1 the read returned without TEX_WINDOW, and the
+       other outcome has not been seen.
    * - ``flush_writes``
      - flush
-     - A flush while writes land and retire on the flushed tiles. Tiles stay
-       resident, and a tile written during its eviction is written back again.
+     - ``+test=regport``
+     - Eight dirty tiles are flushed, and the tile of each eviction gets a
+       registration and a write while its beats go out. No tile is filled
+       again afterwards, and the final flush must leave the L2 with every
+       write. ``+test=fill_evict`` and the random runs also flush under
+       traffic.
