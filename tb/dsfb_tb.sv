@@ -1736,10 +1736,10 @@ module automatic dsfb_tb;
     wait_registrations();
   endtask
 
-  // A read 500 behind the newest write of a tile that is being filled, then writes that land after the fill. The
+  // A read near 511 behind the newest write of a tile that is being filled, then writes that land after the fill. The
   // retires between the fill completion and the replay can move the read into the error band, so either outcome
   // must be accepted. The write guard of the requester is lifted for this, because it would hold these writes.
-  task automatic window_replay(int tile);
+  task automatic window_replay(int tile, int behind);
     logic [31:0] error;
     longint start;
     for (int other = 1820; other < 1948; other++) register(other, other & 15, 4'hF, 2);
@@ -1755,7 +1755,7 @@ module automatic dsfb_tb;
     if (!l2.filling[tile]) fail($sformatf("tile %0d is still resident, so its fill cannot be raced", tile));
 
     // the read, then its writes past the window
-    read(tile, 7, VERSION_WRITTEN, 500);
+    read(tile, 7, VERSION_WRITTEN, behind);
     while (tex_queue.size() != 0 || tex_req_valid) step();
     write_guard = 0;
     for (int index = 0; index < 24; index++) send_write(tile, index & 15);
@@ -1767,7 +1767,8 @@ module automatic dsfb_tb;
 
     while (!model.errors_settled(cycle, 40)) step();
     reg_read(8'h04, error);
-    $display("errors: read of a filling tile 524 behind at its return %s TEX_WINDOW", error[4] ? "recorded" : "did not record");
+    if (error[4]) $display("errors: a read %0d behind at acceptance of a filling tile recorded TEX_WINDOW", behind);
+    else $display("errors: a read %0d behind at acceptance of a filling tile returned without TEX_WINDOW", behind);
     reg_write_word(8'h04, 32'h10);
   endtask
 
@@ -1972,7 +1973,8 @@ module automatic dsfb_tb;
     drain();
     check_errors(5'b01000);
     reg_write_word(8'h04, 32'h8);
-    window_replay(1995);
+    window_replay(1995, 500);
+    window_replay(1995, 511);
 
     // counts after the errors
     settle();
