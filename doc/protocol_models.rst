@@ -492,13 +492,14 @@ each one. All of them run in ``make sim``.
    * - ``window_replay``
      - window
      - ``+test=errors``
-     - A tile with 523 writes is evicted, 24 writes are registered and its
-       fill takes 200 cycles. A read of the version 500 behind is accepted
-       during the fill, and then the 24 writes, which land after the fill.
-       The requester's guard against writes past the window is lifted for
-       this step. The checker accepts the data and TEX_WINDOW of either
-       outcome. With seed 1 the read returned without TEX_WINDOW, and the
-       other outcome has not been seen.
+     - A tile with more than 511 writes is evicted, 24 writes are
+       registered and its fill takes 200 cycles. A read of the version 500
+       (then 511) behind is accepted during the fill, and then the 24
+       writes, which land after the fill. The requester's guard against
+       writes past the window is lifted for this step. The checker accepts
+       the data and TEX_WINDOW of either outcome. With seed 1 the read 500
+       behind returns without TEX_WINDOW and the read 511 behind is flagged,
+       so both outcomes occur.
    * - ``flush_writes``
      - flush
      - ``+test=regport``
