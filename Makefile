@@ -29,7 +29,7 @@ help:
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early

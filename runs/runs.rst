@@ -82,3 +82,21 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 12 (V1.S.3)
      - 11,259
      - `Second sign-off <07_second_signoff.rst>`_
+   * - 08
+     - GDS
+     - +40.0
+     - 0
+     - +11.1 (FF)
+     - 179 at placement (none over the banks)
+     - 0 (V1 check)
+     - 
+     - `V1 spacing and drop <08_v1_spacing_and_drop.rst>`_
+   * - 09
+     - sign-off
+     - +55.1
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 11,432
+     - `Third sign-off <09_final_signoff.rst>`_

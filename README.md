@@ -6,31 +6,44 @@ the render backend is still writing it. It caches the slice's 2,048 tiles of
 for every tile, holds each feedback read until the writes it depends on have
 landed, and wakes stalled reads as writes retire. One copy serves one of the
 chip's 16 slices. It is one flat level on ASAP7 with a seven-layer stack
-(M1 to M7), at 900 MHz, with 22 SRAM macros and about 58,000 cells.
+(M1 to M7), at 900 MHz, with 22 SRAM macros and 58,293 synthesized cells.
 
-![layout](runs/images/04_final.png)
+![layout](runs/images/09_final.png)
 
-**Status: not signed off.** The figures below come from the first whole
-sign-off (run 05, layout of commit cf72779). The RTL is not frozen yet.
+**Status: not signed off.** The whole sign-off of run 09 (repository at commit
+d65c5a8, layout of `make final` on that RTL) ended SIGNOFF OPEN: every check
+passed but the mutant score over all modules, 25 of 30 caught against a bar of
+26 (`signoff/pending` gives each survivor). The project's own checks of the
+targets that the sign-off does not measure pass on the same layout.
+
+The RTL was frozen at commit cc5413a. From the frozen netlist, 58,293 cells
+(9,771 um2, scan flops counted) and 22 macros (7,303 um2) enter placement, and
+50% starting utilization at 1.5:1 gives a core of 226.8 x 151.2 um
+(34,292 um2, 49.8%) and a die of 231.12 x 155.52 um (35,944 um2). The Design
+plan derives the outline (Sizes and margins).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV (both modes) | 1.111 ns, slack >= 0 | +65.8 ps | 05 |
-| hold at every corner, FF included | slack >= 0 | +7.7 ps | 05 |
-| register-port clock and scan shift | 10 ns, asynchronous | met in both modes | 05 |
-| port budgets, uncertainty, derates | as specified | sdc check passed | 05 |
-| clock insertion delay at SS | <= 350 ps | 283.8 ps worst, 40.3 ps skew | 04 |
-| SLVT share of cells | <= 32% | see run 04 | 04 |
-| outline | 1.5:1 at 50% starting utilization | 226.8 x 151.2 um core, 50.2% | 02 |
-| M7 and M6 strap track shares | <= 25% and <= 15% | see run 04 | 04 |
-| static IR drop per rail | <= 3% | 6.14% VDD, 6.16% VSS (missed) | 05 |
-| no shape on M8, M9 or their vias in the GDS | none | none | 04 |
-| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | 05 |
-| hit latency | <= 7 cycles | 6 | 05 |
-| cells | about 50,000 | 57,526 (SB_DEPTH = 32) | 05 |
+| core clock, setup at SS with 5% OCV and 33 ps | 1.111 ns, slack >= 0 | +55.1 ps (func), +4.49 ns (shift) | 09 |
+| hold at SS, TT and FF with 8 ps | slack >= 0 | +32.7, +20.4, +10.6 ps | 09 |
+| register-port clock and scan shift | 10 ns | met in both modes | 09 |
+| port budgets, uncertainty, derates, driver and load | as specified | sdc check passed | 09 |
+| clock insertion delay at SS, every sink and the 28 macro clock pins | <= 350 ps | 278.4 ps worst, 46.3 ps skew | 09 |
+| SLVT share of cells | <= 32% | 5.1% of 73,931 | 09 |
+| outline | 1.5:1 at 50% starting utilization | 226.8 x 151.2 um, 49.8% | 09 |
+| M7 and M6 strap track shares, routed database | <= 25% and <= 15% | 18.3% and 4.0% | 09 |
+| static IR drop per rail, all M7 straps fed | <= 3% | 2.35% (16.5 mV) | 09 |
+| no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | 09 |
+| DRC and LVS | no class beyond a stock block's | passed | 09 |
+| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | 09 |
+| hit latency | <= 7 cycles | 6 | 09 |
+| mutants over all modules, in control logic | >= 85%, >= 70% | 83.3% (open), 80% | 09 |
+| coverage of lines and branches | >= 90% | passed | 09 |
+| cells | about 50,000 | 58,293 synthesized, 73,931 placed | 09 |
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
-The run table and the records of each run are in `runs/`.
+Figures for paths, power and drop that involve the SRAM macros are estimates,
+because the kit gives the macros a typical timing view only. The run table and
+the record of each run are in `runs/`.
 
 ## Layout of the repository
 
@@ -61,9 +74,12 @@ The test command, which CI runs, is:
     make test
 
 It runs the RTL lint, the stack derivation's check on bad inputs, the sign-off
-of the RTL and bench with mutants, the flow through global placement with its
+of the RTL and bench with coverage and mutants, the flow through global placement with its
 floorplan and scan check, the equivalence of the placed netlist with the RTL,
 and the early sign-off of the placed design. Other targets: `make sim`,
-`make synth`, `make place`, `make final`, `make model`, `make signoff`.
+`make synth`, `make place`, `make final`, `make views` (the hand-off views,
+see the Integration notes), `make model`, and `make signoff`, which builds
+everything from a clean checkout to GDS and runs the sign-off command and the
+project's own checks.
 
 The design is one flat level, so timing across a hierarchy does not apply.
