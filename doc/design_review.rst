@@ -119,7 +119,9 @@ First review
        ``rclk`` and ``wclk``, so there are 28 of 25 fF.
      - low
      - Corrected in the plan.
-     - insertion and skew report of the clock-tree stage
+     - the clock insertion check of the final layout, which lists all 28
+       macro clock pins (253 to 272 ps at SS against 278 ps at the worst
+       flop, run 09)
 
 Second review
 =============
