@@ -120,7 +120,7 @@ First review
      - low
      - Corrected in the plan.
      - the clock insertion check of the final layout, which lists all 28
-       macro clock pins (253 to 272 ps at SS against 278 ps at the worst
+       macro clock pins (252 to 272 ps at SS against 278 ps at the worst
        flop, run 09)
 
 Second review
