@@ -69,3 +69,21 @@ The five surviving mutants change nothing that the specification states at the
 ports (signoff/pending gives each). The drc check ran the kit deck on 77 of
 the die's 384 windows, as it does for a die of this size. The own V1 check
 covers every V1 pair of the GDS.
+
+Own checks
+==========
+
+``make own-checks`` on the same layout (final DEF identical, by checksum, to
+the one signed off) passed every check:
+
+::
+
+  PASS utilization: 49.8% at the start of placement, target 50% within 1.0 points
+  clk       13918 sinks  worst  278.4 ps  mean  253.5 ps  least  232.1 ps  skew   46.3 ps
+  PASS M7 straps: 18.3% of 3544 tracks (59 shapes), limit 25%
+  PASS M6 straps: 4.0% of 2363 tracks (10241 shapes), limit 15%
+  PASS Vt share: SLVT 5.1% of 73931 cells, limit 32%
+  PASS GDS layers: top cell dsfb, 39 layers
+  PASS V1 corners: 511031 cuts
+  SCAN SHIFT PASS: build/flow/final.v, 16 chains, 13957 flops, 1191 shifts (9 s)
+  XCHECK PASS: RTL, seed 1, no unknown control output after reset (0 s)
