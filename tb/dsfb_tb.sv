@@ -1503,8 +1503,73 @@ module automatic dsfb_tb;
     expect_counter(8'h0C, tile - first_tile, "FILLS");
   endtask
 
+  // Slots are handed out in order after a reset, so the held tile lands in held_slot. Its read is looked up in the cycle
+  // that its registration takes the slot, so it holds the slot only through the late hold of a fresh allocation. The
+  // read then waits for the registered write. When that write retires the tile is dirty and unpinned while the read
+  // sits behind a long wake-up list on another tile, every other tile is pinned or still filling, and new misses churn
+  // the free pool. A lost hold lets the slot be replaced and refilled before the read reaches the bank.
+  task automatic hold_after_wake(int first_tile, int held_slot);
+    int delay_tile = first_tile + held_slot - 1;
+    int held_tile = first_tile + held_slot;
+    int extra_first = first_tile + held_slot + 1;
+    int miss_first = extra_first + 53 - held_slot;
+    longint target;
+    fragment_t item;
+
+    // read-only tiles below the held slot
+    for (int tile = first_tile; tile < delay_tile; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    wait_reads();
+    drain(16);
+
+    // delay tile, then the held tile with its read at the registration edge
+    register_only(delay_tile, 3);
+    wait_registrations();
+    target = cycle + 8;
+    item = fragment(held_tile, 5);
+    item.no_write = 1;
+    item.not_before = target;
+    rast_queue.push_back(item);
+    read(held_tile, 5, VERSION_ABSOLUTE, 1, target);
+    wait_registrations();
+    wait_l2_quiet(16);
+    for (int index = 0; index < 190; index++) read(delay_tile, index & 15, VERSION_ABSOLUTE, 1);
+    while (tex_queue.size() != 0 || tex_req_valid) step();
+
+    // pin every other tile, and leave the last misses filling
+    for (int tile = first_tile; tile < delay_tile; tile++) register_only(tile, tile & 15);
+    for (int tile = extra_first; tile < miss_first; tile++) register_only(tile, tile & 15);
+    wait_registrations();
+    wait_l2_quiet(16);
+    l2.last_beat_hold = 1;
+    for (int tile = miss_first; tile < miss_first + 7; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    while (tex_queue.size() != 0 || tex_req_valid) step();
+    step(40);
+
+    // wake the delay list, then the held read, and churn the free pool
+    // The held read counts as older than its version, so the write guard would keep that write back for good.
+    write_guard = 0;
+    send_write(delay_tile, 3);
+    send_write(held_tile, 5);
+    for (int tile = first_tile; tile < delay_tile; tile++) send_write(tile, tile & 15);
+    for (int tile = extra_first; tile < miss_first; tile++) send_write(tile, tile & 15);
+    step(8);
+    l2.last_beat_hold = 0;
+    for (int tile = miss_first + 7; tile < miss_first + 37; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    wait_reads(6000);
+    write_guard = 1;
+    drain();
+  endtask
+
   task automatic test_fill_evict();
     profile_t value = default_profile();
+    wait_open();
+
+    // read holds of slots 47 and 42, each from a clean start
+    hold_after_wake(600, 47);
+    core_reset(32);
+    wait_open();
+    hold_after_wake(700, 42);
+    core_reset(32);
     wait_open();
 
     // replacement of dirty tiles only, then pairs of read misses on more tiles than the slots
