@@ -100,3 +100,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,432
      - `Third sign-off <09_final_signoff.rst>`_
+   * - 11
+     - sign-off, PASS
+     - +55.1
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 11,432
+     - `Sign-off that passes <11_signoff_pass.rst>`_

@@ -10,11 +10,11 @@ chip's 16 slices. It is one flat level on ASAP7 with a seven-layer stack
 
 ![layout](runs/images/09_final.png)
 
-**Status: not signed off.** The whole sign-off of run 09 (repository at commit
-d65c5a8, layout of `make final` on that RTL) ended SIGNOFF OPEN: every check
-passed but the mutant score over all modules, 25 of 30 caught against a bar of
-26 (`signoff/pending` gives each survivor). The project's own checks of the
-targets that the sign-off does not measure pass on the same layout.
+**Status: signed off.** The whole sign-off of run 11 (repository at commit
+cc03771, layout of `make final` on the RTL frozen at cc5413a) ended SIGNOFF
+PASS, with every check passed and no open item. The project's own checks of the
+targets that the sign-off does not measure pass on the same layout (run 09,
+identical final DEF by checksum).
 
 The RTL was frozen at commit cc5413a. From the frozen netlist, 58,293 cells
 (9,771 um2, scan flops counted) and 22 macros (7,303 um2) enter placement, and
@@ -24,22 +24,22 @@ plan derives the outline (Sizes and margins).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 33 ps | 1.111 ns, slack >= 0 | +55.1 ps (func), +4.49 ns (shift) | 09 |
-| hold at SS, TT and FF with 8 ps | slack >= 0 | +32.7, +20.4, +10.6 ps | 09 |
-| register-port clock and scan shift | 10 ns | met in both modes | 09 |
-| port budgets, uncertainty, derates, driver and load | as specified | sdc check passed | 09 |
+| core clock, setup at SS with 5% OCV and 33 ps | 1.111 ns, slack >= 0 | +55.1 ps (func), +4.49 ns (shift) | 11 |
+| hold at SS, TT and FF with 8 ps | slack >= 0 | +32.7, +20.4, +10.6 ps | 11 |
+| register-port clock and scan shift | 10 ns | met in both modes | 11 |
+| port budgets, uncertainty, derates, driver and load | as specified | sdc check passed | 11 |
 | clock insertion delay at SS, every sink and the 28 macro clock pins | <= 350 ps | 278.4 ps worst, 46.3 ps skew | 09 |
 | SLVT share of cells | <= 32% | 5.1% of 73,931 | 09 |
 | outline | 1.5:1 at 50% starting utilization | 226.8 x 151.2 um, 49.8% | 09 |
 | M7 and M6 strap track shares, routed database | <= 25% and <= 15% | 18.3% and 4.0% | 09 |
-| static IR drop per rail, all M7 straps fed | <= 3% | 2.35% (16.5 mV) | 09 |
+| static IR drop per rail, all M7 straps fed | <= 3% | 2.35% (16.5 mV) | 11 |
 | no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | 09 |
-| DRC and LVS | no class beyond a stock block's | passed | 09 |
-| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | 09 |
-| hit latency | <= 7 cycles | 6 | 09 |
-| mutants over all modules, in control logic | >= 85%, >= 70% | 83.3% (open), 80% | 09 |
-| coverage of lines and branches | >= 90% | passed | 09 |
-| cells | about 50,000 | 58,293 synthesized, 73,931 placed | 09 |
+| DRC and LVS | no class beyond a stock block's | passed | 11 |
+| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | 11 |
+| hit latency | <= 7 cycles | 6 | 11 |
+| mutants over all modules, in control logic | >= 85%, >= 70% | 90% (27 of 30), 80% (16 of 20) | 11 |
+| coverage of lines and branches | >= 90% | passed | 11 |
+| cells | about 50,000 | 58,293 synthesized, 73,931 placed | 11 |
 
 Figures for paths, power and drop that involve the SRAM macros are estimates,
 because the kit gives the macros a typical timing view only. The run table and
