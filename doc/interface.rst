@@ -736,7 +736,8 @@ changes none of them.
    * - 0x02
      - CONTROL
      - RW
-     - [0] FLUSH, writing 1 starts a flush, reads 0
+     - [0] FLUSH, writing 1 starts a flush, reads 0;
+       [1] FREEZE, 1 stops every counter (release 1.1)
      - 0
    * - 0x03
      - STATUS
@@ -881,6 +882,17 @@ counts its event within 16 clk cycles of it, and for READS, WRITES,
 REGISTRATIONS, FILLS and EVICTIONS the event is the port transfer named in the
 table.
 
+While CONTROL.FREEZE is 1, no counter counts, so that software can read a
+consistent set over the register port. Counting stops for an event whose
+increment falls in a core cycle after that of the write that sets FREEZE, and
+resumes with an event whose increment falls in the core cycle after that of the
+write that clears it. Every write of CONTROL loads FREEZE from bit 1 of its
+data, so a write that starts a flush must carry the FREEZE value to keep. A
+write that leaves FREEZE unchanged changes nothing for the counters. A write to
+a counter clears it while FREEZE is 1 as at other times. Events that would have
+been counted while frozen are lost, not held. FREEZE is new in release 1.1.
+In release 1.0, bit 1 of CONTROL reads 0 and ignores writes.
+
 STALLS counts each read once, when it first waits (for its fill, on the
 scoreboard or on the overflow list). OVERFLOWS counts each time a read joins the
 overflow list, except when a read replayed from that list goes straight back on
@@ -946,6 +958,9 @@ accept either.
        remains set.
    * - clear of a counter and its event in one core cycle
      - The event is not counted.
+   * - write of CONTROL.FREEZE and an event in one core cycle
+     - The event is counted when FREEZE is set, and not counted when it is
+       cleared. Later events follow the new value.
    * - register read during traffic
      - The value at the core edge of the access.
    * - register access during a reset
