@@ -1,0 +1,77 @@
+# ECO 1: COUNTER FREEZE
+# Release 1.0 stays as it is. The change is a patch to a copy of its RTL and
+# bench, synthesized on its own, and the layout change is a script on the
+# routed database of release 1.0.
+
+ECO_DIR     := build/eco1
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCH   := eco/freeze.patch
+ECO_CONFIG  := signoff/dsfb_eco1.toml
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_SOURCES  = design.json $(RTL_FILES) $(wildcard tb/*.sv)
+ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src eco-synth eco eco-final signoff-eco-function equiv-eco
+
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_SYNTH)/dsfb.v
+eco: $(ECO_LAYOUT)/final.def
+eco-final: $(ECO_LAYOUT)/final.gds
+
+# PATCHED COPY
+# The copy's design description names the copy's files, so that the sign-off
+# reads the patched RTL and bench.
+$(ECO_SRC)/design.json: $(call flow_sums,$(ECO_PATCH) $(ECO_SOURCES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $@
+	grep -c '"$(ECO_SRC)/' $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script as release 1.0, on the copy. Its netlist is the reference of
+# the equivalence checks, not the layout's source.
+$(ECO_SYNTH)/dsfb.v $(ECO_SYNTH)/reference/dsfb_ref.v &: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)"
+
+signoff-eco-function: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
+
+# LAYOUT
+# Each stage of the change saves its database in the ECO's own folder and
+# reads release 1.0's routed database from the flow's.
+ECO_LOGS := $(ECO_LAYOUT)/logs
+ECO_COMMON = $(FLOW_COMMON) flow/settings_floorplan.tcl flow/settings_place.tcl flow/settings_route.tcl \
+             flow/settings_eco1.tcl
+
+# $(call eco_stage,SCRIPT)
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco: $(1)"
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(ECO_LAYOUT) RELEASE_DIR=$(FLOW_RESULTS) \
+	  $(call pnr_run,flow/$(1).tcl,$(ECO_LOGS)/$(1).log) > /dev/null \
+	  || { tail -n 30 $(ECO_LOGS)/$(1).log; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+endef
+
+$(ECO_LAYOUT)/eco1_edit.odb: PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT)/eco1_edit.odb: $(FLOW_RESULTS)/final.odb $(call flow_sums,$(ECO_COMMON) flow/eco1_edit.tcl)
+	$(call eco_stage,eco1_edit)
+
+$(ECO_LAYOUT)/eco1_repair.odb: PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT)/eco1_repair.odb: $(ECO_LAYOUT)/eco1_edit.odb $(call flow_sums,$(ECO_COMMON) flow/eco1_repair.tcl)
+	$(call eco_stage,eco1_repair)
+
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v &: $(ECO_LAYOUT)/eco1_repair.odb \
+		$(call flow_sums,$(ECO_COMMON) flow/settings_scan.tcl flow/settings_cts.tcl flow/eco1_final.tcl)
+	$(call eco_stage,eco1_final)
+
+# The macros have no layout in the kit and stay as their LEF abstracts.
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/merge_gds.py $(TECH_DIR)/asap7.lyt
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(ECO_LAYOUT)/final.def -rd tech_file=$(TECH_DIR)/asap7.lyt \
+	  -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd empty_cells='fake(ram7|regfile)_.*' \
+	  -rd out_file=$@ > $(ECO_LOGS)/merge_gds.log 2>&1 || { cat $(ECO_LOGS)/merge_gds.log; exit 1; }
+	tail -n 2 $(ECO_LOGS)/merge_gds.log
