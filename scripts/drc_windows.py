@@ -1,0 +1,307 @@
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import math
+import os
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+import klayout.db as db
+import numpy as np
+
+# The sign-off's ASAP7 deck splits the die evenly into ceil(size / 10 um)
+# windows each way, and cuts each drawn window into a clip of its own with
+# every shape that touches the window grown by a margin, plus the one tap cell
+# nearest to it. On the release 1.0 clips the shapes reach 10.83 x 10.92 um
+# around windows of 9.63 x 9.72 um, so the margin is 0.6 um.
+WINDOW_UM = 10.0
+MARGIN_UM = 0.6
+TAP_UM = 0.5         # a tap cell is 0.108 x 0.27 um with its rails
+TOUCH_UM = 0.001
+SAMPLE = re.compile(r"ran on (\d+) of the die's (\d+) windows")
+
+
+class Fault(Exception):
+    pass
+
+
+# CONFIGURATION
+def layout_def(config):
+    try:
+        settings = tomllib.loads(Path(config).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Fault("cannot read %s: %s" % (config, error))
+    names = {**os.environ, **settings.get("vars", {})}
+
+    def expand(text):
+        return re.sub(r"\$\{?(\w+)\}?", lambda match: str(names.get(match.group(1), match.group(0))), text)
+
+    path = settings.get("files", {}).get("def")
+    if not path:
+        raise Fault("%s names no files.def" % config)
+    return expand(path)
+
+
+def sha256(path):
+    try:
+        return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    except OSError as error:
+        raise Fault("cannot read the layout %s: %s" % (path, error))
+
+
+def die_outline(path):
+    try:
+        text = Path(path).read_text(errors="replace")
+    except OSError as error:
+        raise Fault("cannot read the layout %s: %s" % (path, error))
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    area = re.search(r"^\s*DIEAREA\s+(.*?);", text, re.M | re.S)
+    if not units or not area:
+        raise Fault("%s has no UNITS or DIEAREA statement" % path)
+    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+    if len(points) < 2:
+        raise Fault("cannot read the DIEAREA of %s" % path)
+    scale = int(units.group(1))
+    xs, ys = [x / scale for x, _ in points], [y / scale for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+# WINDOW GRID
+class Grid:
+    def __init__(self, die):
+        self.die = die
+        self.columns = math.ceil(round((die[2] - die[0]) / WINDOW_UM, 6))
+        self.rows = math.ceil(round((die[3] - die[1]) / WINDOW_UM, 6))
+        self.width = (die[2] - die[0]) / self.columns
+        self.height = (die[3] - die[1]) / self.rows
+
+    @property
+    def count(self):
+        return self.columns * self.rows
+
+    def window(self, column, row):
+        left, bottom = self.die[0] + column * self.width, self.die[1] + row * self.height
+        return left, bottom, left + self.width, bottom + self.height
+
+
+# CLIPS
+def clip_boxes(path, die):
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise Fault("cannot read the clip %s: %s" % (path, str(error).splitlines()[0]))
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Fault("the clip %s has %d top cells" % (path, len(tops)))
+    top = tops[0]
+    if top.child_instances():
+        layout.flatten(top.cell_index(), -1, True)
+    boxes = []
+    for index in layout.layer_indexes():
+        for shape in top.shapes(index).each():
+            if not shape.is_text():
+                box = shape.bbox()
+                boxes.append((box.left, box.bottom, box.right, box.top))
+    boxes = np.array(boxes, float).reshape(-1, 4) * layout.dbu
+
+    # The DIEAREA outline comes whole with every clip.
+    outline = np.all(np.abs(boxes - np.array(die)) < TOUCH_UM, axis=1)
+    return boxes[~outline]
+
+
+def place(path, grid):
+    """The clip's extent and its window, or the reason that it has none."""
+    boxes = clip_boxes(path, grid.die)
+    if not len(boxes):
+        raise Fault("the clip %s holds no shapes" % path)
+
+    # Count the shapes that touch each window's zone, columns against rows.
+    lefts = grid.die[0] + np.arange(grid.columns) * grid.width - MARGIN_UM - TOUCH_UM
+    bottoms = grid.die[1] + np.arange(grid.rows) * grid.height - MARGIN_UM - TOUCH_UM
+    across = (boxes[:, 0] <= lefts[:, None] + grid.width + 2 * (MARGIN_UM + TOUCH_UM)) & (boxes[:, 2] >= lefts[:, None])
+    up = (boxes[:, 1] <= bottoms[:, None] + grid.height + 2 * (MARGIN_UM + TOUCH_UM)) & (boxes[:, 3] >= bottoms[:, None])
+    touching = across.astype(np.float32) @ up.T.astype(np.float32)
+    best = touching.max()
+    fits = np.argwhere(touching == best)
+    if len(fits) > 1:
+        raise Fault("the clip %s fits %d windows equally, first (%d, %d)" % (path, len(fits), *fits[0]))
+    column, row = (int(value) for value in fits[0])
+
+    inside = across[column] & up[row]
+    off = boxes[~inside]
+    if len(off):
+        spread = off[:, 2:].max(axis=0) - off[:, :2].min(axis=0)
+        if spread.max() > TAP_UM:
+            raise Fault("the clip %s is off the window grid: %d of its %d shapes miss window (%d, %d) grown by %.1f um, "
+                        "over %.2f x %.2f um" % (path, len(off), len(boxes), column, row, MARGIN_UM, *spread))
+
+    # The extent is the box that every kept shape touches.
+    kept = boxes[inside]
+    extent = kept[:, 2].min(), kept[:, 3].min(), kept[:, 0].max(), kept[:, 1].max()
+    return extent, (column, row), len(off)
+
+
+def placed_or_fault(path, grid):
+    try:
+        return place(path, grid)
+    except Fault as fault:
+        return fault
+
+
+def place_all(paths, grid, jobs):
+    if jobs <= 1 or len(paths) <= 1:
+        return [placed_or_fault(path, grid) for path in paths]
+    with concurrent.futures.ProcessPoolExecutor(jobs) as pool:
+        return list(pool.map(placed_or_fault, paths, [grid] * len(paths)))
+
+
+# RUN FOLDERS
+def read_report(folder, layout, checksum):
+    path = Path(folder) / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        drc = report["checks"]["drc"]
+        status = drc["status"]
+        recorded = report["inputs"].get(layout)
+    except (OSError, ValueError) as error:
+        raise Fault("cannot read %s: %s" % (path, error))
+    except (KeyError, TypeError, AttributeError):
+        raise Fault("%s holds no drc check" % path)
+    if recorded is None:
+        raise Fault("%s does not name the layout %s among its inputs" % (path, layout))
+    if recorded != checksum:
+        raise Fault("%s was run on another layout: %s had sha256 %s, now %s" % (folder, layout, recorded[:12], checksum[:12]))
+    return status, drc.get("notes", [])
+
+
+def clips_of(folder):
+    paths = list((Path(folder) / "drc").glob("window*.gds"))
+    numbered = [path for path in paths if re.fullmatch(r"window\d+", path.stem)]
+    return sorted(numbered, key=lambda path: int(path.stem[6:]))
+
+
+def parse_runs(texts):
+    runs, seeds = [], set()
+    for text in texts:
+        seed, _, folder = text.partition("=")
+        if not seed.isdigit() or not folder:
+            raise Fault("a run is SEED=FOLDER, not %r" % text)
+        if int(seed) in seeds:
+            raise Fault("seed %s is given twice" % seed)
+        seeds.add(int(seed))
+        runs.append((int(seed), folder))
+    return runs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Windows of the die drawn by seeded drc runs of the sign-off.")
+    parser.add_argument("--config", required=True, help="the sign-off configuration of the layout")
+    parser.add_argument("--goal", type=float, default=0.0, help="least share of the windows drawn, in percent")
+    parser.add_argument("--table", help="write each clip's extent and window to this TSV file")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--done", metavar="FOLDER", help="only tell whether FOLDER holds a drc run on this layout")
+    parser.add_argument("runs", nargs="*", metavar="SEED=FOLDER")
+    args = parser.parse_args()
+
+    # With --done, 1 says that the folder needs a run, 2 that none can be made.
+    try:
+        layout = layout_def(args.config)
+        checksum = sha256(layout)
+    except Fault as fault:
+        print("FAIL drc windows: %s" % fault)
+        return 2 if args.done else 1
+    if args.done:
+        try:
+            read_report(args.done, layout, checksum)
+        except Fault as fault:
+            print("no drc run of this layout: %s" % fault)
+            return 1
+        print("%s holds a drc run on %s" % (args.done, layout))
+        return 0
+
+    try:
+        runs = parse_runs(args.runs)
+        if not runs:
+            raise Fault("no run folders given")
+        grid = Grid(die_outline(layout))
+    except Fault as fault:
+        print("FAIL drc windows: %s" % fault)
+        return 1
+
+    print("layout %s, sha256 %s" % (layout, checksum[:12]))
+    print("die %.3f x %.3f um: %d columns x %d rows = %d windows of %.3f x %.3f um"
+          % (grid.die[2] - grid.die[0], grid.die[3] - grid.die[1], grid.columns, grid.rows, grid.count, grid.width, grid.height))
+
+    faults, covered, table = [], set(), []
+    print("%6s  %-8s %6s %6s %8s %9s" % ("seed", "drc", "drawn", "new", "covered", "coverage"))
+    for seed, folder in runs:
+        try:
+            status, notes = read_report(folder, layout, checksum)
+        except Fault as fault:
+            faults.append("seed %d: %s" % (seed, fault))
+            print("%6d  %-8s %6s %6s %8d %8.1f%%" % (seed, "unread", "-", "-", len(covered), 100 * len(covered) / grid.count))
+            continue
+        if status != "pass":
+            faults.append("seed %d: the drc check is %s" % (seed, status))
+
+        # The sample's size is only in the note; with no note every window ran.
+        paths = clips_of(folder)
+        sample = [match for match in map(SAMPLE.search, notes) if match]
+        drawn_count, total = (int(sample[0].group(1)), int(sample[0].group(2))) if sample else (grid.count, grid.count)
+        broken = False
+        if total != grid.count:
+            faults.append("seed %d: the report counts %d windows on the die, the grid %d" % (seed, total, grid.count))
+            broken = True
+        if len(paths) != drawn_count:
+            faults.append("seed %d: %d clips in %s/drc, the report ran the deck on %d" % (seed, len(paths), folder, drawn_count))
+            broken = True
+
+        drawn = {}
+        for path, result in zip(paths, place_all(paths, grid, args.jobs)):
+            if isinstance(result, Fault):
+                faults.append("seed %d: %s" % (seed, result))
+                broken = True
+                continue
+            extent, window, off = result
+            if window in drawn:
+                faults.append("seed %d: %s and %s are both on window (%d, %d)" % (seed, drawn[window].name, path.name, *window))
+                broken = True
+            drawn[window] = path
+            table.append((seed, path, extent, window, grid.window(*window), off))
+
+        # A window counts once a run that passed drc, with every clip placed, has drawn it.
+        new = set(drawn) - covered
+        if status == "pass" and not broken:
+            covered |= new
+        print("%6d  %-8s %6d %6d %8d %8.1f%%" % (seed, status, len(drawn), len(new), len(covered), 100 * len(covered) / grid.count))
+
+    if args.table:
+        with open(args.table, "w") as out:
+            out.write("seed\tclip\textent_um\tcolumn\trow\twindow_um\toff_shapes\n")
+            for seed, path, extent, window, box, off in table:
+                out.write("%d\t%s\t%s\t%d\t%d\t%s\t%d\n" % (seed, path, " ".join("%.3f" % value for value in extent),
+                                                           *window, " ".join("%.3f" % value for value in box), off))
+
+    # Map of the die, top row first
+    print("windows drawn (#) and not (.), column 0 on the left, row 0 at the bottom:")
+    for row in reversed(range(grid.rows)):
+        print("  %2d %s" % (row, "".join("#" if (column, row) in covered else "." for column in range(grid.columns))))
+    missing = sorted(set(np.ndindex(grid.columns, grid.rows)) - covered, key=lambda window: (window[1], window[0]))
+    if 0 < len(missing) <= 40:
+        print("not drawn (column, row): %s" % " ".join("(%d, %d)" % window for window in missing))
+    share = 100 * len(covered) / grid.count
+    if share < args.goal:
+        faults.append("coverage %.1f%% is under the goal of %g%%" % (share, args.goal))
+    for fault in faults:
+        print("FAIL %s" % fault)
+    print("%s drc windows: %d of %d drawn (%.1f%%), runs %d, goal %g%%"
+          % ("FAILED:" if faults else "PASS", len(covered), grid.count, share, len(runs), args.goal))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
