@@ -24,7 +24,8 @@ help:
 	@echo "make route      the flow on to the clock tree and detailed routing"
 	@echo "make final      the flow to the routed database and GDS"
 	@echo "make views      the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
-	@echo "make signoff    everything from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make eco-final  ECO 1 (release 1.1) on the routed database of release 1.0"
+	@echo "make signoff    both releases from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -36,7 +37,8 @@ signoff-early: $(BUILD)/flow/placed.def
 
 # CI
 # Each step runs even when an earlier one fails, so one CI run shows every miss.
-CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function place equiv-placed signoff-early
+CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function signoff-eco-function place equiv-placed \
+            signoff-early
 
 .PHONY: test lint-ci equiv-placed
 test:
@@ -54,27 +56,34 @@ equiv-placed: $(BUILD)/flow/placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/flow/placed.v
 
 # SIGN-OFF OF THE WHOLE BLOCK
-# The sign-off runs with the release bars: nothing may stand open, and the
-# mutant score counts the design's own bench alone. Add --record to
-# SIGNOFF_FLAGS to write its figures to runs/signoff.csv. The project's own
-# checks cover the targets that the sign-off command does not measure, and the
-# view checks read the hand-off views as the chip will. A check that fails is
-# open, not failed, while signoff/pending lists it under its own name (a key
-# without a colon). Every step runs, and make fails at the end if one failed.
+# Release 1.0 is rebuilt and signed off as it was, then ECO 1 is made on its
+# routed database and signed off with its own configuration. Both run with the
+# release bars: nothing may stand open, and the mutant score counts the
+# design's own bench alone. Add --record to SIGNOFF_FLAGS to write the figures
+# to runs/signoff.csv. The project's own checks cover the targets that the
+# sign-off command does not measure, on both layouts, and the view checks read
+# the hand-off views of release 1.1 as the chip will (make views writes those
+# of release 1.0). A check that fails is open, not failed, while
+# signoff/pending lists it under its own name (a key without a colon). Every
+# step runs, and make fails at the end if one failed.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-share \
               check-gds-layers check-v1-corners scan-shift-final xcheck
 VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
-               hold-buffers-cases chip-feed-ir-cases model-bank-case
+               hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final
+signoff: final eco-synth eco-final
 	@status=0; \
+	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	echo "=== release 1.1: $(ECO_CONFIG)"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
 	exit $$status
 
 # $(call run_checks,KIND,TARGETS)

@@ -4,7 +4,7 @@
 # pin is routed to a pin on the die's edge. The router's command line
 # (pnr_run) comes from tools/pnr.mk.
 TECH_DIR ?= build/tech
-CHIP_DIR = $(BUILD)/chip_trial
+CHIP_DIR ?= $(BUILD)/chip_trial
 CHIP_BLOCK_LEF ?= $(VIEWS_DIR)/dsfb.lef
 CHIP_NETLIST = $(CHIP_DIR)/chip_trial.v
 CHIP_ORIENTATIONS = R0 MX MY R180

@@ -75,3 +75,51 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/merge_gds.py $(TECH_DIR)/a
 	  -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd empty_cells='fake(ram7|regfile)_.*' \
 	  -rd out_file=$@ > $(ECO_LOGS)/merge_gds.log 2>&1 || { cat $(ECO_LOGS)/merge_gds.log; exit 1; }
 	tail -n 2 $(ECO_LOGS)/merge_gds.log
+
+# EQUIVALENCE
+# The ECO layout's netlist against the patched RTL.
+equiv-eco: $(ECO_LAYOUT)/final.v $(ECO_SYNTH)/reference/dsfb_ref.v
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH) EQUIV_NETLIST=$(ECO_LAYOUT)/final.v \
+	  EQUIV_DIR=$(ECO_DIR)/equiv
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The release's checks on the changed layout. The outline check reads the
+# floorplan, which the ECO does not touch: the sign-off's frozen outline
+# compares die and core with the release instead.
+ECO_OWN_CHECKS := eco-check-clock-insertion eco-check-strap-share eco-check-vt-share eco-check-gds-layers \
+                  eco-check-v1-corners eco-scan-shift eco-xcheck
+
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS) views-eco
+
+eco-own-checks:
+	$(call run_checks,ECO own checks,$(ECO_OWN_CHECKS))
+
+eco-check-clock-insertion: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(ECO_LOGS)
+	CLOCK_INPUT=$< $(call pnr_run,scripts/clock_insertion.tcl,$(ECO_LOGS)/clock_insertion.log)
+
+eco-check-strap-share: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(ECO_LOGS)
+	STRAP_INPUT=$< $(call pnr_run,scripts/strap_share.tcl,$(ECO_LOGS)/strap_share.log)
+
+eco-check-vt-share: $(ECO_LAYOUT)/final.v
+	tclsh scripts/vt_share.tcl $<
+
+eco-check-gds-layers: $(ECO_LAYOUT)/final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $< $(KIT_LAYER_MAP)
+
+eco-check-v1-corners: $(ECO_LAYOUT)/final.gds
+	$(PYTHON_EXE) scripts/v1_corners.py $<
+
+eco-scan-shift: $(ECO_LAYOUT)/final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_LAYOUT)/final.v SCAN_RUN=$(ECO_DIR)/scan
+
+eco-xcheck: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck NETLIST= XCHECK_RTL="$(ECO_RTL)" XCHECK_RUN=$(ECO_DIR)/xcheck
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+ECO_VIEWS := $(ECO_DIR)/views
+
+views-eco: $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS) VIEW_RESULTS=$(ECO_LAYOUT) \
+	  ABSTRACT_CHECK_DIR=$(ECO_DIR)/view_checks CHIP_DIR=$(ECO_DIR)/chip_trial

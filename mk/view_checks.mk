@@ -3,9 +3,9 @@
 # data, as the chip reads it, and compared with the GDS, the routed DEF, the
 # netlist and every corner's timing model.
 VIEWS_DIR ?= build/views
-ABSTRACT_CHECK_DIR = $(BUILD)/view_checks
+ABSTRACT_CHECK_DIR ?= $(BUILD)/view_checks
 ABSTRACT_CASES = $(ABSTRACT_CHECK_DIR)/cases
-ABSTRACT_DEF ?= $(FLOW_RESULTS)/final.def
+ABSTRACT_DEF ?= $(VIEW_RESULTS)/final.def
 ABSTRACT_TECH_LEF ?= $(TECH_DIR)/asap7_tech_1x_201209.lef
 ABSTRACT_LAYER_MAP ?= $(FLOW_PLATFORM)/KLayout/asap7.lyt
 ABSTRACT_CORNERS = SS TT FF

@@ -2,10 +2,11 @@
 # The chip team receives the GDS, the abstract, a timing model for each corner,
 # the netlist with its parasitics, the constraints and the stack derivation.
 VIEWS_DIR := $(BUILD)/views
+VIEW_RESULTS ?= $(FLOW_RESULTS)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SUMS = $(VIEWS_DIR)/sums
-VIEW_LAYOUT = $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.spef
+VIEW_LAYOUT = $(VIEW_RESULTS)/final.odb $(VIEW_RESULTS)/final.spef
 SIGNOFF_SDC_PROCEDURES = /opt/signoff/sdc.tcl
 
 .PHONY: views
@@ -35,9 +36,9 @@ VIEW_SESSION = flow/views.tcl flow/settings.tcl $(VIEW_LAYOUT) $(FLOW_LEFS)
 # Resolved at SS in a session of the router that holds the routed layout.
 define view_constraints
 $(VIEWS_DIR)/dsfb_$(1).sdc: $(call view_sums,$(VIEW_SESSION) constraints/$(1).sdc $(SIGNOFF_SDC_PROCEDURES) \
-		$(FLOW_RESULTS)/final.def $(call view_libraries,SS))
+		$(VIEW_RESULTS)/final.def $(call view_libraries,SS))
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_MODE=$(1) VIEW_SDC=constraints/$(1).sdc VIEWS_DIR=$(VIEWS_DIR) \
+	RESULTS_DIR=$(VIEW_RESULTS) VIEW_MODE=$(1) VIEW_SDC=constraints/$(1).sdc VIEWS_DIR=$(VIEWS_DIR) \
 	  $$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/views_$(1).log) > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 	test -s $$@
@@ -49,7 +50,7 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,$(mode))))
 define view_model
 $(VIEWS_DIR)/dsfb_$(1).lib: $(call view_sums,$(VIEW_SESSION) $(VIEWS_DIR)/dsfb_func.sdc $(call view_libraries,$(1)))
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_DIR)/dsfb_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	RESULTS_DIR=$(VIEW_RESULTS) VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_DIR)/dsfb_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	  $$(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/views_$(1).log) > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 	test -s $$@
@@ -59,24 +60,24 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
 $(VIEWS_DIR)/dsfb.lef: $(VIEWS_DIR)/dsfb_SS.lib
 	test -s $@
 
-$(VIEWS_DIR)/dsfb.gds: $(FLOW_RESULTS)/final.gds
+$(VIEWS_DIR)/dsfb.gds: $(VIEW_RESULTS)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/dsfb.v: $(FLOW_RESULTS)/final.v
+$(VIEWS_DIR)/dsfb.v: $(VIEW_RESULTS)/final.v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/dsfb.spef: $(FLOW_RESULTS)/final.odb
+$(VIEWS_DIR)/dsfb.spef: $(VIEW_RESULTS)/final.odb
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/final.spef $@
+	cp $(VIEW_RESULTS)/final.spef $@
 
 $(VIEWS_DIR)/derive_stack.tcl: flow/derive_stack.tcl
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # TIMING MODEL CHECK
-# The views are read as they stand, with the routed layout in $(FLOW_RESULTS).
+# The views are read as they stand, with the routed layout in $(VIEW_RESULTS).
 # The router times the layout and the models at SS and FF, one corner a
 # session, and OpenSTA loads each mode's constraints as the chip will. The
 # last step prints the table and the verdict.
@@ -88,7 +89,7 @@ STA ?= sta
 STA_THREADS ?= 4
 
 # $(call timing_session,STEP,LOG,VARIABLES)
-timing_session = TIMING_STEP=$(1) TIMING_CHECK_DIR=$(TIMING_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) $(3) \
+timing_session = RESULTS_DIR=$(VIEW_RESULTS) TIMING_STEP=$(1) TIMING_CHECK_DIR=$(TIMING_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) $(3) \
 	$(call pnr_run,scripts/check_timing_models.tcl,$(TIMING_CHECK_DIR)/$(2).log) > /dev/null
 
 .PHONY: check-timing-models check-timing-models-cases
