@@ -41,14 +41,21 @@ log_file: eqcheck.log
 endef
 export EQUIV_JOB
 
+# A synthesized netlist can stand as the golden design in place of the word-level
+# reference (EQUIV_GOLDEN_NETLIST), with its scan outputs taken off as well.
+EQUIV_GOLDEN_NETLIST ?=
+EQUIV_GOLDEN = $(or $(EQUIV_GOLDEN_NETLIST),$(SYNTH_DIR)/reference/dsfb_ref.v)
+
 .PHONY: equiv
 
 # The checker refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the resolved build folder with its inputs in in/.
-equiv: $(SYNTH_DIR)/reference/dsfb_ref.v $(EQUIV_NETLIST)
+equiv: $(SYNTH_DIR)/reference/dsfb_ref.v $(EQUIV_GOLDEN) $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(SYNTH_DIR)/reference/dsfb_ref.v $(SYNTH_DIR)/reference/dsfb_ref.v.boxes $(EQUIV_DIR)/in/
+	cp $(SYNTH_DIR)/reference/dsfb_ref.v.boxes $(EQUIV_DIR)/in/
+	$(if $(EQUIV_GOLDEN_NETLIST),tclsh tools/strip_ports.tcl $(EQUIV_GOLDEN_NETLIST) $(EQUIV_DIR)/in/dsfb_ref.v dsfb scan_out,\
+	  cp $(SYNTH_DIR)/reference/dsfb_ref.v $(EQUIV_DIR)/in/)
 	tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/dsfb_net.v dsfb scan_out
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
