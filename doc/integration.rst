@@ -126,10 +126,18 @@ the feeds that the chip can give (run 13, same layout):
      - 41.4%
      - 3%
 
-The chip must therefore reach every M7 strap from above, with an opening at
-least every 15.36 um along it (for example from a redistribution layer), to
-keep the block within 3%. Fed at the strap ends alone, the block misses the
-limit by a factor of 14, and the release note lists this as a known limit.
+The derived stack ends at M7 for routing. It keeps the kit's Pad layer in
+the technology LEF, but no cut layer joins M7 to it, since V7 to V9 went out
+with M8 and M9. Within this stack nothing above M7 can reach the straps, so a
+feed from above needs a via layer over M7 that the derived technology does not
+contain, and the chip's technology must add it. The sign-off models the feed
+as every strap fed along its whole length, which stands for such a via layer
+with openings at every point of every strap.
+
+The block stays within 3% only when every M7 strap is fed from above, with an
+opening at least every 15.36 um along it. Fed at the strap ends alone, it
+misses the limit by a factor of 14, and the release note lists this as a known
+limit.
 
 Clocks, resets and test
 =======================

@@ -996,8 +996,9 @@ Core reset alone
 * The register port is held. An access that is in progress at the reset, or
   started during it, completes after it as if it had been made then, and
   ``reg_ack`` rises no later than the eighth ``reg_clk`` edge after core edge
-  q+2. A write applied just before the reset may be applied again after it,
-  which changes nothing visible.
+  q+2. A write applied just before the reset may be applied again after it.
+  That changes nothing visible, except that a write of CONTROL with FREEZE at
+  1 then leaves FREEZE at 1 after the reset.
 * ``scan_out`` and the register-port domain are not affected.
 
 Register-port reset alone
