@@ -207,6 +207,9 @@ module automatic dsfb_tb;
   bit          flush_maybe = 0;
   longint      flush_request_core = -1;
   int          flush_tiles [$];            // tiles surely dirty when the flush started
+  bit          reg_move = 0;               // moves the request fields once reg_ack has been seen
+  logic [7:0]  reg_move_addr = '0;
+  logic [31:0] reg_move_data = '0;
 
   // CHECK HELPERS
   function void fail(string message);
@@ -475,6 +478,11 @@ module automatic dsfb_tb;
               reg_result = reg_rdata;
               register_done(reg_pending, reg_rdata);
               reg_req <= 0;
+              if (reg_move) begin
+                reg_write <= 1;
+                reg_addr <= reg_move_addr;
+                reg_wdata <= reg_move_data;
+              end
               reg_drop_edge = reg_cycle + 1;
               reg_state = REG_WAIT_DROP;
             end else if (reg_cycle > reg_ack_limit + 2000) begin
@@ -1560,15 +1568,70 @@ module automatic dsfb_tb;
     drain();
   endtask
 
+  // The same hold for a slot above 53. Writers pin at most 54 slots here, so the read-only tiles in the slots from 52
+  // up to the delay tile stay unpinned and clean, and the first misses replace them. Three slots are then free, as
+  // above, and the held tile is again the only one that the block may replace once its write retires.
+  task automatic hold_after_wake_high(int first_tile, int held_slot);
+    int delay_tile = first_tile + held_slot - 1;
+    int held_tile = first_tile + held_slot;
+    int pinned_end = first_tile + 52;
+    int miss_first = held_tile + 1;
+    longint target;
+    fragment_t item;
+
+    // read-only tiles below the held slot
+    for (int tile = first_tile; tile < delay_tile; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    wait_reads();
+    drain(16);
+
+    // delay tile, then the held tile with its read at the registration edge
+    register_only(delay_tile, 3);
+    wait_registrations();
+    target = cycle + 8;
+    item = fragment(held_tile, 5);
+    item.no_write = 1;
+    item.not_before = target;
+    rast_queue.push_back(item);
+    read(held_tile, 5, VERSION_ABSOLUTE, 1, target);
+    wait_registrations();
+    wait_l2_quiet(16);
+    for (int index = 0; index < 190; index++) read(delay_tile, index & 15, VERSION_ABSOLUTE, 1);
+    while (tex_queue.size() != 0 || tex_req_valid) step();
+
+    // pin the tiles below slot 52, and leave the misses filling
+    for (int tile = first_tile; tile < pinned_end; tile++) register_only(tile, tile & 15);
+    wait_registrations();
+    wait_l2_quiet(16);
+    l2.last_beat_hold = 1;
+    for (int tile = miss_first; tile < miss_first + 7; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    while (tex_queue.size() != 0 || tex_req_valid) step();
+    step(40);
+
+    // wake the delay list, then the held read, and churn the free pool
+    write_guard = 0;
+    send_write(delay_tile, 3);
+    send_write(held_tile, 5);
+    for (int tile = first_tile; tile < pinned_end; tile++) send_write(tile, tile & 15);
+    step(8);
+    l2.last_beat_hold = 0;
+    for (int tile = miss_first + 7; tile < miss_first + 37; tile++) read(tile, tile & 15, VERSION_WRITTEN, 0);
+    wait_reads(6000);
+    write_guard = 1;
+    drain();
+  endtask
+
   task automatic test_fill_evict();
     profile_t value = default_profile();
     wait_open();
 
-    // read holds of slots 47 and 42, each from a clean start
+    // read holds of slots 47, 42 and 57, each from a clean start
     hold_after_wake(600, 47);
     core_reset(32);
     wait_open();
     hold_after_wake(700, 42);
+    core_reset(32);
+    wait_open();
+    hold_after_wake_high(800, 57);
     core_reset(32);
     wait_open();
 
@@ -2214,9 +2277,42 @@ module automatic dsfb_tb;
     // each reset in each cycle of a register access
     drain();
     reset_sweep();
+
+    // a request moved after its acknowledge, with a core reset in each cycle of the access
+    moved_request_sweep();
+
     start_profile(traffic);
     run_traffic(500);
     final_checks();
+  endtask
+
+  // A write of 1 to ERROR with a core reset started at every offset from its request. Once the requester has seen
+  // reg_ack it moves the fields to a write of 1 to CONTROL, as it may. The block may apply the access again after the
+  // reset, but only as it was made, so STATUS read at once after it shows no flush.
+  task automatic moved_request_sweep();
+    logic [31:0] value;
+    longint start = cycle;
+    int length;
+
+    reg_write_word(8'h04, 32'h1F);
+    length = int'(cycle - start);
+    reg_move = 1;
+    reg_move_addr = 8'h02;
+    reg_move_data = 32'h1;
+    for (int offset = 0; offset <= length; offset++) begin
+      fork
+        reg_write_word(8'h04, 32'h1F);
+        begin
+          @(negedge reg_clk);
+          @(posedge reg_clk);
+          step(offset);
+          core_reset(32);
+        end
+      join
+      reg_read(8'h03, value);
+      wait_open();
+    end
+    reg_move = 0;
   endtask
 
   // A register access with a reset started at every offset from its request, core cycles for the core reset and
