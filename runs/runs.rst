@@ -163,3 +163,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,361
      - `Release 1.0, clean clone <17_release.rst>`_
+   * - 18
+     - survivors of the control draw
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Survivors of the control draw <18_control_survivors.rst>`_
