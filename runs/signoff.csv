@@ -17,3 +17,21 @@ dsfb,setup_slack_ns,0.068016
 dsfb,synth_cells,58293
 dsfb,timed_endpoints,60304
 dsfb,wire_length_um,757093
+dsfb_eco1,bench_hit_latency_cycles,6
+dsfb_eco1,bench_one_tile_read_quads_per_cycle,1
+dsfb_eco1,bench_one_tile_write_quads_per_cycle,1
+dsfb_eco1,bench_read_quads_per_cycle,0.948
+dsfb_eco1,bench_write_quads_per_cycle,0.989
+dsfb_eco1,cell_area_um2,11362.6
+dsfb_eco1,core_area_um2,34292.2
+dsfb_eco1,die_area_um2,35943.8
+dsfb_eco1,excepted_endpoints,1352
+dsfb_eco1,exceptions,10
+dsfb_eco1,hold_slack_ns,0.010995
+dsfb_eco1,max_delays_ns,11.111
+dsfb_eco1,period_ns,1.111
+dsfb_eco1,power_mw,140.977
+dsfb_eco1,setup_slack_ns,0.038809
+dsfb_eco1,synth_cells,57393
+dsfb_eco1,timed_endpoints,60308
+dsfb_eco1,wire_length_um,757246
