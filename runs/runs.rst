@@ -172,3 +172,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      -
      -
      - `Survivors of the control draw <18_control_survivors.rst>`_
+   * - 19
+     - ECO 1 on release 1.0's routed database, sign-off PASS
+     - +38.8
+     - 0
+     - +11.0
+     -
+     - 0
+     - 11,363
+     - `ECO 1: the counter freeze <19_eco1_freeze.rst>`_
