@@ -255,3 +255,42 @@ over its length.
        the current from the edges would need M6 across the tile cache, where
        the crossbar's signals cross the banks.
      - ``make chip-feed-ir`` (run 13)
+
+Counter freeze
+==============
+
+Writing the freeze run from the Interface (ECO 1, run 19) showed two cases
+that the first text of FREEZE left open, and the layout showed one cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write of CONTROL that reached the core before a core reset may be
+       applied again after it. Under Resets that "changes nothing visible",
+       but a write with FREEZE at 1 then leaves FREEZE set after the reset
+       that should have cleared it.
+     - low
+     - The Interface (Resets, Core reset alone) now states it.
+     - ``+test=freeze`` accepts either value only in that case
+   * - E2
+     - A write that starts a flush also loads FREEZE from bit 1, so software
+       that writes 1 to start a flush clears a FREEZE it had set.
+     - low
+     - The Interface (Counters) states that every write of CONTROL loads
+       FREEZE, and that a flush write must carry the value to keep.
+     - ``+test=freeze``, flush writes of 0x1, 0xFFFFFFFF and 0xFFFFFFFD
+   * - E3
+     - FREEZE enters the counters' increment at its start, the block's
+       longest path, through an inverter and an OR. In LVT the slack at SS
+       fell from +60.8 to +1.6 ps in the router's timer.
+     - medium
+     - FREEZE, its inverter and the seven ORs are SLVT. The sign-off gives
+       +38.8 ps.
+     - run 19, the sign-off's slack check
