@@ -129,3 +129,13 @@ ECO_VIEWS := $(ECO_DIR)/views
 views-eco: $(ECO_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS) VIEW_RESULTS=$(ECO_LAYOUT) \
 	  ABSTRACT_CHECK_DIR=$(ECO_DIR)/view_checks CHIP_DIR=$(ECO_DIR)/chip_trial
+
+# PICTURE
+# The ECO's cells marked on the layout around them (runs/images/19_eco1_cells.png).
+.PHONY: eco-image
+eco-image: $(ECO_LAYOUT)/eco1_cells.png
+
+$(ECO_LAYOUT)/eco1_cells.png: $(ECO_LAYOUT)/final.def scripts/eco_image.tcl
+	LAYOUT_DEF=$< ECO_CELLS='eco1_*' LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/eco_image.log; exit 1; }

@@ -38,7 +38,8 @@ functional patch. The script finds every object by its register name:
 - CONTROL read 0 in bit 1 before, so FREEZE is ORed into the read-back
   register's input for an access to CONTROL.
 
-This came to 21 cells and 45 touched nets, 24 of them routed nets that lost
+This came to 21 cells and 45 touched nets (``runs/images/19_eco1_cells.png``,
+written by ``make eco-image`` from this run's layout, marks them), 24 of them routed nets that lost
 their wires. Every standing cell was locked while the new ones were
 legalized (largest move 0.7 um). The fillers were taken out and put back under
 their own names, except 78 that new cells now cover, and 15 new fillers fill
