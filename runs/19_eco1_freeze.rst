@@ -6,9 +6,12 @@ ECO 1 adds CONTROL.FREEZE, which stops the seven counters so that software
 can read a consistent set (Interface, Registers and Counters). Release 1.0
 stays as it is. The RTL and bench change is ``eco/freeze.patch``, applied to a
 copy by ``make eco-src``, and the layout change is three stages on release
-1.0's routed database (final DEF md5 f3f6c857): ``flow/eco1_edit.tcl``,
+1.0's routed database: ``flow/eco1_edit.tcl``,
 ``flow/eco1_repair.tcl`` and ``flow/eco1_final.tcl``. The copy is synthesized
-alone, as the reference of the equivalence checks.
+alone, as the reference of the equivalence checks. The release 1.0 database
+that the stages read was rebuilt by ``make`` from release 1.0's RTL and
+scripts, and its final DEF is identical by checksum to that of runs 16 and 17
+(md5 f3f6c857). The ECO's final DEF has md5 a5ac7a94.
 
 Goals
 =====
