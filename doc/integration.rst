@@ -2,9 +2,13 @@
 Integration notes
 =================
 
-The block is one flat level on ASAP7 with a seven-layer stack (M1 to M7). It
-is handed to chip integration as the views that ``make views`` writes into
-``build/views/``, from the routed database of ``make final``. Behaviour at the
+The block is one flat level on ASAP7 with a seven-layer stack (M1 to M7).
+Release 1.1 is handed to chip integration as the views that ``make
+views-eco`` writes into ``build/eco1/views/``, from the routed database of ECO
+1 (``make eco-final``). Release 1.0's views come from ``make views`` into
+``build/views/``, from the routed database of ``make final``, and differ only
+where these notes say so. ECO 1 adds CONTROL.FREEZE and changes nothing at the
+ports, pins or outline. Behaviour at the
 ports is given in the Interface of the depth-stencil feedback arbiter, and the
 design itself in the Design plan. Figures below name the run of the run table
 that measured them.
@@ -49,7 +53,8 @@ Views
   constrained port in each model, checks that the stand-alone constraints give
   the same port slacks as the block's own, and compares each port group's worst
   setup, hold and clock-to-output in the SS and FF models with flat timing of
-  the routed netlist and SPEF. The largest difference was 0.8 ps (run 17).
+  the routed netlist and SPEF. The largest difference was 0.8 ps for
+  release 1.1 (run 21) and 0.8 ps for release 1.0 (run 17).
 - ``check-chip-trial`` places the abstract in a small chip of the same stack
   in each legal orientation and routes every signal pin to the die's edge.
 
@@ -98,8 +103,9 @@ strap hardly feeds its neighbours.
 
 The sign-off feeds every strap over its whole length. At SS, with the
 workload's power and the macros' 2 mW and 3 mW added, the drop was 2.24% on
-VDD and 2.02% on VSS (run 17). ``make chip-feed-ir`` solves the same grid with
-the feeds that the chip can give (run 13, same layout):
+VDD and 2.02% on VSS (run 21, both releases). ``make chip-feed-ir`` solves the
+same grid with the feeds that the chip can give (run 13, on release 1.0's
+layout, whose grid ECO 1 left as it was):
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +149,9 @@ Clocks, resets and test
 =======================
 
 - ``clk`` (1.111 ns) enters at the middle of the south edge. Its insertion
-  delay at SS with OCV was 273.2 ps at the worst of 13,918 sinks, with 31.7 ps
-  of skew, and 247.7 to 272.0 ps at the 28 macro clock pins (run 17). The cap
+  delay at SS with OCV was 273.2 ps at the worst of 13,919 sinks, with 31.7 ps
+  of skew, and 247.7 to 272.0 ps at the 28 macro clock pins (run 21, release
+  1.1; release 1.0 has the same figures over 13,918 sinks). The cap
   is 350 ps. The timing models carry the latency.
 - ``reg_clk`` (10 ns) is asynchronous to ``clk``. Only the register port's
   four-phase handshake crosses between them, through two-flop synchronizers.
@@ -153,10 +160,12 @@ Clocks, resets and test
   alone, are in the Interface's section on resets. The units on the core
   ports must be reset with ``rst_n``, because transfers outstanding at a core
   reset are discarded on both sides.
-- Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the
-  ``reg_clk`` domain alone, and chains 0 to 14 the core, balanced within 10%.
-  The scan flops have only an inverting output, so a chain of odd length
-  inverts. ``scan_en`` is also the test enable of every clock gate, and must
+- Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``, 13,958 flops in
+  release 1.1. Chain 15 holds the ``reg_clk`` domain alone, and chains 0 to 14
+  the core, balanced within 10%. The scan flops have only an inverting output,
+  so a chain of odd length inverts. ECO 1 put the FREEZE register into chain
+  11, which has 937 flops and inverts in release 1.1 (936, not inverting, in
+  release 1.0). ``scan_en`` is also the test enable of every clock gate, and must
   be 0 in functional mode.
 
 Port budgets
@@ -177,7 +186,7 @@ Power
 =====
 
 On the testbench's workload the block drew 141.0 mW at SS (0.63 V, 100 C),
-120.9 mW of it in the macros and 4.4 mW of leakage (run 17). It is an
+120.9 mW of it in the macros and 4.4 mW of leakage (run 21, both releases). It is an
 estimate, because the macros' power is what their typical views give plus the
 2 mW for each tile-cache macro and 3 mW for each register file that the drop
 analysis counts.

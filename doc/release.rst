@@ -1,4 +1,118 @@
+=============
+Release notes
+=============
+
+Release 1.1
 ===========
+
+Release 1.1 is commit 72c1a1e. It is release 1.0 with ECO 1, which
+adds CONTROL.FREEZE: while it is 1 no counter counts, so that software can
+read a consistent set over the register port (Interface, Registers and
+Counters). Nothing else changes at the ports.
+
+ECO 1 is made on release 1.0's routed database, as the requirements ask of a
+change after release. The RTL and scripts of release 1.0 are not edited, and
+``make`` still rebuilds its database, identical by checksum (final DEF md5
+f3f6c857). The RTL and bench change is ``eco/freeze.patch``, which ``make
+eco-src`` applies to a copy, and the layout change is three scripted stages
+on the routed database (``make eco-final``). ECO 1 has its own sign-off
+configuration, ``signoff/dsfb_eco1.toml``, with the same limits, a frozen
+table against release 1.0 and goals of its own. Run 19 records how it was
+made.
+
+From a clean clone of 72c1a1e with an empty build folder, ``make
+signoff`` rebuilt release 1.0 and ECO 1 and ended SIGNOFF PASS under the
+release bars for both configurations, with the project's own checks on both
+layouts and the view checks on release 1.1's views passing (run 21).
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal
+     - ECO 1 (run 21)
+   * - cells added
+     - at most 40
+     - 21
+   * - cells removed
+     - none
+     - 0
+   * - cells moved
+     - none
+     - 0
+   * - cells resized
+     -
+     - 0
+   * - nets rerouted
+     - at most 120
+     - 46
+
+The 21 cells are the FREEZE scan register, an address decode of four gates,
+five gates of its next state, seven ORs into the counters' events and two
+gates of its read-back. FREEZE hangs on the clock leaf of the CONTROL
+read-back register and goes ahead of it in scan chain 11, which now has 937
+flops and inverts. Fillers under the new cells gave way, and every other
+filler kept its name and place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - frozen item
+     - result
+     - note
+   * - ports, pins, pin order, outline, placement
+     - passed, no change
+     - held against release 1.0's final DEF
+   * - netlist, logic, clock tree
+     - not kept
+     - the function changes: one new register on an existing clock leaf, and
+       its gates
+
+The sign-off's equiv check proves the routed netlist equal to the patched RTL
+as synthesized, and its rtl check equal to the patched RTL. ``make equiv-eco``
+proves the same netlist pair with the team's equivalence checker.
+
+Setup at SS is +38.8 ps against release 1.0's +68.0 ps. The worst path is now
+FREEZE into the increment of EVICTIONS (``g_counter[5]``), where release
+1.0's worst path began at that counter's event register.
+Hold, power and drop are unchanged (+11.0 ps at FF, 141.0 mW and 2.24% VDD at
+SS).
+
+Views of release 1.1
+--------------------
+
+``make views-eco`` writes the hand-off views of release 1.1 into
+``build/eco1/views/``, the same files as release 1.0's, from the ECO layout,
+and checks them the same way. In run 21, ``check-abstract`` passed,
+``check-timing-models`` found every arc and a largest difference from flat
+timing of 0.8 ps, and ``check-chip-trial`` routed every pin in all four
+orientations. The ECO changes no pin and no outline, so the abstract has
+release 1.0's pins and size.
+
+Known limits of release 1.1
+---------------------------
+
+Release 1.0's limits below all stand. ECO 1 adds these:
+
+- A FREEZE that reached the counters one cycle late would pass the bench. The
+  Interface places an access's core edge only within the register port's
+  window and allows 16 cycles for a count, so the ports cannot tell the two
+  apart.
+- A CONTROL write repeated over a core reset leaves FREEZE at 1 (Interface,
+  Resets).
+- The sign-off's drc check draws 77 of the die's 384 windows in a run. Seeded
+  draws on this layout reached DRC_PCT of the windows in DRC_DRAWS draws, all
+  clean, short of the 95% aimed for (run 20). ``make drc-coverage`` goes on
+  from the draws already made.
+- Against the word-level reference of the patched RTL, the team's equivalence
+  checker pairs no partner for 1,110 registers and stops without a proof. The
+  proofs against the synthesized netlist and the sign-off's rtl check stand in.
+
 Release 1.0
 ===========
 
@@ -9,8 +123,8 @@ sign-off with the release bars ended SIGNOFF PASS, with the project's own
 checks and the view checks passing (run 17 of the run table). The figures are
 in the README and the Integration notes.
 
-Views
-=====
+Views of release 1.0
+--------------------
 
 ``make views`` writes these into ``build/views/`` from the routed database.
 
@@ -51,8 +165,8 @@ Views
      - the derivation of the seven-layer technology from the kit
      - ``check-stack`` and its bad cases, in CI
 
-Known limits
-============
+Known limits of release 1.0
+---------------------------
 
 - The SRAM macros have a typical timing view only and no layout in the kit.
   Their timing carries a 10% derate, and their timing, power and drop figures

@@ -181,3 +181,21 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,363
      - `ECO 1: the counter freeze <19_eco1_freeze.rst>`_
+   * - 20
+     - seeded drc draws on release 1.1's layout
+     -
+     -
+     -
+     -
+     - 0 in every draw
+     -
+     - `DRC windows drawn on release 1.1 <20_drc_windows.rst>`_
+   * - 21
+     - release 1.1 from a clean clone, PASS for both configurations
+     - +38.8
+     - 0
+     - +11.0
+     -
+     - 0
+     - 11,363
+     - `Release 1.1, clean clone <21_release_1_1.rst>`_
