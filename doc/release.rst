@@ -5,13 +5,13 @@ Release notes
 Release 1.1
 ===========
 
-Release 1.1 is commit 72c1a1e. It is release 1.0 with ECO 1, which
-adds CONTROL.FREEZE: while it is 1 no counter counts, so that software can
+Release 1.1 is commit 72c1a1e. It is release 1.0 with ECO 1, which adds
+CONTROL.FREEZE: while it is 1 no counter counts, so that software can
 read a consistent set over the register port (Interface, Registers and
 Counters). Nothing else changes at the ports.
 
-ECO 1 is made on release 1.0's routed database, as the requirements ask of a
-change after release. The RTL and scripts of release 1.0 are not edited, and
+ECO 1 is made on release 1.0's routed database, as a change after release
+must be. The RTL and scripts of release 1.0 are not edited, and
 ``make`` still rebuilds its database, identical by checksum (final DEF md5
 f3f6c857). The RTL and bench change is ``eco/freeze.patch``, which ``make
 eco-src`` applies to a copy, and the layout change is three scripted stages
@@ -20,8 +20,8 @@ configuration, ``signoff/dsfb_eco1.toml``, with the same limits, a frozen
 table against release 1.0 and goals of its own. Run 19 records how it was
 made.
 
-From a clean clone of 72c1a1e with an empty build folder, ``make
-signoff`` rebuilt release 1.0 and ECO 1 and ended SIGNOFF PASS under the
+From a clean clone of 72c1a1e with an empty build folder, ``make signoff``
+rebuilt release 1.0 and ECO 1 and ended SIGNOFF PASS under the
 release bars for both configurations, with the project's own checks on both
 layouts and the view checks on release 1.1's views passing (run 21).
 
@@ -78,21 +78,45 @@ as synthesized, and its rtl check equal to the patched RTL. ``make equiv-eco``
 proves the same netlist pair with the team's equivalence checker.
 
 Setup at SS is +38.8 ps against release 1.0's +68.0 ps. The worst path is now
-FREEZE into the increment of EVICTIONS (``g_counter[5]``), where release
-1.0's worst path began at that counter's event register.
-Hold, power and drop are unchanged (+11.0 ps at FF, 141.0 mW and 2.24% VDD at
-SS).
+FREEZE into the increment of EVICTIONS (``g_counter[5]``), where release 1.0's
+worst path began at that counter's event register. Hold, power and drop are
+unchanged (+11.0 ps at FF, 141.0 mW and 2.24% VDD at SS).
 
 Views of release 1.1
 --------------------
 
 ``make views-eco`` writes the hand-off views of release 1.1 into
-``build/eco1/views/``, the same files as release 1.0's, from the ECO layout,
-and checks them the same way. In run 21, ``check-abstract`` passed,
-``check-timing-models`` found every arc and a largest difference from flat
-timing of 0.8 ps, and ``check-chip-trial`` routed every pin in all four
-orientations. The ECO changes no pin and no outline, so the abstract has
-release 1.0's pins and size.
+``build/eco1/views/`` from the ECO layout, the same files as release 1.0's,
+and checks them the same way. The ECO changes no pin and no outline, so the
+abstract has release 1.0's pins and size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - checked by, in run 21
+   * - ``dsfb.gds``
+     - the sign-off's drc (77 windows, and the draws of run 20) and lvs of
+       ``signoff/dsfb_eco1.toml``; ``eco-check-gds-layers`` and
+       ``eco-check-v1-corners`` (510,141 V1 cuts); ``check-abstract``
+   * - ``dsfb.lef``
+     - ``check-abstract`` against the GDS, DEF, netlist and models;
+       ``check-chip-trial`` in R0, MX, MY and R180, every pin routed, no
+       violation
+   * - ``dsfb_SS.lib``, ``dsfb_TT.lib``, ``dsfb_FF.lib``
+     - ``check-timing-models``: every arc of the 1,017 pins, and SS and FF
+       within 2 ps or 1% of flat timing, largest difference 0.8 ps
+   * - ``dsfb.v``
+     - the sign-off's equiv, rtl and gatesim; ``eco-scan-shift`` through all
+       16 chains (13,958 flops); ``make equiv-eco`` (run 19)
+   * - ``dsfb.spef``
+     - ``check-timing-models`` times the flat netlist with it
+   * - ``dsfb_func.sdc``, ``dsfb_shift.sdc``
+     - ``check-timing-models``: load in OpenSTA with the kit's Liberty alone
+       and give the block's port slacks
+   * - ``derive_stack.tcl``
+     - ``check-stack`` and its bad cases, in CI
 
 Known limits of release 1.1
 ---------------------------
@@ -110,8 +134,9 @@ Release 1.0's limits below all stand. ECO 1 adds these:
   clean, short of the 95% aimed for (run 20). ``make drc-coverage`` goes on
   from the draws already made.
 - Against the word-level reference of the patched RTL, the team's equivalence
-  checker pairs no partner for 1,110 registers and stops without a proof. The
-  proofs against the synthesized netlist and the sign-off's rtl check stand in.
+  checker pairs no partner for 1,110 registers and ends NOT-EQUIVALENT on
+  points that rest on them. The proof against the synthesized netlist and the
+  sign-off's rtl check stand in.
 
 Release 1.0
 ===========
