@@ -116,6 +116,10 @@ Results
      - passed
      - 100%, 99.7% (patched RTL)
 
+The 46 rerouted nets are the 21 new nets, the 24 touched ones and one more
+(``_023006_``), which the router moved beside them. A comparison of the two
+DEFs' routing, net by net, gives the same list.
+
 The frozen items are ports, pins, pin order, outline and placement. The
 netlist, its logic and the clock tree's sinks cannot stay as they were, and
 the configuration gives that reason.
