@@ -98,5 +98,12 @@ The largest difference between the timing models and flat timing was 0.79 ps
 (north ports, clock-to-output at SS). The CI run of the same commit, in a
 clone of its own with an empty home folder and 4 threads, passed all 9 steps
 in 16 minutes. Not run here: the protocol models (``make model``), release
-1.0's views (``make views``, unchanged since run 17), ``make equiv-eco``
-(run 19) and ``make check-cases``.
+1.0's views (``make views``, unchanged since run 17) and ``make equiv-eco``
+(run 19).
+
+``make check-cases`` on the working copy's build of the same layouts saw every
+check reject each of its bad inputs, except that ``drc-windows-cases``
+stopped at its good run: the working copy's folder of release 1.0's whole
+sign-off had been emptied by a run that was stopped. Given this run's folder
+(``DRC_CASES_RUN``), it passed the good run (77 windows, 20.1%) and rejected
+all 12 bad run folders.
