@@ -129,10 +129,10 @@ Release 1.0's limits below all stand. ECO 1 adds these:
   apart.
 - A CONTROL write repeated over a core reset leaves FREEZE at 1 (Interface,
   Resets).
-- The sign-off's drc check draws 77 of the die's 384 windows in a run. Seeded
-  draws on this layout reached DRC_PCT of the windows in DRC_DRAWS draws, all
-  clean, short of the 95% aimed for (run 20). ``make drc-coverage`` goes on
-  from the draws already made.
+- The sign-off's drc check draws 77 of the die's 384 windows in a run. On
+  this layout 72 seeded draws, all clean, checked 367 windows (95.6%) at
+  least once. The 17 never drawn lie over the macros of the tile cache and
+  the version table and along the die's edges (run 20).
 - Against the word-level reference of the patched RTL, the team's equivalence
   checker pairs no partner for 1,110 registers and ends NOT-EQUIVALENT on
   points that rest on them. The proof against the synthesized netlist and the

@@ -30,10 +30,9 @@ meets its drop limit only if the chip feeds every M7 strap along its length,
 which M7 being the top layer of the stack allows only through a via layer
 that the chip adds above it (Integration notes, Supplies).
 
-The sign-off's drc check draws 77 of the die's 384 windows in a run. Seeded
-draws on release 1.1's layout had reached DRC_PCT of the windows after
-DRC_DRAWS draws, every one clean, when this README was written, short of the
-95% that we aim for (run 20).
+The sign-off's drc check draws 77 of the die's 384 windows in a run. On
+release 1.1's layout, 72 seeded draws, every one clean, checked 367 of the
+384 windows (95.6%) at least once (run 20).
 
 The RTL of release 1.0 was frozen at commit cc5413a. From the frozen netlist,
 58,293 cells (9,771 um2, scan flops counted) and 22 macros (7,303 um2) enter
