@@ -13,7 +13,10 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wil
 SYNTH_LEFS = $(TECH_DIR)/asap7_tech_1x_201209.lef \
              $(foreach vt,L SL,$(SYNTH_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(SYNTH_MACROS),$(SYNTH_KIT)/lef/$(macro).lef)
+# SYNTH_EFFORT (low, medium, high, max) is left empty for the synthesis's default.
+SYNTH_EFFORT ?=
 SYNTH_WORDS = top=dsfb sdc=constraints/func.sdc rc=$(TECH_DIR)/setRC.tcl threads=$(SYNTH_THREADS) \
+              $(if $(SYNTH_EFFORT),effort=$(SYNTH_EFFORT)) \
               $(addprefix lib=,$(SYNTH_LIBS)) $(addprefix lef=,$(SYNTH_LEFS))
 
 .PHONY: synth synth-depth

@@ -44,11 +44,12 @@ read_sdc -read_dir /opt/signoff $setting(sdc)
 
 # SYNTHESIS
 
-if {[info exists setting(stages)]} {
-    synthesize -stages $setting(stages)
-} else {
-    synthesize
-}
+# effort=LEVEL (low, medium, high, max) searches longer for a faster netlist;
+# without it synthesis runs at its default effort.
+set options {}
+if {[info exists setting(stages)]} { lappend options -stages $setting(stages) }
+if {[info exists setting(effort)]} { lappend options -effort $setting(effort) }
+synthesize {*}$options
 write_netlist [file join $out $setting(top).v]
 
 # REPORTS
