@@ -1,6 +1,15 @@
 # CLOCKS
 
-set core_period 1111
+# The core period in ps. A speed grade gives its own in CORE_PERIOD_PS, as a
+# variable of the sign-off's mode or from make's environment; without it the
+# period is the specification's 1,111 ps.
+if {[info exists CORE_PERIOD_PS]} {
+    set core_period $CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1111
+}
 set register_period 10000
 
 create_clock -name clk -period $core_period [get_ports clk]

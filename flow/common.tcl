@@ -1,5 +1,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A speed grade's settings (FLOW_GRADE_SETTINGS) are read after the common
+# ones and again as each stage opens its database, after the stage's own, so
+# that they win over both. Without it the flow is the release's.
+proc grade_settings {} {
+    if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(FLOW_GRADE_SETTINGS)]
+    }
+}
+grade_settings
+
 set_thread_count $NUM_CORES
 
 # From the clock tree on, the stages repair and report at the slow and the fast
@@ -17,6 +27,7 @@ proc read_views {{corners slow}} {
 }
 
 proc open_stage {name {corners slow}} {
+    grade_settings
     read_views $corners
     read_db [file join $::RESULTS_DIR $name.odb]
     read_constraints

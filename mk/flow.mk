@@ -16,6 +16,9 @@ export TECH_DIR
 export RESULTS_DIR = $(FLOW_RESULTS)
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
+# A speed grade's own settings, read by every stage after the release's
+FLOW_GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS
 
 FLOW_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_global_route \
 	8_clock_tree 9_route_global 10_route_detail 11_eco
@@ -60,7 +63,7 @@ $(FLOW_SUMS)/%.sum: %
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 flow_sums = $(addprefix $(FLOW_SUMS)/,$(addsuffix .sum,$(1)))
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SDC)
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_GRADE_SETTINGS)
 
 # $(call flow_stage,SCRIPT,STAGE)
 define flow_stage
