@@ -25,7 +25,8 @@ help:
 	@echo "make final      the flow to the routed database and GDS"
 	@echo "make views      the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make eco-final  ECO 1 (release 1.1) on the routed database of release 1.0"
-	@echo "make signoff    both releases from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make grade-final the 1.0 GHz grade (release 1.2): release 1.1's function laid out anew"
+	@echo "make signoff    all three releases from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -37,8 +38,8 @@ signoff-early: $(BUILD)/flow/placed.def
 
 # CI
 # Each step runs even when an earlier one fails, so one CI run shows every miss.
-CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function signoff-eco-function place equiv-placed \
-            signoff-early
+CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function signoff-eco-function signoff-grade-lock \
+            place equiv-placed signoff-early
 
 .PHONY: test lint-ci equiv-placed
 test:
@@ -57,12 +58,14 @@ equiv-placed: $(BUILD)/flow/placed.v
 
 # SIGN-OFF OF THE WHOLE BLOCK
 # Release 1.0 is rebuilt and signed off as it was, then ECO 1 is made on its
-# routed database and signed off with its own configuration. Both run with the
-# release bars: nothing may stand open, and the mutant score counts the
-# design's own bench alone. Add --record to SIGNOFF_FLAGS to write the figures
-# to runs/signoff.csv. The project's own checks cover the targets that the
-# sign-off command does not measure, on both layouts, and the view checks read
-# the hand-off views of release 1.1 as the chip will (make views writes those
+# routed database and signed off with its own configuration, and then the
+# 1.0 GHz grade (release 1.2) is synthesized and laid out in its own folder
+# and signed off with its own. All three run with the release bars: nothing
+# may stand open, and the mutant score counts the design's own bench alone.
+# Add --record to SIGNOFF_FLAGS to write the figures to runs/signoff.csv. The
+# project's own checks cover the targets that the sign-off command does not
+# measure, on all three layouts, and the view checks read the hand-off views
+# of release 1.1 and of the grade as the chip will (make views writes those
 # of release 1.0). A check that fails is open, not failed, while
 # signoff/pending lists it under its own name (a key without a colon). Every
 # step runs, and make fails at the end if one failed.
@@ -75,7 +78,7 @@ CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-c
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final eco-synth eco-final
+signoff: final eco-synth eco-final grade-final
 	@status=0; \
 	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -84,6 +87,10 @@ signoff: final eco-synth eco-final
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
+	echo "=== release 1.2: $(GRADE_CONFIG)"; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory views-grade || status=1; \
 	exit $$status
 
 # $(call run_checks,KIND,TARGETS)
