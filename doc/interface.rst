@@ -25,7 +25,7 @@ output depends combinationally on any input. The rules for the valid/ready links
 are the usual ones:
 
 * A transfer takes place at a rising edge at which valid and ready are both
-  high. We call it the accepting edge.
+  high. It is called the accepting edge.
 * Once the sender raises valid, it keeps valid high and the payload unchanged
   until the transfer. Valid must not wait for ready.
 * Ready may rise and fall in any cycle, with or without a transfer. Neither side
@@ -540,7 +540,7 @@ port for want of room.
 The returned quad
 -----------------
 
-For the checker we number the writes of a tile. Count the writes of tile T that
+For the checker the writes of a tile are numbered. Count the writes of tile T that
 were accepted and not dropped since the last core reset, in acceptance order, as
 1, 2, 3 and so on. Write k has applied sequence k mod 1024. Let X(k) be the
 tile's content after writes 1 to k, applied in order to the content that the L2

@@ -576,8 +576,8 @@ written entry to that read. The ordering queue keeps records and links in
 separate macros, so a read's record and the link to it from the old tail of its
 list are written in the same cycle.
 
-The kit has a typical view only for these macros and no usable model. We wrote
-our own behavioural models, and timing uses the typical view with twice the
+The kit has a typical view only for these macros and no usable model. The
+project has its own behavioural models, and timing uses the typical view with twice the
 derate (10%). Figures that rest on these views are estimates. The macro pins lie
 on M4 along one side edge, and the macros obstruct M1 to M4.
 

@@ -3,8 +3,8 @@ Protocol models
 =================
 
 The ordering rules of the block decide when a feedback read may see the tile
-cache, which slot it may use and who wakes it. We check them with two Murphi
-models, at the smallest sizes at which requests collide. The message model holds every table of the protocol and lets its
+cache, which slot it may use and who wakes it. Two Murphi models check them,
+at the smallest sizes at which requests collide. The message model holds every table of the protocol and lets its
 messages arrive in any order. The pipeline model follows the read pipeline of
 the Design plan of the dsfb arbiter (Pipelines) cycle by cycle, with the tag
 store's version entries, the scoreboard, the overflow list and the registered
@@ -67,7 +67,7 @@ retire every version of that tile (the slot's entry, queued writes, reads,
 scoreboard entries, broadcasts and the evict buffer) moves down by one, so
 committed stays 0 and states that differ only by an offset merge. The models
 compare versions of one tile only with each other and only modulo 8, so no
-outcome changes. As a cross-check we ran two tiles and one read both ways
+outcome changes. As a cross-check, two tiles and one read ran both ways
 (``REBASE`` = 0 and 1). Both passed every property and cover, with 212,636
 states against 3,589.
 
@@ -201,7 +201,7 @@ compiles. ``make model-faults`` takes about five.
      - 20
 
 Every run passes with the rules of the plan and the one change given under
-What we found. The fault runs, each with one rule removed or set
+Findings. The fault runs, each with one rule removed or set
 back to the plan, stop as follows.
 
 .. list-table::
@@ -263,8 +263,8 @@ back to the plan, stop as follows.
 
 The traces are in ``build/model/fault_*.log`` after ``make model-faults``.
 
-What we found
-=============
+Findings
+========
 
 A read miss must not wait for a scoreboard entry. The plan (Read miss) lets a
 miss allocate only when an entry is free, and otherwise sends it to the
@@ -278,7 +278,7 @@ tile a read depends on. With the plan's rule the ``messages_cross_tile`` run
 finds it in 5 steps, and a port-error run with two reads found the same cycle
 after an orphan write had unpinned the tile.
 
-We propose this change to the plan (Read miss, and Slot reservation), which the
+This change to the plan (Read miss, and Slot reservation) follows, and the
 models now check:
 
 * A read miss allocates its slot and requests the fill whenever a slot can be
@@ -303,12 +303,12 @@ are easy to take for optimisations.
   and its replay can move an old version into the error band. Such a read is
   then always more than 511 behind the newest accepted write, which is where
   the Interface of the depth-stencil feedback arbiter (Texture read and return)
-  allows either outcome. Our first requester model issued reads older than
+  allows either outcome. The first requester model issued reads older than
   the interface allows and saw them flagged, so the bench checker must keep
   that band and the bench requester must keep to the limit.
 
-What we decided
-===============
+Decisions
+=========
 
 * Entries are keyed as the plan keys them: a read that waits for a fill joins
   its tile's fill entry, and one that waits for a version joins the entry of

@@ -38,7 +38,7 @@ setting gave no answer in 785 s.
 Scoreboard depth
 ================
 
-We synthesized copies of the RTL with other depths to find the one nearest
+Copies of the RTL with other depths were synthesized to find the one nearest
 50,000 cells.
 
 .. list-table::
@@ -55,5 +55,5 @@ We synthesized copies of the RTL with other depths to find the one nearest
 
 Depth 32 comes nearest. Later RTL (the working tree of 01:24, with the read
 issue queue added) gave 61,642 cells at 48 and 58,719 at 32, so the design is
-over 50,000 cells at every allowed depth. We neither pad nor cut function to
+over 50,000 cells at every allowed depth. Function is neither padded nor cut to
 reach the estimate.

@@ -23,7 +23,7 @@ flat on the whole die, gave 45 markers.
 
 Every V1 of the grid now gets 10 nm of M2 past both ends. The deck then holds
 the rail cut to 27 nm (V1.S.4), which the track pitch always gives. A check of
-our own (``check-v1-corners``) now measures every V1 pair of the final GDS.
+the project's own (``check-v1-corners``) now measures every V1 pair of the final GDS.
 
 Drop
 ====

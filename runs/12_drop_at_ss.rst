@@ -3,7 +3,7 @@ Power and static drop at SS
 ====================================
 
 The limits now ask for power and static drop at the targets' corner (SS,
-0.63 V, 100 C), where run 11 took the typical corner (0.7 V, 25 C). We ran
+0.63 V, 100 C), where run 11 took the typical corner (0.7 V, 25 C). This run is
 ``signoff run signoff/dsfb.toml --only power,ir`` on run 11's layout (final DEF
 identical to it by checksum), with the macro powers and the workload unchanged.
 It took 8 minutes.

@@ -51,7 +51,7 @@ on 6 cores):
      - 3.8% of 73,448 cells
 
 The layout downstream of the grid differs from run 11's, and setup moved by
-13 ps. We did not trace which stage first diverged.
+13 ps. Which stage first diverged was not traced.
 
 Feed from the chip
 ==================

@@ -2,9 +2,9 @@
 Where the hold buffers sit
 ==========================
 
-We counted the hold buffers of run 13's routed layout by class, and timed the
-endpoints that each class feeds at FF alone (FF views, routed SPEF, the
-functional constraints after the tree), with ``make hold-buffers``. The hold
+The hold buffers of run 13's routed layout were counted by class, and the
+endpoints that each class feeds were timed at FF alone (FF views, routed SPEF,
+the functional constraints after the tree), with ``make hold-buffers``. The hold
 repair names every buffer it inserts ``hold<N>``. All of them are still in the
 final layout: 5,420 from the two repair rounds after the tree and 740 from the
 three on global routes (as the stage logs count them), with none from
@@ -69,7 +69,7 @@ Without its buffers each class would miss by 22 to 26 ps.
   ``SI`` is padded to meet the fast corner in both modes.
 - Most port-input buffers (989) guard the ``l2_`` fill data into ``u_fill``,
   since the minimum input delay of every port is 0.
-- No buffer follows a macro output. We did not look into why.
+- No buffer follows a macro output. Why was not looked into.
 
 Not checked: whether the shift mode alone would need the scan-path buffers,
 and how the classes share an endpoint that several of them feed. The figures

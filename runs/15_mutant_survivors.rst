@@ -2,8 +2,8 @@
 Survivors of the mutant draw
 ============================
 
-We took the three survivors of the draw over all modules back to the Interface
-of the depth-stencil feedback arbiter, to see whether any of them changes a
+The three survivors of the draw over all modules were taken back to the
+Interface of the depth-stencil feedback arbiter, to see whether any of them changes a
 behaviour that it states at the ports. None does, so no run was added and the
 bench keeps its eleven runs. Each mutant was rebuilt as a scratch copy of the
 RTL with the one change, and the eleven runs were repeated on it with a trace

@@ -2,9 +2,9 @@
 Release 1.0, clean clone
 ========================
 
-Release 1.0 is commit 198802c. We cloned it into an empty folder, linked
-``build/`` to an empty folder, and ran ``make signoff`` and then ``make views``
-as a new user would, with nothing from earlier runs. ``make signoff`` derived
+Release 1.0 is commit 198802c. It was cloned into an empty folder, with
+``build/`` linked to an empty folder, and ``make signoff`` and then ``make views``
+ran as a new user would run them, with nothing from earlier runs. ``make signoff`` derived
 the stack, synthesized, ran the flow to the GDS, ran the sign-off with the
 release bars on 8 cores (``-j 8``, the flow's own stages pinned at 4 threads and
 8 for routing), then the own checks and the views with their checks. It took

@@ -3,8 +3,8 @@ Survivors of the control draw
 =============================
 
 The mutant check of release 1.0 left four survivors in the control draw of the
-default seed and two in that of seed 2, none of them examined in run 15. We took
-each back to the Interface of the depth-stencil feedback arbiter. Two change a
+default seed and two in that of seed 2, none of them examined in run 15. Each
+was taken back to the Interface of the depth-stencil feedback arbiter. Two change a
 behaviour that it states, and the bench now catches them in two of its existing
 runs. The other four change nothing that it states: one changes no port at all,
 and three move only timing or a choice that it leaves free. The bench keeps its

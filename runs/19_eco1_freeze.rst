@@ -17,8 +17,8 @@ Goals
 =====
 
 The patch adds one register, an address decode, its next-state logic, seven
-gates into the counters and a read-back gate. From that we set the goals in
-``signoff/dsfb_eco1.toml`` before the first layout run: at most 40 cells
+gates into the counters and a read-back gate. From that the goals in
+``signoff/dsfb_eco1.toml`` were set before the first layout run: at most 40 cells
 added, none removed or moved, and at most 120 nets rerouted.
 
 The edit
@@ -62,8 +62,8 @@ release 1.0's worst path in the same timer:
   1.6 ps  slack (MET)
 
 FREEZE enters the counters' increment at its start, through an inverter and
-the OR, so its leg was 34 ps longer than the event register's. We made
-FREEZE, the inverter and the seven ORs SLVT. The first netlist that the
+the OR, so its leg was 34 ps longer than the event register's. FREEZE, the
+inverter and the seven ORs were made SLVT. The first netlist that the
 sign-off read also stopped, because a net and a cell of the edit had the same
 name, which Verilog does not allow. The cells now end in ``_gate``.
 
@@ -134,7 +134,7 @@ Other checks on the same layout:
   synthesized (EQUIVALENT, 106 s). Against the word-level reference of the
   patched RTL, the proof paired no partner for 1,110 registers, because the
   guidance of neither synthesis matches both designs, and it stopped
-  NOT-EQUIVALENT on points that rest on them. We did not pursue that pairing.
+  NOT-EQUIVALENT on points that rest on them. That pairing was not pursued.
   The sign-off's equiv and rtl checks compare the layout with the
   synthesized netlist and with the patched RTL, register by register.
 - ``make eco-scan-shift``: 16 chains, 13,958 flops, 1,193 shifts, passed.

@@ -4,7 +4,7 @@ DRC windows drawn on release 1.1
 
 The sign-off's drc check runs the kit's deck on 77 of the die's 384 windows
 of about 10 um, and ``--seed`` draws others. On release 1.1's layout (final
-DEF md5 a5ac7a94) we ran the drc check alone under further seeds, each in a
+DEF md5 a5ac7a94) the drc check ran alone under further seeds, each in a
 folder of its own, to see how much of the die the draws reach. ``make
 drc-coverage`` runs each seed once for a layout, and ``scripts/drc_windows.py``
 maps each run's clips to the window grid and counts the windows drawn.
@@ -28,11 +28,11 @@ rejected.
 Draws
 =====
 
-We ran 71 seeds, 1 to 19, 23 to 40 and 57 to 90, with ``-j 3`` or ``-j 4``
+71 seeds ran, 1 to 19, 23 to 40 and 57 to 90, with ``-j 3`` or ``-j 4``
 each and five at a time at low priority, beside the other runs of the day.
 One draw took 10 to 15 minutes. The whole sign-off of run 19 on the same
 layout counts as seed 0. Draws of seeds 20 to 22, 41 to 56 were stopped
-unfinished when we ended the runs, and count for nothing. Every one of the 72
+unfinished when the runs were ended, and count for nothing. Every one of the 72
 draws passed the drc check.
 
 The script counts the runs in the order of their seeds as text (0, 1, 10, 11,

@@ -2,9 +2,9 @@
 Release 1.1, clean clone
 ========================
 
-Release 1.1 is commit 72c1a1e. We cloned it into an empty folder beside the
-locked limits, so that the lock check applied, and ran ``make signoff`` with
-an empty build folder and an empty home folder, as a new user would.
+Release 1.1 is commit 72c1a1e. It was cloned into an empty folder beside the
+locked limits, so that the lock check applied, and ``make signoff`` ran with
+an empty build folder and an empty home folder, as a new user would run it.
 ``make signoff`` derived the stack, synthesized release 1.0 and the patched
 copy of ECO 1, ran release 1.0's flow to the GDS and ECO 1's three stages on
 its routed database, then the sign-off of each configuration with the release
