@@ -89,8 +89,9 @@ grade-classes-release: $(ECO_LAYOUT)/final.odb
 # insertion, strap shares, SLVT share, GDS layers, V1 corners, scan shift
 # through every chain of the routed netlist, and the four-state reset check of
 # the patched RTL.
-GRADE_OWN_CHECKS := grade-check-outline grade-check-clock-insertion grade-check-strap-share grade-check-vt-share \
-                    grade-check-gds-layers grade-check-v1-corners grade-scan-shift grade-xcheck
+GRADE_OWN_CHECKS := grade-check-outline grade-check-macros grade-check-clock-insertion grade-check-strap-share \
+                    grade-check-vt-share grade-check-gds-layers grade-check-v1-corners grade-scan-shift grade-xcheck
+GRADE_MACROS := fake(ram7|regfile)_.*
 
 .PHONY: grade-own-checks $(GRADE_OWN_CHECKS) views-grade grade-hold-buffers
 
@@ -100,6 +101,39 @@ grade-own-checks:
 grade-check-outline grade-check-clock-insertion grade-check-strap-share grade-check-vt-share \
 grade-check-gds-layers grade-check-v1-corners: grade-check-%:
 	$(GRADE_MAKE) check-$*
+
+# The macros stand where release 1.1 has them: name, master, status, origin
+# and orientation, from the two routed DEFs.
+grade-check-macros:
+	$(PYTHON_EXE) scripts/macro_places.py $(ECO_LAYOUT)/final.def $(GRADE_LAYOUT)/final.def '$(GRADE_MACROS)'
+
+# Bad inputs: the COMPONENTS section of release 1.1's DEF as the reference,
+# and copies of it with one macro moved, one turned and one left out, and one
+# with no section at all. Each must be rejected with the message given.
+GRADE_MACRO_CASES := $(GRADE_DIR)/cases/macros
+# $(call macro_case,NAME,SED,MESSAGE)
+define macro_case
+	@sed -E '$(2)' $(GRADE_MACRO_CASES)/reference.def > $(GRADE_MACRO_CASES)/$(1).def
+	@! cmp -s $(GRADE_MACRO_CASES)/reference.def $(GRADE_MACRO_CASES)/$(1).def \
+	  || { echo "FAIL $(1): the case left the DEF unchanged"; exit 1; }
+	@if $(PYTHON_EXE) scripts/macro_places.py $(GRADE_MACRO_CASES)/reference.def $(GRADE_MACRO_CASES)/$(1).def \
+	    '$(GRADE_MACROS)' > $(GRADE_MACRO_CASES)/$(1).log 2>&1; then \
+	  echo "FAIL $(1): the check passed a bad input"; exit 1; fi
+	@grep -qF -- "$(3)" $(GRADE_MACRO_CASES)/$(1).log \
+	  || { cat $(GRADE_MACRO_CASES)/$(1).log; echo "FAIL $(1): expected '$(3)'"; exit 1; }
+	@echo "rejected $(1): $$(grep -m1 -F -- "$(3)" $(GRADE_MACRO_CASES)/$(1).log)"
+endef
+
+.PHONY: grade-check-macros-cases
+grade-check-macros-cases: $(ECO_LAYOUT)/final.def
+	@mkdir -p $(GRADE_MACRO_CASES)
+	@awk '/^COMPONENTS /,/^END COMPONENTS/' $< > $(GRADE_MACRO_CASES)/reference.def
+	@$(PYTHON_EXE) scripts/macro_places.py $(GRADE_MACRO_CASES)/reference.def $(GRADE_MACRO_CASES)/reference.def \
+	  '$(GRADE_MACROS)' || { echo "FAIL good input: the check rejects the reference itself"; exit 1; }
+	$(call macro_case,moved,/fakeram7_256x32 \+ FIXED/{s/\( ([0-9]+) ([0-9]+) \)/( \1 9\2 )/;:a;n;ba},FAIL macro: g_bank)
+	$(call macro_case,turned,/fakeregfile_128x64 \+ FIXED/{s/ (FN|N|FS|S) ;/ W ;/;:a;n;ba},FAIL macro: u_queue.u_links)
+	$(call macro_case,missing,/fakeregfile_128x64 \+ FIXED/d,is missing)
+	$(call macro_case,no_section,s/^COMPONENTS /CELLS /,has no COMPONENTS section)
 
 grade-scan-shift:
 	$(GRADE_MAKE) scan-shift NETLIST=$(GRADE_LAYOUT)/final.v SCAN_RUN=$(GRADE_DIR)/scan
@@ -119,3 +153,11 @@ grade-hold-buffers:
 views-grade: grade-final
 	$(GRADE_MAKE) views VIEWS_DIR=$(GRADE_DIR)/views VIEW_RESULTS=$(GRADE_LAYOUT) \
 	  ABSTRACT_CHECK_DIR=$(GRADE_DIR)/view_checks CHIP_DIR=$(GRADE_DIR)/chip_trial
+
+# EQUIVALENCE
+# The grade's routed netlist against the word-level reference of the patched
+# RTL, guided by the grade's own synthesis stages.
+.PHONY: equiv-grade
+equiv-grade: grade-final
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(GRADE_SYNTH) EQUIV_NETLIST=$(GRADE_LAYOUT)/final.v \
+	  EQUIV_DIR=$(GRADE_DIR)/equiv

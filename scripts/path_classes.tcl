@@ -83,6 +83,17 @@ proc path_class {path} {
 
 # Every endpoint's worst path is read, so that each class has its worst slack
 # even where none of its endpoints is under the limit.
+# Cells on a path between its start and end, as the flow's reports count them.
+proc path_levels {path} {
+    set start_cell [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
+    set cells {}
+    foreach point [lrange [get_property $path points] 1 end-1] {
+        set cell [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
+        if {$cell ne "" && $cell ne $start_cell && $cell ni $cells} { lappend cells $cell }
+    }
+    llength $cells
+}
+
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max 1e6 -sort_by_slack]
 set named {"counter increment" "macro read" "macro write" "scoreboard broadcast" "crossbar" "port in" "port out"}
@@ -93,6 +104,7 @@ set count {}
 set below {}
 set worst {}
 set example {}
+set levels {}
 set failing {}
 foreach class $named {
     dict set count $class 0
@@ -109,6 +121,7 @@ foreach path $paths {
     if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
         dict set worst $class $slack
         dict set example $class "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        dict set levels $class [path_levels $path]
     }
     if {$worst_all eq "" || $slack < $worst_all} { set worst_all $slack }
     if {$slack < $limit} { incr under; dict incr below $class }
@@ -125,18 +138,18 @@ lappend lines "path classes: $input, clk period [format %.0f $period] ps, SS, wi
 lappend lines [format "%d endpoints timed, %d with setup slack under %s ps, %d under 0; worst %.1f ps" \
     $total $under $limit [tcl::mathop::+ {*}[dict values $failing]] $worst_all]
 lappend lines "the named classes always, other classes where an endpoint is under the limit"
-lappend lines [format "%-30s %9s %9s %9s %9s  %s" class endpoints "under" failing worst "worst path"]
+lappend lines [format "%-30s %9s %9s %9s %9s %6s  %s" class endpoints "under" failing worst levels "worst path"]
 set shown {}
 foreach class [dict keys $worst] {
     if {$class in $named || [dict get $below $class] > 0} { lappend shown [list $class [dict get $worst $class]] }
 }
 foreach entry [lsort -real -index 1 $shown] {
     set class [lindex $entry 0]
-    lappend lines [format "%-30s %9d %9d %9d %9.1f  %s" $class [dict get $count $class] [dict get $below $class] \
-        [dict get $failing $class] [dict get $worst $class] [dict get $example $class]]
+    lappend lines [format "%-30s %9d %9d %9d %9.1f %6d  %s" $class [dict get $count $class] [dict get $below $class] \
+        [dict get $failing $class] [dict get $worst $class] [dict get $levels $class] [dict get $example $class]]
 }
 foreach class $named {
-    if {![dict exists $worst $class]} { lappend lines [format "%-30s %9d %9s %9s %9s  %s" $class 0 - - - "no endpoint"] }
+    if {![dict exists $worst $class]} { lappend lines [format "%-30s %9d %9s %9s %9s %6s  %s" $class 0 - - - - "no endpoint"] }
 }
 set channel [open $::env(CLASS_REPORT) w]
 puts $channel [join $lines \n]
