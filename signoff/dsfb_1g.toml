@@ -30,6 +30,12 @@ start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "netlist, logic, placement and clock_tree are a new layout of the same function, synthesized and placed for 1.0 GHz"
 
+# POWER
+# The workload runs the core clock at the grade's period, as the power check
+# asks; the bench takes it from +period_ns.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # GRADE GOAL
 [[goal]]
 figure = "period_ns"
