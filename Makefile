@@ -39,7 +39,7 @@ signoff-early: $(BUILD)/flow/placed.def
 # CI
 # Each step runs even when an earlier one fails, so one CI run shows every miss.
 CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function signoff-eco-function signoff-grade-lock \
-            place equiv-placed signoff-early
+            place equiv-placed signoff-early grade-place signoff-grade-early
 
 .PHONY: test lint-ci equiv-placed
 test:

@@ -199,3 +199,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,363
      - `Release 1.1, clean clone <21_release_1_1.rst>`_
+   * - 22
+     - the 1.0 GHz grade (release 1.2): synthesis at 1,000 ps, layout on release 1.1's floorplan, sign-off PASS
+     - +27.9
+     - 0
+     - +9.9
+     - 131
+     - 0
+     - 11,405
+     - `The 1.0 GHz grade: paths and layout <22_grade_1g.rst>`_

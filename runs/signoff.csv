@@ -17,6 +17,24 @@ dsfb,setup_slack_ns,0.068016
 dsfb,synth_cells,58293
 dsfb,timed_endpoints,60304
 dsfb,wire_length_um,757093
+dsfb_1g,bench_hit_latency_cycles,6
+dsfb_1g,bench_one_tile_read_quads_per_cycle,1
+dsfb_1g,bench_one_tile_write_quads_per_cycle,1
+dsfb_1g,bench_read_quads_per_cycle,0.948
+dsfb_1g,bench_write_quads_per_cycle,0.989
+dsfb_1g,cell_area_um2,11405
+dsfb_1g,core_area_um2,34292.2
+dsfb_1g,die_area_um2,35943.8
+dsfb_1g,excepted_endpoints,1352
+dsfb_1g,exceptions,10
+dsfb_1g,hold_slack_ns,0.009902
+dsfb_1g,max_delays_ns,11
+dsfb_1g,period_ns,1
+dsfb_1g,power_mw,150.565
+dsfb_1g,setup_slack_ns,0.027872
+dsfb_1g,synth_cells,57831
+dsfb_1g,timed_endpoints,60264
+dsfb_1g,wire_length_um,775694
 dsfb_eco1,bench_hit_latency_cycles,6
 dsfb_eco1,bench_one_tile_read_quads_per_cycle,1
 dsfb_eco1,bench_one_tile_write_quads_per_cycle,1
