@@ -17,9 +17,11 @@ $(error $(GRADE_SETTINGS) sets no GRADE_PERIOD_PS)
 endif
 
 # Every make call on the grade's layout names its folder, netlist, settings
-# and period.
+# and period. It keeps the content sums where the calling make keeps them, so
+# that the patched copy and the grade's netlist, which both makes can build,
+# are judged by the same sums and built once.
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_RESULTS=$(GRADE_LAYOUT) FLOW_NETLIST=$(GRADE_SYNTH)/dsfb.v \
-             FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
+             FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_SUMS=$(FLOW_SUMS)
 
 .PHONY: grade-synth grade-place grade-route grade-final grade-classes grade-classes-routed \
         grade-classes-release signoff-grade-lock signoff-grade-early
