@@ -8,10 +8,49 @@ views-eco`` writes into ``build/eco1/views/``, from the routed database of ECO
 1 (``make eco-final``). Release 1.0's views come from ``make views`` into
 ``build/views/``, from the routed database of ``make final``, and differ only
 where these notes say so. ECO 1 adds CONTROL.FREEZE and changes nothing at the
-ports, pins or outline. Behaviour at the
-ports is given in the Interface of the depth-stencil feedback arbiter, and the
-design itself in the Design plan. Figures below name the run of the run table
-that measured them.
+ports, pins or outline. Release 1.2 is the same function at 1.0 GHz, laid
+out anew in the same slot: its views come from ``make views-grade`` into
+``build/1g/views/``, and the section on release 1.2 below gives what differs
+for the chip. Behaviour at the ports is given in the Interface of the
+depth-stencil feedback arbiter, and the design itself in the Design plan.
+Figures below name the run of the run table that measured them.
+
+Release 1.2 at 1.0 GHz
+======================
+
+Release 1.2 runs ``clk`` at 1.0 ns (1.0 GHz) and is a drop-in for release
+1.1: the sign-off's frozen check holds its ports, pin shapes, pin order and
+outline to release 1.1's final DEF, and every macro stands where release 1.1
+has it (``grade-check-macros``). The abstract therefore has release 1.1's
+size, pins and supply straps, and the chip's floorplan and its routes to the
+pins stay as they are. What the chip gets at 1.0 GHz (run 23):
+
+- Port budgets: the specification's, in nanoseconds, unchanged: 445 ps for
+  ``rast_`` and ``be_``, 610 ps for ``tex_``, 555 ps for ``l2_`` and 4.5 ns
+  for ``reg_``, counted from the mean clock arrival at the port registers.
+  The neighbours keep their own budgets; at 1.0 GHz each has 111 ps less of
+  the period than at 900 MHz. ``rst_n`` and the core scan ports keep 40% of
+  the period (400 ps).
+- Timing models: ``dsfb_SS.lib``, ``dsfb_TT.lib`` and ``dsfb_FF.lib`` at the
+  grade's timing, with the standalone ``dsfb_func.sdc`` at 1,000 ps. At SS
+  they are within 0.5 ps of flat timing in every port group. At FF the setup
+  arc of ``l2_evict_ready`` is 2.21 ps optimistic (+202.46 ps in the model,
+  +200.25 ps flat), which the model check counts as a miss; it has 200 ps to
+  spare at FF, and setup is signed off at SS.
+- Clock: insertion delay at SS with OCV 274.4 ps at the worst of 13,919 sinks,
+  mean arrival 236.3 ps, skew 35.5 ps, and 240.8 to 273.1 ps at the 28 macro
+  clock pins; the cap is 350 ps. Mean arrival at FF 157.2 ps.
+- Power at SS on the workload at 1.0 GHz: 150.6 mW (estimate), 128.4 mW of
+  it in the macros and 4.5 mW of leakage, against 141.0 mW for release 1.1
+  at 900 MHz.
+- Static drop at SS with every M7 strap fed along its length: 2.38% on VDD
+  (15.0 mV) and 2.03% on VSS. The grid is release 1.1's, so the feed that
+  the Supplies section asks for is the same, with 0.14 points less margin.
+- Scan: 16 chains and 13,958 flops as before, but the chains are new: 910 to
+  940 flops on the core chains and 67 on chain 15 (``reg_clk``); chains 1,
+  3, 6, 11, 13 and 15 invert. Patterns for release 1.1 do not apply.
+- Hold: +9.9 ps at FF, +20.7 ps at TT and +25.5 ps at SS inside the block,
+  with 6,374 hold buffers.
 
 Views
 =====
@@ -54,7 +93,9 @@ Views
   the same port slacks as the block's own, and compares each port group's worst
   setup, hold and clock-to-output in the SS and FF models with flat timing of
   the routed netlist and SPEF. The largest difference was 0.8 ps for
-  release 1.1 (run 21) and 0.8 ps for release 1.0 (run 17).
+  release 1.1 (run 21) and 0.8 ps for release 1.0 (run 17). For release 1.2
+  it was 2.21 ps, one port's setup arc at FF, which the check counts as a
+  miss (run 23, and the section on release 1.2).
 - ``check-chip-trial`` places the abstract in a small chip of the same stack
   in each legal orientation and routes every signal pin to the die's edge.
 

@@ -2,6 +2,225 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is commit e40de1f. It is a faster grade of release 1.1: the
+same function (the frozen RTL with ``eco/freeze.patch``, and release 1.1's
+bench) with the core clock at 1.0 GHz (1,000 ps) in the functional mode, on
+the same die, core, macros, pins and power grid, so that the chip can put its
+abstract in release 1.1's slot. Every other target is the specification's, as
+for release 1.1: the port budgets stay at 445, 610 and 555 ps and 4.5 ns,
+``reg_clk`` and scan shift at 10 ns.
+
+The grade is a new layout of the same function. ``make grade-final``
+synthesizes the patched copy at 1,000 ps and runs release 1.0's flow stages
+in ``build/1g/`` with ``flow/settings_1g.tcl`` read after the release's
+settings; the functional constraints take the period from
+``CORE_PERIOD_PS`` and keep 1,111 ps without it. ``signoff/dsfb_1g.toml``
+signs it off with the locked limits, a goal of ``period_ns`` at most 1.0 and a
+frozen table against release 1.1's final DEF. Releases 1.0 and 1.1 are
+rebuilt unchanged (final DEF md5 f3f6c857 and a5ac7a94). Run 22 records how
+the grade was closed, and run 23 the release from a clean clone.
+
+From a clean clone of e40de1f with an empty build folder, ``make signoff``
+rebuilt the three releases and ended SIGNOFF PASS under the release bars for
+``dsfb``, ``dsfb_eco1`` and ``dsfb_1g``, with the project's own checks passing
+on all three layouts. The view checks passed on release 1.1's views and on the
+grade's but for one: the grade's FF timing model is 2.21 ps optimistic on one
+port's setup arc, against the check's 2.00 ps, and that check stands open
+(below).
+
+The grade
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - target
+     - limit
+     - release 1.1 (run 21)
+     - release 1.2 (run 23)
+   * - core clock
+     - 1.0 ns (goal)
+     - 1.111 ns
+     - 1.0 ns
+   * - setup at SS with 5% OCV and 33 ps
+     - >= 0
+     - +38.8 ps
+     - +27.9 ps
+   * - hold at SS, TT and FF with 8 ps
+     - >= 0
+     - +32.8, +20.2, +11.0 ps
+     - +25.5, +20.7, +9.9 ps
+   * - clock insertion at SS, worst sink
+     - <= 350 ps
+     - 273.2 ps
+     - 274.4 ps
+   * - SLVT share of cells
+     - <= 32%
+     - 3.8% of 73,469
+     - 5.8% of 73,687
+   * - M7 and M6 strap shares
+     - <= 25%, <= 15%
+     - 18.3%, 4.0%
+     - 18.3%, 4.0%
+   * - static drop at SS, workload at the grade's clock
+     - <= 3%
+     - 2.24% VDD, 2.02% VSS
+     - 2.38% VDD, 2.03% VSS
+   * - power at SS on the workload (estimate)
+     - reported
+     - 141.0 mW
+     - 150.6 mW
+   * - read and write throughput, hit latency
+     - >= 0.9, <= 7
+     - 0.948, 0.989, 6
+     - 0.948, 0.989, 6
+   * - mutants, coverage (patched RTL)
+     - >= 85%, >= 70%; >= 90%
+     - 90%, 85%; 100%, 99.7%
+     - 90%, 85%; 100%, 99.7%
+   * - ports, pins, pin order, outline against release 1.1
+     - unchanged
+     -
+     - unchanged; every macro in its place
+
+At 1.0 GHz the workload's 0.948 and 0.989 quads a cycle are 3.79 and 3.96
+Gsample/s, under the peak of one quad a cycle (4.0 Gsample/s) that the
+block reaches where no dependency holds.
+
+Path classes
+------------
+
+The worst path into every endpoint at SS, by class (``scripts/path_classes.tcl``;
+run 22 gives the full tables and how each class is defined):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 18 20
+
+   * - class
+     - release 1.1 timed at 1.0 GHz, routed
+     - grade, placed
+     - grade, routed
+     - fix
+   * - counter increments
+     - -80.4 ps, 15 failing
+     - +100.4 ps
+     - +34.2 ps
+     - synthesis at 1,000 ps builds the increment in 21 cells (35 in release 1.1)
+   * - macro reads and writes
+     - +391.4, +172.5 ps
+     - +540.7, +222.4 ps
+     - +509.1, +213.7 ps
+     - none needed
+   * - scoreboard broadcast
+     - -43.5 ps, 1 failing
+     - +6.7 ps
+     - +30.9 ps
+     - synthesis at 1,000 ps, repair after the tree
+   * - crossbar (into the banks' lane data)
+     - -23.4 ps, 50 failing
+     - -28.4 ps, 41 failing
+     - +64.1 ps
+     - repair after the tree and on global routes
+   * - port inputs
+     - -6.9 ps, 4 failing
+     - -65.8 ps, 83 failing (ideal clocks)
+     - +29.3 ps
+     - budgets from the mean arrival once the tree stands, and repair
+   * - port outputs
+     - +21.7 ps
+     - +109.5 ps
+     - +101.4 ps
+     - none needed
+
+The other classes (tags, fill, read and write units, worst -32.8 ps with 161
+failing endpoints from the write path into the tag store in release 1.1)
+closed the same way, worst +38.3 ps routed. No class proved structural: the
+grade needs no RTL change, no macro moved, and the clock tree is built with
+the release's settings, with no useful skew. Besides the period, the grade
+differs from the release's flow in two settings: synthesis at high effort,
+and a placement density of 0.52 in place of 0.55, after the first layout at
+0.55 stopped before detailed routing on one track of overflow at the tile
+cache's south-west corner.
+
+Hold buffers
+------------
+
+6,374 hold buffers, against 6,160 in release 1.0 (run 14): 2,647 on scan
+paths (41.5%), 1,291 after port inputs (20.3%, 1,148 of them into the L2
+fill and evict logic), 2,031 between registers (31.9%) and 405 into macro
+inputs (6.4%), none after a macro output. Each class ends between +10.3 and
++15.7 ps of FF hold routed, and would miss by 21.6 to 36.8 ps without its
+buffers (run 22).
+
+Views of release 1.2
+--------------------
+
+``make views-grade`` writes the same files as release 1.1's into
+``build/1g/views/`` from the grade's routed database and checks them the same
+way, with the functional constraints and the timing models at 1,000 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - checked by, in run 23
+   * - ``dsfb.gds``
+     - the sign-off's drc (77 windows) and lvs of ``signoff/dsfb_1g.toml``;
+       ``grade-check-gds-layers`` and ``grade-check-v1-corners``;
+       ``check-abstract``
+   * - ``dsfb.lef``
+     - ``check-abstract`` against the GDS, DEF, netlist and models;
+       ``check-chip-trial`` in R0, MX, MY and R180, every pin routed, no
+       violation; the sign-off's frozen check holds the pins and outline to
+       release 1.1's
+   * - ``dsfb_SS.lib``, ``dsfb_TT.lib``, ``dsfb_FF.lib``
+     - ``check-timing-models``: every arc of the 1,017 pins present; SS
+       within 0.5 ps of flat timing in every group; FF within 0.6 ps but for
+       the north group's setup, 2.21 ps optimistic on ``l2_evict_ready``
+       (open, see the limits)
+   * - ``dsfb.v``
+     - the sign-off's equiv, rtl and gatesim; ``grade-scan-shift`` through all
+       16 chains (13,958 flops); ``make equiv-grade`` against the grade's
+       synthesized netlist (run 22)
+   * - ``dsfb.spef``
+     - ``check-timing-models`` times the flat netlist with it
+   * - ``dsfb_func.sdc``, ``dsfb_shift.sdc``
+     - ``check-timing-models``: load in OpenSTA with the kit's Liberty alone
+       and give the block's port slacks; the clock is written at 1,000 ps
+   * - ``derive_stack.tcl``
+     - ``check-stack`` and its bad cases, in CI
+
+Known limits of release 1.2
+---------------------------
+
+Release 1.1's limits stand, but for the ECO's own figures. The grade adds
+these:
+
+- The FF timing model gives ``l2_evict_ready`` +202.46 ps of setup slack where
+  flat timing gives +200.25 ps. Behind that port flat timing has two
+  endpoints 2.1 ps apart (``u_fill.eq_count[1]`` and ``[2]``), and the
+  model's arc follows the second, since the model writer gives each arc one
+  path; a model written with the ports' slews set came out the same byte for
+  byte. The error is optimistic, at FF, where setup has 200 ps to spare. The
+  view check stays open on it (``signoff/pending``).
+- The scan chains are new: 16 chains of 910 to 940 flops and 67 on
+  ``reg_clk``, and chains 1, 3, 6, 11, 13 and 15 invert. Test patterns made for
+  release 1.1 do not apply.
+- Against the word-level reference of the patched RTL, the team's equivalence
+  checker left 1,029 registers without a partner and ended inconclusive. The
+  proof against the grade's synthesized netlist (EQUIVALENT) and the
+  sign-off's rtl check stand in.
+- The drop is 2.38% on VDD, 0.14 points above release 1.1's, with the same
+  need to feed every M7 strap along its length.
+- The drc check drew its 77 windows on this layout once; the seeded draws of
+  run 20 were made on release 1.1's layout, not on this one.
+
 Release 1.1
 ===========
 

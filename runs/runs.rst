@@ -208,3 +208,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,405
      - `The 1.0 GHz grade: paths and layout <22_grade_1g.rst>`_
+   * - 23
+     - release 1.2 from a clean clone, PASS for all three configurations; the grade's timing-model check open
+     - +27.9
+     - 0
+     - +9.9
+     -
+     - 0
+     - 11,405
+     - `Release 1.2, clean clone <23_release_1_2.rst>`_
