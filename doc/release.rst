@@ -204,10 +204,13 @@ these:
 
 - The FF timing model gives ``l2_evict_ready`` +202.46 ps of setup slack where
   flat timing gives +200.25 ps. Behind that port flat timing has two
-  endpoints 2.1 ps apart (``u_fill.eq_count[1]`` and ``[2]``), and the
-  model's arc follows the second, since the model writer gives each arc one
-  path; a model written with the ports' slews set came out the same byte for
-  byte. The error is optimistic, at FF, where setup has 200 ps to spare. The
+  endpoints 2.1 ps apart (``u_fill.eq_count[1]`` and ``[2]``), both reached
+  from a rising port and falling at the flop, and the model's rising arc
+  matches the second within 0.1 ps: the model writer left out the worst path.
+  Why was not found. Without the driving cells flat timing still ranks the
+  two the same way, and a model written with the ports' slews set came out
+  the same byte for byte; OpenROAD's own model writer, tried instead, gave
+  single values with no tables. The error is optimistic, at FF, where setup has 200 ps to spare. The
   view check stays open on it (``signoff/pending``).
 - The scan chains are new: 16 chains of 910 to 940 flops and 67 on
   ``reg_clk``, and chains 1, 3, 6, 11, 13 and 15 invert. Test patterns made for

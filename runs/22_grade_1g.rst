@@ -258,9 +258,14 @@ Checks of the layout
   timing gives +200.25 ps, 2.21 ps apart against the check's 2.00 ps.
   Flat timing has two endpoints 2.1 ps apart behind that port,
   ``u_fill.eq_count[1]`` (+200.25 ps) and ``u_fill.eq_count[2]``
-  (+202.35 ps). The model's arc follows the second: the model writer gives
-  each arc one path, chosen without the chip's port slews, and writing the
-  model with the ports' slews set gave the same file byte for byte. Every
+  (+202.35 ps), both from a rising port to a falling flop input. The model's
+  rising arc matches the second within 0.1 ps, and its falling arc matches
+  flat timing's worst falling path (+209.0 ps): the model writer left out the
+  worst rising path. Why was not found. Without the driving cells flat
+  timing still ranks the two the same way (+197.0 and +199.1 ps), writing
+  the model with the ports' slews set gave the same file byte for byte, and
+  OpenROAD's own model writer, tried on the DEF, gave single values with no
+  tables. Every
   other group lies within 0.6 ps at SS and FF. The miss is optimistic, at
   FF, on a path with 200 ps of setup slack; it stays listed.
 - ``make signoff-grade-early`` on the placed DEF: lock, placement,
