@@ -121,3 +121,15 @@ grade's netlist was synthesized twice, because the grade's make calls kept
 their content sums apart from the calling make's. Commit 93ffe39 (after the
 release) shares them: a clean clone then built the grade to its final DEF in
 207 s with one synthesis and the same DEF (md5 34ae3a33).
+
+Views of release 1.0 and the bad cases
+======================================
+
+In the same clone, after ``make signoff``, ``make views`` wrote release
+1.0's views and its view checks passed, and ``make check-cases`` saw every
+one of the project's layout and view checks reject each of its bad inputs
+(50 rejections, 533 s for both steps): the abstract, timing-model, chip-trial,
+hold-buffer, chip-feed, bank-arbiter and drc-window cases as in run 21, the
+drc-window check given this clone's whole sign-off of release 1.0 (77 of 384
+windows, 20.1%), and the grade's macro-place check, which rejected a moved,
+a turned and a missing macro and a DEF with no COMPONENTS section.
