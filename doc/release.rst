@@ -221,8 +221,10 @@ these:
   sign-off's rtl check stand in.
 - The drop is 2.38% on VDD, 0.14 points above release 1.1's, with the same
   need to feed every M7 strap along its length.
-- The drc check drew its 77 windows on this layout once; the seeded draws of
-  run 20 were made on release 1.1's layout, not on this one.
+- The sign-off's drc check draws 77 of the die's 384 windows in a run. On
+  this layout 31 seeded draws, all clean, checked 353 windows (91.9%) at
+  least once, short of the campaign's 95%. The 31 never drawn lie along the
+  east edge, over the tile cache and in the north rows (run 24).
 
 Release 1.1
 ===========

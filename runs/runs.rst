@@ -217,3 +217,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,405
      - `Release 1.2, clean clone <23_release_1_2.rst>`_
+   * - 24
+     - seeded drc draws on release 1.2's layout
+     -
+     -
+     -
+     -
+     - 0 in every draw
+     -
+     - `DRC windows drawn on release 1.2 <24_drc_windows_1_2.rst>`_

@@ -46,8 +46,9 @@ layer that the chip adds above it (Integration notes, Supplies).
 
 The sign-off's drc check draws 77 of the die's 384 windows in a run. On
 release 1.1's layout, 72 seeded draws, every one clean, checked 367 of the
-384 windows (95.6%) at least once (run 20); the grade's layout had the
-sign-off's own draw only.
+384 windows (95.6%) at least once (run 20). On release 1.2's layout, 31
+draws, every one clean, checked 353 windows (91.9%), short of the 95% that
+the campaign aims at (run 24).
 
 The RTL of release 1.0 was frozen at commit cc5413a. From the frozen netlist,
 58,293 cells (9,771 um2, scan flops counted) and 22 macros (7,303 um2) enter
