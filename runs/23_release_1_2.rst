@@ -134,7 +134,7 @@ drc-window check given this clone's whole sign-off of release 1.0 (77 of 384
 windows, 20.1%), and the grade's macro-place check, which rejected a moved,
 a turned and a missing macro and a DEF with no COMPONENTS section.
 
-A second CI run, of commit f295170 (this record's and the later documents'
-commit, with the shared sums), in a clone of its own and alone on the machine,
+A second CI run, of commit f295170 (release 1.2 with its records and
+documents and the shared sums), in a clone of its own and alone on the machine,
 passed 12 of 12 steps in 812 s (13.5 minutes), with one synthesis of the
 grade.
