@@ -222,9 +222,9 @@ these:
 - The drop is 2.38% on VDD, 0.14 points above release 1.1's, with the same
   need to feed every M7 strap along its length.
 - The sign-off's drc check draws 77 of the die's 384 windows in a run. On
-  this layout 31 seeded draws, all clean, checked 353 windows (91.9%) at
-  least once, short of the campaign's 95%. The 31 never drawn lie along the
-  east edge, over the tile cache and in the north rows (run 24).
+  this layout 37 seeded draws, all clean, checked 360 windows (93.8%) at
+  least once, short of the campaign's 95%. The 24 never drawn lie over the
+  tile cache, along the east edge and in the north rows (run 24).
 
 Release 1.1
 ===========

@@ -4,18 +4,22 @@ DRC windows drawn on release 1.2
 
 The sign-off's drc check runs the kit's deck on 77 of the die's 384 windows,
 and ``--seed`` draws others. On the grade's layout (final DEF md5 34ae3a33,
-the same in runs 22 and 23) the drc check ran alone under seeds 1 to 30, with
+the same in runs 22 and 23) the drc check ran alone under seeds 1 to 36, with
 ``make drc-coverage`` and ``scripts/drc_windows.py`` as in run 20, given the
 grade's configuration and its own folders:
 
 ::
 
   make -j 3 drc-coverage BUILD=build/1g DRC_CONFIG=signoff/dsfb_1g.toml \
-    DRC_WHOLE=build/signoff/dsfb_1g DRC_SEEDS="0 1 2 ... 30" DRC_CORES=4
+    DRC_WHOLE=build/signoff/dsfb_1g DRC_SEEDS="0 1 2 ... 36" DRC_CORES=4
 
 Seed 0 is the whole sign-off run of run 22 on the same layout. Three draws
 ran at a time with 4 cores each, at low priority, and each took 412 to 446 s.
-Every one of the 31 draws passed the drc check.
+Every one of the 37 draws passed the drc check. A further batch was stopped
+when the disk filled: seeds 37 to 39 ended on the operating system's "no space
+left on device" before the deck ran, and count for nothing, and later seeds
+did not start. The draws' copies of the layout were then deleted to free the
+disk; their reports and clips, which the count reads, were kept.
 
 .. list-table::
    :header-rows: 1
@@ -38,18 +42,19 @@ Every one of the 31 draws passed the drc check.
    * - 31 (seeds 0 to 30)
      - 353
      - 91.9%
+   * - 37 (seeds 0 to 36)
+     - 360
+     - 93.8%
 
-The 31 draws checked 353 of the 384 windows at least once, under the
+The 37 draws checked 360 of the 384 windows at least once, under the
 target's goal of 95%, which the script reports as a failed goal; release
-1.1's layout reached 95.6% with 72 draws (run 20). The last ten draws added
-24 windows and the last one none. The 31 windows never drawn, as (column,
-row) with row 0 at the south edge, lie along the east edge (column 23, seven
-windows), over the tile cache (columns 8, 11 and 12, thirteen windows) and
-in the north rows:
+1.1's layout reached 95.6% with 72 draws (run 20). The last six draws added
+7 windows. The 24 windows never drawn, as (column, row) with row 0 at the
+south edge, lie over the tile cache (columns 8, 11 and 12, twelve windows),
+along the east edge (column 23, four) and in the north rows:
 
 ::
 
-  (9, 0) (10, 1) (11, 1) (23, 4) (8, 7) (11, 7) (18, 7) (11, 8) (12, 8)
-  (12, 9) (15, 9) (23, 9) (11, 10) (12, 10) (23, 10) (12, 11) (8, 12)
-  (11, 12) (15, 12) (23, 12) (0, 13) (8, 13) (20, 13) (23, 13) (1, 14)
-  (6, 14) (8, 14) (23, 14) (0, 15) (20, 15) (23, 15)
+  (9, 0) (10, 1) (11, 1) (8, 7) (11, 8) (12, 8) (12, 9) (15, 9) (11, 10)
+  (12, 10) (23, 10) (12, 11) (8, 12) (11, 12) (15, 12) (23, 12) (0, 13)
+  (8, 13) (20, 13) (23, 13) (1, 14) (8, 14) (23, 14) (0, 15)

@@ -46,8 +46,8 @@ layer that the chip adds above it (Integration notes, Supplies).
 
 The sign-off's drc check draws 77 of the die's 384 windows in a run. On
 release 1.1's layout, 72 seeded draws, every one clean, checked 367 of the
-384 windows (95.6%) at least once (run 20). On release 1.2's layout, 31
-draws, every one clean, checked 353 windows (91.9%), short of the 95% that
+384 windows (95.6%) at least once (run 20). On release 1.2's layout, 37
+draws, every one clean, checked 360 windows (93.8%), short of the 95% that
 the campaign aims at (run 24).
 
 The RTL of release 1.0 was frozen at commit cc5413a. From the frozen netlist,
