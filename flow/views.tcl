@@ -169,7 +169,21 @@ if {[info exists ::env(VIEW_MODE)]} {
     # VIEWS
     # The model's setup and hold arcs carry the derates of the constraints,
     # but its clock-to-output arcs do not: the top derates them as its own.
-    write_timing_model -library_name dsfb_$corner -cell_name dsfb [file join $views_dir dsfb_$corner.lib]
+    # The writer's model is the frame; flow/views_tables.tcl fills its setup,
+    # hold and clock-to-output tables again from flat timing, since the
+    # writer's path search leaves out arcs that start at an output pin.
+    # VIEW_WRITER_LIB names a writer's model to take instead of writing one
+    # (the bad inputs of tests/cases/views_tables).
+    set writer_dir [file join $views_dir model_writer]
+    file mkdir $writer_dir
+    if {[info exists ::env(VIEW_WRITER_LIB)]} {
+        set writer_lib $::env(VIEW_WRITER_LIB)
+    } else {
+        set writer_lib [file join $writer_dir dsfb_$corner.lib]
+        write_timing_model -library_name dsfb_$corner -cell_name dsfb $writer_lib
+    }
+    source [file join $FLOW_DIR views_tables.tcl]
+    views_tables::characterize $writer_lib [file join $views_dir dsfb_$corner.lib]
     if {$corner eq "SS"} {
         write_abstract_lef -bloat_occupied_layers [file join $views_dir dsfb.lef]
     }

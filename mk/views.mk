@@ -30,7 +30,7 @@ view_libraries = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, 
 	$(firstword $(sort $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))) \
 	$(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
-VIEW_SESSION = flow/views.tcl flow/settings.tcl $(VIEW_LAYOUT) $(FLOW_LEFS)
+VIEW_SESSION = flow/views.tcl flow/views_tables.tcl flow/settings.tcl $(VIEW_LAYOUT) $(FLOW_LEFS)
 
 # CONSTRAINTS OF EACH MODE
 # Resolved at SS in a session of the router that holds the routed layout.
@@ -144,3 +144,49 @@ check-timing-models-cases:
 	$(call timing_case,moved_budget,with the views' SDC)
 	$(call timing_case,sourced_procedures,does not stand alone: source /opt/signoff/sdc.tcl)
 	$(call timing_case,unknown_port,OpenSTA on loading)
+
+# BAD INPUTS OF THE MODEL TABLES
+# tests/cases/views_tables/make_cases.tcl writes each case, the model
+# writer's FF model with one fault, and the views session given it in place
+# of the writer's must stop with the message given. The good input is the
+# session that wrote $(VIEWS_DIR)/dsfb_FF.lib.
+VIEWS_TABLES_CASES = tests/cases/views_tables
+VIEWS_TABLES_CASE_DIR = $(VIEWS_DIR)/cases_tables
+
+# $(call views_tables_case,NAME,MESSAGE)
+define views_tables_case
+	@mkdir -p $(VIEWS_TABLES_CASE_DIR)/$(1)
+	@if RESULTS_DIR=$(VIEW_RESULTS) VIEW_CORNER=FF VIEW_SDC=$(VIEWS_DIR)/dsfb_func.sdc \
+	    VIEWS_DIR=$(VIEWS_TABLES_CASE_DIR)/$(1) VIEW_WRITER_LIB=$(VIEWS_TABLES_CASE_DIR)/$(1).lib \
+	    $(call pnr_run,flow/views.tcl,$(VIEWS_TABLES_CASE_DIR)/$(1).log) > /dev/null 2>&1; then \
+	  echo "FAIL $(1): the model tables passed a bad input"; exit 1; fi
+	@grep -qF -- "$(2)" $(VIEWS_TABLES_CASE_DIR)/$(1).log \
+	  || { tail -n 20 $(VIEWS_TABLES_CASE_DIR)/$(1).log; echo "FAIL $(1): expected '$(2)'"; exit 1; }
+	@echo "rejected $(1): $$(grep -m1 -F -- "$(2)" $(VIEWS_TABLES_CASE_DIR)/$(1).log)"
+endef
+
+.PHONY: views-tables-cases
+views-tables-cases: $(VIEWS_DIR)/dsfb_FF.lib
+	@rm -rf $(VIEWS_TABLES_CASE_DIR) && mkdir -p $(VIEWS_TABLES_CASE_DIR)
+	tclsh $(VIEWS_TABLES_CASES)/make_cases.tcl $(VIEWS_DIR)/model_writer/dsfb_FF.lib $(VIEWS_TABLES_CASE_DIR)
+	$(call views_tables_case,no_arc,l2_evict_ready has a path to)
+	$(call views_tables_case,cut_table,cannot read the values)
+	$(call views_tables_case,unknown_type,timing type 'setup_falling' is not one that this step knows)
+
+# FACTS OF ONE MODEL ARC
+# The writer's setup and hold tables of one input against flat timing at
+# each index point, for each endpoint named, at SS and FF (run 25).
+FACTS_PORT ?= l2_evict_ready
+FACTS_ENDPOINTS ?= u_fill.eq_count[1]$$_SDFF_PP0_/D u_fill.eq_count[2]$$_SDFF_PP0_/D
+FACTS_DIR = $(VIEWS_DIR)/facts
+
+.PHONY: model-arc-facts
+model-arc-facts: $(VIEWS_DIR)/dsfb_SS.lib $(VIEWS_DIR)/dsfb_FF.lib
+	@mkdir -p $(FACTS_DIR)
+	@for corner in SS FF; do \
+	  RESULTS_DIR=$(VIEW_RESULTS) VIEWS_DIR=$(VIEWS_DIR) FACTS_CORNER=$$corner FACTS_PORT='$(FACTS_PORT)' \
+	    FACTS_ENDPOINTS='$(FACTS_ENDPOINTS)' $(call pnr_run,scripts/model_arc_facts.tcl,$(FACTS_DIR)/arc_$$corner.log) \
+	    > /dev/null || { tail -n 20 $(FACTS_DIR)/arc_$$corner.log; exit 1; }; \
+	  grep -v '^\[\|^read \|^generated-by' $(FACTS_DIR)/arc_$$corner.log > $(FACTS_DIR)/arc_$$corner.txt; \
+	  echo "wrote $(FACTS_DIR)/arc_$$corner.txt"; \
+	done
