@@ -432,8 +432,9 @@ Known limits of release 1.0
   must derate them, and they leave out the crossing bounds between the clocks.
 - Three mutants of the sign-off's draw survive. None changes a behaviour that
   the Interface states at the ports (run 15).
-- The locked limits count 100,000 cells against about 50,000 in the
-  requirements. The block has 58,293 synthesized cells, within either reading.
+- The locked limits set a ceiling of 100,000 cells, twice the requirements'
+  estimate of about 50,000, since synthesis settings alone move the count by
+  about half. The block has 58,293 synthesized cells, under the ceiling.
 - Fill requests go out in allocation order, so a fill that waits for its own
   tile's eviction holds later fills back. This limits throughput, not
   correctness.
