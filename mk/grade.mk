@@ -166,3 +166,8 @@ views-grade: grade-final
 equiv-grade: grade-final
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(GRADE_SYNTH) EQUIV_GOLDEN_NETLIST=$(GRADE_SYNTH)/dsfb.v \
 	  EQUIV_NETLIST=$(GRADE_LAYOUT)/final.v EQUIV_DIR=$(GRADE_DIR)/equiv
+
+# FACTS OF ONE MODEL ARC OF THE GRADE (run 25)
+.PHONY: model-arc-facts-grade
+model-arc-facts-grade: grade-final
+	$(GRADE_MAKE) model-arc-facts VIEWS_DIR=$(GRADE_DIR)/views VIEW_RESULTS=$(GRADE_LAYOUT)

@@ -190,3 +190,13 @@ model-arc-facts: $(VIEWS_DIR)/dsfb_SS.lib $(VIEWS_DIR)/dsfb_FF.lib
 	  grep -v '^\[\|^read \|^generated-by' $(FACTS_DIR)/arc_$$corner.log > $(FACTS_DIR)/arc_$$corner.txt; \
 	  echo "wrote $(FACTS_DIR)/arc_$$corner.txt"; \
 	done
+
+# PROBE OF THE MODEL WRITER
+# One full adder whose worst path runs from its carry output into its sum
+# output (tests/probes/adder_model.tcl): exits 1 while the model writer
+# leaves that path out, as it did in run 25.
+.PHONY: probe-model-writer
+probe-model-writer:
+	@mkdir -p $(BUILD)/probes
+	@status=0; PROBE_DIR=$(BUILD)/probes $(call pnr_run,tests/probes/adder_model.tcl,$(BUILD)/probes/adder_model.log) \
+	  > /dev/null || status=$$?; grep -E '^(flat|model|DIFFER|EQUAL|FAIL)' $(BUILD)/probes/adder_model.log; exit $$status
