@@ -12,13 +12,13 @@ M7) at 900 MHz, with about 50,000 cells and 22 SRAM macros.
 
 What is seen at the ports and registers is in the Interface of the
 depth-stencil feedback arbiter. These notes give how the block is built, why it
-is built that way, and the sizes and margins we derived for it.
+is built that way, and the sizes and margins derived for it.
 
 What the block does
 ===================
 
 The rasterizer registers every future quad write before the shader runs. For
-each tile we keep a 10-bit committed version and a 6-bit pending count. A
+each tile the block keeps a 10-bit committed version and a 6-bit pending count. A
 registration adds one to pending. The backend later writes the quad, and once
 its samples are in the tile cache the write retires, which moves committed on
 by one and takes one from pending.
@@ -487,8 +487,8 @@ serves it again after the reset. If it catches it, it loads the read data two
 most 20 ns after the pulse ended. The request synchronizer keeps sampling
 during the reset, so the core serves the request again at its first edge out of
 reset. With a reset of N core cycles the hold register can therefore change N x
-1.111 ns after the pulse ended at the earliest. N = 19 gives 21.1 ns. We set the
-minimum to 32 cycles (35.6 ns), which leaves margin for the synchronizer and
+1.111 ns after the pulse ended at the earliest. N = 19 gives 21.1 ns. The
+minimum is set to 32 cycles (35.6 ns), which leaves margin for the synchronizer and
 for the phase of ``reg_clk``.
 
 Register-port reset alone
@@ -499,7 +499,7 @@ core sees the request low within three core cycles and drops its acknowledge,
 and the drop needs two ``reg_clk`` edges to come back through the synchronizer.
 The front end must not take a new request before that, or it would take the
 old acknowledge for the new access. With the reset held for N ``reg_clk``
-edges, this needs N >= 3. We set the minimum to 4 cycles (40 ns).
+edges, this needs N >= 3. The minimum is set to 4 cycles (40 ns).
 
 Both resets
 -----------
@@ -594,7 +594,7 @@ bounded to one core period with ``set_max_delay -ignore_clock_latency``.
 centre and an H-tree splits it to the four quadrants, with leaf buffers over
 the standard-cell regions and the channels. The 28 macro clock pins of 25 fF
 (one on each RAM, ``rclk`` and ``wclk`` on each register file) hang on leaf
-buffers of their own and are balanced with the flops. We aim at 300 ps of
+buffers of their own and are balanced with the flops. The aim is 300 ps of
 insertion at SS against the 350 ps cap. With no M8 or M9, the trunk runs on M7
 and M6 in the south band and between straps, and the H-tree branches avoid the
 tile cache so that they do not take M6 tracks over the banks.
@@ -749,7 +749,7 @@ Cycle 2 holds the longest read logic. From the lookup register it forms the
 10-bit difference d, compares it with pending (6 bits) and with 512, combines
 this with the fill state into ready, and makes the bank grant among the read and
 three aged requesters. That is about 17 gate levels, about 600 ps at the 35 ps a
-level that we assume for LVT at SS. The budget is 1,111 - 33 - 35 = 1,043 ps, so
+level assumed for LVT at SS. The budget is 1,111 - 33 - 35 = 1,043 ps, so
 there is about 440 ps for wire and OCV. The tag CAM is kept in cycle 1 for this
 reason.
 
@@ -766,7 +766,7 @@ the east strip beside the ordering queue.
 
 The plan put the depth at 48. The first full synthesis gave 54,438 cells there
 and 50,403 at 32, and the RTL grew with the queues that the workload rate
-needed, so we set ``SB_DEPTH`` to 32, the allowed depth nearest 50,000 cells
+needed, so ``SB_DEPTH`` is set to 32, the allowed depth nearest 50,000 cells
 (run 01 of the run table).
 
 M7 strap share
@@ -777,7 +777,7 @@ spacing to a wide strap. A 0.544 um strap therefore blocks every track whose
 centre lies within 0.272 + 0.072 + 0.016 = 0.36 um of its own, which is 11 or 12
 tracks. Every macro must have a whole VDD and a whole VSS strap across it
 wherever it is placed, which needs a pitch of at most 8.36 - 0.544 - 2 x 0.048 =
-7.72 um. On the M7 grid we take 7.68 um (120 tracks), so two straps take at most
+7.72 um. On the M7 grid the pitch is 7.68 um (120 tracks), so two straps take at most
 24 tracks of 120, 20% against the 25% limit.
 
 The M6 straps are 0.160 um wide, a VDD and VSS pair every 42 rows (11.34 um)
@@ -804,7 +804,7 @@ Clock insertion
 
 From the south edge to the centre is 71 um, and the H-tree adds two levels to
 the quadrant centres and a leaf level below. With about 10,000 flops and 28
-macro pins on about 300 leaf buffers, we expect six to eight buffer stages and
+macro pins on about 300 leaf buffers, six to eight buffer stages are expected, and
 about 300 ps at SS, against the 350 ps cap.
 
 On the routed database of run 17 the insertion delay at SS with OCV is 273.2 ps
