@@ -32,11 +32,12 @@ pins stay as they are. What the chip gets at 1.0 GHz (run 23):
   the period than at 900 MHz. ``rst_n`` and the core scan ports keep 40% of
   the period (400 ps).
 - Timing models: ``dsfb_SS.lib``, ``dsfb_TT.lib`` and ``dsfb_FF.lib`` at the
-  grade's timing, with the standalone ``dsfb_func.sdc`` at 1,000 ps. At SS
-  they are within 0.5 ps of flat timing in every port group. At FF the setup
-  arc of ``l2_evict_ready`` is 2.21 ps optimistic (+202.46 ps in the model,
-  +200.25 ps flat), which the model check counts as a miss; it has 200 ps to
-  spare at FF, and setup is signed off at SS.
+  grade's timing, with the standalone ``dsfb_func.sdc`` at 1,000 ps. Since
+  release 1.2.1 their setup, hold and clock-to-output tables come from flat
+  timing of the routed layout (Timing models, below): at SS and FF every
+  port's figures are within 0.36 ps optimistic and 0.49 ps pessimistic of
+  flat timing (run 25). Release 1.2's FF model was 2.21 ps optimistic on the
+  setup of ``l2_evict_ready``; that model is withdrawn.
 - Clock: insertion delay at SS with OCV 274.4 ps at the worst of 13,919 sinks,
   mean arrival 236.3 ps, skew 35.5 ps, and 240.8 to 273.1 ps at the 28 macro
   clock pins; the cap is 350 ps. Mean arrival at FF 157.2 ps.
@@ -68,8 +69,10 @@ Views
      - the abstract: signal pins on M4 and M5 at their edges, VDD and VSS on
        the M7 straps, obstructions over M1 to M7
    * - ``dsfb_SS.lib``, ``dsfb_TT.lib``, ``dsfb_FF.lib``
-     - a timing model for each corner, each written in a session of its own
-       from the functional constraints without a driving cell
+     - a timing model for each corner, each made in a session of its own
+       from the functional constraints without a driving cell, its setup,
+       hold and clock-to-output tables filled from flat timing (Timing
+       models)
    * - ``dsfb.v``
      - the routed netlist, scan chains stitched, without fill and tap cells
    * - ``dsfb.spef``
@@ -222,6 +225,46 @@ clock-to-output arcs carry none. The chip's timer must apply its own 5% early
 and late derates to the model's cells and nets, as the model check does.
 The crossing bounds between ``clk`` and ``reg_clk`` are not in the models,
 since no path from a port crosses between the clocks.
+
+Timing models
+=============
+
+Each model is one Liberty cell. The router's model writer gives the frame:
+the templates and their index points, the pins with their capacitances and
+limits, and on the clock pins the minimum pulse width, the minimum period and
+the clock tree's latency. Since release 1.2.1 every setup, hold and
+clock-to-output table in it is filled again from flat timing of the routed
+layout and its parasitics, at the table's own index points, in the same
+session of one corner (``flow/views_tables.tcl``):
+
+- setup and hold of each input against the clock's slew and the input's
+  slew, from the worst path of each data edge, with the block's derates and
+  without clock uncertainty, which the chip applies;
+- clock-to-output of each output, latest and earliest, against the clock's
+  slew and the load (the index point less the pin's own capacitance), and
+  the output's transition against the load, without derates, as before.
+
+The writer alone left out every path through a cell arc that starts at an
+output pin, such as a full adder's carry output into its sum output, which
+flat timing follows (run 25). Its models, released up to 1.2, were
+optimistic on a few arcs: the setup of ``l2_evict_ready`` (2.2 ps) and the
+hold of ``tex_req_valid`` (up to 4.4 ps) and ``l2_req_ready`` (3.3 ps) in the
+grade, the setup of ``rast_data[17]`` (3.3 ps) and the hold of
+``tex_req_valid`` (2.8 to 3.8 ps) in releases 1.0 and 1.1. Release 1.2.1
+replaces the models of all three releases; the index points are unchanged,
+and the content of those arcs changed. The late clock-to-output tables are
+0.04 to 1.01 ps lower than the writer's, which lay above flat timing at
+every point.
+
+Between index points the chip's timer interpolates. Against flat timing with
+the specification's drivers and loads, every port of the grade is within
+0.36 ps optimistic and 0.49 ps pessimistic at SS and FF. Releases 1.0 and 1.1
+have one exception: ``rast_data[17]``, whose model pin carries 9.7 fF, reads
+3.27 ps more hold slack (SS; 2.93 at FF) and 5.6 ps less setup slack in the
+model than flat, because a timer sees a model pin as a lumped capacitance
+and its driver drives it slower than the same driver into the real net. The
+model check, which compares each port group's worst figure, passes on every
+release (run 25).
 
 Power
 =====

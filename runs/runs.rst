@@ -226,3 +226,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0 in every draw
      -
      - `DRC windows drawn on release 1.2 <24_drc_windows_1_2.rst>`_
+   * - 25
+     - timing models of all three releases filled from flat timing; the model check passes on each
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Timing models: the writer's miss and tables from flat timing <25_timing_model_tables.rst>`_
