@@ -58,3 +58,58 @@ along the east edge (column 23, four) and in the north rows:
   (9, 0) (10, 1) (11, 1) (8, 7) (11, 8) (12, 8) (12, 9) (15, 9) (11, 10)
   (12, 10) (23, 10) (12, 11) (8, 12) (11, 12) (15, 12) (23, 12) (0, 13)
   (8, 13) (20, 13) (23, 13) (1, 14) (8, 14) (23, 14) (0, 15)
+
+Further draws for release 1.2.1
+===============================
+
+The campaign went on under seeds 37 to 50 and 101 to 103 on the same layout
+(final DEF md5 34ae3a33), two or three draws at a time with 4 cores each at
+low priority, each 425 to 553 s where its time was logged. Before each
+draw the free disk was checked (at least 15 GB, or the draw is skipped; none
+was), and once a draw had ended its copies of the layout and routing were
+deleted, leaving its report and clips, which the count reads (about 530 MB a
+draw). Seeds 37 to 39, which had ended on the
+full disk before the deck ran, were drawn again. Every draw passed the drc
+check. Seed 4's folder, counted above, was no longer on the machine, so this
+count leaves it out. The count was made with
+
+::
+
+  make drc-coverage BUILD=build/1g DRC_CONFIG=signoff/dsfb_1g.toml \
+    DRC_WHOLE=build/signoff/dsfb_1g DRC_SEEDS="0 1 2 3 5 6 ... 50 101 102 103" DRC_CORES=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws counted
+     - windows drawn
+     - share
+   * - 37 (seed 0, seeds 1 to 3 and 5 to 37)
+     - 358
+     - 93.2%
+   * - 40 (to seed 40)
+     - 362
+     - 94.3%
+   * - 46 (to seed 46)
+     - 365
+     - 95.1%
+   * - 48 (to seed 48)
+     - 368
+     - 95.8%
+   * - 53 (to seed 103)
+     - 369
+     - 96.1%
+
+::
+
+  PASS drc windows: 369 of 384 drawn (96.1%), runs 53, goal 95%
+
+The 53 draws checked 369 of the 384 windows at least once, over the goal of
+95%. The 15 windows never drawn, as (column, row) with row 0 at the south
+edge, lie over the tile cache (column 12, rows 8 to 13, and column 11, row
+10), along the east edge (column 23, rows 12 to 14) and in the north rows:
+
+::
+
+  (9, 0) (12, 8) (12, 9) (11, 10) (12, 11) (12, 12) (23, 12) (8, 13)
+  (12, 13) (20, 13) (23, 13) (1, 14) (8, 14) (23, 14) (0, 15)

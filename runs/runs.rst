@@ -218,7 +218,7 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 11,405
      - `Release 1.2, clean clone <23_release_1_2.rst>`_
    * - 24
-     - seeded drc draws on release 1.2's layout
+     - seeded drc draws on release 1.2's layout: 96.1% of the windows after the draws for release 1.2.1
      -
      -
      -
