@@ -76,7 +76,7 @@ OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-sha
 VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
-               views-tables-cases
+               views-tables-cases model-differences-case
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
 signoff: final eco-synth eco-final grade-final

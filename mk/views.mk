@@ -200,3 +200,20 @@ probe-model-writer:
 	@mkdir -p $(BUILD)/probes
 	@status=0; PROBE_DIR=$(BUILD)/probes $(call pnr_run,tests/probes/adder_model.tcl,$(BUILD)/probes/adder_model.log) \
 	  > /dev/null || status=$$?; grep -E '^(flat|model|DIFFER|EQUAL|FAIL)' $(BUILD)/probes/adder_model.log; exit $$status
+
+# PORT-BY-PORT MODEL DIFFERENCES
+# scripts/model_differences.py on the views' check folder; its bad input is a
+# copy of that folder with the FF model figures cut short.
+.PHONY: model-differences model-differences-case
+model-differences:
+	$(PYTHON_EXE) scripts/model_differences.py views=$(TIMING_CHECK_DIR)
+
+model-differences-case:
+	@rm -rf $(VIEWS_DIR)/cases_differences && mkdir -p $(VIEWS_DIR)/cases_differences
+	@cp $(TIMING_CHECK_DIR)/figures_*.txt $(VIEWS_DIR)/cases_differences/
+	@head -n 20 $(TIMING_CHECK_DIR)/figures_FF_model.txt > $(VIEWS_DIR)/cases_differences/figures_FF_model.txt
+	@if $(PYTHON_EXE) scripts/model_differences.py cut=$(VIEWS_DIR)/cases_differences \
+	    > $(VIEWS_DIR)/cases_differences.log 2>&1; then echo "FAIL model differences: passed a cut file"; exit 1; fi
+	@grep -qF "figures_FF_model.txt is cut short" $(VIEWS_DIR)/cases_differences.log \
+	  || { cat $(VIEWS_DIR)/cases_differences.log; echo "FAIL model differences case: expected 'is cut short'"; exit 1; }
+	@echo "rejected cut figures: $$(tail -n 1 $(VIEWS_DIR)/cases_differences.log)"
