@@ -2,6 +2,138 @@
 Release notes
 =============
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is commit 4f3ca30. It changes no layout: the final DEFs of
+the three releases are those of release 1.2 (md5 f3f6c857 for release 1.0,
+a5ac7a94 for release 1.1, 34ae3a33 for the grade). It replaces the timing
+models of all three releases, which were optimistic on a few arcs, and it
+extends the grade's drc window campaign to the campaign's 95%.
+
+The timing models
+-----------------
+
+Cause. The router's model writer keeps, for each port and data edge, the
+worst of the paths that its own search finds, and that search does not
+follow a cell arc whose start is an output pin. ASAP7's full adder (FAx1)
+has such an arc, from its carry output CON into its sum output SN, and flat
+timing follows it. Behind ``l2_evict_ready`` the worst setup path at FF
+runs through the adder ``_096359_`` from CON into SN to ``u_fill.eq_count[1]``
+(59.79 ps of setup at the first index point); the writer found the next
+one, to ``u_fill.eq_count[2]``, which leaves CON for other cells (57.68 ps),
+and wrote that. The two endpoints have the same capture clock path and
+leaf, no CRPR credit, the same derates and a falling data edge; they differ
+in the data path alone. With the CON-to-SN arcs of all 699 full adders
+disabled, flat timing of the port matches the writer's table within 0.09 ps
+at every index point at SS and FF. One full adder alone shows it too: 108.51
+ps of setup flat and 34.63 ps in its model (``make probe-model-writer``).
+Run 25 holds the facts.
+
+Fix. The writer has no setting for this, and OpenSTA's reader drops these
+arcs altogether, so the project fills the tables itself. In each corner's
+views session ``flow/views_tables.tcl`` keeps the writer's model as the frame
+and fills every setup, hold and clock-to-output table again from flat timing
+of the routed layout at the table's own index points. The index points, the
+pins and their capacitances, the derates that the arcs carry (setup and hold
+with the block's, clock-to-output without) and the clock pins' groups stay as
+they were; the values of the arcs that the writer missed change, and the late
+clock-to-output tables come down by 0.04 to 1.01 ps to flat timing's value.
+The Integration notes (Timing models) describe the models as they are now.
+The step stops on a port with a path but no arc, a table it cannot read or a
+timing type it does not fill, and ``make views-tables-cases`` shows each.
+
+Before and after. The model check (``make check-timing-models``, unchanged:
+2.00 ps or 1%, both directions, every group, SS and FF) compares each port
+group's worst figure in the model with flat timing. On the grade, the
+largest difference of each group over its setup slack, hold slack and
+clock-to-output, in ps, as model less flat (run 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS, release 1.2
+     - SS, release 1.2.1
+     - FF, release 1.2
+     - FF, release 1.2.1
+   * - west
+     - +0.48 (clock-to-output)
+     - -0.13 (hold)
+     - +0.49 (clock-to-output)
+     - -0.20 (hold)
+   * - east
+     - +0.42 (clock-to-output)
+     - +0.10 (clock-to-output)
+     - +0.40 (clock-to-output)
+     - +0.09 (setup)
+   * - north
+     - +0.40 (setup)
+     - -0.10 (hold)
+     - **+2.21 (setup)**
+     - -0.18 (hold)
+   * - south
+     - +0.44 (clock-to-output)
+     - -0.25 (hold)
+     - +0.58 (clock-to-output)
+     - -0.43 (hold), +0.42 (clock-to-output)
+   * - scan/reset
+     - -0.45 (setup)
+     - -0.16 (setup)
+     - -0.43 (hold)
+     - -0.43 (hold)
+
+Releases 1.0 and 1.1 passed the check before and pass it now, every group
+within 0.26 ps (run 25). Port by port, which the check does not do, the
+grade's new models are within 0.36 ps optimistic and 0.49 ps pessimistic of
+flat timing at SS and FF, against 2.21 ps optimistic before; on releases 1.0
+and 1.1 one port, ``rast_data[17]``, stays 3.27 ps optimistic on hold (see
+the limits).
+
+The drc windows
+---------------
+
+The sign-off's drc check draws 77 of the die's 384 windows in a run. Further
+seeded draws on the grade's layout brought the count to 53 draws, every one
+clean, which checked 369 of the 384 windows (96.1%) at least once, over the
+campaign's 95% (run 24). The 15 windows never drawn lie over the tile cache,
+along the east edge and in the north rows.
+
+Release run
+-----------
+
+From a clean clone of 4f3ca30 beside the locked limits, with an empty build
+folder and home, ``make signoff`` rebuilt the three layouts with the same
+checksums (f3f6c857, a5ac7a94, 34ae3a33) and ended SIGNOFF PASS under the
+release bars: ``dsfb`` 29 passed, ``dsfb_eco1`` 30 passed, ``dsfb_1g`` 30
+passed, with the own checks of all three layouts passing and the view checks
+of release 1.1 and of the grade passing, the model check among them. ``make
+views`` then wrote release 1.0's views, whose checks passed, and ``make
+check-cases`` saw every bad input rejected (53, the three new ones of the
+model tables among them). ``signoff/pending`` holds no open row. The run took
+4,942 s on the 15-core machine with the sign-off at ``-j 8``; every figure of
+the sign-off equals release 1.2's (run 26).
+
+Known limits of release 1.2.1
+-----------------------------
+
+Release 1.2's limits stand, but for the model miss and the drc coverage,
+which this release closes. It adds these:
+
+- On releases 1.0 and 1.1 the models of ``rast_data[17]``, whose pin carries
+  9.7 fF, give 3.27 ps more hold slack at SS (2.93 at FF) and 5.6 ps less
+  setup slack than flat timing with the specification's driver, because the
+  chip's timer drives the model pin as a lumped capacitance. The check, which
+  compares group worsts, passes.
+- Between index points the tables are interpolated: on the grade a port's
+  figures read up to 0.36 ps optimistic (``reg_ack`` hold at FF).
+- The clock pins' minimum pulse width, minimum period and tree latency are
+  the writer's. The minimum period for ``clk`` at FF (558.42 ps) equals the
+  timer's own report in the same session; the others were not compared.
+- The writer's own fault is not mended: a project that writes models with
+  it alone would meet it again. ``make probe-model-writer`` exits 1 while it
+  stands.
+
 Release 1.2
 ===========
 
@@ -211,7 +343,8 @@ these:
   two the same way, and a model written with the ports' slews set came out
   the same byte for byte; OpenROAD's own model writer, tried instead, gave
   single values with no tables. The error is optimistic, at FF, where setup has 200 ps to spare. The
-  view check stays open on it (``signoff/pending``).
+  view check stays open on it (``signoff/pending``). Release 1.2.1 found the
+  cause and replaced the models.
 - The scan chains are new: 16 chains of 910 to 940 flops and 67 on
   ``reg_clk``, and chains 1, 3, 6, 11, 13 and 15 invert. Test patterns made for
   release 1.1 do not apply.
@@ -224,7 +357,8 @@ these:
 - The sign-off's drc check draws 77 of the die's 384 windows in a run. On
   this layout 37 seeded draws, all clean, checked 360 windows (93.8%) at
   least once, short of the campaign's 95%. The 24 never drawn lie over the
-  tile cache, along the east edge and in the north rows (run 24).
+  tile cache, along the east edge and in the north rows (run 24). Release
+  1.2.1 took the count to 96.1%.
 
 Release 1.1
 ===========

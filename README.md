@@ -11,8 +11,8 @@ and in a 1.0 GHz grade of the same function and slot.
 
 ![floorplan](runs/images/floorplan.png)
 
-**Status: signed off, release 1.2, with one view check open.** Three releases
-stand:
+**Status: signed off, release 1.2.1.** Three layouts stand, and release
+1.2.1 hands off all three with new timing models:
 
 - Release 1.0 is commit 198802c: the block as first laid out, from the RTL
   frozen at commit cc5413a, at 900 MHz.
@@ -27,28 +27,38 @@ stand:
   and pin order, so that the chip can swap the abstract into release 1.1's
   slot. It needed no RTL change: synthesis at the shorter period and the
   flow's own repair closed every path class (run 22).
+- Release 1.2.1 is commit 4f3ca30: the same three layouts (final DEF md5
+  f3f6c857, a5ac7a94 and 34ae3a33) with timing models whose setup, hold and
+  clock-to-output tables come from flat timing of the routed layout. The
+  router's model writer, which the models came from before, leaves out every
+  path through a cell arc that starts at an output pin (a full adder's carry
+  output into its sum output), so release 1.2's FF model was 2.21 ps
+  optimistic on the setup of `l2_evict_ready`, and a few arcs of every
+  release's models were optimistic by up to 4.4 ps (run 25).
 
-From a clean clone of e40de1f with an empty build folder, `make signoff`
-rebuilt all three releases and ended SIGNOFF PASS under the release bars for
-`dsfb`, `dsfb_eco1` and `dsfb_1g`, with the project's own checks passing on
-all three layouts (run 23). The view checks passed on release 1.1's views and,
-on the grade's, all but one: the grade's FF timing model is 2.21 ps
-optimistic on the setup arc of `l2_evict_ready`, against the check's 2.00 ps,
-where setup at FF has 200 ps to spare (setup is signed off at SS). That check
-stands open in `signoff/pending` (release note, Known limits of release 1.2).
-A CI run of the same commit passed 12 of 12 steps in 17.2 minutes beside the
-release run. The release note
-(`doc/release.rst`) lists the views, how each was checked, the path classes
-before and after, and the known limits. The main limit of every release: the
-block meets its drop limit only if the chip feeds every M7 strap along its
-length, which M7 being the top layer of the stack allows only through a via
-layer that the chip adds above it (Integration notes, Supplies).
+From a clean clone of 4f3ca30 with an empty build folder and home, `make
+signoff` rebuilt all three layouts with the same checksums and ended
+SIGNOFF PASS under the release bars for `dsfb`, `dsfb_eco1` and `dsfb_1g`,
+with the project's own checks passing on all three layouts and the view
+checks passing on every release's views, the timing-model check among them,
+and `make check-cases` rejecting every bad input (run 26). `signoff/pending`
+holds no open row. The model check compares each port group's worst figure,
+model against flat timing, at SS and FF: on the grade every group is now
+within 0.43 ps (north FF setup +0.01 ps, was +2.21), and every port within
+0.36 ps optimistic and 0.49 ps pessimistic; releases 1.0 and 1.1 are within
+0.26 ps a group, but one port of theirs, `rast_data[17]`, reads 3.27 ps more
+hold slack in the model than flat (release note, Known limits of release
+1.2.1). The release note (`doc/release.rst`) lists the views, how each was
+checked, the path classes before and after, and the known limits. The main
+limit of every release: the block meets its drop limit only if the chip
+feeds every M7 strap along its length, which M7 being the top layer of the
+stack allows only through a via layer that the chip adds above it
+(Integration notes, Supplies).
 
 The sign-off's drc check draws 77 of the die's 384 windows in a run. On
 release 1.1's layout, 72 seeded draws, every one clean, checked 367 of the
-384 windows (95.6%) at least once (run 20). On release 1.2's layout, 37
-draws, every one clean, checked 360 windows (93.8%), short of the 95% that
-the campaign aims at (run 24).
+384 windows (95.6%) at least once (run 20). On the grade's layout, 53
+draws, every one clean, checked 369 windows (96.1%) (run 24).
 
 The RTL of release 1.0 was frozen at commit cc5413a. From the frozen netlist,
 58,293 cells (9,771 um2, scan flops counted) and 22 macros (7,303 um2) enter
@@ -57,7 +67,8 @@ placement, and 50% starting utilization at 1.5:1 gives a core of 226.8 x
 The Design plan derives the outline (Sizes and margins), which all three
 releases keep.
 
-Release 1.2's targets, measured in run 23 on commit e40de1f:
+Release 1.2's targets, measured in run 23 on commit e40de1f and again, with the same
+figures, in run 26 on commit 4f3ca30 (release 1.2.1):
 
 | target | limit | measured (release 1.2, commit e40de1f) | run |
 |---|---|---|---|
