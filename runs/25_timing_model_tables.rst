@@ -23,7 +23,9 @@ delay of 0 on the port. At every index point of the writer's tables for
 ``l2_evict_ready`` (clock slew on ``clk``, data slew on the port, both by
 ``set_input_transition``) it prints the writer's value and the flat value of
 each endpoint: setup = period - slack, hold = - slack. The first and last
-index points at each corner (ps):
+index points at each corner (ps); every index point of the four tables at
+both corners, as routed and with the arcs below disabled, is in
+``runs/25_facts/`` as the script wrote it:
 
 .. list-table::
    :header-rows: 1
