@@ -117,6 +117,7 @@ changes only in 21 cells, marked in `runs/images/19_eco1_cells.png`) and
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | the stack derivation and one Tcl script a layout stage, with its settings and the 1.0 GHz grade's (`settings_1g.tcl`) |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
+| `tests/` | bad inputs of the project's checks (`cases/`) and the probe of the model writer (`probes/`) |
 | `signoff/` | the sign-off configuration of each release, the locked limits and the list of open items (`pending`) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review record, integration notes |
 | `runs/` | run table, run records and pictures |
@@ -161,9 +162,15 @@ model`, and:
   equiv-grade` proves its routed netlist equal to its synthesized netlist.
 - `make views-eco`, `make views-grade` and `make views` write the hand-off
   views of release 1.1, 1.2 and 1.0 and check them as the chip will (see the
-  Integration notes).
+  Integration notes). Each timing model's setup, hold and clock-to-output
+  tables are filled from flat timing of the routed layout
+  (`flow/views_tables.tcl`). `make model-differences` lists a views folder's
+  model check port by port, `make model-arc-facts-grade` prints one arc's
+  tables against flat timing per endpoint, and `make probe-model-writer`
+  shows the model writer's fault on one full adder (run 25).
 - `make drc-coverage` runs the sign-off's drc check under further seeds on
-  release 1.1's layout and counts the windows drawn.
+  release 1.1's layout (or the grade's, given its configuration and folders,
+  as run 24 shows) and counts the windows drawn.
 - `make check-cases` shows each of the project's layout and view checks
   failing on its bad inputs.
 - `make chip-feed-ir`, `make hold-buffers` and `make floorplan-image` write the
