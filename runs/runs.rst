@@ -235,3 +235,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      -
      -
      - `Timing models: the writer's miss and tables from flat timing <25_timing_model_tables.rst>`_
+   * - 26
+     - release 1.2.1 from a clean clone, PASS for all three configurations, every view check passing, no open row
+     - +27.9
+     - 0
+     - +9.9
+     -
+     - 0
+     - 11,405
+     - `Release 1.2.1, clean clone <26_release_1_2_1.rst>`_

@@ -41,7 +41,8 @@ signoff` rebuilt all three layouts with the same checksums and ended
 SIGNOFF PASS under the release bars for `dsfb`, `dsfb_eco1` and `dsfb_1g`,
 with the project's own checks passing on all three layouts and the view
 checks passing on every release's views, the timing-model check among them,
-and `make check-cases` rejecting every bad input (run 26). `signoff/pending`
+and `make check-cases` rejecting every bad input (run 26). CI passed 12 of 12
+steps in 13.5 minutes on the release with its documents. `signoff/pending`
 holds no open row. The model check compares each port group's worst figure,
 model against flat timing, at SS and FF: on the grade every group is now
 within 0.43 ps (north FF setup +0.01 ps, was +2.21), and every port within
