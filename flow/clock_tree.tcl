@@ -301,6 +301,15 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 source $FLOW_DIR/../scripts/clock_insertion.tcl
 
+# SPARE FLOPS
+# A stepping with spare cells holds its spare flops from here on, as the
+# spare stage held its other spares: the tree builder needed them free.
+if {[info exists SPARE_PREFIX]} {
+    foreach inst [$block getInsts] {
+        if {[string match ${SPARE_PREFIX}* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 # REPAIR
 # Port budgets count from the mean clock arrival once the tree stands, so the
 # constraints are read again first.

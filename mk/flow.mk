@@ -86,8 +86,18 @@ $(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/1_floorplan.odb $(call flow_sums,$(FL
 $(FLOW_RESULTS)/3_scan_swap.odb: $(FLOW_RESULTS)/2_pdn.odb $(call flow_sums,$(FLOW_COMMON) flow/settings_scan.tcl flow/scan_swap.tcl)
 	$(call flow_stage,scan_swap,3_scan_swap)
 
-$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_RESULTS)/3_scan_swap.odb \
-		$(call flow_sums,$(FLOW_COMMON) flow/settings_place.tcl flow/global_place.tcl)
+# A stepping with spare cells places them in a stage of its own, which global
+# placement then starts from (FLOW_PLACE_INPUT, its settings' PLACE_INPUT_STAGE).
+FLOW_PLACE_INPUT ?= 3_scan_swap
+# and may start from another layout's register places (PLACE_START_DEF)
+FLOW_PLACE_START ?=
+
+$(FLOW_RESULTS)/3_spares.odb: $(FLOW_RESULTS)/3_scan_swap.odb \
+		$(call flow_sums,$(FLOW_COMMON) flow/settings_floorplan.tcl flow/settings_scan.tcl flow/spares.tcl)
+	$(call flow_stage,spares,3_spares)
+
+$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_RESULTS)/$(FLOW_PLACE_INPUT).odb \
+		$(call flow_sums,$(FLOW_COMMON) flow/settings_place.tcl flow/global_place.tcl $(FLOW_PLACE_START))
 	$(call flow_stage,global_place,4_global_place)
 
 $(FLOW_RESULTS)/5_scan_stitch.odb: $(FLOW_RESULTS)/4_global_place.odb \

@@ -9,6 +9,7 @@ ECO_PATCH   := eco/freeze.patch
 ECO_CONFIG  := signoff/dsfb_eco1.toml
 ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_RELEASE := build/flow
 ECO_SOURCES  = design.json $(RTL_FILES) $(wildcard tb/*.sv)
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -43,7 +44,8 @@ signoff-eco-function: $(ECO_SRC)/design.json
 
 # LAYOUT
 # Each stage of the change saves its database in the ECO's own folder and
-# reads release 1.0's routed database from the flow's.
+# reads release 1.0's routed database from the release's, also when another
+# layout's make (the spare stepping's) reads the ECO's result.
 ECO_LOGS := $(ECO_LAYOUT)/logs
 ECO_COMMON = $(FLOW_COMMON) flow/settings_floorplan.tcl flow/settings_place.tcl flow/settings_route.tcl \
              flow/settings_eco1.tcl
@@ -53,14 +55,17 @@ define eco_stage
 	@mkdir -p $(ECO_LOGS)
 	@echo "eco: $(1)"
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(ECO_LAYOUT) RELEASE_DIR=$(FLOW_RESULTS) \
+	RESULTS_DIR=$(ECO_LAYOUT) RELEASE_DIR=$(ECO_RELEASE) \
 	  $(call pnr_run,flow/$(1).tcl,$(ECO_LOGS)/$(1).log) > /dev/null \
 	  || { tail -n 30 $(ECO_LOGS)/$(1).log; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 endef
 
+# Another layout's make (the spare stepping's) reads the ECO's result as a
+# plain file, built by the make that called it.
+ifeq ($(FLOW_RESULTS),$(ECO_RELEASE))
 $(ECO_LAYOUT)/eco1_edit.odb: PNR_THREADS = $(ROUTE_THREADS)
-$(ECO_LAYOUT)/eco1_edit.odb: $(FLOW_RESULTS)/final.odb $(call flow_sums,$(ECO_COMMON) flow/eco1_edit.tcl)
+$(ECO_LAYOUT)/eco1_edit.odb: $(ECO_RELEASE)/final.odb $(call flow_sums,$(ECO_COMMON) flow/eco1_edit.tcl)
 	$(call eco_stage,eco1_edit)
 
 $(ECO_LAYOUT)/eco1_repair.odb: PNR_THREADS = $(ROUTE_THREADS)
@@ -77,6 +82,7 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/merge_gds.py $(TECH_DIR)/a
 	  -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd empty_cells='fake(ram7|regfile)_.*' \
 	  -rd out_file=$@ > $(ECO_LOGS)/merge_gds.log 2>&1 || { cat $(ECO_LOGS)/merge_gds.log; exit 1; }
 	tail -n 2 $(ECO_LOGS)/merge_gds.log
+endif
 
 # EQUIVALENCE
 # The ECO layout's netlist against the patched RTL as synthesized. Against the
