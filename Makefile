@@ -26,7 +26,8 @@ help:
 	@echo "make views      the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make eco-final  ECO 1 (release 1.1) on the routed database of release 1.0"
 	@echo "make grade-final the 1.0 GHz grade (release 1.2): release 1.1's function laid out anew"
-	@echo "make signoff    all three releases from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make spare-final the spare-cell stepping (release 1.3): release 1.1's netlist laid out anew with spares"
+	@echo "make signoff    all four layouts from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -39,7 +40,8 @@ signoff-early: $(BUILD)/flow/placed.def
 # CI
 # Each step runs even when an earlier one fails, so one CI run shows every miss.
 CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function signoff-eco-function signoff-grade-lock \
-            place equiv-placed signoff-early grade-place signoff-grade-early
+            signoff-spare-lock place equiv-placed signoff-early grade-place signoff-grade-early spare-place \
+            signoff-spare-early
 
 .PHONY: test lint-ci equiv-placed
 test:
@@ -60,13 +62,14 @@ equiv-placed: $(BUILD)/flow/placed.v
 # Release 1.0 is rebuilt and signed off as it was, then ECO 1 is made on its
 # routed database and signed off with its own configuration, and then the
 # 1.0 GHz grade (release 1.2) is synthesized and laid out in its own folder
-# and signed off with its own. All three run with the release bars: nothing
+# and signed off with its own, and so is the spare-cell stepping (release
+# 1.3) from release 1.1's netlist. All four run with the release bars: nothing
 # may stand open, and the mutant score counts the design's own bench alone.
 # Add --record to SIGNOFF_FLAGS to write the figures to runs/signoff.csv. The
 # project's own checks cover the targets that the sign-off command does not
-# measure, on all three layouts, and the view checks read the hand-off views
-# of release 1.1 and of the grade as the chip will (make views writes those
-# of release 1.0). A check that fails is open, not failed, while
+# measure, on all four layouts, and the view checks read the hand-off views
+# of release 1.1, the grade and the stepping as the chip will (make views
+# writes those of release 1.0). A check that fails is open, not failed, while
 # signoff/pending lists it under its own name (a key without a colon). Every
 # step runs, and make fails at the end if one failed.
 SIGNOFF_FLAGS ?= --release
@@ -76,10 +79,10 @@ OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-sha
 VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
-               views-tables-cases model-differences-case
+               views-tables-cases model-differences-case check-spares-cases
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final eco-synth eco-final grade-final
+signoff: final eco-synth eco-final grade-final spare-final
 	@status=0; \
 	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -92,6 +95,10 @@ signoff: final eco-synth eco-final grade-final
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory views-grade || status=1; \
+	echo "=== release 1.3: $(SPARE_CONFIG)"; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory views-spare || status=1; \
 	exit $$status
 
 # $(call run_checks,KIND,TARGETS)
