@@ -1,35 +1,6 @@
-# BOUNDARY TABLES FROM FLAT TIMING
-# Sourced by flow/views.tcl in the session of one corner, with the routed
-# layout, its parasitics and the views' functional constraints loaded, after
-# the model writer has written its model to $writer_lib.
-#
-# The model writer's path search does not follow a cell arc whose start is
-# itself an output pin, such as a full adder's carry output (CON) into its
-# sum output (SN), which flat timing follows. Where the worst path from a
-# port runs through such an arc the writer's setup or hold value is too
-# small (run 25). This step keeps the writer's model as the frame (library
-# header, templates, pins, capacitances, limits, and the clock pins' pulse
-# width, minimum period and tree latency) and fills every setup, hold and
-# clock-to-output table again from flat timing of the routed layout, at the
-# table's own index points:
-#
-#   setup  = capture edge - worst setup slack from the port (input delay 0)
-#   hold   = - worst hold slack from the port (input delay 0)
-#   clock-to-output = latest (or earliest) arrival at the port from the
-#            clock port's edge, with the port's load set to the index point
-#            less the pin's own capacitance
-#   output transition = the slew at the port at that load
-#
-# Clock uncertainty is left out of every table, since the top applies its
-# own. The setup and hold tables carry the constraints' derates, and the
-# clock-to-output tables carry none, as the writer's do: the top derates them
-# as its own cells.
-#
-# Inputs:  $writer_lib (the writer's model), $tables_lib (the file written).
-# Errors stop the session: a group or table that the step cannot read, an
-# input with a path in flat timing but no setup or hold arc in the writer's
-# model, an output with a path but no clock-to-output arc, or a table point
-# where flat timing finds no path.
+# The model writer misses every path through a cell arc that starts at an
+# output pin (a full adder's CON to SN), so the setup, hold and clock-to-output
+# tables of its model are filled again here from flat timing (run 25).
 
 namespace eval views_tables {
     variable slots {}

@@ -1,16 +1,6 @@
-# Figures behind the spare-cell plan (Design plan, Spare cells), from release
-# 1.1, in one of three parts (PLAN_PART):
-#
-#   cones   the cell functions in the fan-in cones of the registers of the
-#           control units (register block, register port, fill and evict,
-#           wake scoreboard), on the synthesized netlist (PLAN_NETLIST)
-#   eco     the functions of ECO 1's cells (PLAN_CELLS, one name a line) on
-#           the routed netlist (PLAN_NETLIST)
-#   slack   setup slack at SS of every register endpoint of those units on
-#           the routed database (PLAN_INPUT) with its extracted wires
-#           (PLAN_SPEF), clocks propagated
-#
-# The report goes to PLAN_REPORT and is printed.
+# The spare plan's figures from release 1.1 (PLAN_PART): the functions in the
+# control units' register cones, ECO 1's functions, and the control units'
+# setup slack at SS on the routed layout.
 set flow [file join [file dirname [file normalize [info script]]] .. flow]
 source [file join $flow settings.tcl]
 source [file join $flow settings_spare.tcl]
@@ -152,8 +142,7 @@ switch -- $part {
         foreach unit $SPARE_CONTROL_UNITS {
             set regs [unit_registers [list $unit]]
             set pins [get_pins -of_objects $regs -filter "direction == input"]
-            set pins [lmap pin $pins { if {[regexp {/(D|SI|SE)$} [get_full_name $pin]] && \
-                [regexp {/D$} [get_full_name $pin]]} { set pin } else continue }]
+            set pins [lmap pin $pins { if {[regexp {/D$} [get_full_name $pin]]} { set pin } else continue }]
             set unit_slacks {}
             foreach pin $pins {
                 set slack [get_property $pin slack_max]

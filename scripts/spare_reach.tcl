@@ -1,16 +1,6 @@
-# How far a spare may stand from the logic that a metal-only change joins it
-# to (Design plan, Spare cells). For each spare kind and distance d, a test
-# netlist at SS runs register -> a control gate -> d um of wire -> the spare
-# -> d um of wire back -> register, beside a reference with no spare. The
-# change costs the difference in setup slack; the wires are estimated from
-# placement with the flow's wire resistance and capacitance, and the derates
-# are the constraints'.
-#
-#   REACH_REPORT  the report file; the table is printed as well
-#
-# The reach of a kind is the longest d at which the cost stays within
-# SPARE_SLACK_BUDGET and every slew within the Liberty limit (max_transition
-# of the kit's cells at SS).
+# How far a spare may stand from the logic that a change joins it to: a test
+# netlist at SS runs register, control gate, d um of wire, spare, d um back,
+# register, and the change costs the slack lost against no spare.
 set flow [file join [file dirname [file normalize [info script]]] .. flow]
 source [file join $flow settings.tcl]
 source [file join $flow settings_spare.tcl]
