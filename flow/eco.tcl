@@ -14,6 +14,32 @@ extract_for_timing [file join $RESULTS_DIR 11_eco.spef]
 report_stage_timing "routed, before the ECO"
 report_worst_slack -min -digits 1
 
+# PORT BUFFERS
+# A layout that sets PORT_BUFFER_REACH gives a port whose net reaches logic
+# directly, or a cell further than that from its pin, a buffer of its own
+# beside the pin. Repair had folded the buffer of l2_req_ready into logic and
+# moved others up to 40 um in, and a long port wire gives the timing model a
+# large pin capacitance (rast_data[17] of release 1.1, 9.7 fF at 71 um).
+set port_fixes {}
+if {[info exists PORT_BUFFER_REACH]} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || [$bterm getName] in {clk reg_clk}} continue
+        set iterm [lindex $iterms 0]
+        set inst [$iterm getInst]
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        lassign [$inst getLocation] x y
+        set far [expr {abs($x - $pin_x) + abs($y - $pin_y) > [dbu $PORT_BUFFER_REACH]}]
+        if {$far || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend port_fixes $bterm
+            puts [format "port %s: %s at %.1f um from its pin" [$bterm getName] [[$inst getMaster] getName] \
+                [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+        }
+    }
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Cells that stand are locked, so only new and resized cells move when the
 # rows are legalized, and only their nets are routed again.
@@ -21,7 +47,7 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "$limit_faults slew and capacitance violations"
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0 || [llength $port_fixes]} {
     set standing {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -33,6 +59,29 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
     global_route -start_incremental
+    set buffer_master [[ord::get_db] findMaster $PORT_BUFFER]
+    set core [$block getCoreArea]
+    foreach bterm $port_fixes {
+        set net [$bterm getNet]
+        set iterm [lindex [$net getITerms] 0]
+        set buffer [odb::dbInst_create $block $buffer_master port_buffer_[regsub -all {\W} [$bterm getName] _]]
+        set inner [odb::dbNet_create $block [$buffer getName]_net]
+        $iterm disconnect
+        $iterm connect $inner
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+            [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 1
+    }
+    if {[llength $port_fixes]} { puts "[llength $port_fixes] port buffers added beside their pins" }
     repair_design
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN

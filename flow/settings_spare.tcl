@@ -56,6 +56,9 @@ set SPARE_REACH_SLEW_LIMIT 320   ;# ps, max_transition of the kit's cells at SS
 set SPARE_REACH_SWEEP 200        ;# um
 set SPARE_REACH_STEP 5
 
+# ECO ON THE ROUTED DATABASE
+set PORT_BUFFER_REACH 10.0       ;# um from a port's pin to its own buffer
+
 # PLACES
 # The largest distance from a standard cell to the nearest spare of each kind
 # (the least reach of the kinds, run 27), and the grid's own reach from a
