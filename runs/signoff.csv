@@ -53,3 +53,21 @@ dsfb_eco1,setup_slack_ns,0.038809
 dsfb_eco1,synth_cells,57393
 dsfb_eco1,timed_endpoints,60308
 dsfb_eco1,wire_length_um,757246
+dsfb_spare,bench_hit_latency_cycles,6
+dsfb_spare,bench_one_tile_read_quads_per_cycle,1
+dsfb_spare,bench_one_tile_write_quads_per_cycle,1
+dsfb_spare,bench_read_quads_per_cycle,0.948
+dsfb_spare,bench_write_quads_per_cycle,0.989
+dsfb_spare,cell_area_um2,11507.7
+dsfb_spare,core_area_um2,34292.2
+dsfb_spare,die_area_um2,35943.8
+dsfb_spare,excepted_endpoints,1352
+dsfb_spare,exceptions,10
+dsfb_spare,hold_slack_ns,0.013282
+dsfb_spare,max_delays_ns,11.111
+dsfb_spare,period_ns,1.111
+dsfb_spare,power_mw,141.064
+dsfb_spare,setup_slack_ns,0.044105
+dsfb_spare,synth_cells,57393
+dsfb_spare,timed_endpoints,60584
+dsfb_spare,wire_length_um,766001
