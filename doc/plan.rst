@@ -810,3 +810,223 @@ about 300 ps at SS, against the 350 ps cap.
 On the routed database of run 17 the insertion delay at SS with OCV is 273.2 ps
 at the worst of 13,918 sinks, with 31.7 ps of skew, and 247.7 to 272.0 ps at
 the 28 macro clock pins (``make check-clock-insertion``).
+
+Spare cells
+===========
+
+Release 1.3 lays out release 1.1's netlist anew with groups of spare cells,
+so that a later change of a register or of control logic can be made in
+metal alone. The base layers of that layout are then kept by the change, and
+no cell is added, moved or removed. The spares are placed and fixed by a
+stage of their own (``flow/spares.tcl``) between the scan swap and global
+placement, with the settings in ``flow/settings_spare.tcl``. The figures
+below come from ``make spare-plan`` on release 1.1 (run 27).
+
+Mix of a group
+--------------
+
+A change on this block goes into the control logic of ``csr``, ``reg_port``,
+``fill_evict`` and the wake scoreboard. The fan-in cones of their 3,963
+registers hold 14,872 gates in the synthesized netlist of release 1.1, about
+3.8 gates a register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - spare kind
+     - share of the gates
+     - functions counted under it
+   * - AND-OR (AO22)
+     - 34.8%
+     - AO32, AO221, AO21, AO332, AO331, AO33, AO22, AOI
+   * - inverter
+     - 24.7%
+     - INV
+   * - OR-AND (OA22)
+     - 16.7%
+     - OA332, OAI22, OA211, OA21, OA222, OA22, OA331, OA33
+   * - NOR2
+     - 11.7%
+     - OR2 to OR5, NOR2
+   * - NAND2
+     - 10.6%
+     - AND2 to AND5, NAND2
+   * - XOR2
+     - 1.1%
+     - XOR2, XNOR2, FA, MAJ
+   * - buffer
+     - 0.5%
+     - BUF
+
+ECO 1, the one change made on this block so far, took one register and 20
+gates: 8 OR2, 4 inverters, 3 AND4, 3 AND2, one NOR2 and one AO22.
+
+A group is sized for a change of up to two registers. Each register takes
+its next-state logic (3.8 gates) and one gate for its reset, so a group holds
+about ten gates split by the shares above, with at least one of every kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 8 44
+
+   * - kind
+     - cell
+     - count
+     - why
+   * - scan flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - a change of up to two registers, as ECO 1's one
+   * - AND-OR
+     - AO22x1_ASAP7_75t_L
+     - 3
+     - the largest share; with a tied input it also makes AND2 or OR2
+   * - inverter
+     - INVx1_ASAP7_75t_L
+     - 3
+     - a quarter of the gates; ECO 1 used four
+   * - NOR2
+     - NOR2x1_ASAP7_75t_L
+     - 3
+     - OR terms of the share, and the reset gate of each spare flop
+   * - OR-AND
+     - OA22x2_ASAP7_75t_L
+     - 2
+     - a sixth of the gates; the kit has no OA22x1
+   * - NAND2
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - AND terms of the share
+   * - XOR2
+     - XOR2x1_ASAP7_75t_L
+     - 1
+     - compares and counter bits, which no other kind makes in one gate
+   * - buffer
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - a long wire of a change, or a hold fix
+   * - tie cells
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's inputs sit on TIELO; TIEHI waits for a change that needs
+       a constant one
+
+A group is 19 cells, 15 gates, 2.32 um2 in two rows. An ECO of ECO 1's size
+takes two neighbouring groups, since an AO22 or OA22 with tied inputs makes
+the AND2 and OR2 terms.
+
+Reach and spacing
+-----------------
+
+A spare can stand only so far from the logic it joins. A metal change that
+puts a spare into a path adds the wire from the path to the spare and back,
+2d for a spare at distance d, plus the spare's own delay. The budget is the
+setup slack that the control logic keeps at SS on release 1.1: 17 of the
+3,963 D pins of the four units have less than 100 ps (the top bits of the
+event counters, whose ripple is the block's longest path, and one scoreboard
+register), and 99% have more than 121.5 ps. A change may therefore cost 100
+ps at SS, and no wire may break the kit's 320 ps slew limit.
+
+``scripts/spare_reach.tcl`` times a test netlist at SS with the constraints'
+derates: a register drives an AO32x1 (the most used gate of two or more
+inputs in the cones), d um of wire, the spare, d um back and a register,
+against the same path without the spare. Wires are estimated from placement
+with the flow's resistance and capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - kind
+     - reach at 100 ps
+     - cost at 25 um (run 27)
+   * - AO22, XOR2
+     - 25 um
+     - 88.7 and 93.1 ps
+   * - NAND2, NOR2
+     - 30 um
+     - 79.1 and 76.0 ps
+   * - inverter, OA22, buffer
+     - 35 um
+     - 71.2 to 75.5 ps
+
+Slew stays under 80 ps at 25 um and under 102 ps at 35 um, so the budget
+binds, not the slew limit.
+The least reach, 25 um Manhattan from a cell's centre to a spare's centre,
+is the distance that every standard cell keeps to a spare of every kind.
+
+The groups stand on a staggered grid of 22 um reach from each group's centre,
+which leaves 3 um for the spread of the cells within a group. Rows are 22 um
+apart and points 44 um apart along a row, shifted by 22 um on every other
+row. A point over a macro, its 1.08 um halo or a placement blockage moves to
+the nearest rows that hold a group, all found by query on the database. The
+row sites are then sampled every 1.08 um, and the one furthest from every
+group gets a group of its own until none lies beyond 22 um. Groups stand in
+two rows, so that they fit the rows of the 10 um pin channels between the
+macro columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value (run 27)
+   * - groups
+     - 69: 39 on the grid, 30 added for cover
+   * - spare cells
+     - 1,311, of which 138 scan flops
+   * - area
+     - 160.0 um2
+   * - share of the standard cells, routed layout
+     - 1.78% by count, 1.39% by area
+   * - worst distance from a standard cell to a spare of a kind
+     - 24.1 um (inverter), against 25 um
+
+Spare flops
+-----------
+
+The spare flops are clocked from ``clk`` and take ``scan_en`` when they are
+made, so the clock tree is built with them as sinks, and the scan stitching
+puts them into the chains by place like every other flop. A metal change
+that uses one touches neither the tree nor the chains, and the flop stays
+testable. Its D input sits on the group's TIELO. SDFH has no reset, as every
+flop of the block: a spare flop gets its reset from the group's NOR2 in front
+of D, one input on the core's synchronized reset and one on the inverted next
+state, the way synthesis builds the block's own synchronous resets.
+
+Ties and protection
+-------------------
+
+Every input of a spare gate, and every spare flop's D, is on the TIELO of its
+own group. No spare output drives anything but a scan chain: the gates'
+outputs are open, and a flop's output reaches the next scan input, through a
+hold buffer where repair put one. Every spare is named ``spare_gNN_KIND_K``
+and every tie net ``spare_gNN_lo``. The spare stage marks the gates, the tie
+cells and the tie nets do-not-touch and fixes every spare. The clock tree
+stage marks the flops once the tree stands, because the tree builder moves
+them to their quadrant's tap. Repair, resizing, buffering, hold repair and
+fill then leave every spare where it is.
+
+``make check-spares-placed`` (on the placed base, in CI) and ``make
+check-spares-final`` (on the routed layout, in ``make signoff``) hold the
+layout to this plan: the group count and mix, each spare fixed and marked,
+inputs on the group's TIELO, outputs open or on a chain, each flop on ``clk``
+and in a chain, and the reach from every standard cell to each kind.
+``make check-spares-cases`` shows the check rejecting eleven bad inputs.
+
+Sign-off of the spares
+----------------------
+
+- Equivalence and rtl compare the routed netlist with release 1.1's netlist
+  and RTL register by register. The spare flops have no partner, and their
+  outputs reach only scan inputs, which the functional mode holds off
+  (``scan_en`` at 0), so they change no compared output.
+- The structure check finds no unread input, undriven net or constant output
+  among the spares: their inputs are driven by tie cells, and an open output
+  is no output of the block.
+- Power counts the spares' leakage. Their inputs never switch, and the spare
+  flops load the clock tree with 138 clock pins.
+- The scan shift simulation flushes every chain with the spare flops in it,
+  and the X check after reset runs on the routed netlist, where each spare
+  flop loads 0 at the first clock.
