@@ -979,7 +979,7 @@ macro columns.
    * - area
      - 160.0 um2
    * - share of the standard cells, routed layout
-     - 1.78% by count, 1.39% by area
+     - 1.77% by count, 1.39% by area
    * - worst distance from a standard cell to a spare of a kind
      - 24.1 um (inverter), against 25 um
 

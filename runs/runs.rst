@@ -244,3 +244,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,405
      - `Release 1.2.1, clean clone <26_release_1_2_1.rst>`_
+   * - 27
+     - spare-cell stepping: 69 groups placed and fixed, placement from release 1.1's registers, port buffers by ECO, SIGNOFF PASS with --record
+     - +44.1
+     - 0
+     - +13.3
+     - 138
+     - 0
+     - 11,508
+     - `Spare cells: the plan and the layout <27_spare_cells.rst>`_
