@@ -26,10 +26,10 @@ SPARE_MAKE = $(MAKE) --no-print-directory FLOW_RESULTS=$(SPARE_LAYOUT) FLOW_NETL
 .PHONY: spare-place spare-route spare-final spare-plan signoff-spare-lock signoff-spare-early
 
 # LAYOUT
-# spare-place ends with the floorplan check and the spare check on the placed
-# base, as CI runs it.
+# spare-place stops at the placed base with the floorplan check and the spare
+# check, as CI runs it, without the global route and pictures of make place.
 spare-place: $(SPARE_NETLIST) $(SPARE_START)
-	$(SPARE_MAKE) place
+	$(SPARE_MAKE) flow-detail-place flow-check
 	$(MAKE) --no-print-directory check-spares-placed
 
 spare-route: $(SPARE_NETLIST) $(SPARE_START)
