@@ -11,7 +11,9 @@ where these notes say so. ECO 1 adds CONTROL.FREEZE and changes nothing at the
 ports, pins or outline. Release 1.2 is the same function at 1.0 GHz, laid
 out anew in the same slot: its views come from ``make views-grade`` into
 ``build/1g/views/``, and the section on release 1.2 below gives what differs
-for the chip. Behaviour at the ports is given in the Interface of the
+for the chip. Release 1.3 is release 1.1's function laid out anew with spare
+cells, in the same slot: its views come from ``make views-spare`` into
+``build/spare/views/``, and the section on release 1.3 gives what differs. Behaviour at the ports is given in the Interface of the
 depth-stencil feedback arbiter, and the design itself in the Design plan.
 Figures below name the run of the run table that measured them.
 
@@ -52,6 +54,57 @@ pins stay as they are. What the chip gets at 1.0 GHz (run 23):
   3, 6, 11, 13 and 15 invert. Patterns for release 1.1 do not apply.
 - Hold: +9.9 ps at FF, +20.7 ps at TT and +25.5 ps at SS inside the block,
   with 6,374 hold buffers.
+
+Release 1.3 with spare cells
+============================
+
+Release 1.3 is a drop-in for release 1.1 at 900 MHz. The sign-off's frozen
+check holds its ports, pin shapes, pin order and outline to release 1.1's
+final DEF, and every macro stands where release 1.1 has it
+(``spare-check-macros``). The abstract has release 1.1's size, pins and
+supply straps, and the chip's floorplan and routes stay as they are. What
+the chip gets (run 27):
+
+- Port budgets, clocks and constraints: release 1.1's, unchanged.
+- Timing models: ``dsfb_SS.lib``, ``dsfb_TT.lib`` and ``dsfb_FF.lib`` by
+  release 1.2.1's procedure. Every port is within 0.33 ps of flat timing at
+  SS and FF, since every port but the two clocks has a buffer of its own
+  within 15 um of its pin. Release 1.1's ``rast_data[17]`` exception does not
+  occur.
+- Clock: insertion delay at SS with OCV 271.7 ps at the worst of 14,057
+  sinks (138 of them spare flops), and 248.0 to 271.7 ps at the 28 macro
+  clock pins; mean arrival 233.7 ps at SS and 155.9 ps at FF.
+- Power at SS on the workload: 141.1 mW (estimate), as release 1.1's within
+  0.1 mW. Static drop with every M7 strap fed along its length: 2.22% on VDD
+  and 1.98% on VSS, so the feed that the Supplies section asks for is the
+  same.
+- Scan: 16 chains and 14,096 flops, 138 more than release 1.1 (the spare
+  flops): 920 to 948 flops on the core chains and 67 on chain 15
+  (``reg_clk``). Chains 0, 4, 6, 7, 8, 13, 14 and 15 invert. Patterns for
+  release 1.1 do not apply.
+- Hold: +13.3 ps at FF, +21.6 ps at TT and +31.1 ps at SS inside the block.
+
+Metal-only changes on this base
+-------------------------------
+
+A later change keeps the base layers of release 1.3 and adds, moves or
+removes no cell. It is made as ECO 1 was, as scripted stages on the routed
+database, with the spares in place of new cells:
+
+- Find the spares near the logic to change by name (``spare_gNN_KIND_K``) and
+  place, nearest first. Every standard cell has a spare of every kind within
+  25 um, and a spare at that distance costs a control path at most 93 ps of
+  setup slack at SS.
+- Take each spare input used off its group's tie net (``spare_gNN_lo``) onto
+  the new net, and leave unused inputs tied. A spare flop's D comes off the
+  tie the same way. Its clock, scan enable and scan connections stay, so the
+  flop stays on the tree and in its chain, and its reset is made with the
+  group's NOR2 from the core's synchronized reset.
+- The spares, their tie nets and the port nets carry the do-not-touch mark.
+  Lift it on exactly the cells and nets that the change rewires.
+- Route only the nets that changed, and sign off with a ``[frozen]`` table
+  that keeps ``base_layers`` and ``placement`` against release 1.3's final
+  DEF, with goals of no cell added, moved or removed.
 
 Views
 =====

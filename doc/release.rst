@@ -2,6 +2,119 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is commit 5245515. It is release 1.1's function, and the
+netlist that release 1.1 was synthesized to, laid out anew at 900 MHz on
+release 1.1's floorplan with spare cells in its base layers, so that a later
+fix of a register or of control logic can be made in metal alone. It changes
+no function, and releases 1.0, 1.1 and 1.2 are unchanged (final DEF md5
+f3f6c857, a5ac7a94 and 34ae3a33).
+
+The spare plan
+--------------
+
+The Design plan (Spare cells) derives the plan from release 1.1 (run 27):
+
+- A group holds 2 scan flops, 3 AO22, 3 inverters, 3 NOR2, 2 OA22, 2 NAND2,
+  one XOR2, one BUFx2 and one TIELO and TIEHI, 19 cells and 2.32 um2. The mix
+  follows the functions of the control units' register cones (AND-OR 35%,
+  inverters 25%, OR-AND 17%, NOR 12%, NAND 11%), sized for a change of up
+  to two registers with a reset gate each. ECO 1's change (one register, 20
+  gates) fits two neighbouring groups.
+- Every standard cell lies within 25 um (Manhattan) of a spare of each kind.
+  At 25 um a spare put into a control path costs at most 93 ps of setup
+  slack at SS, and 99.6% of the control units' D pins have 100 ps or more.
+- 69 groups stand on a staggered grid over the rows, the pin channels
+  between the macro columns included, with macros, halos and blockages found
+  by query. They take 1,311 cells and 160.0 um2, 1.77% of the cells and
+  1.39% of the cell area. The measured worst distance is 24.1 um.
+- Every spare input is on its group's TIELO, gate outputs are open, and the
+  spare flops are clocked from ``clk`` from the first tree and sit in the
+  scan chains. Every spare is fixed and marked do-not-touch and named
+  ``spare_gNN_KIND_K``. A spare flop gets a reset through its group's NOR2,
+  from the core's synchronized reset.
+- ``make check-spares-placed`` (CI) and ``make check-spares-final`` (``make
+  signoff``) check the plan on the layout. ``make check-spares-cases`` shows
+  them rejecting eleven bad inputs.
+
+The layout
+----------
+
+Placed from nothing, release 1.1's netlist spread the tag store along the
+whole south band and overflowed 466 to 606 tracks over the version-table
+macros after the tree, with or without spares. Global placement of the
+stepping starts from release 1.1's register places, and the layout routes
+clean (138 tracks of overflow before detailed routing, none over the banks).
+The ECO stage on the routed database gives 8 ports whose buffer repair had
+folded into logic or moved away a buffer of their own beside the pin. Every
+port of the stepping's timing models is then within 0.33 ps of flat timing.
+
+Figures against release 1.1 (run 27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.3
+   * - setup at SS
+     - +38.8 ps
+     - +44.1 ps
+   * - hold at SS, TT and FF
+     - +32.8, +20.2, +11.0 ps
+     - +31.1, +21.6, +13.3 ps
+   * - clock insertion at SS, worst sink
+     - 273.2 ps
+     - 271.7 ps
+   * - standard cells, placed
+     - 73,469, 11,362.6 um2
+     - 74,216, 11,507.7 um2
+   * - power at SS on the workload (estimate)
+     - 141.0 mW
+     - 141.1 mW
+   * - static drop at SS, VDD and VSS
+     - 2.24% and 2.02%
+     - 2.22% and 1.98%
+   * - hold buffers
+     - 6,160
+     - 6,991
+   * - worst port difference, timing model against flat
+     - 3.27 ps (``rast_data[17]``)
+     - 0.33 ps
+
+Release run
+-----------
+
+From a clean clone of 5245515 beside the locked limits, with an empty build
+folder and home, ``make signoff`` rebuilt the four layouts (final DEF md5
+f3f6c857, a5ac7a94, 34ae3a33 and 32f62008) and ended SIGNOFF PASS under the
+release bars: ``dsfb`` 29 passed, ``dsfb_eco1``, ``dsfb_1g`` and
+``dsfb_spare`` 30 passed each, with every own check and view check passing.
+``make views`` wrote release 1.0's views, whose checks passed, and ``make
+check-cases`` saw every bad input rejected, the spare check's eleven among
+them. ``signoff/pending`` holds no open row. The run took 6,883 s on the
+15-core machine with the sign-off at ``-j 8`` (run 28).
+
+Known limits of release 1.3
+---------------------------
+
+Release 1.1's limits stand. The stepping adds these:
+
+- No metal-only change has been made on this base yet, so the reach and the
+  mix rest on the plan's figures. The reach was timed on wires estimated
+  from placement.
+- The 17 control D pins with less than 100 ps of setup slack (the top bits
+  of the event counters and one scoreboard register) cannot take a spare in
+  their path at the plan's distance without a miss.
+- The scan chains are new: patterns of releases 1.1 and 1.2 do not apply,
+  and the 138 spare flops lengthen the core chains.
+- The layout depends on release 1.1's routed layout, whose register places
+  start its global placement.
+- The drc check of the stepping drew the sign-off's own 77 of 384 windows;
+  no seeded campaign was run on it.
+
 Release 1.2.1
 =============
 

@@ -253,3 +253,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,508
      - `Spare cells: the plan and the layout <27_spare_cells.rst>`_
+   * - 28
+     - release 1.3 from a clean clone, PASS for all four configurations, every own and view check passing, no open row
+     - +44.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 11,508
+     - `Release 1.3, clean clone <28_release_1_3.rst>`_
