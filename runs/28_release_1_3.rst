@@ -94,3 +94,16 @@ The release bars' run took 6,883 s against run 26's 4,942 s, the stepping's
 layout and sign-off adding about 32 minutes. Not run here: ``make
 spare-plan`` (run 27's figures stand) and the drc window campaign on the
 stepping's layout, whose sign-off drc drew its 77 windows only.
+
+CI
+==
+
+CI of the release with its records (d0bcc03), in a clean clone alone on the
+machine with an empty home, passed 15 of 15 steps in 1,180 s, within the
+20-minute aim. The three new steps are the stepping's lock check, its placed
+base with the floorplan, scan and spare checks, and its early sign-off. The
+placed base needs release 1.1's routed layout for its register places, so CI
+now also synthesizes the patched copy at release 1.1's settings and routes
+release 1.0 and ECO 1. A first CI of the stepping, whose step ran the whole
+of ``make place`` (global route and pictures included), took 1,213 s. That
+step now stops at the placed base, which is all that the checks read.

@@ -51,7 +51,8 @@ signoff` rebuilt all four layouts (final DEF md5 f3f6c857, a5ac7a94,
 release bars for `dsfb`, `dsfb_eco1`, `dsfb_1g` and `dsfb_spare`, with the
 project's own checks passing on all four layouts, the spare check among
 them, and the view checks passing on every release's views, and `make
-check-cases` rejecting every bad input (run 28, 6,883 s). `signoff/pending`
+check-cases` rejecting every bad input (run 28, 6,883 s). CI passed 15 of
+15 steps in 1,180 s on the release with its records. `signoff/pending`
 holds no open row. The timing-model check compares each port group's worst
 figure, model against flat timing, at SS and FF; port by port, every port of
 the stepping is within 0.33 ps and every port of the grade within 0.36 ps
