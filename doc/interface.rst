@@ -449,11 +449,20 @@ pins.
      - more than 28
    * - wait of a read miss's version-table load for the table port
      - 3 cycles
+   * - CONTROL.HOLD (release 1.4)
+     - 1
 
 Pending therefore peaks at 62 and writer pins at 56. ``rast_ready`` is also low
 during a core reset and the version-table clear. It rises again as writes
 retire and fills and evictions complete, provided the neighbours keep to the
 assumptions below.
+
+A write of CONTROL that sets HOLD and is applied at core edge E (Registers,
+Registration hold) makes HOLD 1 in the cycle that edge E begins, so
+``rast_ready`` is low from edge E+1. A registration may still be accepted at
+edge E or E+1, and none is accepted at edge E+2 or later while HOLD stays 1.
+``rast_valid`` may stay high through the hold, with its payload unchanged, and
+its registration is accepted after the release.
 
 Backend write
 =============
@@ -671,7 +680,9 @@ eviction is under way and that was written again after the eviction began
 reading it. The walk waits for that eviction to finish reading the tile and
 then writes it back a second time.
 
-Traffic goes on during a flush, and no port is held for it. For a tile written
+Traffic goes on during a flush, and no port is held for it. Software that
+wants a complete surface in the L2 stops new registrations with CONTROL.HOLD
+first (Registers, Registration hold). For a tile written
 during its flush eviction, each quad in the beats is X(k) for some k between the
 tile's committed count at the first FLUSH write of the flush and the number of
 writes accepted before the beat. If any write of the tile retired after the
@@ -737,7 +748,8 @@ changes none of them.
      - CONTROL
      - RW
      - [0] FLUSH, writing 1 starts a flush, reads 0;
-       [1] FREEZE, 1 stops every counter (release 1.1)
+       [1] FREEZE, 1 stops every counter (release 1.1);
+       [2] HOLD, 1 stops new registrations (release 1.4)
      - 0
    * - 0x03
      - STATUS
@@ -807,8 +819,10 @@ Status
   the pending counts two edges late, so it rises two edges after the last
   retire.
 
-With IDLE at 1, INIT_DONE at 1 and no flush running, ``rast_ready``,
-``be_ready`` and ``tex_req_ready`` are high.
+With IDLE at 1, INIT_DONE at 1 and no flush running, ``be_ready`` and
+``tex_req_ready`` are high, and so is ``rast_ready`` once CONTROL.HOLD has been
+0 for a cycle: from the edge after the one at which a write that clears HOLD
+is applied, or at all times if HOLD was not set since the last core reset.
 
 Errors
 ------
@@ -898,6 +912,55 @@ scoreboard or on the overflow list). OVERFLOWS counts each time a read joins the
 overflow list, except when a read replayed from that list goes straight back on
 it.
 
+Registration hold
+-----------------
+
+While CONTROL.HOLD is 1, no registration is accepted, so that software can
+drain the block and write a complete surface back to the L2. Every other port
+works as before: backend writes of registrations accepted before the hold are
+taken and retire, reads are served, and fills and evictions go on, so IDLE can
+rise while HOLD is 1.
+
+* Every write of CONTROL loads HOLD from bit 2 of its data, as it loads FREEZE
+  from bit 1, and HOLD reads back in bit 2. A write that starts a flush or
+  changes FREEZE must therefore carry the HOLD value to keep.
+* A write applied at core edge E sets or clears HOLD at edge E. After a write
+  that sets it, ``rast_ready`` is low from edge E+1 (Registration). After a
+  write that clears it, ``rast_ready`` may rise at edge E+1, if no other row of
+  the table under Registration holds it low, and the first registration after
+  the release may be accepted at edge E+2.
+* FLUSH, FREEZE and HOLD written in one CONTROL write all take effect at edge
+  E: the flush starts with FLUSH_BUSY set at edge E, the counters follow the
+  new FREEZE, and ``rast_ready`` follows HOLD from edge E+1. None of the three
+  changes what the others do. A flush does not set or clear HOLD, and HOLD
+  does not hold the flush.
+* A core reset clears HOLD, and a register-port reset leaves it unchanged
+  (Resets).
+* HOLD is new in release 1.4. In releases 1.0 to 1.3, bit 2 of CONTROL reads 0
+  and ignores writes.
+
+To write a complete surface back to the L2:
+
+#. Write CONTROL with HOLD at 1 (and FREEZE at the value to keep).
+#. Read STATUS until IDLE reads 1. Every registration accepted before the hold
+   has then had its backend write accepted and retired, as long as the backend
+   keeps to the assumptions below.
+#. Write CONTROL with FLUSH and HOLD at 1.
+#. Read STATUS until FLUSH_BUSY reads 0. Every tile that was dirty at the FLUSH
+   write has then been written back, and no registration was accepted since
+   the hold, so no tile is dirty and the L2 holds the surface.
+#. Write CONTROL with HOLD at 0. Registrations are accepted again from the
+   second edge after the write is applied.
+
+Reads are decided as without the hold. A read of a version whose
+registration was accepted before the hold waits for its write as usual, since
+backend writes are not held. A read of a version whose registration is held
+back finds it not registered, and is decided as under Texture read and return
+for a version beyond every registration: within the window given there, as a
+TEX_WINDOW error, served at once with data from the tile's committed writes. Reads do not stop IDLE from rising
+once they are returned, but a texture requester that keeps issuing reads can
+keep it low.
+
 Where requests meet
 ===================
 
@@ -961,6 +1024,13 @@ accept either.
    * - write of CONTROL.FREEZE and an event in one core cycle
      - The event is counted when FREEZE is set, and not counted when it is
        cleared. Later events follow the new value.
+   * - write of CONTROL.HOLD and a registration on the port
+     - A write that sets HOLD at edge E still lets registrations be accepted
+       at edges E and E+1, and none later. A held ``rast_valid`` stays high and
+       is accepted after the release.
+   * - CONTROL.HOLD and a flush
+     - Independent. The flush writes back the tiles dirty when it starts,
+       whatever HOLD is, and HOLD stays as written.
    * - register read during traffic
      - The value at the core edge of the access.
    * - register access during a reset
@@ -990,15 +1060,23 @@ Core reset alone
 * They stay low through the version-table clear of 128 cycles, which starts at
   edge q+2. With no traffic, ``rast_ready``, ``be_ready`` and
   ``tex_req_ready`` rise together no earlier than edge q+130 and no later than
-  edge q+140. INIT_DONE is 1 by then.
+  edge q+140, unless a replayed write has set CONTROL.HOLD again (below), when
+  ``rast_ready`` stays low. INIT_DONE is 1 by then.
 * Every tile restarts at committed 0 and pending 0, and no tile is resident.
 * The core registers and counters take their reset values, and a flush ends.
+  CONTROL.HOLD is 0 from edge p+2, so a hold ends with the reset, apart from
+  the replay below.
 * The register port is held. An access that is in progress at the reset, or
   started during it, completes after it as if it had been made then, and
   ``reg_ack`` rises no later than the eighth ``reg_clk`` edge after core edge
   q+2. A write applied just before the reset may be applied again after it.
   That changes nothing visible, except that a write of CONTROL with FREEZE at
-  1 then leaves FREEZE at 1 after the reset.
+  1 then leaves FREEZE at 1 after the reset, and a write of CONTROL with HOLD
+  at 1 then leaves HOLD at 1 after the reset. In that case ``rast_ready``
+  stays low after the version-table clear, beyond edge q+140, until a write of
+  CONTROL with HOLD at 0 is applied; ``be_ready`` and ``tex_req_ready`` rise
+  within the window as usual. Software that resets the core while a write that
+  sets HOLD may be in progress clears HOLD after the reset.
 * ``scan_out`` and the register-port domain are not affected.
 
 Register-port reset alone
@@ -1012,7 +1090,9 @@ Register-port reset alone
 * A request raised at or after the end of the reset is acknowledged no later
   than the tenth ``reg_clk`` edge after the later of the first edge that samples
   ``reg_rst_n`` high and the edge that first samples ``reg_req`` high.
-* Core ports, registers, counters and errors are not affected.
+* Core ports, registers, counters and errors are not affected. CONTROL.HOLD
+  keeps its value, so ``rast_ready`` stays low through a register-port reset
+  while HOLD is 1.
 
 Both resets
 -----------
@@ -1055,7 +1135,8 @@ First use after a reset
      - after ``reg_rst_n``
    * - ``rast_``, ``be_``, ``tex_req_``
      - valid may be held from edge q. The first transfer is at the first edge
-       with ready high, edge q+130 to q+140.
+       with ready high, edge q+130 to q+140 (for ``rast_`` later if a replayed
+       CONTROL write has set HOLD, under Core reset alone).
      - not affected
    * - ``tex_rsp_``, ``l2_req_``, ``l2_evict_``
      - low until the clear ends, then driven by traffic

@@ -1030,3 +1030,109 @@ Sign-off of the spares
 - The scan shift simulation flushes every chain with the spare flops in it,
   and the X check after reset runs on the routed netlist, where each spare
   flop loads 0 at the first clock.
+
+ECO 2: registration hold
+========================
+
+Release 1.4 adds CONTROL.HOLD (Interface, Registers, Registration hold) to
+release 1.1's function and makes the change in metal alone on release 1.3's
+routed database, from the spare cells placed there. No cell is added, moved,
+removed or resized, the fill stays, and only the nets whose pins change are
+routed again.
+
+Function
+--------
+
+The RTL change is a second patch (``eco/hold.patch``), applied after ECO 1's:
+
+- ``csr`` gets one register, ``registration_hold``, cleared by the core reset
+  and loaded from write data bit 2 by every write of CONTROL, in the same
+  decode as FREEZE. It reads back in bit 2 of CONTROL.
+- ``rast_ingress`` takes it as one more term of ``ready_next``, so
+  ``rast_ready`` is low from the edge after the write is applied. The ready
+  stays registered and keeps its room for two registrations.
+
+A CONTROL write replayed over a core reset (Interface, Resets) sets HOLD again
+after the reset, as it sets FREEZE. We state the outcome in the Interface
+rather than prevent it: the core cannot tell a replayed write from a new one
+without state that outlives the core reset, which would mean a new register
+outside that reset and a new crossing, more than the spare groups near the
+register block hold. Software that resets the core with a HOLD write in
+flight writes HOLD to 0 after the reset.
+
+Gates from the spares
+---------------------
+
+Release 1.3's netlist already decodes a CONTROL write for FREEZE, so the
+change reuses nets that exist there. SDFH has only QN, so the new register
+keeps HOLD inverted on its output (``hold_n``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - function
+     - spare
+     - inputs
+   * - register
+     - scan flop
+     - D from the reset gate, ``hold_n`` on QN; clock, scan enable and chain
+       as placed
+   * - write strobe
+     - inverter
+     - the net that is low for a CONTROL write (FREEZE's next state reads it)
+   * - next state
+     - AO22
+     - ``hold_n`` while no write, write data bit 2 inverted (the data
+       register's QN) on a write: the next state, inverted
+   * - reset gate
+     - NOR2
+     - the inverted next state and the core reset at high polarity, taken
+       from the reset tree or made with a spare inverter
+   * - read-back select
+     - NOR2
+     - the net that is high when the address is not CONTROL, and ``hold_n``
+   * - read-back
+     - AO22
+     - read value bit 2 as synthesized, ORed with the select (other inputs on
+       the group's TIEHI), into the read-back register's input gate
+   * - ready gate
+     - AO22
+     - ``ready_next`` of ``rast_ready``'s register and ``hold_n``, an AND with
+       the other pair on TIELO, into that register's D
+
+The register and the CONTROL gates come from the group nearest the read-back
+registers (about 16 um away), and the ready gate from the group nearest
+``rast_ready``'s register (about 7 um). ``hold_n`` runs between the two, about
+80 um, on a path with most of a cycle to spare.
+
+Timing
+------
+
+The ready gate goes into the D input of ``rast_ready``'s register, which
+keeps 68.7 ps of setup slack at SS on release 1.3 (the flow's extracted
+figure), less than the 100 ps that the plan allows a spare. The gate's group
+is 7 um away, so the detour and the AO22 are expected to cost about 30 ps.
+The CONTROL paths keep more than 600 ps. Each new path is timed at SS and FF
+on the routed wires, and its cost is compared with the 100 ps of Spare cells,
+Reach and spacing, which was derived on wires estimated from placement. A
+path that misses is mended with a spare buffer or by the route, since no
+cell can be resized.
+
+Stages and checks
+-----------------
+
+- ``flow/eco2_edit.tcl`` reads release 1.3's routed database, finds the nets
+  above by structure from named registers, rewires the spares, takes the
+  wires off every net whose pins changed, and routes them again globally and
+  in detail, incrementally.
+- ``flow/eco2_final.tcl`` extracts, times both corners and writes the
+  database, DEF and netlist. Its report lists the nets routed again, the
+  spare that took each function with its group, and its distance from the
+  logic that it joined.
+- The sign-off's frozen check keeps placement, base layers, clock tree,
+  ports, pins, pin order and outline against release 1.3, with cells added,
+  removed, moved and resized at most 0.
+- The spare check runs on the ECO's layout with the used spares listed, the
+  X check after reset and the scan shift run on its netlist, and its views
+  are written and checked as release 1.3's, with the LEF compared.
