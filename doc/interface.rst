@@ -457,12 +457,13 @@ during a core reset and the version-table clear. It rises again as writes
 retire and fills and evictions complete, provided the neighbours keep to the
 assumptions below.
 
-A write of CONTROL that sets HOLD and is applied at core edge E (Registers,
-Registration hold) makes HOLD 1 in the cycle that edge E begins, so
-``rast_ready`` is low from edge E+1. A registration may still be accepted at
-edge E or E+1, and none is accepted at edge E+2 or later while HOLD stays 1.
-``rast_valid`` may stay high through the hold, with its payload unchanged, and
-its registration is accepted after the release.
+A write of CONTROL that sets HOLD is applied at a core edge E (Registers,
+Registration hold). HOLD is 1 in the cycle that begins at edge E, so
+``rast_ready`` is low in every cycle from the one that begins at edge E+1 for
+as long as HOLD stays 1. A registration may still be accepted at edge E or
+E+1, and none is accepted at edge E+2 or later. ``rast_valid`` may stay high
+through the hold, with its payload unchanged, and its registration is accepted
+after the release.
 
 Backend write
 =============
@@ -820,9 +821,8 @@ Status
   retire.
 
 With IDLE at 1, INIT_DONE at 1 and no flush running, ``be_ready`` and
-``tex_req_ready`` are high, and so is ``rast_ready`` once CONTROL.HOLD has been
-0 for a cycle: from the edge after the one at which a write that clears HOLD
-is applied, or at all times if HOLD was not set since the last core reset.
+``tex_req_ready`` are high. So is ``rast_ready``, unless CONTROL.HOLD is 1 or
+a write that cleared it was applied at the edge that began the cycle.
 
 Errors
 ------
@@ -917,49 +917,56 @@ Registration hold
 
 While CONTROL.HOLD is 1, no registration is accepted, so that software can
 drain the block and write a complete surface back to the L2. Every other port
-works as before: backend writes of registrations accepted before the hold are
-taken and retire, reads are served, and fills and evictions go on, so IDLE can
-rise while HOLD is 1.
+works as before: backend writes are taken and retire, reads are served, and
+fills and evictions go on, so IDLE can rise while HOLD is 1. A hold begins
+with the write that sets HOLD, applied at core edge E, and the registrations
+accepted at edge E+1 or earlier are the ones accepted before it.
 
 * Every write of CONTROL loads HOLD from bit 2 of its data, as it loads FREEZE
-  from bit 1, and HOLD reads back in bit 2. A write that starts a flush or
-  changes FREEZE must therefore carry the HOLD value to keep.
-* A write applied at core edge E sets or clears HOLD at edge E. After a write
-  that sets it, ``rast_ready`` is low from edge E+1 (Registration). After a
-  write that clears it, ``rast_ready`` may rise at edge E+1, if no other row of
-  the table under Registration holds it low, and the first registration after
-  the release may be accepted at edge E+2.
+  from bit 1, and HOLD reads back in bit 2. Every write of CONTROL therefore
+  carries the FREEZE and HOLD values to keep, and bits 3 to 31 are written 0.
+* After a write that sets HOLD at edge E, registrations are accepted at edge
+  E+1 at the latest (Registration). After a write that clears it at edge F,
+  the first registration may be accepted at edge F+2, if no other row of the
+  table under Registration holds ``rast_ready`` low.
 * FLUSH, FREEZE and HOLD written in one CONTROL write all take effect at edge
   E: the flush starts with FLUSH_BUSY set at edge E, the counters follow the
-  new FREEZE, and ``rast_ready`` follows HOLD from edge E+1. None of the three
+  new FREEZE, and registrations follow HOLD as above. None of the three
   changes what the others do. A flush does not set or clear HOLD, and HOLD
   does not hold the flush.
-* A core reset clears HOLD, and a register-port reset leaves it unchanged
-  (Resets).
+* HOLD is 0 while INIT_DONE is 0. A core reset therefore clears it, and a
+  write of CONTROL that is applied before INIT_DONE reads 1 leaves it at 0,
+  while its FLUSH and FREEZE bits are applied as usual. This covers a write
+  applied again after a core reset (Resets), which is always applied during
+  the version-table clear. Software sets HOLD only once INIT_DONE reads 1. A
+  register-port reset leaves HOLD unchanged.
 * HOLD is new in release 1.4. In releases 1.0 to 1.3, bit 2 of CONTROL reads 0
-  and ignores writes.
+  and ignores writes. Software tells the releases apart by the first step
+  below: if CONTROL does not read back with bit 2 at 1, the block has no hold
+  and the sequence must not go on.
 
 To write a complete surface back to the L2:
 
-#. Write CONTROL with HOLD at 1 (and FREEZE at the value to keep).
+#. Write CONTROL with HOLD at 1 and FREEZE at the value to keep, and read
+   CONTROL back to see HOLD at 1.
 #. Read STATUS until IDLE reads 1. Every registration accepted before the hold
    has then had its backend write accepted and retired, as long as the backend
-   keeps to the assumptions below.
-#. Write CONTROL with FLUSH and HOLD at 1.
+   keeps to the assumptions below. IDLE stays 0 while any read is waiting or
+   in flight, so the texture requester pauses its reads for this step, and
+   software bounds the wait, releasing HOLD and reporting a failure when it
+   runs out.
+#. Write CONTROL with FLUSH and HOLD at 1 and FREEZE at the value to keep.
 #. Read STATUS until FLUSH_BUSY reads 0. Every tile that was dirty at the FLUSH
-   write has then been written back, and no registration was accepted since
-   the hold, so no tile is dirty and the L2 holds the surface.
-#. Write CONTROL with HOLD at 0. Registrations are accepted again from the
-   second edge after the write is applied.
+   write has then been written back, and no registration was accepted after
+   edge E+1, so no tile is dirty and the L2 holds the surface.
+#. Write CONTROL with HOLD at 0 and FREEZE at the value to keep.
 
-Reads are decided as without the hold. A read of a version whose
-registration was accepted before the hold waits for its write as usual, since
-backend writes are not held. A read of a version whose registration is held
-back finds it not registered, and is decided as under Texture read and return
-for a version beyond every registration: within the window given there, as a
-TEX_WINDOW error, served at once with data from the tile's committed writes. Reads do not stop IDLE from rising
-once they are returned, but a texture requester that keeps issuing reads can
-keep it low.
+A read of a version whose registration is held finds it not registered, and
+is decided under Texture read and return. If HOLD stays 1 until the read's
+return, the read is an error wherever that section says that a read of a
+version beyond every registration is always one. A read of a version
+registered before the hold waits for its write as usual, since backend writes
+are not held.
 
 Where requests meet
 ===================
@@ -1021,13 +1028,14 @@ accept either.
        remains set.
    * - clear of a counter and its event in one core cycle
      - The event is not counted.
-   * - write of CONTROL.FREEZE and an event in one core cycle
+   * - write of CONTROL.FREEZE and an event whose increment falls in the same
+       core cycle
      - The event is counted when FREEZE is set, and not counted when it is
-       cleared. Later events follow the new value.
+       cleared. Later increments follow the new value.
    * - write of CONTROL.HOLD and a registration on the port
      - A write that sets HOLD at edge E still lets registrations be accepted
-       at edges E and E+1, and none later. A held ``rast_valid`` stays high and
-       is accepted after the release.
+       at edges E and E+1, and none later while HOLD stays 1. A held
+       ``rast_valid`` stays high and is accepted after the release.
    * - CONTROL.HOLD and a flush
      - Independent. The flush writes back the tiles dirty when it starts,
        whatever HOLD is, and HOLD stays as written.
@@ -1060,23 +1068,19 @@ Core reset alone
 * They stay low through the version-table clear of 128 cycles, which starts at
   edge q+2. With no traffic, ``rast_ready``, ``be_ready`` and
   ``tex_req_ready`` rise together no earlier than edge q+130 and no later than
-  edge q+140, unless a replayed write has set CONTROL.HOLD again (below), when
-  ``rast_ready`` stays low. INIT_DONE is 1 by then.
+  edge q+140. INIT_DONE is 1 by then.
 * Every tile restarts at committed 0 and pending 0, and no tile is resident.
 * The core registers and counters take their reset values, and a flush ends.
-  CONTROL.HOLD is 0 from edge p+2, so a hold ends with the reset, apart from
-  the replay below.
+  CONTROL.HOLD follows INIT_DONE to 0 one edge later, so a hold ends with the
+  reset.
 * The register port is held. An access that is in progress at the reset, or
   started during it, completes after it as if it had been made then, and
   ``reg_ack`` rises no later than the eighth ``reg_clk`` edge after core edge
   q+2. A write applied just before the reset may be applied again after it.
   That changes nothing visible, except that a write of CONTROL with FREEZE at
-  1 then leaves FREEZE at 1 after the reset, and a write of CONTROL with HOLD
-  at 1 then leaves HOLD at 1 after the reset. In that case ``rast_ready``
-  stays low after the version-table clear, beyond edge q+140, until a write of
-  CONTROL with HOLD at 0 is applied; ``be_ready`` and ``tex_req_ready`` rise
-  within the window as usual. Software that resets the core while a write that
-  sets HOLD may be in progress clears HOLD after the reset.
+  1 then leaves FREEZE at 1 after the reset. Such a write is applied during
+  the version-table clear, so it leaves HOLD at 0 (Registers, Registration
+  hold).
 * ``scan_out`` and the register-port domain are not affected.
 
 Register-port reset alone
@@ -1090,15 +1094,17 @@ Register-port reset alone
 * A request raised at or after the end of the reset is acknowledged no later
   than the tenth ``reg_clk`` edge after the later of the first edge that samples
   ``reg_rst_n`` high and the edge that first samples ``reg_req`` high.
-* Core ports, registers, counters and errors are not affected. CONTROL.HOLD
-  keeps its value, so ``rast_ready`` stays low through a register-port reset
-  while HOLD is 1.
+* Core ports, registers, counters and errors are not affected, apart from a
+  write that may have taken effect. CONTROL.HOLD keeps its value, so
+  ``rast_ready`` stays low through a register-port reset while HOLD is 1.
 
 Both resets
 -----------
 
 Each domain behaves as above, and a register access completes after both
-resets have ended.
+resets have ended. CONTROL.HOLD is 0 after both resets, whatever became of a
+CONTROL write in progress, since the core reset holds it at 0 until INIT_DONE
+rises.
 
 Minimum lengths
 ---------------
@@ -1135,9 +1141,8 @@ First use after a reset
      - after ``reg_rst_n``
    * - ``rast_``, ``be_``, ``tex_req_``
      - valid may be held from edge q. The first transfer is at the first edge
-       with ready high, edge q+130 to q+140 (for ``rast_`` later if a replayed
-       CONTROL write has set HOLD, under Core reset alone).
-     - not affected
+       with ready high, edge q+130 to q+140.
+     - not affected, apart from a CONTROL write that may have taken effect
    * - ``tex_rsp_``, ``l2_req_``, ``l2_evict_``
      - low until the clear ends, then driven by traffic
      - not affected

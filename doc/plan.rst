@@ -1045,27 +1045,32 @@ Function
 
 The RTL change is a second patch (``eco/hold.patch``), applied after ECO 1's:
 
-- ``csr`` gets one register, ``registration_hold``, cleared by the core reset
-  and loaded from write data bit 2 by every write of CONTROL, in the same
-  decode as FREEZE. It reads back in bit 2 of CONTROL.
+- ``csr`` gets one register, ``registration_hold``, loaded from write data
+  bit 2 by every write of CONTROL, in the same decode as FREEZE, and held at
+  0 while INIT_DONE is 0. It reads back in bit 2 of CONTROL.
 - ``rast_ingress`` takes it as one more term of ``ready_next``, so
   ``rast_ready`` is low from the edge after the write is applied. The ready
-  stays registered and keeps its room for two registrations.
+  stays registered and keeps its room for two registrations. ``rast_ready``
+  is the only register that holds the port's ready: the input register takes
+  ``rast_valid`` and ``rast_ready`` at the port.
 
-A CONTROL write replayed over a core reset (Interface, Resets) sets HOLD again
-after the reset, as it sets FREEZE. We state the outcome in the Interface
-rather than prevent it: the core cannot tell a replayed write from a new one
-without state that outlives the core reset, which would mean a new register
-outside that reset and a new crossing, more than the spare groups near the
-register block hold. Software that resets the core with a HOLD write in
-flight writes HOLD to 0 after the reset.
+A CONTROL write replayed over a core reset (Interface, Resets) is always
+applied during the version-table clear, because ``reg_ack`` rises within
+eight ``reg_clk`` edges of q+2 (about 74 core cycles) and INIT_DONE rises at
+q+130 or later. Holding HOLD at 0 until INIT_DONE rises therefore keeps a
+replay from setting it, at no cost in gates: the register's reset gate reads
+INIT_DONE instead of the core reset. HOLD falls one edge after INIT_DONE does,
+at p+3, which the ports cannot show, since ``rast_ready`` is low and the
+register port is held through the reset. FREEZE keeps its replay, as
+released.
 
 Gates from the spares
 ---------------------
 
 Release 1.3's netlist already decodes a CONTROL write for FREEZE, so the
-change reuses nets that exist there. SDFH has only QN, so the new register
-keeps HOLD inverted on its output (``hold_n``).
+change reuses nets that exist there, found in the database from named
+registers. SDFH has only QN, so the new register keeps HOLD inverted on its
+output (``hold_n``).
 
 .. list-table::
    :header-rows: 1
@@ -1080,22 +1085,26 @@ keeps HOLD inverted on its output (``hold_n``).
        as placed
    * - write strobe
      - inverter
-     - the net that is low for a CONTROL write (FREEZE's next state reads it)
+     - the net that is low for a CONTROL write (an input of FREEZE's
+       next-state gate that holds the write register)
    * - next state
      - AO22
      - ``hold_n`` while no write, write data bit 2 inverted (the data
        register's QN) on a write: the next state, inverted
    * - reset gate
      - NOR2
-     - the inverted next state and the core reset at high polarity, taken
-       from the reset tree or made with a spare inverter
+     - the inverted next state and INIT_DONE inverted, from the net of that
+       polarity nearest the read-back register
    * - read-back select
      - NOR2
-     - the net that is high when the address is not CONTROL, and ``hold_n``
+     - ``hold_n`` and the net that is high when the address is not CONTROL
+       (the other input of the write strobe's OR, the full decode that
+       FREEZE's read-back uses)
    * - read-back
      - AO22
      - read value bit 2 as synthesized, ORed with the select (other inputs on
-       the group's TIEHI), into the read-back register's input gate
+       the group's TIEHI), ahead of the read-back register's load gate, so
+       ``reg_rdata`` keeps its zero while ``reg_ack`` is low
    * - ready gate
      - AO22
      - ``ready_next`` of ``rast_ready``'s register and ``hold_n``, an AND with
@@ -1104,35 +1113,48 @@ keeps HOLD inverted on its output (``hold_n``).
 The register and the CONTROL gates come from the group nearest the read-back
 registers (about 16 um away), and the ready gate from the group nearest
 ``rast_ready``'s register (about 7 um). ``hold_n`` runs between the two, about
-80 um, on a path with most of a cycle to spare.
+80 um, on a path with most of a cycle to spare. The edit takes the
+do-not-touch mark off the spares that it uses and off their tie nets, rewires
+them, and marks them again.
 
 Timing
 ------
 
 The ready gate goes into the D input of ``rast_ready``'s register, which
 keeps 68.7 ps of setup slack at SS on release 1.3 (the flow's extracted
-figure), less than the 100 ps that the plan allows a spare. The gate's group
-is 7 um away, so the detour and the AO22 are expected to cost about 30 ps.
-The CONTROL paths keep more than 600 ps. Each new path is timed at SS and FF
-on the routed wires, and its cost is compared with the 100 ps of Spare cells,
-Reach and spacing, which was derived on wires estimated from placement. A
-path that misses is mended with a spare buffer or by the route, since no
-cell can be resized.
+figure). That is less than the 100 ps that Spare cells, Reach and spacing
+allows a spare, so the pass criterion is the slack of every changed path at
+SS and FF on the routed wires, at 0 or better, as the sign-off times it. The
+cost of each path against release 1.3 is reported beside it and compared
+with the plan's 100 ps, as the first measure of that figure on routed wires.
+A buffer cannot recover setup. Were the ready path to miss, the hold term
+would move to an early input of the ready's D cone, or to a nearer spare.
 
 Stages and checks
 -----------------
 
 - ``flow/eco2_edit.tcl`` reads release 1.3's routed database, finds the nets
-  above by structure from named registers, rewires the spares, takes the
-  wires off every net whose pins changed, and routes them again globally and
-  in detail, incrementally.
-- ``flow/eco2_final.tcl`` extracts, times both corners and writes the
-  database, DEF and netlist. Its report lists the nets routed again, the
-  spare that took each function with its group, and its distance from the
-  logic that it joined.
-- The sign-off's frozen check keeps placement, base layers, clock tree,
-  ports, pins, pin order and outline against release 1.3, with cells added,
-  removed, moved and resized at most 0.
-- The spare check runs on the ECO's layout with the used spares listed, the
-  X check after reset and the scan shift run on its netlist, and its views
-  are written and checked as release 1.3's, with the LEF compared.
+  above by structure from named registers and stops if one is not where the
+  netlist of release 1.3 has it, rewires the spares, takes the wires off every
+  net whose pins changed, and routes them again globally and in detail,
+  incrementally.
+- ``flow/eco2_final.tcl`` checks that every cell of release 1.3, filler
+  included, stands with its master, place and orientation, extracts, times
+  both corners and writes the database, DEF and netlist. It lists the nets
+  routed again, the spare that took each function with its group and its
+  distance from the logic that it joined, and the new paths' slack and cost.
+- The sign-off runs every check on the change with its own configuration and
+  the locked limits. Its equivalence check compares the routed netlist with
+  the patched RTL as synthesized, register by register, which is what shows
+  that the nets found are the right ones. Its crossings, timing in ``func``
+  and ``shift``, drc and lvs run as on every release. The frozen check keeps
+  placement, base layers, clock tree, ports, pins, pin order and outline
+  against release 1.3, with cells added, removed, moved and resized at most 0.
+- The bench runs of the patched copy test the hold (``+test=hold``), with
+  mutants of the new logic, and the X check after reset and the scan shift
+  run on the ECO's netlist. The spare check runs on its layout with the used
+  spares listed, and the views are written and checked as release 1.3's, with
+  the LEF compared.
+- The protocol models are not extended. HOLD only withholds registrations,
+  which the message model already allows the rasterizer to do, and adds no
+  ordering or replay rule of the memory protocol.

@@ -99,8 +99,9 @@ proc distance {a b} {
 # term that holds the write register and one that holds the address decode.
 set freeze_gate [driver [pin_net [instance $FREEZE_REGISTER] D]]
 expect_master $freeze_gate AO32x*
-set reset [pin_net $freeze_gate A1]
-if {[pin_net $freeze_gate B1] ne $reset} { error "[$freeze_gate getName] has no common reset on A1 and B1" }
+if {[pin_net $freeze_gate B1] ne [pin_net $freeze_gate A1]} {
+    error "[$freeze_gate getName] has no common reset on A1 and B1"
+}
 set write_qn [pin_net [instance $WRITE_REGISTER] QN]
 set write_low ""
 foreach pin {A2 A3 B2} {
@@ -132,7 +133,42 @@ set read_value [pin_net $read_gate B2]
 set ready_register [instance $READY_REGISTER]
 set ready_next [pin_net $ready_register D]
 
-puts "core reset, true polarity:      [$reset getName]"
+# INIT_DONE, INVERTED
+# HOLD is cleared while INIT_DONE is 0. INIT_DONE reaches the logic through
+# buffers and inverters, and the net of inverted polarity nearest the
+# read-back register serves the reset gate.
+set polarity [dict create [pin_net [instance $INIT_DONE_REGISTER] QN] 0]
+set queue [dict keys $polarity]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} continue
+        set out [pin_net $inst Y]
+        if {[dict exists $polarity $out]} continue
+        set sense [dict get $polarity $net]
+        if {[string match INV* $master]} { set sense [expr {1 - $sense}] }
+        dict set polarity $out $sense
+        lappend queue $out
+    }
+}
+set init_low NULL
+set nearest Inf
+dict for {net sense} $polarity {
+    if {$sense != 0} continue
+    set gap [distance [driver $net] $read_back]
+    if {$gap < $nearest} {
+        set nearest $gap
+        set init_low $net
+    }
+}
+if {$init_low eq "NULL"} { error "no net carries INIT_DONE inverted" }
+
+puts [format "INIT_DONE, inverted:            %s, driven %.1f um from the read-back register" [$init_low getName] \
+    [um $nearest]]
 puts "CONTROL write strobe, low:      [$write_low getName]"
 puts "address not CONTROL:            [$not_control getName]"
 puts "write data bit 2, low:          [$data_low getName]"
@@ -217,7 +253,6 @@ puts "CONTROL gates from group $control_group, ready gate from group $ready_grou
 set hold_register [take $control_group flop register]
 set strobe_gate [take $control_group inv "write strobe"]
 set next_gate [take $control_group ao "next state"]
-set reset_inverter [take $control_group inv "reset, high"]
 set reset_gate [take $control_group nor2 "reset gate"]
 set select_gate [take $control_group nor2 "read-back select"]
 set show_gate [take $control_group ao "read-back"]
@@ -263,7 +298,6 @@ set hold_low [pin_net $hold_register QN]
 set scan_path [lmap iterm [$hold_low getITerms] { $iterm getInst }]
 set strobe [new_net control_write]
 set next_low [new_net hold_next_low]
-set reset_high [new_net core_reset]
 set hold_next [new_net hold_next]
 set shown [new_net hold_shown]
 set high [new_net high]
@@ -279,11 +313,9 @@ wire $next_gate B1 $strobe
 wire $next_gate B2 $data_low
 wire $next_gate Y $next_low
 
-# Reset gate into D
-wire $reset_inverter A $reset
-wire $reset_inverter Y $reset_high
+# Reset gate into D: 0 while INIT_DONE is 0
 wire $reset_gate A $next_low
-wire $reset_gate B $reset_high
+wire $reset_gate B $init_low
 wire $reset_gate Y $hold_next
 wire $hold_register D $hold_next
 

@@ -50,6 +50,30 @@ puts "base layers: [llength [$block getInsts]] cells as in release 1.3"
 
 check_antennas -verbose
 
+# WIRES OF THE REROUTED NETS
+# Every shape, in um, for the drc windows that must be drawn.
+set channel [open [file join $RESULTS_DIR $ECO2_NETS]]
+set rerouted [split [string trim [read $channel]] \n]
+close $channel
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set shapes [open [file join $RESULTS_DIR rerouted_shapes.txt] w]
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "the rerouted net $name has no wire" }
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            set layer [expr {[$shape isVia] ? "via" : [[$piece cget -layer] getName]}]
+            puts $shapes [format "%s %s %.3f %.3f %.3f %.3f" [string map {" " _} $name] $layer [um [$shape xMin]] \
+                [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
+    }
+}
+close $shapes
+
 # OUTPUTS
 write_db [file join $RESULTS_DIR $ECO2_NAME.odb]
 write_def [file join $RESULTS_DIR $ECO2_NAME.def]

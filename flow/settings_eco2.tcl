@@ -12,6 +12,7 @@ set WRITE_REGISTER {u_reg.request_write$_DFFE_PP_}
 set DATA_REGISTER {u_reg.request_data[2]$_DFFE_PP_}
 set READ_BACK_REGISTER {u_csr.read_hold[2]$_DFFE_PP_}
 set READY_REGISTER {u_rast.rast_ready$_SDFF_PP0_}
+set INIT_DONE_REGISTER {u_version.init_done$_SDFFE_PP0P_}
 
 # SPARES
 # The register and the CONTROL gates come from the group nearest the read-back

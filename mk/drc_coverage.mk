@@ -11,6 +11,8 @@ DRC_SEEDS ?= $(shell seq 1 90)
 DRC_GOAL ?= 95
 DRC_CORES ?= 4
 DRC_COVERAGE_DIR = $(BUILD)/drc_coverage
+# Wire shapes whose windows must all be drawn (an ECO's rerouted nets)
+DRC_REQUIRE ?=
 
 # The default seed is 0, so a whole sign-off run of the same layout counts as
 # the draw of seed 0. Its folder is the configuration's name.
@@ -45,7 +47,8 @@ drc-coverage: $(addprefix drc-seed-,$(DRC_SEEDS))
 	  if [ $$seed != 0 ]; then runs="$$runs $$seed=$(BUILD)/signoff/drc_seed_$$seed"; \
 	  elif [ -z "$$whole" ]; then runs="$$runs 0=$(BUILD)/signoff/drc_seed_0"; fi; \
 	done; \
-	$(DRC_WINDOWS) --goal $(DRC_GOAL) --jobs $(DRC_CORES) --table $(DRC_COVERAGE_DIR)/windows.tsv $$runs \
+	$(DRC_WINDOWS) --goal $(DRC_GOAL) --jobs $(DRC_CORES) $(if $(DRC_REQUIRE),--require $(DRC_REQUIRE)) \
+	  --table $(DRC_COVERAGE_DIR)/windows.tsv $$runs \
 	  | tee $(DRC_COVERAGE_DIR)/coverage.log
 
 # BAD INPUTS
@@ -82,3 +85,7 @@ drc-windows-cases:
 	$(call drc_windows_case,twice_drawn,7=$(DRC_CASES)/twice_drawn,are both on window)
 	$(call drc_windows_case,under_goal,--goal 95 0=$(DRC_CASES_RUN),FAIL coverage 20.1% is under the goal of 95%)
 	$(call drc_windows_case,seed_twice,0=$(DRC_CASES_RUN) 0=$(DRC_CASES_RUN),seed 0 is given twice)
+	@echo "case_net M4 1.000 1.000 230.000 154.000" > $(DRC_CASES)/whole_die.txt
+	$(call drc_windows_case,required_window,--require $(DRC_CASES)/whole_die.txt 0=$(DRC_CASES_RUN),and was not drawn)
+	@echo "case_net M4 1.000 1.000" > $(DRC_CASES)/short_line.txt
+	$(call drc_windows_case,unread_wire_list,--require $(DRC_CASES)/short_line.txt 0=$(DRC_CASES_RUN),is not a net$(comma) a layer and a box)

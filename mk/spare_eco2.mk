@@ -77,3 +77,94 @@ $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def flow/merge_gds.py $(TECH_DIR)
 	  -rd lef_files="$(FLOW_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" -rd empty_cells='fake(ram7|regfile)_.*' \
 	  -rd out_file=$@ > $(ECO2_LOGS)/merge_gds.log 2>&1 || { cat $(ECO2_LOGS)/merge_gds.log; exit 1; }
 	tail -n 2 $(ECO2_LOGS)/merge_gds.log
+
+# PICTURE
+# The spares that the change took and its rerouted nets, marked on the layout
+# (runs/images/29_eco2_spares.png).
+.PHONY: eco2-image
+eco2-image: $(ECO2_LAYOUT)/eco2_spares.png
+
+$(ECO2_LAYOUT)/eco2_spares.png: $(ECO2_LAYOUT)/final.def scripts/eco2_image.tcl
+	LAYOUT_DEF=$< ECO_SPARES=$(ECO2_LAYOUT)/used_spares.txt ECO_NETS=$(ECO2_LAYOUT)/rerouted_nets.txt LAYOUT_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 1 -exit scripts/eco2_image.tcl \
+	  > $(ECO2_LOGS)/eco2_image.log 2>&1 || { tail -5 $(ECO2_LOGS)/eco2_image.log; exit 1; }
+	grep -h "framed" $(ECO2_LOGS)/eco2_image.log
+
+# OWN CHECKS ON THE ECO'S LAYOUT
+# The release's checks on the ECO's folder, the spare check with the spares
+# that the change took, scan shift through every chain and the four-state
+# reset check on the routed netlist. The outline check reads the floorplan,
+# which the change does not touch: the sign-off's frozen outline compares die
+# and core with release 1.3 instead.
+ECO2_OWN_CHECKS := eco2-check-clock-insertion eco2-check-strap-share eco2-check-vt-share eco2-check-gds-layers \
+                   eco2-check-v1-corners eco2-check-spares eco2-scan-shift eco2-xcheck
+
+.PHONY: eco2-own-checks $(ECO2_OWN_CHECKS) views-eco2 eco2-check-lef eco2-check-lef-case equiv-eco2
+
+eco2-own-checks:
+	$(call run_checks,ECO 2 own checks,$(ECO2_OWN_CHECKS))
+
+eco2-check-clock-insertion: $(ECO2_LAYOUT)/final.odb
+	@mkdir -p $(ECO2_LOGS)
+	CLOCK_INPUT=$< $(call pnr_run,scripts/clock_insertion.tcl,$(ECO2_LOGS)/clock_insertion.log)
+
+eco2-check-strap-share: $(ECO2_LAYOUT)/final.odb
+	@mkdir -p $(ECO2_LOGS)
+	STRAP_INPUT=$< $(call pnr_run,scripts/strap_share.tcl,$(ECO2_LOGS)/strap_share.log)
+
+eco2-check-vt-share: $(ECO2_LAYOUT)/final.v
+	tclsh scripts/vt_share.tcl $<
+
+eco2-check-gds-layers: $(ECO2_LAYOUT)/final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $< $(KIT_LAYER_MAP)
+
+eco2-check-v1-corners: $(ECO2_LAYOUT)/final.gds
+	$(PYTHON_EXE) scripts/v1_corners.py $<
+
+eco2-check-spares: $(ECO2_LAYOUT)/final.odb
+	@mkdir -p $(ECO2_LOGS)
+	SPARE_USED=$(ECO2_LAYOUT)/used_spares.txt $(call check_spares,$<,$(ECO2_LOGS)/check_spares.log)
+
+eco2-scan-shift: $(ECO2_LAYOUT)/final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO2_LAYOUT)/final.v SCAN_RUN=$(ECO2_DIR)/scan
+
+eco2-xcheck: $(ECO2_LAYOUT)/final.v
+	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO2_LAYOUT)/final.v XCHECK_RUN=$(ECO2_DIR)/xcheck
+
+# HAND-OFF VIEWS OF RELEASE 1.4
+# Written by the procedure of release 1.2.1. The change is in metal alone, so
+# the abstract must not differ from release 1.3's.
+ECO2_VIEWS := $(ECO2_DIR)/views
+
+views-eco2: $(ECO2_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO2_VIEWS) VIEW_RESULTS=$(ECO2_LAYOUT) \
+	  ABSTRACT_CHECK_DIR=$(ECO2_DIR)/view_checks CHIP_DIR=$(ECO2_DIR)/chip_trial
+	$(MAKE) --no-print-directory eco2-check-lef
+
+LEF_BEFORE ?= $(SPARE_DIR)/views/dsfb.lef
+LEF_AFTER ?= $(ECO2_VIEWS)/dsfb.lef
+
+eco2-check-lef:
+	@test -s $(LEF_BEFORE) || { echo "LEF CHECK FAIL: no abstract of release 1.3 at $(LEF_BEFORE)"; exit 1; }
+	@test -s $(LEF_AFTER) || { echo "LEF CHECK FAIL: no abstract of release 1.4 at $(LEF_AFTER)"; exit 1; }
+	@if ! cmp -s $(LEF_BEFORE) $(LEF_AFTER); then \
+	  diff $(LEF_BEFORE) $(LEF_AFTER) | head -20; \
+	  echo "LEF CHECK FAIL: $(LEF_AFTER) differs from $(LEF_BEFORE)"; exit 1; fi
+	@echo "LEF CHECK PASS: $(LEF_AFTER) is $(LEF_BEFORE), $$(wc -l < $(LEF_AFTER)) lines"
+
+# The check must reject an abstract with one pin shape moved by a track.
+eco2-check-lef-case:
+	@mkdir -p $(ECO2_DIR)/cases
+	@awk '!done && /^ *RECT / { $$2 = $$2 + 0.072; $$4 = $$4 + 0.072; done = 1 } { print }' $(LEF_AFTER) \
+	  > $(ECO2_DIR)/cases/moved_pin.lef
+	@cmp -s $(LEF_AFTER) $(ECO2_DIR)/cases/moved_pin.lef && { echo "FAIL moved_pin: the case left the LEF unchanged"; exit 1; } || true
+	@if $(MAKE) --no-print-directory eco2-check-lef LEF_AFTER=$(ECO2_DIR)/cases/moved_pin.lef > $(ECO2_DIR)/cases/moved_pin.log 2>&1; then \
+	  echo "FAIL moved_pin: the LEF check passed a moved pin"; exit 1; fi
+	@grep -q "LEF CHECK FAIL" $(ECO2_DIR)/cases/moved_pin.log || { cat $(ECO2_DIR)/cases/moved_pin.log; exit 1; }
+	@echo "rejected moved_pin: $$(grep -m1 'LEF CHECK FAIL' $(ECO2_DIR)/cases/moved_pin.log)"
+
+# EQUIVALENCE
+# The ECO's routed netlist against the patched RTL as synthesized.
+equiv-eco2: $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/dsfb.v $(ECO2_SYNTH)/reference/dsfb_ref.v
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO2_SYNTH) EQUIV_GOLDEN_NETLIST=$(ECO2_SYNTH)/dsfb.v \
+	  EQUIV_NETLIST=$(ECO2_LAYOUT)/final.v EQUIV_DIR=$(ECO2_DIR)/equiv

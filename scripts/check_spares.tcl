@@ -97,6 +97,27 @@ foreach inst [$block getInsts] {
 set spare_count [dict size $spares]
 if {![llength $cells]} { stop "$input holds no standard cells" }
 
+# SPARES TAKEN BY A CHANGE
+# A metal-only change lists the spares it took (SPARE_USED, a name first on
+# each line). Those are held to placement, mark, clock and chain only, and the
+# reach of the spares left is reported, not judged.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {[catch {open $::env(SPARE_USED)} channel]} { stop "cannot read the used spares: $channel" }
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        set name [lindex $line 0]
+        if {![dict exists $spares $name]} {
+            finding "$name is listed as used but is no spare of the layout"
+            continue
+        }
+        dict set used $name 1
+    }
+    close $channel
+    if {![dict size $used]} { stop "$::env(SPARE_USED) lists no spare" }
+    puts "[dict size $used] spares taken by the change"
+}
+
 # GROUPS AND MIX
 if {[dict size $groups] != $SPARE_GROUPS} {
     finding "[dict size $groups] spare groups in the layout, SPARE_GROUPS plans $SPARE_GROUPS"
@@ -247,6 +268,15 @@ set repeaters {BUF* INV* CKINV* HB*}
 dict for {name entry} $spares {
     lassign $entry inst group kind
     set tie [format "%sg%02d_tielo_0" $SPARE_PREFIX $group]
+    if {[dict exists $used $name]} {
+        if {$kind eq "flop"} {
+            foreach {pin_name port} [list CLK $CORE_CLOCK_PORT SE $SCAN_ENABLE_PORT] {
+                set source [port_source [[$inst findITerm $pin_name] getNet] $repeaters]
+                if {$source ne "port $port"} { finding "$name/$pin_name comes from $source, not from port $port" }
+            }
+        }
+        continue
+    }
     switch -- $kind {
         tielo {
             set net [[$inst getFirstOutput] getNet]
@@ -395,6 +425,7 @@ set reach_rows {}
 dict for {kind planned} $plan {
     set points {}
     dict for {name entry} $spares {
+        if {[dict exists $used $name]} continue
         if {[lindex $entry 2] eq $kind} { lappend points {*}[centre [lindex $entry 0]] $name }
     }
     if {![llength $points]} {
@@ -443,12 +474,14 @@ dict for {kind planned} $plan {
     set worst [um $worst]
     lappend reach_rows [format "%-6s %6.1f um  %s at (%.1f, %.1f) um, nearest %s" $kind $worst $cell $cx $cy $nearest_name]
     if {$worst > $worst_reach} { set worst_reach $worst }
-    if {$beyond} {
+    if {$beyond && [dict size $used]} {
+        puts [format "note: %d cells lie beyond %.1f um of every %s spare left" $beyond $SPARE_REACH $kind]
+    } elseif {$beyond} {
         finding [format "%d cells lie beyond %.1f um of every %s spare, worst %.1f um: %s at (%.1f, %.1f) um" \
             $beyond $SPARE_REACH $kind $worst $cell $cx $cy]
     }
 }
-puts "worst distance to a spare of each kind:"
+puts "worst distance to a [expr {[dict size $used] ? {spare left} : {spare}}] of each kind:"
 foreach row $reach_rows { puts "  $row" }
 
 # SUMMARY
@@ -458,6 +491,11 @@ puts [format "%d groups, %d spare cells of %.1f um2 among %d standard cells of %
 if {$faults} {
     puts "FAIL spare check: $faults [expr {$faults == 1 ? "finding" : "findings"}] in $input"
     exit 1
+}
+if {[dict size $used]} {
+    puts [format "spare check passed: %d groups, %d spares, %d taken by the change and held to place, mark, clock and chain, the rest tied and open; the spares left reach every cell within %.1f um (worst of the kinds)" \
+        [dict size $groups] $spare_count [dict size $used] $worst_reach]
+    exit 0
 }
 puts [format "spare check passed: %d groups of %d cells, %d spares (%.1f um2, %.2f%% of the standard cells by count, %.2f%% by area), every cell within %.1f um of each kind (worst %.1f um)" \
     [dict size $groups] [expr {$spare_count / max([dict size $groups], 1)}] $spare_count $spare_area \

@@ -87,6 +87,38 @@ class Grid:
         return left, bottom, left + self.width, bottom + self.height
 
 
+# REQUIRED WINDOWS
+def required_windows(path, grid):
+    """Each window that a listed wire shape overlaps, with the nets found there."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Fault("cannot read the wire list %s: %s" % (path, error))
+    windows = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            net, _layer, left, bottom, right, top = fields[0], fields[1], *map(float, fields[2:6])
+            if len(fields) != 6:
+                raise ValueError
+        except ValueError:
+            raise Fault("%s line %d is not a net, a layer and a box: %s" % (path, number, line))
+        if left < grid.die[0] or bottom < grid.die[1] or right > grid.die[2] or top > grid.die[3]:
+            raise Fault("%s line %d lies outside the die: %s" % (path, number, line))
+        first = int((left - grid.die[0]) // grid.width)
+        last = min(int((right - grid.die[0]) // grid.width), grid.columns - 1)
+        low = int((bottom - grid.die[1]) // grid.height)
+        high = min(int((top - grid.die[1]) // grid.height), grid.rows - 1)
+        for column in range(first, last + 1):
+            for row in range(low, high + 1):
+                windows.setdefault((column, row), set()).add(net)
+    if not windows:
+        raise Fault("the wire list %s is empty" % path)
+    return windows
+
+
 # CLIPS
 def clip_boxes(path, die):
     layout = db.Layout()
@@ -204,6 +236,8 @@ def main():
     parser.add_argument("--table", help="write each clip's extent and window to this TSV file")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--done", metavar="FOLDER", help="only tell whether FOLDER holds a drc run on this layout")
+    parser.add_argument("--require", metavar="SHAPES",
+                        help="a list of wire shapes (net, layer and box in um a line) whose windows must all be drawn")
     parser.add_argument("runs", nargs="*", metavar="SEED=FOLDER")
     args = parser.parse_args()
 
@@ -228,6 +262,7 @@ def main():
         if not runs:
             raise Fault("no run folders given")
         grid = Grid(die_outline(layout))
+        required = required_windows(args.require, grid) if args.require else {}
     except Fault as fault:
         print("FAIL drc windows: %s" % fault)
         return 1
@@ -293,6 +328,11 @@ def main():
     missing = sorted(set(np.ndindex(grid.columns, grid.rows)) - covered, key=lambda window: (window[1], window[0]))
     if 0 < len(missing) <= 40:
         print("not drawn (column, row): %s" % " ".join("(%d, %d)" % window for window in missing))
+    if args.require:
+        left = sorted(set(required) - covered, key=lambda window: (window[1], window[0]))
+        print("windows that hold a listed wire: %d, drawn %d" % (len(required), len(required) - len(left)))
+        for window in left:
+            faults.append("window (%d, %d) holds %s and was not drawn" % (*window, ", ".join(sorted(required[window]))))
     share = 100 * len(covered) / grid.count
     if share < args.goal:
         faults.append("coverage %.1f%% is under the goal of %g%%" % (share, args.goal))
