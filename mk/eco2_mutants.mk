@@ -1,0 +1,73 @@
+# ECO 2 MUTANTS
+# Each patch in ECO2_MUTANT_CASES breaks the registration hold in a copy of the
+# patched RTL (build/eco2/src). The bench is built on the copy and makes every
+# run of design.json. A mutant is caught when a run ends in BENCH FAIL, with no
+# verdict or at the time-out. The unmutated copy must pass every run first.
+# make eco2-mutants fails when a mutant survives, and make
+# eco2-mutants-selftest fails unless the check reports a survivor for a patch
+# that changes nothing visible.
+ECO2_MUTANT_CASES   ?= tests/cases/eco2_mutants
+ECO2_MUTANT_DIR     ?= build/eco2/mutants/$(notdir $(ECO2_MUTANT_CASES))
+ECO2_MUTANT_SECONDS := 120
+
+# Every mutant is built anew and the build takes most of the time, so the
+# bench's C++ is compiled without optimization. The runs then take about five
+# times as long, a few seconds each.
+ECO2_MUTANT_BUILD := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(call eco2_mutant_bench,NAME)
+# Builds the bench on $(ECO2_MUTANT_DIR)/NAME/src and makes every run, leaving
+# one line for each in NAME/runs.txt: the run's name and its verdict.
+define eco2_mutant_bench
+	copy=$(ECO2_MUTANT_DIR)/$(1); \
+	sources=$$(sed -n "s#^ *\"build/eco2/src/\([^\"]*\.sv\)\",\{0,1\}\$$#$$copy/src/\1#p" build/eco2/src/design.json); \
+	verilator $(SIM_FLAGS) $(ECO2_MUTANT_BUILD) -j $(THREADS) --Mdir $$copy/obj -o bench \
+	  $(MODEL_FILES) $(SIM_CELLS) $$sources > $$copy/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $$copy/build.log; echo "eco2-mutants: the bench does not build on $(1)"; exit 1; }; \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' build/eco2/src/design.json \
+	  | xargs -P $(THREADS) -I RUN sh -c '\
+	      name=$$(echo "RUN" | sed "s/^+//; s/ +/,/g"); \
+	      timeout $(ECO2_MUTANT_SECONDS) '$$copy'/obj/bench RUN +verilator+seed+1 +period_ns=$(SIM_PERIOD) > '$$copy'/$$name.log 2>&1; \
+	      verdict=$$(grep -E "^BENCH (PASS|FAIL)" '$$copy'/$$name.log | tail -n 1); \
+	      echo "$$name $${verdict:-no verdict}"' > $$copy/runs.txt; \
+	[ $$(wc -l < $$copy/runs.txt) -eq $$(grep -c '^ *"+' build/eco2/src/design.json) ] \
+	  || { echo "eco2-mutants: runs missing on $(1)"; exit 1; }
+endef
+
+.PHONY: eco2-mutants eco2-mutants-selftest
+eco2-mutants:
+	@$(MAKE) --no-print-directory eco2-src > /dev/null
+	@rm -rf $(ECO2_MUTANT_DIR) && mkdir -p $(ECO2_MUTANT_DIR)/base
+	@ls $(ECO2_MUTANT_CASES)/*.patch > $(ECO2_MUTANT_DIR)/cases.txt \
+	  || { echo "eco2-mutants: no patch in $(ECO2_MUTANT_CASES)"; exit 1; }
+	@cp -r build/eco2/src $(ECO2_MUTANT_DIR)/base/src
+	@$(call eco2_mutant_bench,base)
+	@if grep -v ' BENCH PASS$$' $(ECO2_MUTANT_DIR)/base/runs.txt; then \
+	  echo "eco2-mutants: the unmutated copy fails the runs above, so no mutant can be judged"; exit 1; fi
+	@echo "base: $$(wc -l < $(ECO2_MUTANT_DIR)/base/runs.txt) runs pass on the unmutated copy"
+	@caught=0; survived=0; \
+	for patch in $$(cat $(ECO2_MUTANT_DIR)/cases.txt); do \
+	  name=$$(basename $$patch .patch); \
+	  mkdir -p $(ECO2_MUTANT_DIR)/$$name; \
+	  cp -r build/eco2/src $(ECO2_MUTANT_DIR)/$$name/src; \
+	  patch -s -d $(ECO2_MUTANT_DIR)/$$name/src -p1 --no-backup-if-mismatch < $$patch \
+	    || { echo "eco2-mutants: $$patch does not apply"; exit 1; }; \
+	  if diff -rq build/eco2/src $(ECO2_MUTANT_DIR)/$$name/src > /dev/null; then \
+	    echo "eco2-mutants: $$patch changes nothing"; exit 1; fi; \
+	  $(call eco2_mutant_bench,$$name); \
+	  failed=$$({ grep -v ' BENCH PASS$$' $(ECO2_MUTANT_DIR)/$$name/runs.txt || true; } | sort \
+	    | sed 's/ BENCH FAIL.*/ (fail)/; s/ no verdict/ (no verdict)/' | paste -sd ' ' -); \
+	  if [ -n "$$failed" ]; then caught=$$((caught + 1)); printf 'caught   %-30s %s\n' $$name "$$failed"; \
+	  else survived=$$((survived + 1)); printf 'survived %-30s every run passes\n' $$name; fi; \
+	done; \
+	echo "eco2-mutants: $$caught caught, $$survived survived"; \
+	[ $$survived -eq 0 ]
+
+eco2-mutants-selftest:
+	@mkdir -p build/eco2/mutants
+	@if $(MAKE) --no-print-directory eco2-mutants ECO2_MUTANT_CASES=tests/cases/eco2_mutants_selftest \
+	    > build/eco2/mutants/selftest.log 2>&1; then \
+	  cat build/eco2/mutants/selftest.log; echo "FAIL eco2-mutants-selftest: the check passed a mutant that changes nothing visible"; exit 1; fi
+	@grep -q '^survived no_effect ' build/eco2/mutants/selftest.log \
+	  || { tail -n 20 build/eco2/mutants/selftest.log; echo "FAIL eco2-mutants-selftest: the check failed without reporting the survivor"; exit 1; }
+	@grep -E '^(survived|eco2-mutants:)' build/eco2/mutants/selftest.log
