@@ -294,3 +294,176 @@ that the first text of FREEZE left open, and the layout showed one cost.
      - FREEZE, its inverter and the seven ORs are SLVT. The sign-off gives
        +38.8 ps.
      - run 19, the sign-off's slack check
+
+Registration hold
+=================
+
+Before ECO 2 (release 1.4) was made, its Interface change and plan (Design
+plan, ECO 2: registration hold) were reviewed by a reviewer who had no part in
+them and who had only the requirements, the Interface with the change and
+the plan's sections on spare cells and on ECO 2. The reviewer worked the
+cases through: HOLD set with ``rast_valid`` high against the registered
+ready, HOLD over a flush, over each reset and both, the replay of a CONTROL
+write over a core reset, a read of a held version, the counters with FREEZE,
+the write-back sequence, and the plan's gates, timing and checks. The
+reviewer found consistent the accepting edges (E and E+1, none from E+2, and
+E'+2 after a release), the independence of HOLD and a flush, the write-back
+sequence under legal traffic, and the function and polarity of every planned
+gate. The change was revised as the table says before the layout was made
+final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The plan's checks (frozen, spare, X and scan on the netlist, views)
+       would all pass if the edit took ERROR's write strobe in place of
+       CONTROL's, so that a clear of BE_SEQ set HOLD.
+     - high
+     - The change has its own sign-off configuration. Its equivalence check
+       compares the routed netlist with the patched RTL as synthesized,
+       register by register, and the plan lists it with crossings, timing in
+       both modes, drc and lvs.
+     - the sign-off of ``signoff/dsfb_eco2.toml`` (equiv, rtl, crossings,
+       slack, drc, lvs; run 29)
+   * - H2
+     - No bench change was planned, so nothing tested the accepting edges,
+       HOLD over each reset, the read-back or the write-back sequence.
+     - high
+     - The second patch carries the bench and reference model, written from
+       the Interface apart from the RTL, and the new logic gets its own
+       mutants.
+     - ``+test=freeze+hold`` and ``make eco2-mutants`` (11 of 11 caught)
+   * - H3
+     - The plan compared each path's cost with 100 ps, but ``rast_ready``'s
+       D kept only 68.7 ps, so a cost of 75 ps would pass the plan and miss
+       timing. A spare buffer cannot recover setup.
+     - high
+     - The pass criterion is each changed path's slack on the routed wires,
+       with the cost reported beside it. A miss would move the hold term to
+       an early input of the ready's cone.
+     - ``flow/eco2_final.tcl``'s path table and the sign-off's slack check
+       (run 29: +20.6 ps in the router's timer, cost 48.1 ps)
+   * - H4
+     - If another register also held the ready state, gating only the port's
+       register would let the block take a held offer again.
+     - medium
+     - None needed: ``rast_ready`` is the only register that holds the
+       port's ready, and the input register takes ``rast_valid`` and
+       ``rast_ready`` at the port. The plan says so.
+     - the equivalence check, and ``+test=freeze+hold`` (no registration
+       after the fall, in every round)
+   * - H5
+     - A partial address decode would make an unlisted address read HOLD, and
+       an OR after the read data's gate would drive ``reg_rdata`` while
+       ``reg_ack`` is low.
+     - medium
+     - The select reuses the full decode of FREEZE's read-back, and the OR
+       enters ahead of the read-back register's load gate.
+     - the equivalence check, and the read-back patterns of
+       ``+test=freeze+hold`` with ``+test=regport``'s reads of unlisted
+       addresses
+   * - H6
+     - "Rises at edge X" meant a sampled value under Resets and the edge of
+       a change under Registration hold, so two benches could disagree.
+     - medium
+     - The hold text gives only accepting edges and the cycles in which
+       ``rast_ready`` is low.
+     - ``+test=freeze+hold`` (accepting edges around a set and a release)
+   * - H7
+     - The text on reads of a held version contradicted Texture read and
+       return: a miss is decided when its fill completes, a TEX_WINDOW return
+       may hold writes in flight, and a release before the return allows
+       either outcome.
+     - medium
+     - Such a read is decided under Texture read and return, and is an
+       error only where that section says so with HOLD kept until the
+       return.
+     - ``+test=freeze+hold`` (a read of the held version)
+   * - H8
+     - With both resets over a HOLD write, the text allowed both a replay
+       (HOLD 1) and an abandoned access (HOLD 0).
+     - medium
+     - Settled by H9: HOLD is 0 after both resets, whatever became of the
+       write.
+     - ``+test=freeze+hold``, both resets at four offsets into a HOLD write
+   * - H9
+     - A replayed write could hold the rasterizer without limit after a core
+       reset that the driver did not make, and "a write that sets HOLD"
+       missed a FLUSH write with HOLD kept at 1.
+     - medium
+     - HOLD is held at 0 while INIT_DONE is 0. A replay is always applied
+       during the clear, so it cannot set HOLD, and the reset gate reads
+       INIT_DONE instead of the core reset, at no added gate.
+     - ``+test=freeze+hold`` (39 reset offsets, 17 of them replays), and the
+       mutant ``hold_cleared_by_reset_only``
+   * - H10
+     - The write-back steps did not keep FREEZE, so a driver could unfreeze
+       the counters in the middle of the sequence.
+     - medium
+     - Every step, and the rule under Registration hold, carries the FREEZE
+       value to keep.
+     - Interface text
+   * - H11
+     - The table row on FREEZE and an event in one cycle read as the event's
+       transfer, where Counters speaks of its increment.
+     - medium
+     - The row speaks of the increment, as Counters does.
+     - Interface text; ``+test=freeze+hold`` counts as before
+   * - H12
+     - Software could not tell release 1.4 from 1.3, and would run the
+       sequence on a block without the hold.
+     - medium
+     - The first step reads CONTROL back, and bit 2 reads 1 only from
+       release 1.4 on.
+     - ``+test=freeze+hold`` (read-back patterns)
+   * - H13
+     - Software for releases 1.0 to 1.3 that writes ones above bit 1 of
+       CONTROL would now hold the rasterizer.
+     - medium
+     - The Interface has bits 3 to 31 written 0 and bit 2 written only to
+       hold, and the Integration notes record the change.
+     - Interface text and Integration notes
+   * - H14
+     - Step 2 waits for IDLE, which steady texture reads keep at 0.
+     - medium
+     - The step has the texture requester pause and software bound the
+       wait.
+     - Interface text
+   * - H15
+     - The protocol models were not extended to HOLD or to the write-back
+       claim.
+     - medium
+     - Not extended: HOLD only withholds registrations, which the message
+       model already lets the rasterizer do, and adds no ordering or replay
+       rule of the memory protocol. The plan says so.
+     - ``+test=freeze+hold`` compares the L2 with the model after the
+       sequence
+   * - H16
+     - "Before the hold" was not defined, and registrations at E and E+1 are
+       accepted after the write.
+     - low
+     - A hold begins with the write at E, and registrations accepted at
+       E+1 or earlier come before it.
+     - Interface text
+   * - H17
+     - The reset text named only a replayed write as holding
+       ``rast_ready``, and the first-use table said a register-port reset
+       affects nothing.
+     - low
+     - No write applied before INIT_DONE can set HOLD, and the table notes a
+       CONTROL write that may have taken effect.
+     - Interface text
+   * - H18
+     - The plan did not say that the edit lifts the do-not-touch marks of the
+       spares that it uses.
+     - low
+     - The plan says that the edit lifts them on the spares used and their
+       tie nets, and marks them again.
+     - ``make eco2-check-spares`` (every spare fixed and marked)

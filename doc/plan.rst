@@ -1150,7 +1150,7 @@ Stages and checks
   and ``shift``, drc and lvs run as on every release. The frozen check keeps
   placement, base layers, clock tree, ports, pins, pin order and outline
   against release 1.3, with cells added, removed, moved and resized at most 0.
-- The bench runs of the patched copy test the hold (``+test=hold``), with
+- The bench runs of the patched copy test the hold (``+test=freeze+hold``), with
   mutants of the new logic, and the X check after reset and the scan shift
   run on the ECO's netlist. The spare check runs on its layout with the used
   spares listed, and the views are written and checked as release 1.3's, with
