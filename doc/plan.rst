@@ -1102,9 +1102,10 @@ output (``hold_n``).
        FREEZE's read-back uses)
    * - read-back
      - AO22
-     - read value bit 2 as synthesized, ORed with the select (other inputs on
-       the group's TIEHI), ahead of the read-back register's load gate, so
-       ``reg_rdata`` keeps its zero while ``reg_ack`` is low
+     - read value bit 2 as synthesized, ORed with the select (each pair of
+       the AO22 on one net, so no constant is needed), ahead of the
+       read-back register's load gate, so ``reg_rdata`` keeps its zero while
+       ``reg_ack`` is low
    * - ready gate
      - AO22
      - ``ready_next`` of ``rast_ready``'s register and ``hold_n``, an AND with

@@ -256,7 +256,6 @@ set next_gate [take $control_group ao "next state"]
 set reset_gate [take $control_group nor2 "reset gate"]
 set select_gate [take $control_group nor2 "read-back select"]
 set show_gate [take $control_group ao "read-back"]
-set high_tie [take $control_group tiehi "constant one"]
 set ready_gate [take $ready_group ao "ready gate"]
 
 # EDITS
@@ -300,7 +299,6 @@ set strobe [new_net control_write]
 set next_low [new_net hold_next_low]
 set hold_next [new_net hold_next]
 set shown [new_net hold_shown]
-set high [new_net high]
 set read_next [new_net read_value_2]
 set ready_held [new_net ready_next]
 
@@ -320,15 +318,15 @@ wire $reset_gate Y $hold_next
 wire $hold_register D $hold_next
 
 # Read-back: CONTROL bit 2 is 0 in release 1.3, so HOLD is ORed in for an
-# access to CONTROL.
-wire $high_tie H $high
+# access to CONTROL. The AO22 makes the OR with each pair on one net, which
+# needs no constant.
 wire $select_gate A $not_control
 wire $select_gate B $hold_low
 wire $select_gate Y $shown
 wire $show_gate A1 $read_value
-wire $show_gate A2 $high
+wire $show_gate A2 $read_value
 wire $show_gate B1 $shown
-wire $show_gate B2 $high
+wire $show_gate B2 $shown
 wire $show_gate Y $read_next
 wire $read_gate B2 $read_next
 
