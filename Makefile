@@ -27,7 +27,8 @@ help:
 	@echo "make eco-final  ECO 1 (release 1.1) on the routed database of release 1.0"
 	@echo "make grade-final the 1.0 GHz grade (release 1.2): release 1.1's function laid out anew"
 	@echo "make spare-final the spare-cell stepping (release 1.3): release 1.1's netlist laid out anew with spares"
-	@echo "make signoff    all four layouts from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make eco2-final ECO 2 (release 1.4) in metal alone on the routed database of release 1.3"
+	@echo "make signoff    all five layouts from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -38,22 +39,87 @@ signoff-early: $(BUILD)/flow/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff/early
 
 # CI
-# Each step runs even when an earlier one fails, so one CI run shows every miss.
-CI_STEPS := lint check-stack-cases model-bank model-bank-case signoff-function signoff-eco-function signoff-grade-lock \
-            signoff-spare-lock place equiv-placed signoff-early grade-place signoff-grade-early spare-place \
-            signoff-spare-early
+# The groups run side by side and the steps of a group run in order, each
+# step with its group's thread count. Every step runs even when an earlier one
+# fails, so one CI run shows every miss. The inputs that several groups read
+# are built first, so that two makes never build the same file at once. Each
+# step writes its own log in build/ci, printed whole in the order below when
+# all groups have ended. The longest group comes first.
+#
+# The thread counts go to synthesis, the equivalence checker and the ECO 2
+# mutants' bench builds and runs, about 15 in all. Keep the release group at 2
+# or more: on one thread, on a loaded machine, the equivalence check of the
+# placed netlist took 43 minutes against half a minute on 3. The router's
+# stages keep their own pinned count, and every sign-off run picks its own
+# cores. With little other load, a function run took 2.5 to 3.4 cores on
+# average and an early run 1.4 to 1.9, with six timing sessions at its peak.
+CI_LOGS := $(BUILD)/ci
+CI_GROUPS := eco2_mutants eco1_function function eco2 grade release stepping short
+
+CI_STEPS_eco2_mutants := eco2-mutants
+CI_THREADS_eco2_mutants := 4
+CI_STEPS_eco1_function := signoff-eco-function
+CI_THREADS_eco1_function := 1
+CI_STEPS_function := signoff-function
+CI_THREADS_function := 1
+CI_STEPS_eco2 := signoff-eco2-lock signoff-eco2-function
+CI_THREADS_eco2 := 1
+CI_STEPS_grade := grade-place signoff-grade-early
+CI_THREADS_grade := 3
+CI_STEPS_release := place equiv-placed signoff-early
+CI_THREADS_release := 3
+CI_STEPS_stepping := spare-place signoff-spare-early
+CI_THREADS_stepping := 2
+CI_STEPS_short := lint check-stack-cases model-bank model-bank-case signoff-grade-lock signoff-spare-lock
+CI_THREADS_short := 1
+
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
+
+# SHARED INPUTS
+# The derived stack, both patched copies, and the content sums that the
+# release's, the grade's and the stepping's makes all read. The copy's RTL
+# must be there before its sums, hence the second call.
+CI_SUMS = $(call flow_sums,$(wildcard flow/*.tcl) $(FLOW_SDC) tools/synth.tcl $(FLOW_TECH) $(ECO_RTL))
+
+.PHONY: ci-shared ci-sums
+ci-shared: $(TECH_DIR)/stack.checked $(ECO_SRC)/design.json $(ECO2_SRC)/design.json
+	$(MAKE) --no-print-directory ci-sums
+
+ci-sums: $(CI_SUMS)
+
+# $(call ci_step,STEP,THREADS)
+ci_step = status=0; { time $(MAKE) --no-print-directory $(1) THREADS=$(2) > $(CI_LOGS)/$(1).log 2>&1; } \
+  2> $(CI_LOGS)/$(1).time || status=$$?; echo $$status > $(CI_LOGS)/$(1).status
 
 .PHONY: test lint-ci equiv-placed
 test:
-	@passed=0; failed=0; missed=""; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); shared=0; \
+	$(MAKE) --no-print-directory ci-shared > $(CI_LOGS)/shared.log 2>&1 || shared=$$?; \
+	echo "=== shared inputs"; cat $(CI_LOGS)/shared.log; \
+	TIMEFORMAT='%R %U %S'; \
+	$(foreach group,$(CI_GROUPS),( $(foreach step,$(CI_STEPS_$(group)),$(call ci_step,$(step),$(CI_THREADS_$(group))); ) ) &) \
+	wait; \
+	passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
+	  status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo none); \
+	  read -r real user system < $(CI_LOGS)/$$step.time 2>/dev/null || { real=0; user=0; system=0; }; \
+	  if [ "$$status" = 0 ]; then verdict=passed; passed=$$((passed + 1)); \
+	  else verdict=failed; failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  printf '%s %s %s\n' $$step $$verdict "$$(awk -v r=$$real -v u=$$user -v s=$$system \
+	    'BEGIN { printf "%.0f s, %.1f cores", r, (r > 0 ? (u + s) / r : 0) }')" >> $(CI_LOGS)/times.txt; \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "ci: no log of $$step"; \
+	  echo "=== $$step $$verdict, $$(sed -n "s/^$$step [a-z]* //p" $(CI_LOGS)/times.txt)"; \
 	done; \
+	echo "=== step times"; \
+	$(foreach group,$(CI_GROUPS),echo "$(group), THREADS=$(CI_THREADS_$(group)):"; \
+	  for step in $(CI_STEPS_$(group)); do grep "^$$step " $(CI_LOGS)/times.txt | sed 's/^/  /'; done;) \
+	echo "all groups ended after $$(( $$(date +%s) - start )) s"; \
+	if [ $$shared -ne 0 ]; then echo "ci: the shared inputs failed, see above"; fi; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$shared -eq 0 ]
 
 equiv-placed: $(BUILD)/flow/placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/flow/placed.v
@@ -63,15 +129,17 @@ equiv-placed: $(BUILD)/flow/placed.v
 # routed database and signed off with its own configuration, and then the
 # 1.0 GHz grade (release 1.2) is synthesized and laid out in its own folder
 # and signed off with its own, and so is the spare-cell stepping (release
-# 1.3) from release 1.1's netlist. All four run with the release bars: nothing
-# may stand open, and the mutant score counts the design's own bench alone.
-# Add --record to SIGNOFF_FLAGS to write the figures to runs/signoff.csv. The
-# project's own checks cover the targets that the sign-off command does not
-# measure, on all four layouts, and the view checks read the hand-off views
-# of release 1.1, the grade and the stepping as the chip will (make views
-# writes those of release 1.0). A check that fails is open, not failed, while
-# signoff/pending lists it under its own name (a key without a colon). Every
-# step runs, and make fails at the end if one failed.
+# 1.3) from release 1.1's netlist, and ECO 2 (release 1.4), made in metal
+# alone on the stepping's routed database. All five run with the release
+# bars: nothing may stand open, and the mutant score counts the design's own
+# bench alone. Add --record to SIGNOFF_FLAGS to write the figures to
+# runs/signoff.csv. The project's own checks cover the targets that the
+# sign-off command does not measure, on all five layouts, and the view checks
+# read the hand-off views of releases 1.1 to 1.4 as the chip will (make views
+# writes those of release 1.0). The stepping's committed register places are
+# compared with release 1.1's rebuilt DEF. A check that fails is open, not
+# failed, while signoff/pending lists it under its own name (a key without a
+# colon). Every step runs, and make fails at the end if one failed.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-share \
@@ -79,10 +147,11 @@ OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-sha
 VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
-               views-tables-cases model-differences-case check-spares-cases
+               views-tables-cases model-differences-case check-spares-cases check-register-places-cases \
+               eco2-check-lef-case eco2-mutants-selftest
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final eco-synth eco-final grade-final spare-final
+signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final
 	@status=0; \
 	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -98,7 +167,12 @@ signoff: final eco-synth eco-final grade-final spare-final
 	echo "=== release 1.3: $(SPARE_CONFIG)"; \
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-register-places || status=1; \
 	$(MAKE) --no-print-directory views-spare || status=1; \
+	echo "=== release 1.4: $(ECO2_CONFIG)"; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory views-eco2 || status=1; \
 	exit $$status
 
 # $(call run_checks,KIND,TARGETS)

@@ -12,8 +12,11 @@ set PLACE_INPUT_STAGE 3_spares
 # Placed from nothing, release 1.1's netlist spread the tag store along the
 # whole south band, and 466 to 606 tracks overflowed over the version-table
 # macros after the tree (run 27). Started from release 1.1's register places,
-# 138 did.
-set PLACE_START_DEF build/eco1/layout/final.def
+# 138 did. The places are kept in the repository, so that the stepping's
+# placement needs no route of release 1.0 and ECO 1. scripts/register_places.tcl
+# writes them from release 1.1's routed DEF, and make check-register-places
+# compares them with it.
+set PLACE_START_DEF flow/register_places_1_1.txt
 set PLACE_START_FANOUT 40        ;# pins, larger nets give no place
 set PLACE_START_PASSES 20
 

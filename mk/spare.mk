@@ -38,6 +38,51 @@ spare-route: $(SPARE_NETLIST) $(SPARE_START)
 spare-final: $(SPARE_NETLIST) $(SPARE_START)
 	$(SPARE_MAKE) final
 
+# RELEASE 1.1'S REGISTER PLACES
+# The placement start (SPARE_START) is written anew from release 1.1's routed
+# DEF and must equal the committed file. The DEF is read where it lies and is
+# not built here, so a missing DEF fails the check.
+REGISTER_PLACES_DEF ?= $(ECO_LAYOUT)/final.def
+REGISTER_PLACES_DIR = $(SPARE_DIR)/register_places
+REGISTER_PLACES_CASES = $(SPARE_DIR)/cases/register_places
+
+.PHONY: check-register-places check-register-places-cases
+
+check-register-places:
+	@test -s $(REGISTER_PLACES_DEF) || { echo "FAIL register places: no DEF at $(REGISTER_PLACES_DEF)"; exit 1; }
+	@rm -rf $(REGISTER_PLACES_DIR) && mkdir -p $(REGISTER_PLACES_DIR)
+	@tclsh scripts/register_places.tcl $(REGISTER_PLACES_DEF) $(REGISTER_PLACES_DIR)/register_places.txt
+	@diff $(SPARE_START) $(REGISTER_PLACES_DIR)/register_places.txt > $(REGISTER_PLACES_DIR)/differences.txt \
+	  || { head -n 8 $(REGISTER_PLACES_DIR)/differences.txt; \
+	       echo "FAIL register places: $(SPARE_START) differs from the places in $(REGISTER_PLACES_DEF)"; exit 1; }
+	@echo "PASS register places: $(SPARE_START) holds the places in $(REGISTER_PLACES_DEF)"
+
+# Copies of the DEF with one register moved and with one register's line
+# split in two, and a DEF that is not there. Each copy is deleted after its
+# case, because the DEF takes 130 MB.
+# $(call register_places_case,NAME,SED,MESSAGE)
+define register_places_case
+	@mkdir -p $(REGISTER_PLACES_CASES)
+	@$(if $(2),sed -E '$(2)' $(REGISTER_PLACES_DEF) > $(REGISTER_PLACES_CASES)/$(1).def,true)
+	@$(if $(2),! cmp -s $(REGISTER_PLACES_DEF) $(REGISTER_PLACES_CASES)/$(1).def \
+	  || { echo "FAIL $(1): the case left the DEF unchanged"; exit 1; },true)
+	@status=0; \
+	$(MAKE) --no-print-directory check-register-places REGISTER_PLACES_DEF=$(REGISTER_PLACES_CASES)/$(1).def \
+	  REGISTER_PLACES_DIR=$(REGISTER_PLACES_CASES)/$(1) > $(REGISTER_PLACES_CASES)/$(1).log 2>&1 || status=$$?; \
+	rm -f $(REGISTER_PLACES_CASES)/$(1).def; \
+	if [ $$status -eq 0 ]; then echo "FAIL $(1): the check passed a bad input"; exit 1; fi
+	@grep -qF -- "$(3)" $(REGISTER_PLACES_CASES)/$(1).log \
+	  || { cat $(REGISTER_PLACES_CASES)/$(1).log; echo "FAIL $(1): expected '$(3)'"; exit 1; }
+	@echo "rejected $(1): $$(grep -m1 -F -- "$(3)" $(REGISTER_PLACES_CASES)/$(1).log)"
+endef
+
+check-register-places-cases:
+	@test -s $(REGISTER_PLACES_DEF) || { echo "FAIL register places cases: no DEF at $(REGISTER_PLACES_DEF)"; exit 1; }
+	@rm -rf $(REGISTER_PLACES_CASES)
+	$(call register_places_case,moved,/^ *- \S+ SDF\S+ \+ PLACED/{s/\( ([0-9]+) ([0-9]+) \)/( 9\1 \2 )/;:a;n;ba},differs from the places)
+	$(call register_places_case,split,/^ *- \S+ SDF\S+ \+ PLACED/{s/ \+ PLACED/\n    + PLACED/;:a;n;ba},unread register line)
+	$(call register_places_case,missing,,no DEF at)
+
 # THE PLAN'S FIGURES
 # The control logic's functions, ECO 1's, the control units' setup slack on
 # release 1.1 and the spares' reach (Design plan, Spare cells; run 27).
