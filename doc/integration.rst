@@ -13,8 +13,12 @@ out anew in the same slot: its views come from ``make views-grade`` into
 ``build/1g/views/``, and the section on release 1.2 below gives what differs
 for the chip. Release 1.3 is release 1.1's function laid out anew with spare
 cells, in the same slot: its views come from ``make views-spare`` into
-``build/spare/views/``, and the section on release 1.3 gives what differs. Behaviour at the ports is given in the Interface of the
-depth-stencil feedback arbiter, and the design itself in the Design plan.
+``build/spare/views/``, and the section on release 1.3 gives what differs.
+Release 1.4 is release 1.3 with ECO 2, CONTROL.HOLD, made in metal alone: its
+views come from ``make views-eco2`` into ``build/eco2/views/``, with release
+1.3's abstract, and the section on release 1.4 gives what differs. Behaviour
+at the ports is given in the Interface of the depth-stencil feedback
+arbiter, and the design itself in the Design plan.
 Figures below name the run of the run table that measured them.
 
 Release 1.2 at 1.0 GHz
@@ -105,6 +109,40 @@ database, with the spares in place of new cells:
 - Route only the nets that changed, and sign off with a ``[frozen]`` table
   that keeps ``base_layers`` and ``placement`` against release 1.3's final
   DEF, with goals of no cell added, moved or removed.
+- Use no spare whose pins are all open in release 1.3 (the TIEHI cells): the
+  sign-off counts such a cell as added once it is connected (run 29). An
+  AO22 with each input pair on one net makes an OR without a constant.
+
+ECO 2 (release 1.4) was made this way, from 7 spares (run 29).
+
+Release 1.4 with CONTROL.HOLD
+=============================
+
+Release 1.4 is release 1.3 with ECO 2, made in metal alone: every cell,
+filler included, stands where release 1.3 has it, and only 15 nets were
+routed again. The abstract (``dsfb.lef``) is release 1.3's, byte for byte
+(``make eco2-check-lef``), so the chip's floorplan, pins and routes stay as
+they are. The timing models, the netlist and the SPEF are new and replace
+release 1.3's (run 29):
+
+- Function: CONTROL bit 2 is HOLD (Interface, Registers, Registration hold).
+  While it is 1, ``rast_ready`` stays low and no registration is accepted;
+  every other port works as before. It is 0 after a core reset and until
+  INIT_DONE reads 1, and a register-port reset leaves it as it is.
+- Software: every write of CONTROL loads HOLD from bit 2. Software written
+  for releases 1.0 to 1.3 that writes ones above bit 1 of CONTROL (0x5 to
+  start a flush, say) now stops the rasterizer, and must write 0 there.
+  Software tells release 1.4 from earlier ones by writing HOLD and reading
+  CONTROL back.
+- Timing models: every port within 0.33 ps of flat timing at SS and FF.
+  ``rast_ready`` leaves the same register as before, so its
+  clock-to-output arc is as in release 1.3 within 0.26 ps.
+- Timing inside the block: setup +37.1 ps at SS, now on ``rast_ready``'s
+  input through the new gate, and hold +13.3 ps at FF.
+- Clock, power, drop and scan: as release 1.3. The new register is a spare
+  flop that was already on the tree and in a scan chain, so the sinks, the
+  chains, their order and their lengths are release 1.3's. Scan patterns must
+  be generated again, since the changed logic captures other values.
 
 Views
 =====
