@@ -53,6 +53,27 @@ dsfb_eco1,setup_slack_ns,0.038809
 dsfb_eco1,synth_cells,57393
 dsfb_eco1,timed_endpoints,60308
 dsfb_eco1,wire_length_um,757246
+dsfb_eco2,bench_hit_latency_cycles,6
+dsfb_eco2,bench_one_tile_read_quads_per_cycle,1
+dsfb_eco2,bench_one_tile_write_quads_per_cycle,1
+dsfb_eco2,bench_read_quads_per_cycle,0.948
+dsfb_eco2,bench_release_read_quads_per_cycle,0.943
+dsfb_eco2,bench_release_registrations_per_cycle,0.988
+dsfb_eco2,bench_release_write_quads_per_cycle,0.979
+dsfb_eco2,bench_write_quads_per_cycle,0.989
+dsfb_eco2,cell_area_um2,11507.7
+dsfb_eco2,core_area_um2,34292.2
+dsfb_eco2,die_area_um2,35943.8
+dsfb_eco2,excepted_endpoints,1356
+dsfb_eco2,exceptions,10
+dsfb_eco2,hold_slack_ns,0.013282
+dsfb_eco2,max_delays_ns,11.111
+dsfb_eco2,period_ns,1.111
+dsfb_eco2,power_mw,141.064
+dsfb_eco2,setup_slack_ns,0.037064
+dsfb_eco2,synth_cells,58939
+dsfb_eco2,timed_endpoints,60586
+dsfb_eco2,wire_length_um,766194
 dsfb_spare,bench_hit_latency_cycles,6
 dsfb_spare,bench_one_tile_read_quads_per_cycle,1
 dsfb_spare,bench_one_tile_write_quads_per_cycle,1
