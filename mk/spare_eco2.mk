@@ -148,7 +148,7 @@ eco2-check-lef:
 	@test -s $(LEF_BEFORE) || { echo "LEF CHECK FAIL: no abstract of release 1.3 at $(LEF_BEFORE)"; exit 1; }
 	@test -s $(LEF_AFTER) || { echo "LEF CHECK FAIL: no abstract of release 1.4 at $(LEF_AFTER)"; exit 1; }
 	@if ! cmp -s $(LEF_BEFORE) $(LEF_AFTER); then \
-	  diff $(LEF_BEFORE) $(LEF_AFTER) | head -20; \
+	  { diff $(LEF_BEFORE) $(LEF_AFTER) || true; } | head -20; \
 	  echo "LEF CHECK FAIL: $(LEF_AFTER) differs from $(LEF_BEFORE)"; exit 1; fi
 	@echo "LEF CHECK PASS: $(LEF_AFTER) is $(LEF_BEFORE), $$(wc -l < $(LEF_AFTER)) lines"
 
