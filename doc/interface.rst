@@ -924,8 +924,8 @@ accepted at edge E+1 or earlier are the ones accepted before it.
 
 * Every write of CONTROL loads HOLD from bit 2 of its data, as it loads FREEZE
   from bit 1, and HOLD reads back in bit 2. Every write of CONTROL therefore
-  carries the FREEZE and HOLD values to keep. Bits 3 to 31 are written 0, and the
-  block ignores them.
+  carries the FREEZE and HOLD values to keep. Bits 3 to 31 are written 0,
+  and the block ignores them.
 * After a write that sets HOLD at edge E, registrations are accepted at edge
   E+1 at the latest (Registration). After a write that clears it at edge F,
   the first registration may be accepted at edge F+2, if no other row of the
