@@ -2,6 +2,202 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 is commit 07eeccc. It is release 1.3 with ECO 2, which adds
+CONTROL.HOLD: while it is 1 no registration is accepted, so that software
+can drain the block and write a complete surface back to the L2 (Interface,
+Registers, Registration hold). The change is made in metal alone on release
+1.3's routed database, from the spare cells placed there, and is the first
+use of that base. Releases 1.0 to 1.3 are unchanged (final DEF md5 f3f6c857,
+a5ac7a94, 34ae3a33 and 32f62008).
+
+The change
+----------
+
+- The RTL and bench change is ``eco/hold.patch``, applied by make to a copy
+  after ECO 1's patch. ``csr`` gets one register, loaded from bit 2 of every
+  CONTROL write and held at 0 while INIT_DONE is 0, read back in bit 2, and
+  ``rast_ingress`` takes it as one more term of the registered ready. A write
+  that sets HOLD at edge E lets registrations be accepted at E and E+1 and
+  none later. A CONTROL write replayed over a core reset is applied during
+  the version-table clear, so it cannot set HOLD.
+- Before the patch, the Interface change and the plan had a design review by
+  a reviewer who had no part in them. Its 18 findings, with their failing
+  cases, fixes and the tests that cover them, are in the Design review
+  (Registration hold). The largest changes that followed: HOLD held at 0
+  until INIT_DONE rises (the replay could otherwise hold the rasterizer
+  after a reset that the driver did not make), slack on routed wires as the
+  pass criterion of the new paths, and the change's own sign-off
+  configuration, whose equivalence check shows that the nets found are the
+  right ones.
+- The bench's ``+test=freeze+hold`` covers a hold set in mid-traffic with
+  ``rast_valid`` high, the drain to IDLE, the write-back sequence with the L2
+  compared with the model, the release with the throughput back at 0.988
+  registrations, 0.979 write and 0.943 read quads a cycle, each reset alone
+  and both with HOLD set, an access right after each reset, and the replay
+  (39 reset offsets, 17 of them replays). ``make eco2-mutants`` catches 11 of
+  11 mutants of the new logic.
+
+The layout
+----------
+
+``flow/eco2_edit.tcl`` and ``flow/eco2_final.tcl`` run on release 1.3's
+routed database (run 29). The edit finds release 1.3's nets from named
+registers: FREEZE's CONTROL write strobe and its address term, write data
+bit 2, the read value of CONTROL bit 2, ``rast_ready``'s next state and
+INIT_DONE inverted. It rewires 7 spares, takes the wires off the 15 nets
+whose pins changed (9 routed, 6 new) and routes them again, incrementally,
+with no violation left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+     - distance from the logic it joined
+   * - register (HOLD, inverted on QN)
+     - ``spare_g03_flop_0``
+     - 87.8 um through the ready gate (the ready register is 80 um away)
+   * - write strobe
+     - ``spare_g03_inv_0``
+     - 20.3 um
+   * - next state
+     - ``spare_g03_ao_0``
+     - 19.6 um
+   * - reset gate (INIT_DONE)
+     - ``spare_g03_nor2_0``
+     - 18.3 um
+   * - read-back select
+     - ``spare_g03_nor2_1``
+     - 17.8 um
+   * - read-back OR
+     - ``spare_g03_ao_1``
+     - 12.2 um
+   * - ready gate
+     - ``spare_g25_ao_0``
+     - 9.5 um
+
+The new paths, timed on the routed wires by the router's timer, against
+release 1.3 at the same endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup at SS
+     - hold at FF
+     - cost at SS and FF
+   * - ``ready_next`` through the ready gate to ``rast_ready``
+     - +20.6 ps
+     - +65.1 ps
+     - 48.1 and 25.4 ps
+   * - HOLD to ``rast_ready``
+     - +831.5 ps
+     - +65.8 ps
+     - new
+   * - read value through the read-back OR
+     - +604.0 ps
+     - +69.0 ps
+     - 45.4 and 23.9 ps
+   * - HOLD to the read-back register
+     - +805.6 ps
+     - +76.6 ps
+     - new
+   * - CONTROL write to HOLD
+     - +703.2 ps
+     - +75.9 ps
+     - new
+
+The plan (Spare cells, Reach and spacing) allows a spare 100 ps of setup at
+SS, derived on wires estimated from placement. On the routed wires the two
+spares placed into existing paths cost 48.1 ps (ready gate, 9.5 um) and 45.4
+ps (read-back OR, 12.2 um) at SS, about half of that figure at their
+distance. ``rast_ready``'s input kept 68.7 ps before the change, less than
+the plan's 100 ps, and keeps +20.6 ps (+37.1 ps in the sign-off's timer,
+where it is now the block's worst setup path).
+
+Figures against release 1.3 (run 29; the README's target table has the
+rest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup at SS (sign-off)
+     - +44.1 ps
+     - +37.1 ps, ``rast_ready``'s input
+   * - hold at SS, TT and FF
+     - +31.1, +21.6, +13.3 ps
+     - +31.2, +21.6, +13.3 ps
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off)
+     -
+     - 15
+   * - power at SS on the workload (estimate)
+     - 141.1 mW
+     - 141.1 mW
+   * - static drop at SS, VDD and VSS
+     - 2.22% and 1.98%
+     - 2.22% and 1.98%
+   * - worst port difference, timing model against flat
+     - 0.33 ps
+     - 0.33 ps
+
+The sign-off counted a TIEHI spare whose only pin was open in release 1.3 as
+a cell added once the first layout used it as a constant (cells_added 1
+against the goal of 0, run 29). The read-back OR now ties each input pair of
+its AO22 to one net and needs no constant, so every spare used had a pin on a
+net before the change.
+
+DRC windows
+-----------
+
+The sign-off's drc check draws 77 of the die's 384 windows in a run. On
+ECO 2's layout 72 draws, every one clean, checked 369 windows (96.1%) at
+least once: the whole sign-off of the release run (seed 0) and seeds 1 to
+39, 61 to 76, 91 to 103 and 121 to 123 run alone with ``make drc-coverage``.
+The 13 windows that hold a wire of a rerouted net were all drawn (run 29).
+The 15 windows never drawn lie at the die's edges and beside the macros.
+
+Release run
+-----------
+
+From a clean clone beside the locked limits, with an empty build folder and
+home, ``make signoff`` rebuilt the five layouts (final DEF md5 f3f6c857,
+a5ac7a94, 34ae3a33, 32f62008 and 86dde875) and every configuration ended
+SIGNOFF PASS under the release bars: ``dsfb`` 29 passed, ``dsfb_eco1``,
+``dsfb_1g``, ``dsfb_spare`` and ``dsfb_eco2`` 30 passed each, with every own
+check and view check passing and the abstract of release 1.4 equal to
+release 1.3's. ``make views`` wrote release 1.0's views, whose checks passed,
+and ``make check-cases`` saw every bad input rejected. ``signoff/pending``
+holds no open row. The recipe of ``make signoff`` was ended by a command of
+this session after release 1.0's sign-off, and its remaining steps were run
+one by one with the same commands; run 31 gives what ran.
+
+Known limits of release 1.4
+---------------------------
+
+Release 1.3's limits stand, but for the first, which this release answers
+for two spares. ECO 2 adds these:
+
+- The spares left still reach every standard cell within 24.1 um for every
+  kind. The spare check on the ECO's layout reports that reach and does not
+  judge it, since a later change may use up a kind in one place.
+- The bench sees the edge at which a CONTROL write is applied only within
+  the register crossing's window, so it checks the hold's first edge to one
+  edge of margin, and its replay case fails a design that never replays,
+  which the Interface allows.
+- The replay of a CONTROL write over a core reset still sets FREEZE, as in
+  release 1.1.
+- Software for earlier releases that writes ones above bit 1 of CONTROL now
+  sets HOLD (Integration notes, Release 1.4).
+
 Release 1.3
 ===========
 

@@ -262,3 +262,30 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,508
      - `Release 1.3, clean clone <28_release_1_3.rst>`_
+   * - 29
+     - ECO 2 in metal alone on release 1.3: 7 spares rewired, 15 nets rerouted, no cell added, moved, removed or resized; a TIEHI counted as added by the sign-off, replaced; 369 of 384 drc windows over 72 draws
+     - +20.6 (router), +37.1 (sign-off)
+     - 0
+     - +13.3
+     -
+     - 0
+     - 11,508
+     - `ECO 2: the registration hold in metal <29_eco2_hold.rst>`_
+   * - 30
+     - CI in parallel groups with ECO 2's steps, the stepping placed from committed register places: 18 of 18 steps in 981 s on a shared machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - `CI in parallel groups <30_ci_groups.rst>`_
+   * - 31
+     - release 1.4 from a clean clone, PASS for all five configurations, every own and view check passing, no open row; the recipe ended early and was finished step by step
+     - +37.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 11,508
+     - `Release 1.4, clean clone <31_release_1_4.rst>`_

@@ -41,7 +41,7 @@ is release 1.3's; the models, netlist and SPEF are new.
 | static IR drop per rail at SS, workload, all M7 straps fed | <= 3% | 2.22% VDD, 1.98% VSS | 2.22%, 1.98% | 29 |
 | power at SS on the workload (estimate) | reported | 141.1 mW | 141.1 mW | 29 |
 | no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | none | 29 |
-| DRC and LVS | no class beyond a stock block's | passed; @DRCWINDOWS@ | passed | 29 |
+| DRC and LVS | no class beyond a stock block's | passed; 369 of 384 drc windows drawn over 72 clean draws (96.1%), every window of the rerouted wires among them | passed | 29 |
 | read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | same | 29 |
 | registration, write and read throughput after a hold is released | >= 0.9 | 0.988, 0.979, 0.943 | | 29 |
 | hit latency | <= 7 cycles | 6 | 6 | 29 |
