@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $FLOW_DIR/settings_floorplan.tcl
+# A derivative on another outline sets it in its own settings, which win.
+grade_settings
 
 read_views
 read_verilog $SYNTH_NETLIST_FILES
@@ -230,6 +232,33 @@ foreach bank {0 1 2 3} {
     }
 }
 
+# Any other gap under MIN_TAPPED_ROW between the backs of two macros, which a
+# smaller core can leave between the banks and the ordering queue, is kept
+# out as well, and its row pieces go once the taps stand.
+set kept [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set narrow_gaps {}
+foreach inst [macros] {
+    set box [$inst getBBox]
+    foreach other [macros] {
+        set next [$other getBBox]
+        set gap [um [expr {[$next xMin] - [$box xMax]}]]
+        if {$gap <= 0 || $gap >= $MIN_TAPPED_ROW || [$next yMax] <= [$box yMin] || [$next yMin] >= [$box yMax]} continue
+        if {[$inst getOrient] eq "MY" && [$other getOrient] eq "R0"} continue
+        set y0 [expr {max([$box yMin], [$next yMin])}]
+        set y1 [expr {min([$box yMax], [$next yMax])}]
+        set xc [expr {([$box xMax] + [$next xMin]) / 2}]
+        set yc [expr {($y0 + $y1) / 2}]
+        set covered 0
+        foreach area $kept {
+            if {$xc > [$area xMin] && $xc < [$area xMax] && $yc > [$area yMin] && $yc < [$area yMax]} { set covered 1 }
+        }
+        if {$covered} continue
+        puts [format "narrow gap %.2f um between %s and %s kept out" $gap [$inst getName] [$other getName]]
+        blockage [um [$box xMax]] [um $y0] [um [$next xMin]] [um $y1]
+        lappend narrow_gaps [list [$box xMax] $y0 [$next xMin] $y1]
+    }
+}
+
 # PINS
 # Each interface spreads over the stretch of its edge nearest its logic, and
 # place_pin moves a pin to the nearest free track where two would meet.
@@ -306,6 +335,28 @@ foreach bterm [$block getBTerms] {
 # TAPS
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
     -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width [expr {$PIN_CHANNEL / 2}]
+
+# A row piece that reaches into the gap goes whole, with its end and tap cells.
+foreach gap $narrow_gaps {
+    lassign $gap x0 y0 x1 y1
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { lappend rows [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row }
+    }
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach {a b c d row} $rows {
+            if {[$box xMin] >= $a && [$box xMax] <= $c && [$box yMin] >= $b && [$box yMax] <= $d} { lappend inside $inst; break }
+        }
+    }
+    foreach inst $inside { odb::dbInst_destroy $inst }
+    foreach {a b c d row} $rows { odb::dbRow_destroy $row }
+    set rows [lmap {a b c d row} $rows { set row }]
+    puts "narrow gap: [llength $rows] row pieces and [llength $inside] end and tap cells removed"
+}
 
 # A row in a pin channel is narrower than tapcell may serve: one without a tap
 # gets one in its middle, which reaches the whole row.

@@ -251,7 +251,9 @@ puts [format "%d spare groups: %d on the grid, %d added for cover; every site wi
 # CELLS
 # In each group the cells stand side by side in SPARE_MIX's order. Every
 # input but a flop's clock and scan pins is on the group's TIELO, and the
-# TIEHI waits for a change. A flop is clocked from the core clock, takes the
+# TIEHI waits for a change. A layout that sets SPARE_TIEHI_KINDS puts the
+# inputs of those kinds on the group's TIEHI instead, so that the TIEHI is on
+# a net from the start. A flop is clocked from the core clock, takes the
 # scan enable, and gets its scan input and output when the chains are
 # stitched; the other outputs stay open.
 set clock_net [[$block findBTerm $CORE_CLOCK_PORT] getNet]
@@ -267,6 +269,7 @@ foreach group [lsort -command {apply {{a b} {
     lassign $group lower upper start
     set prefix [format "%sg%02d" $SPARE_PREFIX $index]
     set low [odb::dbNet_create $block ${prefix}_lo]
+    set high ""
     set members {}
     set row $lower
     set x $start
@@ -286,6 +289,12 @@ foreach group [lsort -command {apply {{a b} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     foreach {kind inst} $members {
+        if {$kind eq "tiehi" && [info exists SPARE_TIEHI_KINDS] && [llength $SPARE_TIEHI_KINDS]} {
+            set high [odb::dbNet_create $block ${prefix}_hi]
+            [$inst findITerm H] connect $high
+        }
+    }
+    foreach {kind inst} $members {
         switch -- $kind {
             tielo { [$inst findITerm L] connect $low }
             tiehi {}
@@ -297,14 +306,20 @@ foreach group [lsort -command {apply {{a b} {
                 [$inst findITerm QN] connect $qn
             }
             default {
+                set tie $low
+                if {[info exists SPARE_TIEHI_KINDS] && $kind in $SPARE_TIEHI_KINDS} {
+                    if {$high eq ""} { error "SPARE_TIEHI_KINDS needs a TIEHI in SPARE_MIX" }
+                    set tie $high
+                }
                 foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal]} { $iterm connect $low }
+                    if {[$iterm isInputSignal]} { $iterm connect $tie }
                 }
             }
         }
         $inst setPlacementStatus FIRM
     }
     $low setDoNotTouch 1
+    if {$high ne ""} { $high setDoNotTouch 1 }
     incr index
 }
 

@@ -2,6 +2,8 @@ set flow [file join [file dirname [file normalize [info script]]] .. flow]
 foreach file {settings.tcl settings_floorplan.tcl settings_pdn.tcl settings_scan.tcl settings_place.tcl settings_route.tcl} {
     source [file join $flow $file]
 }
+# A derivative's own settings win, as in the flow.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} { source $::env(FLOW_GRADE_SETTINGS) }
 
 # The placed design comes as the router's database or, for the open tools, as DEF.
 if {[info exists ::env(CHECK_DEF)]} {
@@ -41,8 +43,15 @@ foreach inst [$block getInsts] {
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set ratio [expr {$core_width / $core_height}]
-result [expr {abs($ratio - 1.5) < 0.015 && $CORE_ASPECT_RATIO == 1.5}] outline \
-    [format "core %.3f x %.3f um, %.3f:1, set to %s:1" $core_width $core_height $ratio $CORE_ASPECT_RATIO]
+if {[info exists OUTLINE_RATIO_OF] && $OUTLINE_RATIO_OF eq "die"} {
+    set die_ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+    result [expr {abs($die_ratio - 1.5) < 0.015 && $DIE_ASPECT_RATIO == 1.5}] outline \
+        [format "die %.3f x %.3f um, %.3f:1, set to %s:1" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+        $die_ratio $DIE_ASPECT_RATIO]
+} else {
+    result [expr {abs($ratio - 1.5) < 0.015 && $CORE_ASPECT_RATIO == 1.5}] outline \
+        [format "core %.3f x %.3f um, %.3f:1, set to %s:1" $core_width $core_height $ratio $CORE_ASPECT_RATIO]
+}
 set area 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
@@ -50,7 +59,10 @@ foreach inst [concat $macros $cells] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-result [expr {$CORE_UTILIZATION == 50 && $utilization >= 48.0 && $utilization <= 60.0}] utilization \
+# placed range, percent
+if {![info exists PLACED_UTILIZATION]} { set PLACED_UTILIZATION {48.0 60.0} }
+lassign $PLACED_UTILIZATION least most
+result [expr {$CORE_UTILIZATION >= $least && $utilization >= $least && $utilization <= $most}] utilization \
     [format "%.1f%% of the core placed (cells and macros), starting target %s%%" $utilization $CORE_UTILIZATION]
 
 # MACROS

@@ -262,12 +262,14 @@ proc loads_through_buffers {net} {
 }
 
 # TIES, INPUTS AND OUTPUTS
-# Every input of a spare gate and every flop D is on its own group's TIELO.
+# Every input of a spare gate and every flop D is on its own group's TIELO,
+# or on its TIEHI for the kinds that SPARE_TIEHI_KINDS names.
 # Gate outputs stay unloaded, and a flop output feeds only the scan path.
 set repeaters {BUF* INV* CKINV* HB*}
+set high_kinds [expr {[info exists SPARE_TIEHI_KINDS] ? $SPARE_TIEHI_KINDS : {}}]
 dict for {name entry} $spares {
     lassign $entry inst group kind
-    set tie [format "%sg%02d_tielo_0" $SPARE_PREFIX $group]
+    set tie [format "%sg%02d_%s_0" $SPARE_PREFIX $group [expr {$kind in $high_kinds ? "tiehi" : "tielo"}]]
     if {[dict exists $used $name]} {
         if {$kind eq "flop"} {
             foreach {pin_name port} [list CLK $CORE_CLOCK_PORT SE $SCAN_ENABLE_PORT] {
@@ -276,6 +278,10 @@ dict for {name entry} $spares {
             }
         }
         continue
+    }
+    if {$kind eq "tiehi" && [llength $high_kinds]} {
+        if {[[$inst getFirstOutput] getNet] eq "NULL"} { finding "$name is on no net, so its first use would add it" }
+        set kind tielo
     }
     switch -- $kind {
         tielo {

@@ -1,5 +1,6 @@
 set flow [file join [file dirname [file normalize [info script]]] .. flow]
 foreach file {settings.tcl settings_floorplan.tcl} { source [file join $flow $file] }
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} { source $::env(FLOW_GRADE_SETTINGS) }
 set ratio_tolerance 0.01        ;# on the width over the height
 set utilization_tolerance 1.0   ;# percentage points
 
@@ -53,11 +54,18 @@ set faults 0
 set core_width [expr {[$core dx] / $unit}]
 set core_height [expr {[$core dy] / $unit}]
 set ratio [expr {$core_height > 0 ? $core_width / $core_height : 0}]
-if {[llength [$block getDieAreaPolygon]] > 4 || abs($ratio - $CORE_ASPECT_RATIO) > $ratio_tolerance} {
-    puts [format "FAIL outline: core %.3f:1, expected a %.1f:1 rectangle within %.2f" $ratio $CORE_ASPECT_RATIO $ratio_tolerance]
+set outline core
+set expected $CORE_ASPECT_RATIO
+if {[info exists OUTLINE_RATIO_OF] && $OUTLINE_RATIO_OF eq "die"} {
+    set outline die
+    set expected $DIE_ASPECT_RATIO
+    set ratio [expr {[$die dy] > 0 ? double([$die dx]) / [$die dy] : 0}]
+}
+if {[llength [$block getDieAreaPolygon]] > 4 || abs($ratio - $expected) > $ratio_tolerance} {
+    puts [format "FAIL outline: %s %.3f:1, expected a %.1f:1 rectangle within %.2f" $outline $ratio $expected $ratio_tolerance]
     incr faults
 } else {
-    puts [format "PASS outline: core %.3f:1 rectangle" $ratio]
+    puts [format "PASS outline: %s %.3f:1 rectangle" $outline $ratio]
 }
 set utilization [expr {$core_width * $core_height > 0 ? 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) : 0}]
 if {abs($utilization - $CORE_UTILIZATION) > $utilization_tolerance} {
