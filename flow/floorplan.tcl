@@ -164,13 +164,18 @@ set bank_x0 [column_x $bank_first]
 set bank_x1 [expr {[column_x [expr {$bank_first + 3 * ($facing_step + $back_step) + $facing_step}]] + $macro_width}]
 set bank_y1 [expr {$bank_bottom + $ram_step + $ram_height}]
 
-# Version table: two facing pairs on the south edge, in the middle.
-set version_first [column_index [expr {$core_xc - $version_span / 2}]]
-foreach inst $version_table offset [list 0 $facing_step [expr {$facing_step + $back_step}] [expr {2 * $facing_step + $back_step}]] \
-    orient {MY R0 MY R0} {
+# Version table: two facing pairs on the south edge, in the middle. A layout
+# that sets VERSION_PAIR_STEPS parts the pairs by that many more half strap
+# pitches, an even number, which opens a corridor under the clock pin.
+set pair_steps [expr {[info exists VERSION_PAIR_STEPS] ? $VERSION_PAIR_STEPS : 0}]
+if {$pair_steps % 2} { error "VERSION_PAIR_STEPS must be even" }
+set version_first [column_index [expr {$core_xc - ($version_span + $pair_steps * $half_pitch) / 2}]]
+set version_last [expr {$version_first + 2 * $facing_step + $back_step + $pair_steps}]
+foreach inst $version_table offset [list 0 $facing_step [expr {$facing_step + $back_step + $pair_steps}] \
+    [expr {2 * $facing_step + $back_step + $pair_steps}]] orient {MY R0 MY R0} {
     put_macro $inst [column_x [expr {$version_first + $offset}]] $core_y0 $orient
 }
-set version_x1 [expr {[column_x [expr {$version_first + 2 * $facing_step + $back_step}]] + $macro_width}]
+set version_x1 [expr {[column_x $version_last] + $macro_width}]
 
 # Ordering queue: one facing pair in the north-east corner.
 set queue_first [expr {int(floor(($core_x1 - $macro_width - $facing_step * $half_pitch + $strap_inset - $grid_origin) / $half_pitch))}]
@@ -220,8 +225,10 @@ foreach bank {0 1 2} {
     set x [expr {[column_x [expr {$bank_first + $bank * ($facing_step + $back_step) + $facing_step}]] + $macro_width}]
     blockage $x $bank_bottom [expr {$x + $back_gap}] $bank_y1
 }
-set x [expr {[column_x [expr {$version_first + $facing_step}]] + $macro_width}]
-blockage $x $core_y0 [expr {$x + $back_gap}] [expr {$core_y0 + $regfile_height}]
+if {$pair_steps == 0} {
+    set x [expr {[column_x [expr {$version_first + $facing_step}]] + $macro_width}]
+    blockage $x $core_y0 [expr {$x + $back_gap}] [expr {$core_y0 + $regfile_height}]
+}
 set x [expr {[column_x [expr {$queue_first + $facing_step}]] + $macro_width}]
 blockage $x $queue_y $core_x1 $core_y1
 foreach bank {0 1 2 3} {
@@ -327,6 +334,55 @@ set register_port [concat [ports reg_*] [lindex [ports scan_in*] end] [lindex [p
 spread south $register_port [expr {$version_x1 + 4}] [expr {$version_x1 + 4 + 0.5 * [llength $register_port]}]
 set scan_pairs [interleave [lrange [ports scan_in*] 0 end-1] [lrange [ports scan_out*] 0 end-1]]
 spread south $scan_pairs $core_x0 $core_x1
+
+# PIN ORDER
+# A derivative on another outline keeps a release's order along each edge: the
+# edge's pins take the places that the spreads gave it, in the order that
+# PIN_ORDER_FILE lists. Where two clusters overlap, the spreads alone can
+# interleave them otherwise on a shifted track grid.
+if {[info exists PIN_ORDER_FILE]} {
+    set listed [dict create]
+    set channel [open $PIN_ORDER_FILE]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line edge name
+        dict lappend listed $edge $name
+    }
+    close $channel
+    set moved 0
+    foreach edge [dict keys $listed] {
+        set places {}
+        set bterms {}
+        foreach name [dict get $listed $edge] {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "$name of $PIN_ORDER_FILE is not a port" }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [dict create west $x east [expr {[$die xMax] - $x}] south $y north [expr {[$die yMax] - $y}]]
+            set nearest [lindex [lsort -integer -stride 2 -index 1 $distance] 0]
+            if {$nearest ne $edge} { error "$name is on the $nearest edge, $PIN_ORDER_FILE has it on the $edge edge" }
+            lappend places [list [expr {$edge in {west east} ? $y : $x}] [$box getTechLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend bterms $bterm
+        }
+        set places [lsort -integer -index 0 $places]
+        foreach bterm $bterms place $places {
+            set old [lindex [$bterm getBPins] 0]
+            set box [lindex [$old getBoxes] 0]
+            if {[$box xMin] == [lindex $place 2] && [$box yMin] == [lindex $place 3]} continue
+            odb::dbBPin_destroy $old
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin {*}[lrange $place 1 end]
+            $pin setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    set signals [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+    set count [tcl::mathop::+ {*}[lmap edge [dict keys $listed] { llength [dict get $listed $edge] }]]
+    if {$count != $signals} { error "$PIN_ORDER_FILE lists $count pins, the design has $signals" }
+    puts "pin order of $PIN_ORDER_FILE: $moved of $count pins took another pin's place"
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] has no pin" }

@@ -136,9 +136,7 @@ foreach {area density} $caps {
     puts [format "cap (%.2f %.2f) (%.2f %.2f) um at %s%% cells" {*}$area $density]
 }
 
-set place_options {}
-if {[info exists PLACE_ROUTABILITY] && $PLACE_ROUTABILITY} { lappend place_options -routability_driven }
-global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED {*}$place_options {*}$start_options
+global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED {*}$start_options
 
 # The caps guide global placement alone: detailed placement and the checks
 # take every blockage as a hard one.

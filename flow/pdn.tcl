@@ -32,8 +32,19 @@ add_pdn_connect -grid core -layers {M1 M7} -max_rows 1 -max_columns 1 -ongrid {M
 # MACRO GRID
 # A single cut on each layer from the M4 pins to M7 keeps the M5 and M6 pads
 # at their least size, so M6 stays open for the signals that cross the banks.
-define_pdn_grid -name macros -macro -cells [list $TILE_CACHE_MASTER $REGFILE_MASTER] -voltage_domains CORE -halo 0
-add_pdn_connect -grid macros -layers {M4 M7} -max_rows 1 -max_columns 1
+# A layout that sets REGFILE_STACK_CUTS gives the register files' stacks that
+# many cuts side by side along the pin, which lowers each stack's resistance
+# without closing more M6 tracks, since the pads grow along the tracks.
+if {[info exists REGFILE_STACK_CUTS]} {
+    define_pdn_grid -name macros -macro -cells [list $TILE_CACHE_MASTER] -voltage_domains CORE -halo 0
+    add_pdn_connect -grid macros -layers {M4 M7} -max_rows 1 -max_columns 1
+    define_pdn_grid -name regfiles -macro -cells [list $REGFILE_MASTER] -voltage_domains CORE -halo 0
+    add_pdn_connect -grid regfiles -layers {M4 M7} -max_rows 1 -max_columns $REGFILE_STACK_CUTS \
+        -cut_pitch [list $REGFILE_CUT_PITCH $REGFILE_CUT_PITCH]
+} else {
+    define_pdn_grid -name macros -macro -cells [list $TILE_CACHE_MASTER $REGFILE_MASTER] -voltage_domains CORE -halo 0
+    add_pdn_connect -grid macros -layers {M4 M7} -max_rows 1 -max_columns 1
+}
 
 pdngen
 

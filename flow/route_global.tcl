@@ -40,8 +40,7 @@ lassign [report_overflow [file join $RESULTS_DIR $ROUTE_CONGESTION_REPORT]] over
 # routing cleared in six passes. Over the banks, where only M5 to M7 are
 # free, no overflow is let through.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {![info exists ROUTE_BANK_OVERFLOW_LIMIT]} { set ROUTE_BANK_OVERFLOW_LIMIT 0 }
-if {$over_banks > $ROUTE_BANK_OVERFLOW_LIMIT || $overflow > $ROUTE_OVERFLOW_LIMIT || $setup_slack < $ROUTE_START_SLACK} {
+if {$over_banks > 0 || $overflow > $ROUTE_OVERFLOW_LIMIT || $setup_slack < $ROUTE_START_SLACK} {
     error [format "not ready for detailed routing: overflow %d tracks, %d over the banks, setup slack %.1f ps" \
         $overflow $over_banks $setup_slack]
 }

@@ -75,9 +75,12 @@ define flow_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
 endef
 
+# A layout on another outline may keep another layout's pin order (FLOW_PIN_ORDER)
+FLOW_PIN_ORDER ?=
+
 # STAGES
 $(FLOW_RESULTS)/1_floorplan.odb: $(call flow_sums,$(FLOW_COMMON) flow/settings_floorplan.tcl flow/floorplan.tcl \
-		$(FLOW_NETLIST) $(FLOW_TECH))
+		$(FLOW_NETLIST) $(FLOW_TECH) $(FLOW_PIN_ORDER))
 	$(call flow_stage,floorplan,1_floorplan)
 
 $(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/1_floorplan.odb $(call flow_sums,$(FLOW_COMMON) flow/settings_pdn.tcl flow/pdn.tcl)

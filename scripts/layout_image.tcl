@@ -29,5 +29,10 @@ if {[info exists ::env(LAYOUT_MARKERS)]} {
         -display_option {Nets/Ground false} -display_option {Layers/* false} -display_option {Layers/M7 true}
 }
 
-set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1600}]
-save_image -width $width {*}$options $::env(LAYOUT_IMAGE)
+# A fixed scale (um per pixel) draws two layouts alike, whatever their size.
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    save_image -resolution $::env(LAYOUT_RESOLUTION) {*}$options $::env(LAYOUT_IMAGE)
+} else {
+    set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1600}]
+    save_image -width $width {*}$options $::env(LAYOUT_IMAGE)
+}
