@@ -28,7 +28,8 @@ help:
 	@echo "make grade-final the 1.0 GHz grade (release 1.2): release 1.1's function laid out anew"
 	@echo "make spare-final the spare-cell stepping (release 1.3): release 1.1's netlist laid out anew with spares"
 	@echo "make eco2-final ECO 2 (release 1.4) in metal alone on the routed database of release 1.3"
-	@echo "make signoff    all five layouts from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make compact-final the compact derivative (release 1.5): release 1.4's function on a die 20% smaller"
+	@echo "make signoff    all six layouts from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -54,7 +55,7 @@ signoff-early: $(BUILD)/flow/placed.def
 # cores. With little other load, a function run took 2.5 to 3.4 cores on
 # average and an early run 1.4 to 1.9, with six timing sessions at its peak.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := eco2_mutants eco1_function function eco2 grade release stepping short
+CI_GROUPS := eco2_mutants eco1_function function eco2 compact grade release stepping short
 
 CI_STEPS_eco2_mutants := eco2-mutants
 CI_THREADS_eco2_mutants := 4
@@ -64,22 +65,25 @@ CI_STEPS_function := signoff-function
 CI_THREADS_function := 1
 CI_STEPS_eco2 := signoff-eco2-lock signoff-eco2-function
 CI_THREADS_eco2 := 1
+CI_STEPS_compact := compact-place signoff-compact-early
+CI_THREADS_compact := 2
 CI_STEPS_grade := grade-place signoff-grade-early
 CI_THREADS_grade := 3
 CI_STEPS_release := place equiv-placed signoff-early
 CI_THREADS_release := 3
 CI_STEPS_stepping := spare-place signoff-spare-early
 CI_THREADS_stepping := 2
-CI_STEPS_short := lint check-stack-cases model-bank model-bank-case signoff-grade-lock signoff-spare-lock
+CI_STEPS_short := lint check-stack-cases model-bank model-bank-case signoff-grade-lock signoff-spare-lock \
+                  signoff-compact-lock
 CI_THREADS_short := 1
 
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
 # SHARED INPUTS
 # The derived stack, both patched copies, and the content sums that the
-# release's, the grade's and the stepping's makes all read. The copy's RTL
-# must be there before its sums, hence the second call.
-CI_SUMS = $(call flow_sums,$(wildcard flow/*.tcl) $(FLOW_SDC) tools/synth.tcl $(FLOW_TECH) $(ECO_RTL))
+# release's, the grade's, the stepping's and the derivative's makes all read.
+# The copy's RTL must be there before its sums, hence the second call.
+CI_SUMS = $(call flow_sums,$(wildcard flow/*.tcl flow/*.txt) $(FLOW_SDC) tools/synth.tcl $(FLOW_TECH) $(ECO_RTL))
 
 .PHONY: ci-shared ci-sums
 ci-shared: $(TECH_DIR)/stack.checked $(ECO_SRC)/design.json $(ECO2_SRC)/design.json
@@ -130,14 +134,16 @@ equiv-placed: $(BUILD)/flow/placed.v
 # 1.0 GHz grade (release 1.2) is synthesized and laid out in its own folder
 # and signed off with its own, and so is the spare-cell stepping (release
 # 1.3) from release 1.1's netlist, and ECO 2 (release 1.4), made in metal
-# alone on the stepping's routed database. All five run with the release
-# bars: nothing may stand open, and the mutant score counts the design's own
-# bench alone. Add --record to SIGNOFF_FLAGS to write the figures to
-# runs/signoff.csv. The project's own checks cover the targets that the
-# sign-off command does not measure, on all five layouts, and the view checks
-# read the hand-off views of releases 1.1 to 1.4 as the chip will (make views
-# writes those of release 1.0). The stepping's committed register places are
-# compared with release 1.1's rebuilt DEF. A check that fails is open, not
+# alone on the stepping's routed database, and the compact derivative
+# (release 1.5), release 1.4's function laid out anew on a smaller die. All
+# six run with the release bars: nothing may stand open, and the mutant score
+# counts the design's own bench alone. Add --record to SIGNOFF_FLAGS to write
+# the figures to runs/signoff.csv. The project's own checks cover the targets
+# that the sign-off command does not measure, on all six layouts, and the view
+# checks read the hand-off views of releases 1.1 to 1.5 as the chip will (make
+# views writes those of release 1.0). The stepping's committed register places
+# are compared with release 1.1's rebuilt DEF, and the derivative's committed
+# pin order with release 1.4's. A check that fails is open, not
 # failed, while signoff/pending lists it under its own name (a key without a
 # colon). Every step runs, and make fails at the end if one failed.
 SIGNOFF_FLAGS ?= --release
@@ -148,10 +154,10 @@ VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
                views-tables-cases model-differences-case check-spares-cases check-register-places-cases \
-               eco2-check-lef-case eco2-mutants-selftest
+               eco2-check-lef-case eco2-mutants-selftest check-pin-order-cases
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final
+signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final compact-final
 	@status=0; \
 	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -173,6 +179,11 @@ signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	$(MAKE) --no-print-directory views-eco2 || status=1; \
+	echo "=== release 1.5: $(COMPACT_CONFIG)"; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-pin-order || status=1; \
+	$(MAKE) --no-print-directory views-compact || status=1; \
 	exit $$status
 
 # $(call run_checks,KIND,TARGETS)

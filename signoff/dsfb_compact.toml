@@ -1,0 +1,100 @@
+include = "signoff/dsfb_compact.limits.toml"
+name = "dsfb_compact"
+design = "build/eco2/src/design.json"
+patience = 3
+
+# COMPACT DERIVATIVE (RELEASE 1.5)
+# Release 1.4's function (the RTL with both patches, synthesized anew with
+# full scan and clock gating) laid out at 900 MHz on a die of 207.36 x 138.24
+# um, 80% of the die of releases 1.0 to 1.4, for the chip's cost-down slot.
+
+[vars]
+synth = "build/eco2/synth"
+layout = "build/compact/flow"
+release = "build/eco2/layout"
+
+[files]
+synth = "$synth/dsfb.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# FROZEN AGAINST RELEASE 1.4
+# The chip keeps its wiring to the slice: the same ports, on the same edges in
+# the same order. Pin shapes and outline change with the smaller die, and the
+# rest is a new layout.
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pin_order"]
+reason = "pins, outline, netlist, logic, placement and clock_tree are a new layout of release 1.4's function on the smaller die of the cost-down slot"
+
+# SEVEN-LAYER STACK
+# The technology LEF and extraction rules are derived from the kit at build time
+# without M8, M9 and their vias; the cells are the kit's.
+[platform]
+lef = ["build/tech/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+rcx = "build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/tech/rcx_patterns.rules"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside resets, each taken into its own domain by a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.request_level", "u_csr.ack_level"]
+reason = "four-phase request and acknowledge levels of the register port, each on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg.request_address", "u_reg.request_data", "u_reg.request_write"]
+reason = "held by the register-port side while its request level is up; the core takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_hold"]
+to = ["u_reg.reg_rdata"]
+reason = "loaded by the core with the access and held until the next request; the register-port side takes it when the synchronized acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data bits that no register keeps: CONTROL uses bits 0 to 2, ERROR bits 0 to 4, and a write to a counter clears it whatever the data"
