@@ -176,9 +176,10 @@ SIGNOFF PASS under the release bars: ``dsfb`` 29 passed, ``dsfb_eco1``,
 check and view check passing and the abstract of release 1.4 equal to
 release 1.3's. ``make views`` wrote release 1.0's views, whose checks passed,
 and ``make check-cases`` saw every bad input rejected. ``signoff/pending``
-holds no open row. The recipe of ``make signoff`` was ended by a command of
-this session after release 1.0's sign-off, and its remaining steps were run
-one by one with the same commands; run 31 gives what ran.
+holds no open row. After release 1.0's sign-off, the recipe of ``make
+signoff`` was ended by a ``pkill -f`` meant for a stray make of the own
+checks, whose pattern also matched the recipe's shell, and its remaining
+steps were run one by one with the same commands; run 31 gives what ran.
 
 Known limits of release 1.4
 ---------------------------

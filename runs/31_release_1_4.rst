@@ -29,8 +29,9 @@ The run did not go through in one piece:
   ``--record`` with ``--release`` ("write it in a run of your own"), and was
   stopped. The built layouts stayed and were not rebuilt.
 - The third start signed off release 1.0 (SIGNOFF PASS, 29 passed). A
-  command of this session that ended a stray make of the own checks matched
-  the text of ``make signoff``'s recipe shell and ended it too. The sign-off
+  ``pkill -f`` sent to end a stray make of the own checks matched its
+  pattern against the command line of ``make signoff``'s recipe shell,
+  which holds the same target names, and ended that shell too. The sign-off
   of release 1.0, already running, went on to its end, but the script went on
   to ``make views`` and ``make check-cases`` before the other sign-offs, and
   that pass of the two does not count.
