@@ -33,8 +33,9 @@ add_pdn_connect -grid core -layers {M1 M7} -max_rows 1 -max_columns 1 -ongrid {M
 # A single cut on each layer from the M4 pins to M7 keeps the M5 and M6 pads
 # at their least size, so M6 stays open for the signals that cross the banks.
 # A layout that sets REGFILE_STACK_CUTS gives the register files' stacks that
-# many cuts side by side along the pin, which lowers each stack's resistance
-# without closing more M6 tracks, since the pads grow along the tracks.
+# many more cuts from M6 to M7, side by side along the pin around the stack's
+# own, which lowers each stack's resistance without closing more M6 tracks,
+# since the pads grow along the tracks.
 if {[info exists REGFILE_STACK_CUTS]} {
     define_pdn_grid -name macros -macro -cells [list $TILE_CACHE_MASTER] -voltage_domains CORE -halo 0
     add_pdn_connect -grid macros -layers {M4 M7} -max_rows 1 -max_columns 1

@@ -54,12 +54,14 @@ set VERSION_STRIP_DENSITY 50
 
 # POWER GRID
 # Every other supply stack on the register files frees M6 tracks over the
-# version table for the crossing wires. The kept stacks take two cuts from M6
-# to M7, 0.1 um apart (the deck's V6 spacing is 45 nm), so the register files
-# read 2.8% of drop where single cuts read 3.8% (run 32).
+# version table for the crossing wires. The kept stacks take two more cuts
+# from M6 to M7, 0.18 um apart on either side of the stack's own cut, so the
+# register files stay under the drop limit that single cuts missed (run 32).
+# At 0.1 um the new cuts stood 18 nm from the stack's own, against the
+# deck's 45 nm V6 spacing.
 set MACRO_STACK_STEPS {fakeram7_256x32 2 fakeregfile_128x64 2}
 set REGFILE_STACK_CUTS 2
-set REGFILE_CUT_PITCH 0.1
+set REGFILE_CUT_PITCH 0.18
 
 # HOLD
 # Margins and cells from the hold study (Design plan, Hold cells): 10 ps
@@ -74,7 +76,7 @@ set DONT_USE_CELLS {*x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* OAI*xp*_ASAP7*
 
 # SPARE GROUPS
 # The grid's reach on the smaller core (Design plan, Compact derivative)
-set SPARE_GROUPS 53
+set SPARE_GROUPS 55
 
 # PINS
 # Release 1.4's order along each edge, written from its routed DEF by

@@ -168,3 +168,24 @@ $(ECO2_LAYOUT)/final_scaled.png: $(ECO2_LAYOUT)/final.def scripts/layout_image.t
 $(COMPACT_LAYOUT)/beside_1_4.png: $(ECO2_LAYOUT)/final_scaled.png $(COMPACT_LAYOUT)/final_scaled.png scripts/beside_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(ECO2_LAYOUT)/final_scaled.png -rd left_title="release 1.4" \
 	  -rd right=$(COMPACT_LAYOUT)/final_scaled.png -rd right_title="release 1.5" -rd out=$@
+
+# SLACK OF THE CONTROL UNITS
+# The setup slack at SS of the control units' D pins on the derivative's
+# routed layout, which the spares' reach rests on (Design plan, Spare cells).
+.PHONY: compact-spare-slack
+compact-spare-slack: $(COMPACT_LAYOUT)/final.odb
+	@mkdir -p $(COMPACT_DIR)/plan
+	@PLATFORM_DIR=$(FLOW_PLATFORM) TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(COMPACT_DIR)/plan SYNTH_NETLIST_FILES=$(COMPACT_NETLIST) \
+	  SDC_FILE=$(FLOW_SDC) FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) PLAN_PART=slack PLAN_INPUT=$< \
+	  PLAN_SPEF=$(COMPACT_LAYOUT)/final.spef PLAN_REPORT=$(COMPACT_DIR)/plan/slack.rpt \
+	  $(call pnr_run,scripts/spare_plan.tcl,$(COMPACT_DIR)/plan/slack.log) > /dev/null \
+	  || { tail -n 5 $(COMPACT_DIR)/plan/slack.log; exit 1; }
+	@cat $(COMPACT_DIR)/plan/slack.rpt
+
+# DROP WITH THE CHIP'S FEED
+# The derivative's grid with the feeds that the chip can give, on the powers
+# of its whole sign-off run (Integration notes, Supplies).
+.PHONY: compact-chip-feed-ir
+compact-chip-feed-ir:
+	$(MAKE) --no-print-directory chip-feed-ir CHIP_FEED_DIR=$(COMPACT_DIR)/chip_feed \
+	  CHIP_FEED_POWER=build/signoff/dsfb_compact/power/instances.tsv CHIP_FEED_LAYOUT=$(COMPACT_LAYOUT)/final.odb
