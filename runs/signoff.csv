@@ -35,6 +35,27 @@ dsfb_1g,setup_slack_ns,0.027872
 dsfb_1g,synth_cells,57831
 dsfb_1g,timed_endpoints,60264
 dsfb_1g,wire_length_um,775694
+dsfb_compact,bench_hit_latency_cycles,6
+dsfb_compact,bench_one_tile_read_quads_per_cycle,1
+dsfb_compact,bench_one_tile_write_quads_per_cycle,1
+dsfb_compact,bench_read_quads_per_cycle,0.948
+dsfb_compact,bench_release_read_quads_per_cycle,0.943
+dsfb_compact,bench_release_registrations_per_cycle,0.988
+dsfb_compact,bench_release_write_quads_per_cycle,0.979
+dsfb_compact,bench_write_quads_per_cycle,0.989
+dsfb_compact,cell_area_um2,11271.6
+dsfb_compact,core_area_um2,27191.1
+dsfb_compact,die_area_um2,28665.4
+dsfb_compact,excepted_endpoints,1356
+dsfb_compact,exceptions,10
+dsfb_compact,hold_slack_ns,0.011723
+dsfb_compact,max_delays_ns,11.111
+dsfb_compact,period_ns,1.111
+dsfb_compact,power_mw,140.245
+dsfb_compact,setup_slack_ns,0.034659
+dsfb_compact,synth_cells,58939
+dsfb_compact,timed_endpoints,60450
+dsfb_compact,wire_length_um,719595
 dsfb_eco1,bench_hit_latency_cycles,6
 dsfb_eco1,bench_one_tile_read_quads_per_cycle,1
 dsfb_eco1,bench_one_tile_write_quads_per_cycle,1
