@@ -467,3 +467,133 @@ final.
      - The plan says that the edit lifts them on the spares used and their
        tie nets, and marks them again.
      - ``make eco2-check-spares`` (every spare fixed and marked)
+
+Compact derivative
+==================
+
+Before the derivative's layout was made final, its plan (Design plan,
+Compact derivative) was reviewed by a reviewer who had no part in it and who
+had only the requirements and the plan. The reviewer worked the cases
+through: the outline arithmetic, demand against supply in the densest
+regions, the crossbar over the banks against the M6 tracks and the strap
+shares, the strap count and drop, the insertion on the new die, the pin
+pitch on every edge, the spare reach, and hold at FF after the hold-cell
+change. The reviewer found consistent the slot, die and core on their grids,
+the starting utilization, the region sums, the M7 and M6 shares, the macro
+power, the insertion estimate, the pin pitches, the spare count and reach,
+the hold-cell estimate and the reasons for the flop and clock-gate entries of
+the dont-use list. The review was made on the plan's first floorplan; the
+version table's split and the register files' two-cut stacks came after it,
+from runs that the table names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The requirements' 50% starting utilization would need a core of
+       34,540 um2, 120% of the slot, yet the plan claimed every target of
+       the block.
+     - high
+     - The plan states the conflict: the slot sets the outline, at 63.1%
+       starting utilization, and every other target stands.
+     - ``make compact-check-outline`` (die 1.5:1, 63% within a point); the
+       sign-off's die goal
+   * - C2
+     - The drop was scaled along the straps, but every strap is fed along its
+       length, so the drop lies in rails and stacks and scales with power
+       density (about 2.8%), and halving the register files' stacks doubles
+       their current a stack.
+     - high
+     - Drop scaled by density in the plan. Every other register-file stack
+       read 3.8% at sign-off, so each kept stack gets two more cuts from M6
+       to M7 (2.80%).
+     - the sign-off's ir on ``signoff/dsfb_compact.toml`` (run 32, run 33)
+   * - C3
+     - With 10 ps before routing and the ECO at 8 ps, a path that loses more
+       than 2 ps in routing ends at 8 ps in the flow and 5.6 ps at sign-off
+       at SS, short of the +8 ps that the plan asks.
+     - medium
+     - The ECO's hold margin is 10 ps as well.
+     - the sign-off's slack (hold at SS, TT and FF; run 33)
+   * - C4
+     - The M6 share over the banks counted the 128-bit crossbar alone; the L2
+       halves cross the boundaries of banks 0 and 1 and of banks 2 and 3 as
+       well, up to 38% of the tracks.
+     - medium
+     - The plan counts both. The gate lets no overflow over the banks into
+       detailed routing.
+     - the global route of every attempt (run 32)
+   * - C5
+     - The plan counted M6 over the banks "before the clock arms", against
+       the clock plan, which keeps the branches off the tile cache.
+     - medium
+     - The clause is gone; the tree is release 1.0's.
+     - plan text
+   * - C6
+     - The south band figures did not add up: cutting the north band by 2.6
+       um cannot add 4.4 um to the south band.
+     - medium
+     - The plan gives the snap of the bank array to the 2.16 um macro grid,
+       which turns the 3.5 um change of setting into 4.32 um.
+     - the floorplan log (run 32)
+   * - C7
+     - The 1.5:1 moved from the core (release 1.0) to the die (1.516:1 core).
+     - medium
+     - The slot's ratio is the die's; the plan says so and why the margins
+       stay equal. The outline check reads the die for the derivative.
+     - ``make compact-check-outline``
+   * - C8
+     - The densest region is the north band (83% of its rows), where 540 M5
+       pins land and the L2 port inputs need hold cells.
+     - medium
+     - Hold cells and buffers of the L2 ports go to the tops of the bank
+       channels under their 55% cap; the route is judged by its DRC count.
+     - detailed routing with no violation and the sign-off's routing and drc
+       (run 32, drc windows)
+   * - C9
+     - The counts of the dont-use list did not match: 124 minus 8 is 116
+       with the SLVT HB cells let in, against the stated reason.
+     - medium
+     - The list names 58 weak cells a flavour (116) and bars ``HB*_SL``
+       apart; the plan says why a delay cell's weak drive is acceptable.
+     - the SLVT share check; ``make compact-hold-buffers``
+   * - C10
+     - The 100 ps reach of a spare rests on release 1.1's slack, not the
+       derivative's.
+     - medium
+     - The derivative's slack in the control units is measured: 1% of the
+       D pins under 99.4 ps (release 1.1: 121.5 ps) and 40 under 100 ps. The
+       reach is kept, and a change at those pins takes a nearer spare or an
+       earlier gate; it must meet the sign-off's slack, as ECO 2's did.
+     - ``make compact-spare-slack`` (run 32)
+   * - C11
+     - The spare rules put every gate input on the TIELO, so NAND2 inputs on
+       the TIEHI would fail the spare check as written.
+     - low
+     - The rule and the check take the kinds that ``SPARE_TIEHI_KINDS`` names.
+     - ``make compact-check-spares-final``
+   * - C12
+     - "62 rows of 2.16 um" (a row is 0.27 um), and the next size down wastes
+       more than the 4% given.
+     - low
+     - Grid steps and rows are told apart; the next size down is 5.8%.
+     - plan text
+   * - C13
+     - The narrow gap east of bank 3 costs about 390 um2 in the east strip
+       with no reason but "as before".
+     - low
+     - The plan gives ``MIN_TAPPED_ROW`` and why moving the queue west only
+       moves the gap.
+     - ``make flow-check`` (narrow gaps)
+   * - C14
+     - Figure slips: 272 ps against the routed 273.2 ps, and 4,994 + 1,996 =
+       6,990 against 6,991 hold cells.
+     - low
+     - 273 ps, and the BUFx3 cell named.
+     - plan text

@@ -1159,3 +1159,373 @@ Stages and checks
 - The protocol models are not extended. HOLD only withholds registrations,
   which the message model already allows the rasterizer to do, and adds no
   ordering or replay rule of the memory protocol.
+
+Compact derivative
+==================
+
+Release 1.5 lays release 1.4's function out anew in the chip's cost-down
+slot: a die of 1.5:1 of at most 80% of the die of releases 1.0 to 1.4, 28,755
+um2 against 35,944 um2, at 900 MHz. The netlist is the patched copy's with
+both patches (``eco/freeze.patch`` and ``eco/hold.patch``), synthesized as for
+ECO 2's reference, with full scan, clock gating and the same constraints. The
+flow runs in ``build/compact`` with ``flow/settings_compact.tcl`` read after
+the release's settings, and everything that differs is a setting or is
+derived by query, so releases 1.0 to 1.4 rebuild byte for byte.
+
+The requirements' outline target of 50% starting utilization cannot hold in
+the slot. At 50% the core alone would need (9,844 + 128 + 7,303) / 0.5 =
+34,550 um2, 120% of the slot. The derivative's outline is therefore set by
+the slot, at the utilization below, and its sign-off holds it to the die's
+28,755 um2. Every other target of release 1.4 stands.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - standard cells entering placement
+     - 9,844 um2, with 13,959 flops at their scan twins' size
+   * - spare cells
+     - 127.5 um2 (Spares on the smaller die)
+   * - macros
+     - 7,303 um2
+   * - slot at 1.5:1
+     - sqrt(28,755 x 1.5) = 207.7 um by 138.4 um
+   * - die height
+     - 138.24 um, so the core is 133.92 um (62 steps of the 2.16 um macro
+       grid, 496 rows) inside the 2.16 um margin
+   * - die width
+     - 1.5 x 138.24 = 207.36 um, so the core is 203.04 um (470 steps of the
+       0.432 um site and track grid)
+   * - die and core
+     - 28,665 um2 (79.7% of 35,944 um2), core 27,191 um2 at 1.516:1
+   * - starting utilization
+     - (9,844 + 7,303) / 27,191 = 63.1%, 63.5% with the spares
+
+The slot's ratio is the die's, so the die is exactly 1.5:1 and the core
+follows from the equal margins. A core of exactly 1.5:1 as well would need
+margins of 3.0 and 3.5 um on the west and east edges, which moves every pin
+of those edges away from its logic for no gain. One grid step less in height
+(131.76 um) gives a core of 197.64 x 131.76 um and wastes 5.8% of the slot,
+and one step more breaks it.
+
+The macros, their halos and the keep-outs leave 17,002 um2 of rows. By
+region, from the derivative's floorplan and its detailed placement (run 32),
+against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 17 17
+
+   * - region
+     - size (um)
+     - rows (um2)
+     - cells, 1.5
+     - cells, 1.3
+   * - west strip
+     - 41.6 x 133.9
+     - 5,481
+     - 71%
+     - 42%
+   * - east strip, ordering queue
+     - 41.6 x 133.9
+     - 4,383
+     - 69%
+     - 38%
+   * - south band, version table
+     - 119.8 x 45.4
+     - 3,874
+     - 57%
+     - 46%
+   * - bank channels
+     - 4 x 10.84 x 85.2
+     - 2,963
+     - 40%
+     - 51%
+   * - north band
+     - 119.8 x 3.4
+     - 300
+     - 83%
+     - 59%
+   * - all
+     -
+     - 17,002
+     - 62%
+     - 43%
+
+The tree, the repairs and the hold cells then add about 6% of area. The
+kit's cells routed clean at release 1.3's global placement density of 0.55.
+The derivative's placer reads a minimum feasible density of 0.62, so it
+places at 0.65 and caps the density where macro wires need the tracks
+(Floorplan of the derivative). The north band holds only the L2 port
+registers, at 83% of its few rows, and their hold cells and buffers go to the
+tops of the bank channels below it.
+
+Floorplan of the derivative
+---------------------------
+
+The data flow is release 1.0's, so the arrangement is kept: registration and
+write ingress in the west strip, texture ingress and return, the scoreboard
+and the ordering queue in the east strip, the four banks in the centre, the
+version table, tag store, ``csr`` and ``reg_port`` in the south band and the
+L2 port registers in the north band. The bank span (119.8 um) is set by the
+macros and channels and does not shrink, so the 24 um of width come out of
+the two strips (53.5 to 41.6 um each) and the 17 um of height out of the
+bands.
+
+The bank array is 85.2 um high (two RAMs on the 43.2 um step), and its
+bottom is the core's top less ``NORTH_BAND`` and the array, snapped down to
+the 2.16 um macro grid. At release 1.0's 6 um setting the north band is 7.7
+um on either core and the south band 41.0 um on the derivative's, which
+leaves 5.3 um of rows between a 33.6 um version table and the banks.
+
+The first placements overflowed M6 over the middle of the version table and
+over the lower lanes of the middle banks (run 32, with the picture of the
+overflowing cells). That is the die's centre line, which every east-west net
+between the halves must cross, and on the derivative it crossed macros over
+most of its height: the version table's two middle macros, a strip of 5.3
+um, and the banks. The version table's read data also crosses between its
+two pin channels there. Three changes open it:
+
+- **Version table apart.** The two facing pairs of the version table stand
+  8 half strap pitches (30.7 um) further apart than in release 1.4
+  (``VERSION_PAIR_STEPS``), still centred under the clock pin and on the
+  strap grid. The centre line then crosses 45 um of rows in the south band,
+  and the read data crosses a row corridor instead of two macros.
+- **Taller south band.** ``NORTH_BAND`` is 2.5 um, which snaps the banks two
+  grid steps higher, so the south band is 45.4 um high with 9.6 um of rows
+  over the version table, and the north band 3.4 um.
+- **Caps.** Global placement caps the cell density at 55% in every pin
+  channel between facing macros and at 50% in the strip between the version
+  table and the banks, so that macro pins and the crossing wires keep their
+  tracks. The caps guide global placement only.
+
+The ordering queue sits in the north-east corner as before, 10.8 um east of
+bank 3. That is less than ``MIN_TAPPED_ROW`` (14 um), under which tapcell
+leaves row pieces beside macros without a tap, so the gap is kept out with
+its rows, as the gaps between the backs of the bank columns are. Moving the
+pair west would only leave the same gap at the core's east edge.
+
+Over the banks only M5 to M7 are free, and M6 has 1,331 tracks over the 85.2
+um of bank height, with no straps there. Each boundary between banks 1 and 2
+carries one 128-bit bus each way (Floorplan), 256 wires. The L2 halves cross
+the boundaries between banks 0 and 1 and between banks 2 and 3 as well
+(each 128-bit half serves two banks), up to 256 more wires there if the
+north band carried none. That is 19% to 38% of the M6 tracks, before the
+tracks that the RAMs' supply stacks take (every other stack, Power grid of
+the derivative). The clock tree keeps its branches off the tile cache, as in
+release 1.0.
+
+The first placement of each attempt is judged at global route after repair
+on global routes: setup at SS of -40 ps or better, at most 200 tracks of
+overflow, and none over the banks. The overflow gate is release 1.0's. The
+setup gate is 20 ps lower than release 1.0's, because on the derivative
+detailed routing and the ECO gained setup on every attempt that was routed,
+75 and 77 ps on the two that started under 0 ps (run 32).
+
+Ports of the derivative
+-----------------------
+
+Every port stays on its edge and in release 1.4's order along the edge. The
+same queries spread the pins over the smaller floorplan, and where two
+clusters overlap (the L2 control pins among the data pins on the north edge,
+the register port among the scan pairs on the south edge) the shifted track
+grid can interleave them otherwise. The floorplan therefore gives each
+edge's pins the places that the spreads found, in the order of
+``flow/pin_order_1_4.txt``, which ``scripts/pin_order.py`` writes from
+release 1.4's routed DEF and ``make check-pin-order`` compares with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 34 34
+
+   * - edge
+     - pins
+     - layer
+     - span, closest pitch (release 1.5)
+     - span, closest pitch (release 1.4)
+   * - west
+     - 193
+     - M4
+     - 2.84 to 132.44 um, 0.528 um
+     - 3.04 to 145.40 um, 0.528 um
+   * - east
+     - 172
+     - M4
+     - 2.80 to 101.34 um, 0.384 um
+     - 2.99 to 118.57 um, 0.384 um
+   * - north
+     - 540
+     - M5
+     - 43.93 to 163.45 um, 0.048 um
+     - 55.79 to 175.31 um, 0.048 um
+   * - south
+     - 112
+     - M5
+     - 5.53 to 201.80 um, 0.048 um
+     - 5.96 to 225.18 um, 0.048 um
+
+The north edge keeps its 540 pins over the bank span, which does not change,
+at release 1.4's pitch of one M5 track at the closest. The L2 halves stay over
+their bank pairs.
+
+Power grid of the derivative
+----------------------------
+
+The grid keeps release 1.0's pitches, so the shares stay where they were: M7
+straps in a VDD and VSS pair every 7.68 um, 26 pairs over the 203 um core
+(18% of the M7 tracks against the 25% limit, run 32), and M6 pairs every 42
+rows over the standard-cell regions (3.6% of the M6 tracks against 15%).
+
+Every M7 strap is fed along its length (Power grid), so the drop lies in
+the rails, the via stacks and the macros' stacks, and scales with the power
+density where the strap pitch stays. The same power on a core 1.26 times
+denser puts release 1.3's 2.2% at about 2.8% over the cells, under the 3%
+limit with little to spare.
+
+A register file's supply pins come every 0.384 um, and each stack's M6 pad
+closes two or three M6 tracks, so with a stack on every pin the version table
+closes about two fifths of its M6 tracks to the crossing wires. With every
+stack, the derivative overflowed 200 to 330 tracks over the table on every
+floorplan tried. With every other stack it routes, but the register files
+then read 3.8% of drop at sign-off (run 32). Each kept stack therefore gets
+two more cuts from M6 to M7 where it meets the wide strap
+(``REGFILE_STACK_CUTS``), 0.18 um apart on either side of its own cut and 58
+nm from it against the deck's 45 nm, which cuts the stack's resistance there
+without closing more M6 tracks, since the cuts lie along the track. The
+block then reads 2.80% at sign-off (run 32).
+
+The clock enters at the middle of the south edge, 69 um from the core centre
+against 78 um before, on the same tree. Insertion is estimated at release
+1.3's 273 ps or less against the 350 ps limit.
+
+Spares on the smaller die
+-------------------------
+
+The spare groups keep release 1.3's mix of 19 cells and the grid's reach of
+22 um from a group centre (Spare cells, Reach and spacing), so every cell is
+within the 25 um that the plan's 100 ps allows. On the smaller core this
+takes 55 groups (30 on the grid and 25 for cover) and 1,045 cells, 127.5
+um2, where release 1.3 took 69. The 100 ps rests on the control units'
+slack, 1% of whose D pins had less than 121.5 ps on release 1.1 (17 under
+100 ps). On the derivative's routed layout 1% of their 3,964 D pins have less
+than 99.4 ps of setup slack at SS, and 40 have less than 100 ps (``make
+compact-spare-slack``, run 32). The reach is kept, and a change that joins
+one of those 40 pins needs a spare nearer than 25 um, or a gate earlier in
+the cone, as ECO 2's ready gate did. It must meet the sign-off's slack in
+every case.
+
+A cell whose pins are all open is not counted as a cell by the sign-off, so
+the first use of release 1.3's TIEHI spare counted as an added cell (run 29).
+In the derivative each group's NAND2 spares have their inputs on the group's
+TIEHI instead of its TIELO (``SPARE_TIEHI_KINDS``), so the TIEHI is on a net
+from the start, and the spare check holds the NAND2 inputs to the TIEHI.
+Every other spare already is on a net: gates on the TIELO, flops on the
+clock, scan enable and chain.
+
+Hold cells
+----------
+
+Release 1.3 carries 6,991 cells that the hold repair inserted (4,994 BUFx2,
+1,996 BUFx4 and one BUFx3, since the repair picks among the allowed
+buffers), 568 um2 and 9.4% of its instances. They were counted by class on
+its routed database at FF alone, with the cells of each endpoint's worst path
+taken off to find the need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - class
+     - cells
+     - um2
+     - cause
+   * - scan path
+     - 3,359
+     - 256
+     - chains stitched by place before the tree: 91% of the buffered hops
+       run from one leaf net to a later one, and the 15 ps margin turns a few
+       ps of skew into a cell
+   * - port input
+     - 1,194
+     - 99
+     - minimum input delay 0 (the specification's) against port registers
+       clocked 26 ps after the mean arrival, on paths of about 18 ps; 768 of
+       the 815 endpoints are ``l2_fill_data``
+   * - register to register
+     - 2,040
+     - 180
+     - 486 of its 763 endpoints are macro pins behind logic, with the macro
+       views' flat 50 ps hold; the flop endpoints are mostly skew
+   * - register to macro
+     - 398
+     - 32
+     - the macro views' 50 ps hold
+
+Three choices set the count:
+
+- **Margin.** The flow's final hold at FF was within 0.4 ps of sign-off's on
+  release 1.3 (+13.7 against +13.3 ps), and within 2.4 ps at SS. The chip's
+  flat timing reads a block's hold 4 to 6 ps worse than the block alone, so
+  the block should keep about +8 ps at sign-off. Release 1.3 kept 15 ps
+  before routing and 8 ps in the ECO. The derivative keeps 10 ps in all three
+  repairs (``HOLD_MARGIN``, ``ROUTE_HOLD_MARGIN`` and ``ECO_HOLD_MARGIN``),
+  so the ECO on extracted wires leaves 10 ps less the flow's 2.4 ps error at
+  worst. At 10 ps, 1,065 of the 14,080 scan hops need a cell, against 2,908
+  at 15 ps.
+- **Cell.** The kit's HB1xp67 to HB4xp67 delay cells give 1.7 to 2.2 times
+  the hold delay per um2 of BUFx2 at FF. A re-run of the repair on release
+  1.3's routed netlist with its hold cells taken out needed 1,957 HB cells
+  (140 um2) at 10 ps, against 5,473 buffers (441 um2) at 15 ps. The
+  ``*xp*`` entry of the dont-use list bars them with the other weak cells, so
+  the derivative lists the weak cells by name and lets the four LVT HB cells
+  in.
+- **Stitch order.** A chain reordered after the tree, latest clock first,
+  would leave about one scan hop in need at 10 ps. It is not done: it changes
+  the scan nets after the tree and every chain check with them, for about
+  70 um2.
+
+Each entry of the dont-use list has its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - entry
+     - reason
+   * - ``*x1p*_ASAP7*``
+     - NAND2x1p5 and NOR2x1p5, kept out as the platform keeps them, for pin
+       access in congested rows. No measurement of our own supports or
+       refutes it, so it stays.
+   * - ``*xp*_ASAP7*`` (releases 1.0 to 1.4)
+     - the 62 cells a threshold flavour (124 in all) of a third to three
+       quarters of x1 drive, which slow long wires and fail slew limits. It
+       bars the HB delay cells with them. FILLERxp5 matches it too, but has no
+       timing view, so the entry never acts on it.
+   * - the weak cells by name (derivative)
+     - the 58 cells a flavour other than the HB cells (116 in all), for the
+       same reason. A delay cell is weak by design and drives one short net
+       into a flop or macro pin, where ``repair_design`` repairs its slew in
+       every stage.
+   * - ``HB*xp67_ASAP7_75t_SL`` (derivative)
+     - an SLVT delay cell gives less delay per um2 and leaks more, so only the
+       four LVT HB cells are let in
+   * - ``DFFHQx4*``, ``DFFLQx4*``
+     - Q outputs with no scan twin (SDFH and SDFL have QN only); a guard,
+       since synthesis never maps to them
+   * - ``DFFASRHQN*``
+     - asynchronous set and reset, which no scan flop has; a guard
+   * - ``ICG*DC*``
+     - the same pins and function as ``ICGx*`` at 2.3 times the area
+
+The derivative should carry about 2,500 hold cells and 180 um2 for release
+1.3's 6,991 and 568 um2. It carries 5,155 and 328 um2 (run 32): the ECO at
+10 ps on extracted wires added 3,199 of them, which the study's one-pass
+repair on estimated wires did not foretell. The weak HB cells were never routed on this stack,
+so the first route of the derivative must show no pin-access fault. A block
+that signs off at +8 ps leaves the chip 2 to 4 ps, so the chip trial times
+hold again. Releases 1.0 to 1.4 keep their settings.

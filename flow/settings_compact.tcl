@@ -84,6 +84,7 @@ set SPARE_GROUPS 55
 set PIN_ORDER_FILE flow/pin_order_1_4.txt
 
 # GATE TO DETAILED ROUTING
-# Detailed routing and the ECO gained 17 to 77 ps of setup over the repaired
-# global routes on every routed attempt (run 32).
+# Detailed routing and the ECO gained setup over the repaired global routes
+# on every routed attempt, 75 and 77 ps on the two that started under 0 ps
+# (run 32).
 set ROUTE_START_SLACK -40

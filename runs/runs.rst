@@ -289,3 +289,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,508
      - `Release 1.4, clean clone <31_release_1_4.rst>`_
+   * - 32
+     - compact derivative on a 207.36 x 138.24 um die: 12 attempts to the global route (overflow 849 to 39 tracks), the kept one routed clean with the version table's pairs parted and three-cut register-file stacks
+     - +27.5 (flow)
+     - 0
+     - +12.5 (flow)
+     - 55, none over the banks
+     - 0
+     - 11,272
+     - `Compact derivative: attempts to the route <32_compact_attempts.rst>`_
