@@ -16,7 +16,11 @@ cells, in the same slot: its views come from ``make views-spare`` into
 ``build/spare/views/``, and the section on release 1.3 gives what differs.
 Release 1.4 is release 1.3 with ECO 2, CONTROL.HOLD, made in metal alone: its
 views come from ``make views-eco2`` into ``build/eco2/views/``, with release
-1.3's abstract, and the section on release 1.4 gives what differs. Behaviour
+1.3's abstract, and the section on release 1.4 gives what differs. Release
+1.5 is release 1.4's function laid out anew on a die 20% smaller for the
+chip's cost-down slot: its views come from ``make views-compact`` into
+``build/compact/views/``, and the section on release 1.5 gives what differs.
+Behaviour
 at the ports is given in the Interface of the depth-stencil feedback
 arbiter, and the design itself in the Design plan.
 Figures below name the run of the run table that measured them.
@@ -196,6 +200,48 @@ Views
 The macros have a typical timing view only. Their paths carry a 10% derate,
 and every figure that rests on them (their timing, the power and the drop) is
 an estimate.
+
+Release 1.5, the compact derivative
+===================================
+
+Release 1.5 has release 1.4's function, registers and software interface,
+laid out anew on a die of 207.36 x 138.24 um (28,665 um2, 1.5:1) for the
+chip's cost-down slot of 28,755 um2. Everything the chip places and routes to
+is new and replaces release 1.4's views (run 33):
+
+- Abstract: ``dsfb.lef`` gives the new SIZE and the pins' new places. The
+  core is 203.04 x 133.92 um, 2.16 um inside the die on every edge.
+- Pins: every port is on release 1.4's edge and in release 1.4's order along
+  it, which the sign-off's frozen check holds (pin_order) and ``make
+  check-pin-order`` ties to release 1.4's DEF. The places are spread over the
+  shorter edges: the north edge keeps its 540 pins over the bank span, at
+  release 1.4's pitch, 11.88 um further west; the west pins run from 2.84 to
+  132.44 um and the east pins from 2.80 to 101.34 um; the south pins from
+  5.53 to 201.80 um, with ``clk`` at the middle. Layers and tracks are as in
+  Pins and placement, so a chip that routed to release 1.4 must route its
+  wires to the new places.
+- Supplies: 26 VDD and 26 VSS M7 straps, 0.544 um wide, a VDD and VSS pair
+  every 7.68 um, from the south edge of the die to the north edge. Fed along
+  every strap's length, as the sign-off feeds them, the drop is 2.80% on
+  both rails at SS (run 33), against 2.22% on release 1.4, since the same
+  power is drawn from a core 21% smaller. ``make compact-chip-feed-ir``
+  solves the derivative's grid with other feeds, on the sign-off run's
+  powers; fed over every strap it reads 2.67% (4.8% under the sign-off).
+  With a 10 um opening every 15.36 um along each VSS strap (the 7.68 um
+  checkerboard of Supplies) VSS reads 3.23%, over the limit, where release
+  1.0 read 2.55%. On this die the same checkerboard puts its VDD openings on
+  too few VDD straps (84% of drop), so a chip must run its own bump places
+  through the analysis (``CHIP_FEED_SOURCES``) and feed every strap at
+  openings closer than 15.36 um, or along its length.
+- Timing models: new for each corner, written and checked by the procedure
+  of release 1.2.1. Hold inside the block is kept at 10 ps in the flow, not
+  15 ps, so the block signs off with less hold slack at FF than release 1.4,
+  and the chip's flat timing of the block's ports must be run again.
+- Clock and scan: the tree is built anew on the smaller die, 16 chains as
+  before (chain 15 the ``reg_clk`` domain alone), with new lengths and order,
+  so scan patterns must be generated again.
+- Spare cells: 55 groups of 19 for changes in metal alone, as in release 1.3;
+  each group's NAND2 spares have their inputs on its TIEHI.
 
 Stack
 =====

@@ -2,6 +2,147 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 is commit 227ec87. It is release 1.4's function laid out
+anew at 900 MHz on a die of 207.36 x 138.24 um, 28,665 um2 against the
+28,755 um2 of the chip's cost-down slot and 80% of the die of releases 1.0 to
+1.4, with the same ports on the same edges in the same order. Releases 1.0 to
+1.4 are unchanged (final DEF md5 f3f6c857, a5ac7a94, 34ae3a33, 32f62008 and
+86dde875).
+
+The derivative
+--------------
+
+- The netlist is ECO 2's patched copy as synthesized, with full scan and
+  clock gating and the same constraints, laid out in ``build/compact`` with
+  ``flow/settings_compact.tcl`` (Design plan, Compact derivative). Every
+  setting that differs from release 1.0's is in that file, so releases 1.0 to
+  1.4 rebuild byte for byte.
+- The floorplan keeps release 1.0's arrangement. Its version table's two
+  pairs stand 30.7 um further apart and its north band is 3.4 um, so that the
+  die's centre line is open over the south band, and the placer caps the
+  cell density in the macro channels and over the version table (run 32).
+- Every other supply stack on the register files is kept, as on the tile
+  cache, and each has three cuts from M6 to M7, so that M6 over the version
+  table stays open and the drop stays under 3%.
+- The hold repair keeps 10 ps before routing and in the ECO, and uses the
+  kit's LVT HB delay cells, which the dont-use list barred: 5,155 hold cells
+  and 327.7 um2 against release 1.4's 6,991 and 567.9 um2.
+- 55 groups of spare cells as in release 1.3. Each group's NAND2 spares have
+  their inputs on its TIEHI, so the TIEHI's first use adds no cell (run 29).
+- The plan had the project's design review, 14 findings (Design review,
+  Compact derivative).
+
+The layout
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - die
+     - 207.36 x 138.24 um, 28,665 um2
+     - 231.12 x 155.52 um, 35,944 um2
+   * - core, starting and final utilization
+     - 203.04 x 133.92 um, 63.1% and 68.3%
+     - 226.80 x 151.20 um, 49.7% and 54.9%
+   * - standard-cell area, cells
+     - 11,272 um2, 74,221
+     - 11,508 um2, 74,216
+   * - hold cells
+     - 5,155, 327.7 um2 (HB cells)
+     - 6,991, 567.9 um2 (buffers)
+   * - setup at SS (func, shift)
+     - +34.7 ps, +4.44 ns
+     - +37.1 ps, +4.51 ns
+   * - hold at SS, TT and FF
+     - +33.8, +18.7, +11.7 ps
+     - +31.2, +21.6, +13.3 ps
+   * - clock insertion, worst sink
+     - 255.1 ps
+     - 271.7 ps
+   * - power at SS on the workload (estimate)
+     - 140.3 mW
+     - 141.1 mW
+   * - static drop at SS, VDD and VSS
+     - 2.80% and 2.80%
+     - 2.22% and 1.98%
+   * - M7 and M6 strap shares
+     - 18.0% and 3.6%
+     - 18.3% and 4.0%
+   * - worst port difference, timing model against flat
+     - 0.55 ps
+     - 0.33 ps
+   * - final DEF md5
+     - 2335004f
+     - 86dde875
+
+The figures are the sign-off's of run 33, but the cells, utilization and hold
+cells, which are run 32's, and the insertion, which is the project's own
+check.
+
+DRC windows
+-----------
+
+The sign-off's drc check draws 59 of the derivative's 294 windows in a run.
+On the kept layout 47 draws, every one clean, checked 276 windows (93.9%) at
+least once: the whole sign-off run that wrote the record rows (seed 0) and
+seeds 1 to 32 and 61 to 74, with ``make drc-coverage BUILD=build/compact
+DRC_CONFIG=signoff/dsfb_compact.toml``. That is short of the 95% asked for.
+The last 15 draws added 4 windows between them. The 18 windows never drawn
+lie over macros, 12 of them in the two columns over the back-to-back pairs
+of banks 1 and 2 and of banks 2 and 3, and the rest over other bank and
+ordering-queue macros, where the draw's weight by signal wires is least. The draws ran before and during the release run and
+were stopped to leave it the machine.
+
+An earlier layout of the derivative (run 32, A10) failed the first seeded
+draw on V6 spacing in the register files' stacks, a fault in 265 stacks that
+the whole sign-off's own 59 windows had not hit. The kept layout's stacks
+were drawn clean in the version table's windows.
+
+Release run
+-----------
+
+From a clean clone of 227ec87 beside the locked limits, with an empty build
+folder and home, one unbroken ``make signoff`` rebuilt the six layouts (final
+DEF md5 f3f6c857, a5ac7a94, 34ae3a33, 32f62008, 86dde875 and 2335004f) and
+every configuration ended SIGNOFF PASS under the release bars: ``dsfb`` 29
+passed, ``dsfb_eco1``, ``dsfb_1g``, ``dsfb_spare``, ``dsfb_eco2`` and
+``dsfb_compact`` 30 passed each, with every own check and view check passing,
+the register places' and pin order's checks passing and the abstract of
+release 1.4 equal to release 1.3's. ``make views`` wrote release 1.0's views,
+whose checks passed, and ``make check-cases`` saw all 74 bad inputs rejected.
+``signoff/pending`` holds no open row (run 33).
+
+Known limits of release 1.5
+---------------------------
+
+Release 1.4's limits stand. The derivative adds these:
+
+- The seeded drc draws drew 276 of the derivative's 294 windows (93.9%),
+  short of the 95% asked for; the 18 left lie over macros.
+- The requirements' 50% starting utilization cannot hold in the slot; the
+  derivative starts at 63.1% and ends at 68.3%, and the sign-off holds its
+  die to the slot.
+- The drop is 2.80% against the 3% limit, with less margin than release
+  1.4's 2.22%, and rests on every M7 strap being fed along its length.
+  Openings every 15.36 um along the straps, which served release 1.0, give
+  3.23% on VSS (Integration notes, Release 1.5).
+- Hold at FF is kept at 10 ps in the flow, not 15, so the chip keeps 2 to 4
+  ps of the block's hold after flat timing and must time the ports' hold
+  again (Integration notes, Release 1.5).
+- The control units have 40 D pins under 100 ps of setup slack (release 1.1:
+  17), so a change at one of them needs a spare nearer than the plan's 25 um.
+- The ECO added 3,199 hold cells on extracted wires, more than the hold study
+  foretold, which did not time an ECO round.
+- The global router's setup on the derivative moved by up to 40 ps between
+  attempts that differ in one small setting; the gate before detailed routing
+  is -40 ps, from two attempts that gained 75 and 77 ps in detailed routing.
+
 Release 1.4
 ===========
 

@@ -244,7 +244,36 @@ on global routes and 3,199 in the ECO on extracted wires, against the plan's
 estimate of about 2,500. The ECO at 10 ps on extracted wires added more than
 the study's one-pass repair on estimated wires foretold; the study did not
 time an ECO round. The cells and area are still 26% and 42% under release
-1.4's.
+1.4's. By class (``make compact-hold-buffers``, FF alone, against release
+1.3's count in the Design plan, Hold cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.5
+     - release 1.3
+     - worst FF hold of the endpoints fed, routed
+   * - scan path
+     - 2,680
+     - 3,359
+     - +17.3 ps
+   * - port input
+     - 771
+     - 1,194
+     - +13.2 ps
+   * - register to register
+     - 686
+     - 2,040
+     - +18.3 ps
+   * - register to macro
+     - 1,018
+     - 398
+     - +15.3 ps
+
+As the study found, the HB cells move cells from the register-to-register
+class to the macro pins themselves. The scan class is half of the count,
+since the chains are still stitched before the tree.
 
 .. image:: images/32_compact_beside_1_4.png
 

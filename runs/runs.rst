@@ -298,3 +298,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,272
      - `Compact derivative: attempts to the route <32_compact_attempts.rst>`_
+   * - 33
+     - release 1.5 from a clean clone in one unbroken run, PASS for all six configurations, every own and view check passing, 74 bad inputs rejected, no open row; 276 of 294 drc windows over 47 clean draws of the derivative
+     - +34.7
+     - 0
+     - +11.7
+     -
+     - 0
+     - 11,272
+     - `Release 1.5, clean clone <33_release_1_5.rst>`_

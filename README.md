@@ -11,47 +11,52 @@ cells.
 
 ![floorplan](runs/images/floorplan.png)
 
-**Status: signed off, release 1.4** (commit 07eeccc). Every release below
+**Status: release 1.5** (commit 227ec87). Every release below
 rebuilds from a clean clone and ends SIGNOFF PASS under the release bars,
-with the project's own and view checks passing (run 31). The release note
+with the project's own and view checks passing (run 33). The release note
 (`doc/release.rst`) gives each release's story, figures and known limits,
 and the Integration notes (`doc/integration.rst`) what the chip gets. The
 main limit of every release: the block meets its drop limit only if the chip
 feeds every M7 strap along its length (Integration notes, Supplies).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is release 1.3 with ECO 2, CONTROL.HOLD, which stops new
-registrations so that software can write a complete surface back to the L2
-(Interface, Registers, Registration hold). The change is made in metal
-alone on release 1.3's routed database from 7 of its spare cells: no cell is
-added, moved, removed or resized, and 15 nets are routed again. The abstract
-is release 1.3's; the models, netlist and SPEF are new.
+Release 1.5 is release 1.4's function laid out anew at 900 MHz for the
+chip's cost-down slot: a die of 207.36 x 138.24 um (1.5:1), 28,665 um2
+against the slot's 28,755 um2 and 80% of release 1.4's 35,944 um2, with the
+same ports on the same edges in the same order (Design plan, Compact
+derivative). The abstract, models, netlist and SPEF are new.
 
-| target | limit | release 1.4 | release 1.3 | run |
+![release 1.4 and release 1.5 at one scale](runs/images/32_compact_beside_1_4.png)
+
+| target | limit | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 33 ps | 1.111 ns, slack >= 0 | +37.1 ps (func), +4.51 ns (shift) | +44.1 ps, +4.51 ns | 29 |
-| hold at SS, TT and FF with 8 ps | slack >= 0 | +31.2, +21.6, +13.3 ps | +31.1, +21.6, +13.3 ps | 29 |
-| new paths on routed wires, setup at SS (Design plan, ECO 2) | slack >= 0 | +20.6 ps at `rast_ready` (cost 48.1 ps), +604.0 ps at the read-back (cost 45.4 ps), router's timer | | 29 |
-| cells added, removed, moved, resized against release 1.3 | 0 | 0, 0, 0, 0 | | 29 |
-| base layers, placement, clock tree, ports, pins, pin order, outline | unchanged | unchanged | | 29 |
-| clock insertion delay at SS, every sink and the 28 macro clock pins | <= 350 ps | 271.7 ps worst, 33.8 ps spread (14,057 sinks, as release 1.3) | 271.7 ps | 29 |
-| SLVT share of cells | <= 32% | 3.5% of 74,216 | 3.5% | 29 |
-| M7 and M6 strap track shares | <= 25% and <= 15% | 18.3% and 4.0% | same | 29 |
-| static IR drop per rail at SS, workload, all M7 straps fed | <= 3% | 2.22% VDD, 1.98% VSS | 2.22%, 1.98% | 29 |
-| power at SS on the workload (estimate) | reported | 141.1 mW | 141.1 mW | 29 |
-| no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | none | 29 |
-| DRC and LVS | no class beyond a stock block's | passed; 369 of 384 drc windows drawn over 72 clean draws (96.1%), every window of the rerouted wires among them | passed | 29 |
-| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | same | 29 |
-| registration, write and read throughput after a hold is released | >= 0.9 | 0.988, 0.979, 0.943 | | 29 |
-| hit latency | <= 7 cycles | 6 | 6 | 29 |
-| mutants over all modules, in control logic, patched RTL | >= 85%, >= 70% | 90% (27 of 30), 85% (17 of 20); 11 of 11 of the new logic | 90%, 85% | 29 |
-| coverage of lines and branches, patched RTL | >= 90% | 100% and 99.7% | same | 29 |
-| timing models against flat timing, every port | within 2 ps or 1% | within 0.33 ps | 0.33 ps | 29 |
-| abstract (LEF) against release 1.3 | identical | identical | | 29 |
+| die area (the slot) | <= 28,755 um2 | 28,665 um2, 207.36 x 138.24 um | 35,944 um2 | 32 |
+| core, starting and final utilization | | 203.04 x 133.92 um, 63.1% and 68.3% | 226.80 x 151.20 um, 49.7% and 54.9% | 32 |
+| core clock, setup at SS with 5% OCV and 33 ps | 1.111 ns, slack >= 0 | +34.7 ps (func), +4.44 ns (shift) | +37.1 ps, +4.51 ns | 33 |
+| hold at SS, TT and FF with 8 ps | slack >= 0 | +33.8, +18.7, +11.7 ps | +31.2, +21.6, +13.3 ps | 33 |
+| ports and pin order against release 1.4 | unchanged | unchanged | | 33 |
+| clock insertion delay at SS, every sink and the 28 macro clock pins | <= 350 ps | 255.1 ps worst, 33.2 ps spread (14,030 sinks) | 271.7 ps | 33 |
+| SLVT share of cells | <= 32% | 3.3% of 74,221 | 3.5% of 74,216 | 33 |
+| M7 and M6 strap track shares | <= 25% and <= 15% | 18.0% and 3.6% | 18.3% and 4.0% | 33 |
+| static IR drop per rail at SS, workload, all M7 straps fed | <= 3% | 2.80% VDD, 2.80% VSS | 2.22%, 1.98% | 33 |
+| power at SS on the workload (estimate) | reported | 140.3 mW | 141.1 mW | 33 |
+| standard-cell area, hold cells | | 11,272 um2; 5,155 cells, 328 um2 | 11,508 um2; 6,991 cells, 568 um2 | 32 |
+| no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | none | 33 |
+| DRC and LVS | no class beyond a stock block's | passed; 276 of 294 drc windows drawn over 47 clean draws (93.9%), short of the 95% asked | passed; 369 of 384 (96.1%) | 33 |
+| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | same | 33 |
+| registration, write and read throughput after a hold is released | >= 0.9 | 0.988, 0.979, 0.943 | same | 33 |
+| hit latency | <= 7 cycles | 6 | 6 | 33 |
+| mutants over all modules, in control logic, patched RTL | >= 85%, >= 70% | 90% (27 of 30), 85% (17 of 20) | same | 33 |
+| coverage of lines and branches, patched RTL | >= 90% | 100% and 99.7% | same | 33 |
+| equivalence of the routed netlist with the patched RTL as synthesized | proved | proved | proved | 33 |
+| timing models against flat timing, every port | within 2 ps or 1% | within 0.55 ps | 0.33 ps | 33 |
+| chip trial in R0, MX, MY and R180 | every pin routed | 1,017 of 1,017, no violation | same | 33 |
 
 Figures for paths, power and drop that involve the SRAM macros are
 estimates, because the kit gives the macros a typical timing view only.
+The requirements' 50% starting utilization cannot hold in the slot, which the
+Design plan states; the derivative's outline is held to the slot instead.
 
 ## Releases
 
@@ -63,13 +68,16 @@ estimates, because the kit gives the macros a typical timing view only.
 | 1.2.1 | 4f3ca30 | releases 1.0, 1.1 and 1.2 with timing models whose tables come from flat timing | 26 |
 | 1.3 | 5245515 | release 1.1's netlist laid out anew with 69 groups of spare cells for changes in metal alone, a drop-in for release 1.1 | 28 |
 | 1.4 | 07eeccc | release 1.3 with ECO 2, CONTROL.HOLD, made in metal alone from 7 spares | 31 |
+| 1.5 | 227ec87 | release 1.4's function laid out anew on a die 20% smaller (207.36 x 138.24 um) for the chip's cost-down slot, the same ports on the same edges in the same order | 33 |
 
 The run table and the record of each run are in `runs/` (`runs/runs.rst`),
 with the pictures: `runs/images/16_final.png` (release 1.0's layout),
 `runs/images/19_eco1_cells.png` (ECO 1's cells), `runs/images/22_grade_final.png`
 (the grade's layout), `runs/images/27_spare_groups.png` (the stepping's spare
-groups) and `runs/images/29_eco2_spares.png` (ECO 2's spares and rerouted
-nets, written by `make eco2-image`).
+groups), `runs/images/29_eco2_spares.png` (ECO 2's spares and rerouted
+nets, written by `make eco2-image`) and `runs/images/32_compact_beside_1_4.png`
+(the compact derivative beside release 1.4 at one scale, written by `make
+compact-image`).
 
 ## Layout of the repository
 
@@ -81,7 +89,7 @@ nets, written by `make eco2-image`).
 | `model/` | protocol models (`make model`, outside CI) |
 | `eco/` | the RTL and bench patches of ECO 1 (`freeze.patch`, releases 1.1 to 1.3) and ECO 2 (`hold.patch`, release 1.4, applied after ECO 1's), each applied to a copy |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the stack derivation and one Tcl script a layout stage, with its settings, the 1.0 GHz grade's (`settings_1g.tcl`), the spare-cell stepping's (`settings_spare.tcl`, with the spare stage `spares.tcl` and release 1.1's register places `register_places_1_1.txt`) and the ECO stages (`eco1_*.tcl`, `eco2_*.tcl`) |
+| `flow/` | the stack derivation and one Tcl script a layout stage, with its settings, the 1.0 GHz grade's (`settings_1g.tcl`), the spare-cell stepping's (`settings_spare.tcl`, with the spare stage `spares.tcl` and release 1.1's register places `register_places_1_1.txt`), the compact derivative's (`settings_compact.tcl`, with release 1.4's pin order `pin_order_1_4.txt`) and the ECO stages (`eco1_*.tcl`, `eco2_*.tcl`) |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `tests/` | bad inputs of the project's checks (`cases/`) and the probe of the model writer (`probes/`) |
 | `signoff/` | the sign-off configuration of each release, the locked limits and the list of open items (`pending`) |
@@ -110,20 +118,27 @@ same on both patched copies, the mutants of ECO 2's new logic, the lock
 checks of the grade's, the stepping's and ECO 2's configurations, the flow
 through global placement with its floorplan and scan check, the equivalence
 of the placed netlist with the RTL and the early sign-off, the grade's
-synthesis and placement with its early sign-off, and the stepping's placed
+synthesis and placement with its early sign-off, the stepping's placed
 base, started from the committed register places, with its spare check and
-early sign-off.
+early sign-off, and the compact derivative's placed base with its floorplan,
+scan and spare checks, its early sign-off and its lock check.
 Other targets: `make sim`, `make synth`, `make place`, `make final`, `make
 model`, and:
 
-- `make signoff` builds all five layouts from a clean checkout to GDS, runs
+- `make signoff` builds all six layouts from a clean checkout to GDS, runs
   the sign-off command with the release bars on each configuration
   (`signoff/dsfb.toml` for release 1.0, `signoff/dsfb_eco1.toml` for ECO 1,
   `signoff/dsfb_1g.toml` for the grade, `signoff/dsfb_spare.toml` for the
-  spare-cell stepping, `signoff/dsfb_eco2.toml` for ECO 2), the project's
-  own checks on the five layouts, the register places' check, and the views
-  of releases 1.1 to 1.4. It fails if any of them fails, unless
-  `signoff/pending` lists the check as open.
+  spare-cell stepping, `signoff/dsfb_eco2.toml` for ECO 2,
+  `signoff/dsfb_compact.toml` for the compact derivative), the project's
+  own checks on the six layouts, the register places' and pin order's
+  checks, and the views of releases 1.1 to 1.5. It fails if any of them
+  fails, unless `signoff/pending` lists the check as open.
+- `make compact-final` lays out the compact derivative (release 1.5) in
+  `build/compact/`; `make compact-own-checks`, `make views-compact`, `make
+  equiv-compact`, `make check-pin-order`, `make compact-hold-buffers`, `make
+  compact-spare-slack`, `make compact-chip-feed-ir` and `make compact-image`
+  check, measure and draw it.
 - `make eco2-final` makes ECO 2 on release 1.3's routed database in
   `build/eco2/`; `make eco2-own-checks`, `make views-eco2` (with the LEF
   compared with release 1.3's), `make equiv-eco2`, `make eco2-image` and
@@ -145,8 +160,9 @@ model`, and:
   `make grade-hold-buffers` counts its hold buffers by class; `make
   equiv-grade` proves its routed netlist equal to its synthesized netlist.
 - `make views-eco`, `make views-grade`, `make views-spare`, `make
-  views-eco2` and `make views` write the hand-off views of releases 1.1,
-  1.2, 1.3, 1.4 and 1.0 and check them as the chip will (see the
+  views-eco2`, `make views-compact` and `make views` write the hand-off
+  views of releases 1.1, 1.2, 1.3, 1.4, 1.5 and 1.0 and check them as the
+  chip will (see the
   Integration notes). Each timing model's setup, hold and clock-to-output
   tables are filled from flat timing of the routed layout
   (`flow/views_tables.tcl`). `make model-differences` lists a views folder's
@@ -155,7 +171,7 @@ model`, and:
   shows the model writer's fault on one full adder (run 25).
 - `make drc-coverage` runs the sign-off's drc check under further seeds on
   release 1.1's layout (or another's, given its configuration and folders,
-  as runs 24 and 29 show) and counts the windows drawn, and those that hold
+  as runs 24, 29 and 33 show) and counts the windows drawn, and those that hold
   a listed wire (`DRC_REQUIRE`).
 - `make check-cases` shows each of the project's layout and view checks
   failing on its bad inputs.
