@@ -89,15 +89,16 @@ DRC windows
 -----------
 
 The sign-off's drc check draws 59 of the derivative's 294 windows in a run.
-On the kept layout 47 draws, every one clean, checked 276 windows (93.9%) at
+On the kept layout 67 draws, every one clean, checked 279 windows (94.9%) at
 least once: the whole sign-off run that wrote the record rows (seed 0) and
-seeds 1 to 32 and 61 to 74, with ``make drc-coverage BUILD=build/compact
-DRC_CONFIG=signoff/dsfb_compact.toml``. That is short of the 95% asked for.
-The last 15 draws added 4 windows between them. The 18 windows never drawn
-lie over macros, 12 of them in the two columns over the back-to-back pairs
-of banks 1 and 2 and of banks 2 and 3, and the rest over other bank and
-ordering-queue macros, where the draw's weight by signal wires is least. The draws ran before and during the release run and
-were stopped to leave it the machine.
+seeds 1 to 40 and 61 to 86, with ``make drc-coverage BUILD=build/compact
+DRC_CONFIG=signoff/dsfb_compact.toml``. That is one window short of the 95%
+asked for (280). The last 20 draws added 3 windows between them. Five more
+draws (seeds 42, 87, 88, 90 and 91) stopped when the disk filled and are not
+counted. The 15 windows never drawn lie over macros, 11 of them in the two
+columns over the back-to-back pairs of banks 1 and 2 and of banks 2 and 3,
+and the rest over other bank and ordering-queue macros, where the draw's
+weight by signal wires is least.
 
 An earlier layout of the derivative (run 32, A10) failed the first seeded
 draw on V6 spacing in the register files' stacks, a fault in 265 stacks that
@@ -123,8 +124,8 @@ Known limits of release 1.5
 
 Release 1.4's limits stand. The derivative adds these:
 
-- The seeded drc draws drew 276 of the derivative's 294 windows (93.9%),
-  short of the 95% asked for; the 18 left lie over macros.
+- The seeded drc draws drew 279 of the derivative's 294 windows (94.9%),
+  one window short of the 95% asked for; the 15 left lie over macros.
 - The requirements' 50% starting utilization cannot hold in the slot; the
   derivative starts at 63.1% and ends at 68.3%, and the sign-off holds its
   die to the slot.

@@ -19,8 +19,7 @@ Releases 1.0 to 1.4 are unchanged by the flow's new settings.
 The run went through in one piece, with nothing stopped or restarted:
 ``make signoff`` ended with status 0 after 9,815 s, ``make views`` after 94 s
 more and ``make check-cases`` after 549 s more. The derivative's seeded drc
-draws ran in the working build beside it for its first 2.4 hours, at a lower
-priority.
+draws ran in the working build beside it, at a lower priority, and after it.
 
 Results
 =======
@@ -71,15 +70,16 @@ DRC windows
 ===========
 
 The sign-off's drc check draws 59 of the derivative's 294 windows in a run.
-On the kept layout 47 draws, every one clean, checked 276 windows (93.9%) at
+On the kept layout 67 draws, every one clean, checked 279 windows (94.9%) at
 least once: the whole sign-off run that wrote the record rows (seed 0) and
-seeds 1 to 32 and 61 to 74, with ``make drc-coverage BUILD=build/compact
-DRC_CONFIG=signoff/dsfb_compact.toml``. That is short of the 95% asked for.
-The last 15 draws added 4 windows between them. The 18 windows never drawn
-lie over macros, 12 of them in the two columns over the back-to-back pairs
-of banks 1 and 2 and of banks 2 and 3, and the rest over other bank and
-ordering-queue macros, where the draw's weight by signal wires is least. The draws ran before and during the release run and
-were stopped to leave it the machine.
+seeds 1 to 40 and 61 to 86, with ``make drc-coverage BUILD=build/compact
+DRC_CONFIG=signoff/dsfb_compact.toml``. That is one window short of the 95%
+asked for (280). The last 20 draws added 3 windows between them. Five more
+draws (seeds 42, 87, 88, 90 and 91) stopped when the disk filled and are not
+counted. The 15 windows never drawn lie over macros, 11 of them in the two
+columns over the back-to-back pairs of banks 1 and 2 and of banks 2 and 3,
+and the rest over other bank and ordering-queue macros, where the draw's
+weight by signal wires is least.
 
 An earlier layout of the derivative (run 32, A10) failed the first seeded
 draw on V6 spacing in the register files' stacks, a fault in 265 stacks that
