@@ -721,10 +721,10 @@ Registers
 =========
 
 Word addresses on ``reg_addr``. Every register is 32 bits. Unlisted addresses
-(0x06, 0x07 and 0x0F to 0xFF) read 0 and ignore writes. Writes to read-only
-registers are ignored, and bits not listed read 0. Every register is in the core
-domain and takes its reset value at a core reset, and a register-port reset
-changes none of them.
+(0x06, 0x07 and 0x10 to 0xFF, and 0x0F before release 1.6) read 0 and ignore
+writes. Writes to read-only registers are ignored, and bits not listed read 0.
+Every register is in the core domain and takes its reset value at a core
+reset, and a register-port reset changes none of them.
 
 .. list-table::
    :header-rows: 1
@@ -743,8 +743,9 @@ changes none of them.
    * - 0x01
      - CONFIG
      - RO
-     - [7:0] SB_DEPTH, [15:8] slots, [23:16] writer slots
-     - 0x00384020 (32, 64, 56)
+     - [7:0] SB_DEPTH, [15:8] slots, [23:16] writer slots;
+       [24] PARITY, 1 when the tile cache has parity (release 1.6)
+     - 0x00384020 (32, 64, 56), 0x01384020 on release 1.6
    * - 0x02
      - CONTROL
      - RW
@@ -761,12 +762,13 @@ changes none of them.
      - ERROR
      - RW1C
      - [0] RAST_RESERVED, [1] RAST_SEQ, [2] BE_SEQ, [3] BE_ORPHAN,
-       [4] TEX_WINDOW
+       [4] TEX_WINDOW, [5] CACHE_PARITY (release 1.6)
      - 0
    * - 0x05
      - ERROR_INFO
      - RO
-     - [10:0] tile, [20:11] sequence or version, [23:21] error bit index
+     - [10:0] tile, [20:11] sequence or version, [23:21] error bit index;
+       [28:24] for CACHE_PARITY only (release 1.6, Tile-cache parity)
      - 0
    * - 0x08
      - READS
@@ -803,6 +805,11 @@ changes none of them.
      - RW
      - joins of the overflow list
      - 0
+   * - 0x0F
+     - PARITY_ERRORS
+     - RW
+     - tile-cache words found in error (release 1.6)
+     - 0
 
 CONFIG follows ``SB_DEPTH`` in ``dsfb_pkg``. The value given is for the 32
 entries that trial synthesis chose.
@@ -827,9 +834,9 @@ a write that cleared it was applied at the edge that began the cycle.
 Errors
 ------
 
-Each port error sets its bit in ERROR, and the bit stays set until a write of 1
-to it. A new error and a clear of the same bit in one core cycle leave the bit
-set.
+Each port error, and on release 1.6 a word in error in the tile cache, sets
+its bit in ERROR, and the bit stays set until a write of 1 to it. A new error
+and a clear of the same bit in one core cycle leave the bit set.
 
 .. list-table::
    :header-rows: 1
@@ -859,12 +866,16 @@ set.
      - TEX_WINDOW
      - a read decided in pending + 1 <= d <= 512
      - ``tex_req_version``
+   * - 5
+     - CACHE_PARITY (release 1.6)
+     - a word read out of the tile cache with a parity group in error
+     - lane and bank row (Tile-cache parity)
 
 ERROR_INFO holds the first error recorded while ERROR, after any clear applied
 in the same cycle, was all clear. Its tile field holds the tile of the
 transfer. If more than one error is recorded in that cycle, it holds the one
 with the lowest bit index. It keeps its value until the next such capture,
-including after ERROR is cleared.
+including after ERROR is cleared. Bits [31:24] read 0 for the port errors.
 
 An error bit is set at the edge given below, counted from the accepting edge
 of the transfer, and a register read that takes effect at a later edge sees
@@ -886,6 +897,9 @@ it. ERROR_INFO is captured at the same edge.
    * - TEX_WINDOW
      - 3 for a read looked up in cycle 1 and served at once, and for every read
        before the edge at which it is returned
+   * - CACHE_PARITY
+     - counted from the read's return or the eviction beat, as under
+       Tile-cache parity
 
 Counters
 --------
@@ -911,6 +925,135 @@ STALLS counts each read once, when it first waits (for its fill, on the
 scoreboard or on the overflow list). OVERFLOWS counts each time a read joins the
 overflow list, except when a read replayed from that list goes straight back on
 it.
+
+Tile-cache parity
+-----------------
+
+On release 1.6 the tile cache stores every sample as a 34-bit word with two
+parity bits, checks every word that it reads out, and records each word in
+error in ERROR, ERROR_INFO and PARITY_ERRORS. Nothing else changes. Every
+port keeps release 1.4's transfers and timing, the data leave as stored, and
+an error stops, repeats or corrects nothing. CONFIG [24] (PARITY) reads 1.
+Releases 1.0 to 1.5 have no parity. They read CONFIG [24] and ERROR bit 5 as
+0, and 0x0F is unlisted there.
+
+.. list-table:: Stored word
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - content
+   * - [31:0]
+     - the sample as written
+   * - 32
+     - P0, the parity bit of group 0 (data bits 0, 2, 4 to 30, and P0)
+   * - 33
+     - P1, the parity bit of group 1 (data bits 1, 3, 5 to 31, and P1)
+
+Parity is odd. Each group of 17 bits is stored with an odd number of ones,
+and a word read out is in error when either group holds an even number. A
+single flipped bit of the 34 is therefore always found, and so is a word of
+all zeros.
+
+Parity is generated for every word written into the cache, which is each of
+the 64 samples of a fill and each sample of a backend write whose ``be_mask``
+bit is set. A write leaves the samples whose mask bit is clear untouched, so
+every stored word carries the parity of its own data. Every word read out is
+checked, which is the four samples of every texture return, whatever the
+read's outcome, and the eight samples of every eviction beat, flush evictions
+included. A word in error is found again at each read-out until it is written
+again. A flipped parity bit is reported although the data are right.
+
+Inside, sample s of quad q of the tile in slot t is held at address
+{t, q[3:2]} of the RAM of lane s in bank {q[0], q[1]} (Data layout), which is
+useful for the parity tests. Which slot holds a tile is not visible at the
+ports.
+
+Each word in error is recorded at one core edge N. ERROR bit 5
+(CACHE_PARITY) is set at edge N, ERROR_INFO captures the word at edge N when
+the rule under Errors lets it capture, and PARITY_ERRORS counts the word at
+edge N+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - word read out by
+     - edge N
+   * - a texture read returned at edge r
+     - r-1
+   * - beat b of an eviction
+     - c-1 or earlier, where cycle c is the first in which beat b is offered
+       on ``l2_evict_valid``. For b of 2 or more, also c'+3 or later, where
+       cycle c' is the first in which beat b-2 is offered.
+
+An eviction reads its words out ahead of its beats, so while the L2 holds
+``l2_evict_ready`` low a word can be recorded many cycles before its beat is
+taken. Once STATUS.IDLE reads 1, no record or count of an earlier read-out is
+still to come.
+
+.. list-table:: ERROR_INFO for CACHE_PARITY
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [10:0]
+     - tile, ``tex_req_tile`` of the read for a texture return and
+       ``l2_evict_tile`` for an eviction
+   * - [18:11]
+     - bank row {slot, quad[3:2]}, the word's RAM address
+   * - [20:19]
+     - lane, the sample s at bits [32s+31:32s] of the quad
+   * - [23:21]
+     - 5, the error bit index
+   * - [25:24]
+     - bank {quad[0], quad[1]}
+   * - [26]
+     - 1 when group 0 is in error
+   * - [27]
+     - 1 when group 1 is in error
+   * - [28]
+     - 1 for an eviction, 0 for a texture return
+   * - [31:29]
+     - 0
+
+The quad is therefore {ERROR_INFO[12:11], ERROR_INFO[24], ERROR_INFO[25]},
+and an eviction carries it in beat quad[3:1].
+
+At most 12 words are recorded at one edge, the four of a texture return and
+the eight of the two halves of one eviction beat, and PARITY_ERRORS counts
+every one. If ERROR_INFO captures at that edge, it takes the word of the
+lowest bank, and in that bank the word of the lowest lane, whether it came
+from a texture return or an eviction. A port error recorded at the same edge
+is taken before it, since its bit index is lower.
+
+* A new word in error and a clear of bit 5 in one core cycle leave the bit
+  set, and ERROR_INFO captures the word if no other bit remains set (Errors).
+* A write to PARITY_ERRORS clears it, and the words whose increment falls in
+  the core cycle of the clear, the cycle that ends at edge N+1, are not
+  counted. CONTROL.FREEZE stops and resumes it as every counter (Counters),
+  its increment falling in that same cycle.
+* A flush eviction is checked like any other. A word in error changes
+  nothing in the flush. Its beat carries the word as stored, no tile is
+  written back again because of it, and FLUSH_BUSY falls as under Flush.
+* A core reset ends every check in flight. ERROR, ERROR_INFO and
+  PARITY_ERRORS take their reset values (Resets), and no word read out before
+  the reset is recorded after it. The RAMs keep their contents, but no tile is
+  resident after a reset and every slot is filled whole before any of its
+  words is read out, so no word stored before the reset, or in ``shift``
+  (Test mode), is ever checked.
+* A register-port reset changes none of this.
+
+Parity does not find:
+
+* an even number of flipped bits in one group, such as two flips in one group
+* a flipped bit in a word that is written again before it is read out
+* anything outside the tile-cache RAMs, which includes the register files of
+  the version table and the ordering queue, every flop, and the data before
+  the RAMs' write pins and after their read pins. The register files stay at
+  128x64 without parity, because the kit has no register file of 128 words
+  wider than 64 bits.
 
 Registration hold
 -----------------
@@ -1027,6 +1170,10 @@ accept either.
    * - clear of ERROR and a new error in one core cycle
      - The new bit is set. ERROR_INFO captures the new error if no other bit
        remains set.
+   * - several words in error, or a word in error and a port error, recorded
+       at one core edge
+     - One capture, as under Registers, Tile-cache parity. Every word is
+       counted.
    * - clear of a counter and its event in one core cycle
      - The event is not counted.
    * - write of CONTROL.FREEZE and an event whose increment falls in the same

@@ -1529,3 +1529,260 @@ repair on estimated wires did not foretell. The weak HB cells were never routed 
 so the first route of the derivative must show no pin-access fault. A block
 that signs off at +8 ps leaves the chip 2 to 4 ps, so the chip trial times
 hold again. Releases 1.0 to 1.4 keep their settings.
+
+Parity derivative
+=================
+
+Release 1.6 is release 1.4's function with parity in the tile cache
+(Interface, Registers, Tile-cache parity). Each of the 16 lane RAMs becomes
+the kit's ``fakeram7_256x34``, which has the pins of the 256x32 with two more
+data bits, and the block is laid out anew at 900 MHz on release 1.4's die
+(231.12 x 155.52 um) with release 1.4's ports and pins. The RTL is release
+1.4's, both patches applied to a copy, with a third patch
+(``eco/parity.patch``) applied after them, so releases 1.0 to 1.5 keep their
+sources.
+
+Function and pipeline
+---------------------
+
+P0 covers the even data bits and P1 the odd ones, each group with odd parity.
+We chose this split for three reasons:
+
+* Neighbouring bits are always in different groups, bits 31 and 32 and bits
+  32 and 33 included, so an upset of two adjacent cells is caught. This holds
+  if the RAM keeps its bit cells in bit order, which its abstract does not
+  show.
+* The groups are of equal size, so the two generation trees are equal (16
+  inputs) and so are the two check trees (17 inputs).
+* A word of all zeros, which is what a read that returns nothing gives, fails
+  both groups.
+
+Two bits detect and cannot correct. Detection is what the derivative asks
+for, and the kit's next wider 256-word RAM is 256 bits wide.
+
+**Generation.** In each ``cache_bank``, ``lane_data`` holds the fill half or
+the write quad from its grant, and the RAMs write it at the next edge. Two
+16-input XOR trees per lane, each ending in an XNOR, form P0 and P1 from
+``lane_data`` and drive ``wd_in[32]`` and ``wd_in[33]``. Fills and backend
+writes both pass there. A write enables only the lanes of its mask
+(``chip_enable`` from ``write_mask``), and the RAM has no bit mask, so every
+word written is whole and no read-modify-write is needed.
+
+**Check.** Each lane's ``rd_out`` feeds two 17-input trees, and a group is in
+error when its XOR is 0. The eight results of a bank are qualified by
+``read_return`` or ``evict_return``, which are high in exactly the cycle in
+which ``rd_out`` holds the word just read. They are registered at the end of
+that cycle with the kind (read or eviction) and the row. ``address`` may take
+the next grant's row at the RAM edge, so the row is copied at that edge and
+passed on into the syndrome register. The qualification also keeps out the X
+of a RAM that has never been read (in simulation) and the stale ``rd_out`` of
+a RAM, which holds its output through writes.
+
+**Record.** At the next edge ``csr`` records the four bank syndromes.
+CACHE_PARITY is index 5 of the existing error record, its event the OR of the
+32 syndrome bits, so the capture and the lowest-index rule need no change.
+ERROR_INFO's 10-bit sequence field carries {lane, row} and a new 5-bit field
+carries {kind, groups, bank}, zero for the port errors. The lowest bank and,
+within it, the lowest lane are picked before the record. The number of words
+in error (at most 12, since a cycle holds at most one texture return and the
+two halves of one eviction beat) is registered at the same edge and added to
+PARITY_ERRORS at the next, for the timing reason given under Added paths at
+SS.
+
+**Tile of a texture return.** A read's hold on its slot ends when the read is
+issued, not when its data leave the RAM. ``read_path`` registers
+``hold_release`` from ``issue_valid``, and the tag store takes one off the
+slot's hold count at the next edge. The tag still names the read's tile at
+the record edge. With the read issued in cycle I, the count reaches 0 at edge
+I+1, the replacement registers the slot as its candidate at edge I+2 at the
+earliest and frees it in cycle I+3 (``clean_fire``), and an allocation writes
+a new tag at edge I+4 at the earliest, one edge after the record at I+3. We
+still carry the tile with the read, in an 11-bit field of the 16-entry issue
+queue (beside ``p2_tile`` and ``rd_tile`` at the issue select) and through
+the three return registers, so that ``csr`` takes it from the end of the
+return path. Reading the tag instead would send the row from the banks to the
+tag store and its tile on to ``csr`` in the record cycle, through a 64-way
+select.
+
+**Tile of an eviction.** A dirty slot that is replaced is freed as its
+eviction is queued (``clean_fire`` clears ``valid`` and sets ``evicting``),
+and it can be given to a new tile at once, whose fill beats wait for the
+read-out. The slot's tag can therefore name the new tile while the old one is
+read out. The eviction's own tile is ``active_tile`` in ``fill_evict``, which
+is loaded when the eviction starts and drives ``l2_evict_tile``. The next
+eviction starts only when the eighth beat is taken, and that is at least two
+edges after the last read-out, so ``active_tile`` is exact at every record
+edge of the eviction.
+
+.. list-table:: Edges of a check (read hit as under Pipelines, Read hit)
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - step
+     - read hit
+     - eviction half granted in cycle g
+   * - row and enables registered in the bank
+     - edge 2
+     - edge g
+   * - RAM read, row copied
+     - edge 3
+     - edge g+1
+   * - word on ``rd_out``, checked, syndrome registered
+     - cycle 4, edge 4
+     - cycle g+2, edge g+2
+   * - bit 5 and ERROR_INFO in ``csr`` (edge N)
+     - edge 5
+     - edge g+3
+   * - PARITY_ERRORS
+     - edge 6
+     - edge g+4
+   * - at the port
+     - ``tex_rsp_valid`` in cycle 6
+     - beat put on the port at edge g+3 or later
+
+The check takes no bank cycle and holds nothing, so the hit latency stays 6
+and the throughput is release 1.4's.
+
+**Words never written.** No read or eviction reads a word that has not been
+written since the last core reset:
+
+* A read is issued only from a filled slot. The decision's ``issue`` needs
+  the slot's filled bit or the fill broadcast of the slot, and a direct
+  replay needs ``probe_filled``.
+* Replacement takes only filled slots (``replaceable``), and the flush walk
+  queues only dirty filled ones (``flush_probe_dirty``).
+* A slot is marked filled only when beat 7 of its fill has gone to both of its
+  banks (``fill_complete``). Beats go in order and enable all four lanes, so
+  all 64 words are written by then. The filled bit is set at the edge of the
+  last RAM write, and a read that sees it reaches the RAM two edges later at
+  the earliest.
+* Allocation clears the filled bit, and a core reset clears the valid and
+  filled bits of every slot. A fill cut off by a reset, or a slot's old
+  contents, is never read, because the slot must be allocated and filled
+  whole again first.
+
+The same argument covers the RAM contents left by ``shift``, where the chains
+drive the RAM inputs with any data, since a reset follows test. The syndrome
+registers and the record reset with the core, so a check in flight at a reset
+is dropped.
+
+**Protocol.** The check is a side path from the RAM outputs to ``csr``. It adds
+no message, changes no handshake, payload or cycle at any port, takes no bank
+cycle and holds back no pipeline. The Ordering rules therefore stand as
+released, and the Protocol models, which check them, need no change.
+
+Added paths at SS
+-----------------
+
+The figures are estimates from the kit's tables at the SS corner that the
+flow uses, with the constraints' derates (1.05 on cells, 1.10 on the RAMs,
+whose view is typical only, which the derivative's constraints must extend to
+``fakeram7_256x34``) and 33 ps of setup uncertainty. They count from the clock
+at the launching register and leave out skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage
+     - delay
+   * - RAM clock to ``rd_out``
+     - 218 ps at any load from 5 fF to 500 fF, the same as the 256x32, 240 ps
+       with the derate
+   * - RAM setup on ``wd_in``
+     - 50 ps
+   * - SDFHx1 clock to output, setup
+     - 73 ps at 20 ps of clock slew and 2.9 fF, 77 ps with the derate, and
+       about 24 ps of setup
+   * - XOR2x1 (LVT)
+     - 34 ps at 20 ps of input slew and 2.9 fF, 49 ps at 5.8 fF, taken as
+       45 ps a level with the derate
+   * - AND2, AO22 and similar
+     - about 40 ps
+   * - repeated wire
+     - about 0.9 ps a um, a BUFx4 driving 60 um of the flow's signal wire
+       (32.3 ohm and 0.173 fF a um)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - path
+     - logic
+     - arrival
+     - spare
+   * - ``lane_data`` to ``wd_in[33:32]``
+     - 4 XOR levels, about 20 um in the bank channel
+     - 275 ps
+     - 753 ps
+   * - ``rd_out`` to the syndrome register
+     - 5 XOR levels and the qualifying AND, about 20 um
+     - 523 ps
+     - 531 ps
+   * - syndrome to bit 5 and ERROR_INFO
+     - OR of a bank's 8 bits, up to about 180 um (bank 0 to ``csr``), lowest
+       bank and lane, the existing capture enable
+     - 599 ps
+     - 455 ps
+   * - syndrome to the word count
+     - one OR a word, the same route, a count of 16 bits in four adder levels
+       of 50 ps
+     - 479 ps
+     - 575 ps
+
+The spare is against 1,111 ps less the uncertainty and the setup (1,028 ps
+into a RAM, 1,054 ps into a flop). The check adds an XOR input of about 1.5
+fF to each ``rd_out``, against which the RAM's output table is flat, so the
+return chain and the eviction paths keep their timing.
+
+The event counters' carry was the block's longest path on release 1.1
+(Spare cells, Reach and spacing), with FREEZE ahead of the carry in each.
+PARITY_ERRORS adds a 4-bit count where the others add one, so the count is
+registered first and FREEZE goes only into the counter's clock-gate enable
+(with the clear and the reset), and the adder starts at the count register.
+The issue select of the read's tile is the select that already drives
+``issue_slot`` into ``hold_release_slot``, and both tiles reach ``csr`` from
+flops, as the port errors' tiles do.
+
+Area
+----
+
+The RAMs grow by the two bits. At the sizes in the LEF views, 16 x 8.93 x
+42.0 = 6,000.96 um2 against 16 x 8.36 x 42.0 = 5,617.92 um2, 383.04 um2 or
+6.8% more. With the six register files (1,685.38 um2) the macros take
+7,686.34 um2 against 7,303.30 um2. Each RAM is 0.57 um wider, so a bank of two
+facing columns with release 1.4's 10 um channel is 27.86 um wide against
+26.72 um.
+
+.. list-table:: Added cells, flops at their scan twin's size (SDFHx1, 0.3645 um2)
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - part
+     - cells
+     - um2
+   * - generation trees
+     - 480 XOR2
+     - 84.0
+   * - check trees
+     - 512 XOR2
+     - 89.6
+   * - qualification
+     - 32 AND2
+     - 2.8
+   * - bank syndromes, kinds, rows and row copies
+     - 100 flops
+     - 36.5
+   * - read tile in the issue queue and return registers
+     - 209 flops and about 190 select gates
+     - 101.1
+   * - ``csr``: bit 5, ERROR_INFO [28:24], word count, PARITY_ERRORS
+     - 42 flops and about 230 gates
+     - 42.9
+   * - all
+     - 351 flops and about 1,440 gates
+     - 356.9
+
+The standard cells entering placement grow from release 1.4's 9,844 um2 to
+about 10,200 um2 (3.6%). With the macros, cells and macros on release 1.4's
+core of 34,292 um2 go from 50.0% to 52.2%.
