@@ -597,3 +597,110 @@ from runs that the table names.
      - low
      - 273 ps, and the BUFx3 cell named.
      - plan text
+
+Parity derivative
+=================
+
+Before the derivative's RTL and layout were made, its Interface changes
+(Interface of the depth-stencil feedback arbiter, Registers, with Tile-cache
+parity) and its plan (Design plan, Parity derivative) were reviewed against
+the requirements alone, by a review that had no part in writing them. The
+cases worked through were a masked quad write and a fill to the same word,
+every way in which a slot's words can be read or evicted after a core reset,
+a read error and an eviction error at one edge, an error and a clear of its
+bit, FREEZE against the new counter's increment, a core reset in mid-traffic,
+scan shift with the RAMs, the eviction's tile against reuse of its slot, and
+the slack of the parity paths at SS. Found consistent were the bit split and
+its detection of every single flip and of a word of all zeros, the stored
+word, CONFIG (0x01384020), the ERROR_INFO fields and the quad rebuilt from
+them, the record edges (r-1 for a return, g+3 and so at most c-1 for an
+eviction beat), the capture, clear and FREEZE rules, the argument that no
+word unwritten since a reset or left by ``shift`` is ever checked, the IDLE
+promise, the hit latency of 6, the tile of each kind at its record edge, and
+the plan's case for leaving the protocol and its models as they are. The
+recomputed figures agree: 480 and 512 XOR2, 32 AND2 and 351 flops for 356.9
+um2, 6,000.96 against 5,617.92 um2 of RAM (7,686.34 um2 with the register
+files), a bank 27.86 um wide, 52.2% starting utilization, and arrivals of
+275, 523, 599 and 479 ps from the kit's SS tables (XOR2x1 34.9 ps at 2.9 fF
+and 48.8 ps at 5.8 fF, SDFHx1 73.0 ps, the RAM's flat 218 ps and 50 ps of
+setup).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The table of added paths has no row for the path from the word count
+       register through the 32-bit adder into PARITY_ERRORS. The plan names
+       the counters' carry as the block's longest path (under 100 ps of
+       slack at SS on release 1.1), and this adder puts the carry of a 4-bit
+       sum, about two levels, ahead of the same 28-bit carry, where FREEZE
+       took one. It can end near 0 ps of slack unseen until the first route.
+     - medium
+     - The table gets the row with its arrival and spare. If the spare is
+       under 100 ps, the counter is built as a fast adder in synthesis, and
+       the plan says so.
+     - open
+   * - P2
+     - The bound of 12 words at one edge, and with it the 4-bit word count,
+       rests on an eviction reading at most the two halves of one beat in a
+       cycle, which the plan's Eviction does not state. Its two assembly
+       registers, and the Interface's bound of c'+3 from beat b-2, allow
+       halves of two beats to be in flight. The late half of beat b on bank
+       2, both halves of beat b+1 on banks 1 and 3 and a texture read on
+       bank 0 make 16 words at one edge, which the count wraps to 0. The
+       same missing rule leaves the c'+3 bound without a derivation.
+     - low
+     - The plan's Eviction states when a half may be granted (its beat's
+       assembly register free, at most two halves a cycle) and the edge
+       table derives c'+3 from it. Otherwise the count gets 5 bits and the
+       Interface's bound becomes 16.
+     - open
+   * - P3
+     - The plan gives as its reason against correction that the kit's next
+       wider 256-word RAM is 256 bits wide. The kit also has
+       ``fakeram_256x64`` (16.72 x 42.0 um), which holds a 39-bit corrected
+       word, and ``fakeram_256x128``.
+     - low
+     - The reason reads: correction needs 7 check bits, which the kit offers
+       only at twice the RAM area (256x64), and the requirements ask for
+       detection alone.
+     - open
+   * - P4
+     - Both 17-bit groups have odd parity, so a word of all ones passes
+       both, although the plan cites the all-zero word as a reason for its
+       choice. A read whose word line fails and whose sense amplifiers
+       resolve high returns all ones and is not found.
+     - low
+     - Group 1 takes even parity (P1 the XOR of the odd data bits). Every
+       single flip is still found, and so are both the all-zero and the
+       all-one word, at no cost in gates. The Interface's rule and table
+       change with it.
+     - open
+   * - P5
+     - ERROR_INFO [10:0] is given as ``l2_evict_tile`` for an eviction. The
+       first half of beat 0 can be recorded before beat 0 is offered, when
+       ``l2_evict_tile`` is zero at the port, so a testbench that samples
+       the port at edge N expects tile 0.
+     - low
+     - The field reads: the tile that the eviction's beats carry on
+       ``l2_evict_tile``.
+     - open
+   * - P6
+     - A check tree with its output stuck at 0 is found by no test. In
+       scan capture the trees sit between the RAM read pins and the
+       syndrome flops, and the generation trees drive only RAM write pins,
+       so about 1,000 gates are untestable. No port can store a word with a
+       bad parity bit, so neither the testbench at the ports nor software
+       can show that detection works on a part.
+     - low
+     - The plan states the untested gates under Modes and scan, and the
+       Interface lists a fault in the check logic under what parity does
+       not find. If the part must prove its detection, a CONTROL bit that
+       inverts P0 on writes is added to the Interface.
+     - open

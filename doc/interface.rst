@@ -950,10 +950,11 @@ Releases 1.0 to 1.5 have no parity. They read CONFIG [24] and ERROR bit 5 as
    * - 33
      - P1, the parity bit of group 1 (data bits 1, 3, 5 to 31, and P1)
 
-Parity is odd. Each group of 17 bits is stored with an odd number of ones,
-and a word read out is in error when either group holds an even number. A
-single flipped bit of the 34 is therefore always found, and so is a word of
-all zeros.
+Group 0 has odd parity and group 1 even parity. Group 0 is stored with an odd
+number of ones among its 17 bits and group 1 with an even number, and a word
+read out is in error when either group breaks its rule. A single flipped bit
+of the 34 is therefore always found, and so are a word of all zeros (group 0
+fails) and a word of all ones (group 1 fails).
 
 Parity is generated for every word written into the cache, which is each of
 the 64 samples of a fill and each sample of a backend write whose ``be_mask``
@@ -999,8 +1000,9 @@ still to come.
    * - bits
      - field
    * - [10:0]
-     - tile, ``tex_req_tile`` of the read for a texture return and
-       ``l2_evict_tile`` for an eviction
+     - tile, ``tex_req_tile`` of the read for a texture return, and for an
+       eviction the tile that its beats carry on ``l2_evict_tile`` (a word
+       can be recorded before its first beat is offered)
    * - [18:11]
      - bank row {slot, quad[3:2]}, the word's RAM address
    * - [20:19]
@@ -1021,9 +1023,8 @@ still to come.
 The quad is therefore {ERROR_INFO[12:11], ERROR_INFO[24], ERROR_INFO[25]},
 and an eviction carries it in beat quad[3:1].
 
-At most 12 words are recorded at one edge, the four of a texture return and
-the eight of the two halves of one eviction beat, and PARITY_ERRORS counts
-every one. If ERROR_INFO captures at that edge, it takes the word of the
+At most 16 words are recorded at one edge, four from each bank, and
+PARITY_ERRORS counts every one. If ERROR_INFO captures at that edge, it takes the word of the
 lowest bank, and in that bank the word of the lowest lane, whether it came
 from a texture return or an eviction. A port error recorded at the same edge
 is taken before it, since its bit index is lower.
@@ -1049,6 +1050,8 @@ Parity does not find:
 
 * an even number of flipped bits in one group, such as two flips in one group
 * a flipped bit in a word that is written again before it is read out
+* a fault in the generation or check logic itself, which no port can show,
+  since no port can store a word with a wrong parity bit
 * anything outside the tile-cache RAMs, which includes the register files of
   the version table and the ordering queue, every flop, and the data before
   the RAMs' write pins and after their read pins. The register files stay at

@@ -1545,8 +1545,8 @@ sources.
 Function and pipeline
 ---------------------
 
-P0 covers the even data bits and P1 the odd ones, each group with odd parity.
-We chose this split for three reasons:
+P0 covers the even data bits and P1 the odd ones. Group 0 has odd parity and
+group 1 even parity. We chose this split for three reasons:
 
 * Neighbouring bits are always in different groups, bits 31 and 32 and bits
   32 and 33 included, so an upset of two adjacent cells is caught. This holds
@@ -1555,21 +1555,24 @@ We chose this split for three reasons:
 * The groups are of equal size, so the two generation trees are equal (16
   inputs) and so are the two check trees (17 inputs).
 * A word of all zeros, which is what a read that returns nothing gives, fails
-  both groups.
+  group 0, and a word of all ones, which a failed word line with its sense
+  amplifiers resolving high gives, fails group 1. Mixed parity costs no gate
+  over odd parity in both.
 
-Two bits detect and cannot correct. Detection is what the derivative asks
-for, and the kit's next wider 256-word RAM is 256 bits wide.
+Two bits detect and cannot correct. Correction of 32 data bits needs 7 check
+bits, which the kit offers only at twice the RAM area (``fakeram_256x64``),
+and detection is what the derivative asks for.
 
 **Generation.** In each ``cache_bank``, ``lane_data`` holds the fill half or
 the write quad from its grant, and the RAMs write it at the next edge. Two
-16-input XOR trees per lane, each ending in an XNOR, form P0 and P1 from
+16-input XOR trees per lane, the first ending in an XNOR, form P0 and P1 from
 ``lane_data`` and drive ``wd_in[32]`` and ``wd_in[33]``. Fills and backend
 writes both pass there. A write enables only the lanes of its mask
 (``chip_enable`` from ``write_mask``), and the RAM has no bit mask, so every
 word written is whole and no read-modify-write is needed.
 
-**Check.** Each lane's ``rd_out`` feeds two 17-input trees, and a group is in
-error when its XOR is 0. The eight results of a bank are qualified by
+**Check.** Each lane's ``rd_out`` feeds two 17-input trees, and group 0 is in
+error when its XOR is 0, group 1 when it is 1. The eight results of a bank are qualified by
 ``read_return`` or ``evict_return``, which are high in exactly the cycle in
 which ``rd_out`` holds the word just read. They are registered at the end of
 that cycle with the kind (read or eviction) and the row. ``address`` may take
@@ -1584,10 +1587,9 @@ CACHE_PARITY is index 5 of the existing error record, its event the OR of the
 ERROR_INFO's 10-bit sequence field carries {lane, row} and a new 5-bit field
 carries {kind, groups, bank}, zero for the port errors. The lowest bank and,
 within it, the lowest lane are picked before the record. The number of words
-in error (at most 12, since a cycle holds at most one texture return and the
-two halves of one eviction beat) is registered at the same edge and added to
-PARITY_ERRORS at the next, for the timing reason given under Added paths at
-SS.
+in error (at most 16, four words from each bank) is registered as a 5-bit
+count at the same edge and added to PARITY_ERRORS at the next, for the timing
+reason given under Added paths at SS.
 
 **Tile of a texture return.** A read's hold on its slot ends when the read is
 issued, not when its data leave the RAM. ``read_path`` registers
@@ -1640,6 +1642,12 @@ edge of the eviction.
      - ``tex_rsp_valid`` in cycle 6
      - beat put on the port at edge g+3 or later
 
+An eviction has two assembly registers, one for each of two beats in turn. A
+half of beat b is granted only when its register is free, which is once beat
+b-2 has moved to the output register, in the cycle c' in which beat b-2 is
+first offered or later. Its words are therefore recorded at edge c'+3 or
+later, which is the lower bound that the Interface gives.
+
 The check takes no bank cycle and holds nothing, so the hit latency stays 6
 and the throughput is release 1.4's.
 
@@ -1665,6 +1673,13 @@ The same argument covers the RAM contents left by ``shift``, where the chains
 drive the RAM inputs with any data, since a reset follows test. The syndrome
 registers and the record reset with the core, so a check in flight at a reset
 is dropped.
+
+**Test.** The check trees sit between the RAM read pins and the syndrome
+flops, and the generation trees drive only RAM write pins, so scan capture
+reaches neither, and about 1,000 gates are left out of the scan test. No
+port can store a word with a wrong parity bit either, so a fault in this
+logic shows neither at the ports nor to software. The Interface lists it
+under what parity does not find.
 
 **Protocol.** The check is a side path from the RAM outputs to ``csr``. It adds
 no message, changes no handshake, payload or cycle at any port, takes no bank
@@ -1725,10 +1740,16 @@ at the launching register and leave out skew.
      - 599 ps
      - 455 ps
    * - syndrome to the word count
-     - one OR a word, the same route, a count of 16 bits in four adder levels
-       of 50 ps
+     - one OR a word, the same route, a count of 16 words (5 bits) in four
+       adder levels of 50 ps
      - 479 ps
      - 575 ps
+   * - word count to PARITY_ERRORS
+     - the count register beside the counter in ``csr``, a 5-bit add and the
+       carry into the upper 27 bits (about ten levels as a prefix adder), the
+       clear's select
+     - 520 ps
+     - 534 ps
 
 The spare is against 1,111 ps less the uncertainty and the setup (1,028 ps
 into a RAM, 1,054 ps into a flop). The check adds an XOR input of about 1.5
@@ -1736,7 +1757,8 @@ fF to each ``rd_out``, against which the RAM's output table is flat, so the
 return chain and the eviction paths keep their timing.
 
 The event counters' carry was the block's longest path on release 1.1
-(Spare cells, Reach and spacing), with FREEZE ahead of the carry in each.
+(Spare cells, Reach and spacing), with FREEZE ahead of the carry in each and
+the event arriving from another unit.
 PARITY_ERRORS adds a 4-bit count where the others add one, so the count is
 registered first and FREEZE goes only into the counter's clock-gate enable
 (with the clear and the reset), and the adder starts at the count register.
