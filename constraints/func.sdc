@@ -28,8 +28,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they take twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+# The pattern takes the 256x34 RAMs of the parity derivative as well.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x3? */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x3? */fakeregfile_128x64}]
 
 # DRIVERS AND LOADS
 
