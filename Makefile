@@ -29,7 +29,8 @@ help:
 	@echo "make spare-final the spare-cell stepping (release 1.3): release 1.1's netlist laid out anew with spares"
 	@echo "make eco2-final ECO 2 (release 1.4) in metal alone on the routed database of release 1.3"
 	@echo "make compact-final the compact derivative (release 1.5): release 1.4's function on a die 20% smaller"
-	@echo "make signoff    all six layouts from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make parity-final the parity derivative (release 1.6): release 1.4's function with parity in the tile cache"
+	@echo "make signoff    all seven layouts from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -55,18 +56,25 @@ signoff-early: $(BUILD)/flow/placed.def
 # cores. With little other load, a function run took 2.5 to 3.4 cores on
 # average and an early run 1.4 to 1.9, with six timing sessions at its peak.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := eco2_mutants eco1_function function eco2 compact grade release stepping short
+CI_GROUPS := eco2_mutants parity_mutants eco1_function function parity_function eco2 compact parity grade release \
+             stepping short
 
 CI_STEPS_eco2_mutants := eco2-mutants
 CI_THREADS_eco2_mutants := 4
+CI_STEPS_parity_mutants := parity-mutants
+CI_THREADS_parity_mutants := 4
 CI_STEPS_eco1_function := signoff-eco-function
 CI_THREADS_eco1_function := 1
 CI_STEPS_function := signoff-function
 CI_THREADS_function := 1
+CI_STEPS_parity_function := signoff-parity-function
+CI_THREADS_parity_function := 1
 CI_STEPS_eco2 := signoff-eco2-lock signoff-eco2-function
 CI_THREADS_eco2 := 1
 CI_STEPS_compact := compact-place signoff-compact-early
 CI_THREADS_compact := 2
+CI_STEPS_parity := parity-place signoff-parity-early
+CI_THREADS_parity := 2
 CI_STEPS_grade := grade-place signoff-grade-early
 CI_THREADS_grade := 3
 CI_STEPS_release := place equiv-placed signoff-early
@@ -74,19 +82,19 @@ CI_THREADS_release := 3
 CI_STEPS_stepping := spare-place signoff-spare-early
 CI_THREADS_stepping := 2
 CI_STEPS_short := lint check-stack-cases model-bank model-bank-case signoff-grade-lock signoff-spare-lock \
-                  signoff-compact-lock
+                  signoff-compact-lock signoff-parity-lock
 CI_THREADS_short := 1
 
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
 # SHARED INPUTS
-# The derived stack, both patched copies, and the content sums that the
-# release's, the grade's, the stepping's and the derivative's makes all read.
+# The derived stack, the three patched copies, and the content sums that the
+# release's, the grade's, the stepping's and the derivatives' makes all read.
 # The copy's RTL must be there before its sums, hence the second call.
 CI_SUMS = $(call flow_sums,$(wildcard flow/*.tcl flow/*.txt) $(FLOW_SDC) tools/synth.tcl $(FLOW_TECH) $(ECO_RTL))
 
 .PHONY: ci-shared ci-sums
-ci-shared: $(TECH_DIR)/stack.checked $(ECO_SRC)/design.json $(ECO2_SRC)/design.json
+ci-shared: $(TECH_DIR)/stack.checked $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(PARITY_SRC)/design.json
 	$(MAKE) --no-print-directory ci-sums
 
 ci-sums: $(CI_SUMS)
@@ -154,10 +162,11 @@ VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
                views-tables-cases model-differences-case check-spares-cases check-register-places-cases \
-               eco2-check-lef-case eco2-mutants-selftest check-pin-order-cases
+               eco2-check-lef-case eco2-mutants-selftest check-pin-order-cases check-pin-places-cases \
+               parity-check-lef-case
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final compact-final
+signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final compact-final parity-synth parity-final
 	@status=0; \
 	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -184,6 +193,11 @@ signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory check-pin-order || status=1; \
 	$(MAKE) --no-print-directory views-compact || status=1; \
+	echo "=== release 1.6: $(PARITY_CONFIG)"; \
+	signoff run $(PARITY_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory parity-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-pin-places || status=1; \
+	$(MAKE) --no-print-directory views-parity || status=1; \
 	exit $$status
 
 # $(call run_checks,KIND,TARGETS)

@@ -109,8 +109,9 @@ dict for {bank insts} $banks {
 # BACK_GAP.
 set ram [$db findMaster $TILE_CACHE_MASTER]
 set regfile [$db findMaster $REGFILE_MASTER]
-set macro_width [um [$ram getWidth]]
-if {abs([um [$regfile getWidth]] - $macro_width) > 1e-6} { error "macro widths differ, the column grid assumes one" }
+set macro_width [um [$regfile getWidth]]
+set ram_width [um [$ram getWidth]]
+if {$ram_width < $macro_width - 1e-6} { error "the tile-cache RAM is narrower than the register files" }
 set ram_height [um [$ram getHeight]]
 set regfile_height [um [$regfile getHeight]]
 set half_pitch [expr {$STRAP_PITCH / 2}]
@@ -121,6 +122,15 @@ set pin_channel [expr {$facing_step * $half_pitch - $macro_width}]
 set back_gap [expr {$back_step * $half_pitch - $macro_width}]
 if {$STRAP_WIDTH / 2 > $strap_inset - 0.048} { error "straps of $STRAP_WIDTH um miss the macro supply pins" }
 
+# A tile-cache RAM wider than the register files (a derivative's) stands on
+# the same strap grid, centred on its column's straps, so its channels and
+# back-to-back gaps are narrower by the difference.
+set ram_inset [expr {($ram_width - $half_pitch) / 2}]
+set ram_facing_step [expr {int(ceil(($ram_width + $PIN_CHANNEL) / $half_pitch))}]
+set ram_back_step [expr {int(ceil(($ram_width + $BACK_GAP) / $half_pitch))}]
+set ram_pin_channel [expr {$ram_facing_step * $half_pitch - $ram_width}]
+set ram_back_gap [expr {$ram_back_step * $half_pitch - $ram_width}]
+
 proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
@@ -129,9 +139,10 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 set version_span [expr {(2 * $facing_step + $back_step) * $half_pitch + $macro_width}]
 set grid_origin [expr {$core_xc - $version_span / 2 + $strap_inset}]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-proc column_x {index} {
+proc column_x {index {inset ""}} {
     global grid_origin half_pitch strap_inset site_width
-    snap [expr {$grid_origin + $index * $half_pitch - $strap_inset}] $site_width
+    if {$inset eq ""} { set inset $strap_inset }
+    snap [expr {$grid_origin + $index * $half_pitch - $inset}] $site_width
 }
 proc column_index {x} {
     global grid_origin half_pitch strap_inset
@@ -147,21 +158,22 @@ proc put_macro {inst x y orient} {
 
 # Tile cache: banks 0 to 3 from west to east under the north band. Each bank is
 # two facing columns of two macros, the bank logic in the channel between them.
-set bank_span [expr {(3 * ($facing_step + $back_step) + $facing_step) * $half_pitch + $macro_width}]
+set bank_pitch [expr {$ram_facing_step + $ram_back_step}]
+set bank_span [expr {(3 * $bank_pitch + $ram_facing_step) * $half_pitch + $ram_width}]
 set bank_first [column_index [expr {$core_xc - $bank_span / 2}]]
 set ram_step [expr {ceil($ram_height / $CORE_GRID_Y - 1e-9) * $CORE_GRID_Y}]
 set bank_bottom [snap_down [expr {$core_y1 - $NORTH_BAND - $ram_step - $ram_height}] $CORE_GRID_Y]
 foreach bank {0 1 2 3} {
-    set west [expr {$bank_first + $bank * ($facing_step + $back_step)}]
+    set west [expr {$bank_first + $bank * $bank_pitch}]
     foreach inst [dict get $banks $bank] lane {0 1 2 3} {
-        set index [expr {$lane < 2 ? $west : $west + $facing_step}]
+        set index [expr {$lane < 2 ? $west : $west + $ram_facing_step}]
         set orient [expr {$lane < 2 ? "MY" : "R0"}]
         set y [expr {$bank_bottom + ($lane % 2) * $ram_step}]
-        put_macro $inst [column_x $index] $y $orient
+        put_macro $inst [column_x $index $ram_inset] $y $orient
     }
 }
-set bank_x0 [column_x $bank_first]
-set bank_x1 [expr {[column_x [expr {$bank_first + 3 * ($facing_step + $back_step) + $facing_step}]] + $macro_width}]
+set bank_x0 [column_x $bank_first $ram_inset]
+set bank_x1 [expr {[column_x [expr {$bank_first + 3 * $bank_pitch + $ram_facing_step}] $ram_inset] + $ram_width}]
 set bank_y1 [expr {$bank_bottom + $ram_step + $ram_height}]
 
 # Version table: two facing pairs on the south edge, in the middle. A layout
@@ -188,6 +200,9 @@ set queue_x0 [column_x $queue_first]
 foreach row $placed { puts [format "macro %-50s %9.3f %9.3f %s" {*}$row] }
 puts [format "strap grid origin %.3f um, half pitch %.3f um, macro strap inset %.3f um" $grid_origin $half_pitch $strap_inset]
 puts [format "pin channels %.3f um, back-to-back gaps %.3f um" $pin_channel $back_gap]
+if {$ram_width != $macro_width} {
+    puts [format "bank pin channels %.3f um, back-to-back gaps %.3f um" $ram_pin_channel $ram_back_gap]
+}
 puts [format "west strip %.1f um, centre %.1f x %.1f um, east strip %.1f um (%.1f um to the ordering queue)" \
     [expr {$bank_x0 - $core_x0}] [expr {$bank_x1 - $bank_x0}] [expr {$bank_y1 - $bank_bottom}] \
     [expr {$core_x1 - $bank_x1}] [expr {$queue_x0 - $bank_x1}]]
@@ -222,8 +237,8 @@ proc blockage {x0 y0 x1 y1} {
     create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 foreach bank {0 1 2} {
-    set x [expr {[column_x [expr {$bank_first + $bank * ($facing_step + $back_step) + $facing_step}]] + $macro_width}]
-    blockage $x $bank_bottom [expr {$x + $back_gap}] $bank_y1
+    set x [expr {[column_x [expr {$bank_first + $bank * $bank_pitch + $ram_facing_step}] $ram_inset] + $ram_width}]
+    blockage $x $bank_bottom [expr {$x + $ram_back_gap}] $bank_y1
 }
 if {$pair_steps == 0} {
     set x [expr {[column_x [expr {$version_first + $facing_step}]] + $macro_width}]
@@ -232,10 +247,10 @@ if {$pair_steps == 0} {
 set x [expr {[column_x [expr {$queue_first + $facing_step}]] + $macro_width}]
 blockage $x $queue_y $core_x1 $core_y1
 foreach bank {0 1 2 3} {
-    set west [expr {$bank_first + $bank * ($facing_step + $back_step)}]
-    foreach index [list $west [expr {$west + $facing_step}]] {
-        set x [column_x $index]
-        blockage $x [expr {$bank_bottom + $ram_height}] [expr {$x + $macro_width}] [expr {$bank_bottom + $ram_step}]
+    set west [expr {$bank_first + $bank * $bank_pitch}]
+    foreach index [list $west [expr {$west + $ram_facing_step}]] {
+        set x [column_x $index $ram_inset]
+        blockage $x [expr {$bank_bottom + $ram_height}] [expr {$x + $ram_width}] [expr {$bank_bottom + $ram_step}]
     }
 }
 
@@ -316,9 +331,9 @@ spread east [ports tex_rsp_*] $bank_bottom $queue_y
 # north: the low half of each L2 beat over banks 0 and 1, the high half over banks 2 and 3
 set fill [ports l2_fill_data*]
 set evict [ports l2_evict_data*]
-set bank_mid [expr {[column_x [expr {$bank_first + 2 * ($facing_step + $back_step)}]] - $back_gap / 2}]
-spread north [interleave [lrange $fill 0 127] [lrange $evict 0 127]] $bank_x0 [expr {$bank_mid - $back_gap / 2}]
-spread north [interleave [lrange $fill 128 end] [lrange $evict 128 end]] [expr {$bank_mid + $back_gap / 2}] $bank_x1
+set bank_mid [expr {[column_x [expr {$bank_first + 2 * $bank_pitch}] $ram_inset] - $ram_back_gap / 2}]
+spread north [interleave [lrange $fill 0 127] [lrange $evict 0 127]] $bank_x0 [expr {$bank_mid - $ram_back_gap / 2}]
+spread north [interleave [lrange $fill 128 end] [lrange $evict 128 end]] [expr {$bank_mid + $ram_back_gap / 2}] $bank_x1
 set l2_control {}
 foreach name [ports l2_*] {
     if {$name ni $fill && $name ni $evict} { lappend l2_control $name }
@@ -382,6 +397,38 @@ if {[info exists PIN_ORDER_FILE]} {
     set count [tcl::mathop::+ {*}[lmap edge [dict keys $listed] { llength [dict get $listed $edge] }]]
     if {$count != $signals} { error "$PIN_ORDER_FILE lists $count pins, the design has $signals" }
     puts "pin order of $PIN_ORDER_FILE: $moved of $count pins took another pin's place"
+}
+
+# PIN SHAPES FROM A FILE
+# A layout that keeps a release's pins (PIN_PLACES_FILE) gives each signal
+# pin the layer and box that the file lists for it, in database units.
+if {[info exists PIN_PLACES_FILE]} {
+    set channel [open $PIN_PLACES_FILE]
+    set listed [dict create]
+    set moved 0
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "$name of $PIN_PLACES_FILE is not a port" }
+        if {[dict exists $listed $name]} { error "$PIN_PLACES_FILE lists $name twice" }
+        dict set listed $name 1
+        set layer [[$db getTech] findLayer $layer_name]
+        if {$layer eq "NULL"} { error "$name of $PIN_PLACES_FILE is on $layer_name, which the stack lacks" }
+        set pins [$bterm getBPins]
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        if {[llength $pins] == 1 && [$box getTechLayer] eq $layer
+            && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [list $x0 $y0 $x1 $y1]} continue
+        foreach pin $pins { odb::dbBPin_destroy $pin }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+        $pin setPlacementStatus FIRM
+        incr moved
+    }
+    close $channel
+    set signals [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+    if {[dict size $listed] != $signals} { error "$PIN_PLACES_FILE lists [dict size $listed] pins, the design has $signals" }
+    puts "pin shapes of $PIN_PLACES_FILE: $moved of $signals pins moved from where the spreads put them"
 }
 
 foreach bterm [$block getBTerms] {

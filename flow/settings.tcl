@@ -20,8 +20,12 @@ set SITE asap7sc7p5t
 set SC_LEF [list \
     $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# A derivative with another tile-cache RAM names it in TILE_CACHE_RAM, which
+# its make passes to every session, so that scripts that read no derivative's
+# settings read the RAM's views too.
+set TILE_CACHE_RAM [expr {[info exists ::env(TILE_CACHE_RAM)] ? $::env(TILE_CACHE_RAM) : "fakeram7_256x32"}]
 set MACRO_LEFS [list \
-    $PLATFORM_DIR/lef/fakeram7_256x32.lef \
+    $PLATFORM_DIR/lef/$TILE_CACHE_RAM.lef \
     $PLATFORM_DIR/lef/fakeregfile_128x64.lef]
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
 set HOLD_BUF_CELL BUFx2_ASAP7_75t_L
@@ -34,7 +38,7 @@ foreach vt {LVT SLVT} {
         lappend LIB_FILES [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
     }
 }
-lappend LIB_FILES $PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
+lappend LIB_FILES $PLATFORM_DIR/lib/NLDM/$TILE_CACHE_RAM.lib $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
 
 # FAST CORNER (FF, 0.77 V, 0 C)
 # The macros have a typical view only, which serves both corners.
@@ -44,7 +48,7 @@ foreach vt {LVT SLVT} {
         lappend FAST_LIB_FILES [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
     }
 }
-lappend FAST_LIB_FILES $PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
+lappend FAST_LIB_FILES $PLATFORM_DIR/lib/NLDM/$TILE_CACHE_RAM.lib $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
 
 # NETLIST AND CONSTRAINTS
 set SYNTH_NETLIST_FILES $::env(SYNTH_NETLIST_FILES)

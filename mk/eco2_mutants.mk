@@ -10,6 +10,13 @@ ECO2_MUTANT_CASES   ?= tests/cases/eco2_mutants
 ECO2_MUTANT_DIR     ?= build/eco2/mutants/$(notdir $(ECO2_MUTANT_CASES))
 ECO2_MUTANT_SECONDS := 120
 
+# The patched copy that the mutants break, the target that makes it and the
+# macro models that its bench needs. The parity derivative's mutants reuse
+# the check on its own copy (parity-mutants).
+ECO2_MUTANT_SRC     ?= build/eco2/src
+ECO2_MUTANT_PREPARE ?= eco2-src
+ECO2_MUTANT_MODELS  ?= $(MODEL_FILES)
+
 # Every mutant is built anew and the build takes most of the time, so the
 # bench's C++ is compiled without optimization. The runs then take about five
 # times as long, a few seconds each.
@@ -20,27 +27,27 @@ ECO2_MUTANT_BUILD := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 # one line for each in NAME/runs.txt: the run's name and its verdict.
 define eco2_mutant_bench
 	copy=$(ECO2_MUTANT_DIR)/$(1); \
-	sources=$$(sed -n "s#^ *\"build/eco2/src/\([^\"]*\.sv\)\",\{0,1\}\$$#$$copy/src/\1#p" build/eco2/src/design.json); \
+	sources=$$(sed -n "s#^ *\"$(ECO2_MUTANT_SRC)/\([^\"]*\.sv\)\",\{0,1\}\$$#$$copy/src/\1#p" $(ECO2_MUTANT_SRC)/design.json); \
 	verilator $(SIM_FLAGS) $(ECO2_MUTANT_BUILD) -j $(THREADS) --Mdir $$copy/obj -o bench \
-	  $(MODEL_FILES) $(SIM_CELLS) $$sources > $$copy/build.log 2>&1 \
+	  $(ECO2_MUTANT_MODELS) $(SIM_CELLS) $$sources > $$copy/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $$copy/build.log; echo "eco2-mutants: the bench does not build on $(1)"; exit 1; }; \
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' build/eco2/src/design.json \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO2_MUTANT_SRC)/design.json \
 	  | xargs -P $(THREADS) -I RUN sh -c '\
 	      name=$$(echo "RUN" | sed "s/^+//; s/ +/,/g"); \
 	      timeout $(ECO2_MUTANT_SECONDS) '$$copy'/obj/bench RUN +verilator+seed+1 +period_ns=$(SIM_PERIOD) > '$$copy'/$$name.log 2>&1; \
 	      verdict=$$(grep -E "^BENCH (PASS|FAIL)" '$$copy'/$$name.log | tail -n 1); \
 	      echo "$$name $${verdict:-no verdict}"' > $$copy/runs.txt; \
-	[ $$(wc -l < $$copy/runs.txt) -eq $$(grep -c '^ *"+' build/eco2/src/design.json) ] \
+	[ $$(wc -l < $$copy/runs.txt) -eq $$(grep -c '^ *"+' $(ECO2_MUTANT_SRC)/design.json) ] \
 	  || { echo "eco2-mutants: runs missing on $(1)"; exit 1; }
 endef
 
 .PHONY: eco2-mutants eco2-mutants-selftest
 eco2-mutants:
-	@$(MAKE) --no-print-directory eco2-src > /dev/null
+	@$(MAKE) --no-print-directory $(ECO2_MUTANT_PREPARE) > /dev/null
 	@rm -rf $(ECO2_MUTANT_DIR) && mkdir -p $(ECO2_MUTANT_DIR)/base
 	@ls $(ECO2_MUTANT_CASES)/*.patch > $(ECO2_MUTANT_DIR)/cases.txt \
 	  || { echo "eco2-mutants: no patch in $(ECO2_MUTANT_CASES)"; exit 1; }
-	@cp -r build/eco2/src $(ECO2_MUTANT_DIR)/base/src
+	@cp -r $(ECO2_MUTANT_SRC) $(ECO2_MUTANT_DIR)/base/src
 	@$(call eco2_mutant_bench,base)
 	@if grep -v ' BENCH PASS$$' $(ECO2_MUTANT_DIR)/base/runs.txt; then \
 	  echo "eco2-mutants: the unmutated copy fails the runs above, so no mutant can be judged"; exit 1; fi
@@ -49,10 +56,10 @@ eco2-mutants:
 	for patch in $$(cat $(ECO2_MUTANT_DIR)/cases.txt); do \
 	  name=$$(basename $$patch .patch); \
 	  mkdir -p $(ECO2_MUTANT_DIR)/$$name; \
-	  cp -r build/eco2/src $(ECO2_MUTANT_DIR)/$$name/src; \
+	  cp -r $(ECO2_MUTANT_SRC) $(ECO2_MUTANT_DIR)/$$name/src; \
 	  patch -s -d $(ECO2_MUTANT_DIR)/$$name/src -p1 --no-backup-if-mismatch < $$patch \
 	    || { echo "eco2-mutants: $$patch does not apply"; exit 1; }; \
-	  if diff -rq build/eco2/src $(ECO2_MUTANT_DIR)/$$name/src > /dev/null; then \
+	  if diff -rq $(ECO2_MUTANT_SRC) $(ECO2_MUTANT_DIR)/$$name/src > /dev/null; then \
 	    echo "eco2-mutants: $$patch changes nothing"; exit 1; fi; \
 	  $(call eco2_mutant_bench,$$name); \
 	  failed=$$({ grep -v ' BENCH PASS$$' $(ECO2_MUTANT_DIR)/$$name/runs.txt || true; } | sort \
@@ -71,3 +78,12 @@ eco2-mutants-selftest:
 	@grep -q '^survived no_effect ' build/eco2/mutants/selftest.log \
 	  || { tail -n 20 build/eco2/mutants/selftest.log; echo "FAIL eco2-mutants-selftest: the check failed without reporting the survivor"; exit 1; }
 	@grep -E '^(survived|eco2-mutants:)' build/eco2/mutants/selftest.log
+
+# PARITY DERIVATIVE
+# The same check on the parity derivative's patched copy (release 1.6), with
+# mutants of its parity logic in tests/cases/parity_mutants.
+.PHONY: parity-mutants
+parity-mutants:
+	$(MAKE) --no-print-directory eco2-mutants ECO2_MUTANT_SRC=build/parity/src ECO2_MUTANT_PREPARE=parity-src \
+	  ECO2_MUTANT_MODELS="models/fakeram7_256x34.sv models/fakeregfile_128x64.sv" \
+	  ECO2_MUTANT_CASES=tests/cases/parity_mutants ECO2_MUTANT_DIR=build/parity/mutants/parity_mutants

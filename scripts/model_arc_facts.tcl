@@ -60,7 +60,7 @@ foreach vt {LVT SLVT} {
         read_liberty [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
     }
 }
-read_liberty $PLATFORM_DIR/lib/NLDM/fakeram7_256x32.lib
+read_liberty $PLATFORM_DIR/lib/NLDM/$TILE_CACHE_RAM.lib
 read_liberty $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
 read_db [need [file join $RESULTS_DIR final.odb]]
 read_sdc [need [file join $views_dir dsfb_view_$corner.sdc]]
