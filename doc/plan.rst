@@ -1808,3 +1808,437 @@ facing columns with release 1.4's 10 um channel is 27.86 um wide against
 The standard cells entering placement grow from release 1.4's 9,844 um2 to
 about 10,200 um2 (3.6%). With the macros, cells and macros on release 1.4's
 core of 34,292 um2 go from 50.0% to 52.2%.
+
+Floorplan
+---------
+
+The figures below come from run 34. While the patch was written, the flow
+was proven on two stand-in netlists made from release 1.4's netlist as
+synthesized for ECO 2's reference, with each tile-cache RAM renamed to the
+256x34. Stand-in A ties the two new write pins of each RAM to data bits 31
+and 15 and leaves the two new read pins open. Stand-in B adds the parity
+trees of Function and pipeline (992 XOR gates) and 32 syndrome flops. The
+settings were decided on them, and the patched RTL's netlist (60,223 cells)
+was then laid out once to the routed layout with those settings.
+
+The data flow is release 1.4's, so the arrangement is kept: registration and
+write ingress in the west strip, texture ingress and return, the scoreboard
+and the ordering queue in the east strip, the four banks in the centre, the
+version table, tag store, ``csr`` and ``reg_port`` in the south band and the
+L2 port registers in the north band. The parity trees stand where their data
+are, in each bank's pin channel between its facing columns. In stand-in B,
+917 of the 1,024 added cells were placed there.
+
+Each RAM is 8.93 um wide against 8.36 um. The columns keep release 1.4's
+places on the strap grid, the same number of half strap pitches apart, and
+each RAM is centred on its column's VDD and VSS straps. A RAM therefore
+reaches 0.27 um further west and 0.30 um further east than the 256x32 on the
+0.054 um site grid. Against release 1.4 only these figures move:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.4
+     - release 1.6
+   * - bank array in x
+     - 55.67 to 175.44 um
+     - 55.40 to 175.68 um
+   * - pin channel between facing columns
+     - 10.84 um
+     - 10.27 um
+   * - gap between the backs of two banks
+     - 3.16 um
+     - 2.59 um
+   * - rows in the four bank channels
+     - 2,967 um2
+     - 2,760 um2
+   * - west strip, east strip
+     - 53.5 um, 53.5 um
+     - 53.2 um, 53.3 um
+   * - standard cells entering placement
+     - 9,844 um2
+     - 10,163 um2
+   * - starting utilization
+     - 50.0%
+     - 52.1%
+
+The channels stay wider than the 8 um that the floorplan check asks in
+front of every macro's pins. The gaps between banks stay above ``BACK_GAP``
+(2 um) and below ``MIN_TAPPED_ROW``, so they are kept out as before. The
+version table, the ordering queue, the strap grid, the bands and the rows
+outside the bank array are release 1.4's. ``CORE_UTILIZATION`` is 52, and the
+outline check holds the netlist to it within one point.
+
+Placed cells by region on the patched RTL's layout, against release 1.3
+(release 1.4's placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - region
+     - rows (um2)
+     - cells, 1.6
+     - rows, 1.3
+     - cells, 1.3
+   * - west strip
+     - 7,956
+     - 45.0%
+     - 7,997
+     - 41.6%
+   * - east strip, ordering queue
+     - 7,117
+     - 43.4%
+     - 7,156
+     - 37.7%
+   * - south band, version table
+     - 5,419
+     - 44.6%
+     - 5,392
+     - 46.4%
+   * - bank channels
+     - 2,760
+     - 50.8%
+     - 2,967
+     - 50.6%
+   * - north band
+     - 814
+     - 58.1%
+     - 814
+     - 59.3%
+   * - all
+     - 24,066
+     - 45.5%
+     - 24,326
+     - 43.2%
+
+The channels lose 7% of their rows to the wider RAMs and keep their share of
+cells, because the placer moves other cells out to the strips. Global
+placement caps the cells at 50% in the strip between the version table and
+the banks (``VERSION_STRIP_DENSITY``), as on release 1.5 (Routing demand).
+
+**Pins.** The chip keeps release 1.4's pin shapes. The floorplan's spreads
+run from the bank array's edges, so on the wider array they would put 480 of
+the 1,017 signal pins elsewhere. The floorplan therefore gives each signal
+pin the layer and box that ``flow/pin_places_1_4.txt`` lists
+(``PIN_PLACES_FILE``). ``scripts/pin_places.py`` writes that file from release
+1.4's routed DEF, and ``make check-pin-places`` compares the two. The supply
+pins are the M7 straps of release 1.4's grid. The PINS section of the
+floorplan's DEF is release 1.4's routed DEF's, line for line, the sign-off's
+frozen check passed ports, pins, pin order and outline against release 1.4
+on the patched RTL's routed layout, and its abstract equals release 1.4's.
+
+Crossbar and straps
+-------------------
+
+Over the banks only M5 to M7 are free, and M6 is the only east-west layer
+there. M6 carries no strap over the tile cache (Power grid). The crossbar
+chains the write quads and the read returns from bank to bank, so each
+boundary between banks carries one 128-bit bus each way, and each L2 half
+crosses the boundary inside its bank pair. Parity adds no wire to these
+buses, because each bank forms and checks the two bits from its own lane
+data. What leaves a bank for parity is its syndrome with the kind and row,
+about 20 wires south to ``csr`` on M5 and M7.
+
+The 256x34 has the supply pins of the 256x32 at the same pitch, and each RAM
+keeps one stack in two, as in release 1.4. Over a column of two RAMs the
+stacks close 224 of the 1,332 M6 tracks (16.8%), as they did on release 1.4,
+and leave 1,108 open. The router fills 90% of them
+(``UPPER_LAYER_ADJUSTMENT``), 997 tracks. The nets that cross each column on
+M6 at global route after repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - bank
+     - west and east column, release 1.6
+     - west and east column, release 1.3
+   * - 0
+     - 481, 511
+     - 567, 535
+   * - 1
+     - 496, 341
+     - 525, 456
+   * - 2
+     - 317, 534
+     - 464, 599
+   * - 3
+     - 548, 465
+     - 598, 429
+
+The busiest column uses 55% of what the router fills. On M7 the straps are
+release 1.4's, a VDD and VSS pair every 7.68 um, 59 straps over the core.
+Each RAM keeps a whole strap of each net over its supply pins, centred about
+2.5 um in from either edge. On the routed layout the straps take 18.3% of
+the M7 tracks against the 25% limit and 4.0% of the M6 tracks against 15%
+(``make parity-check-strap-share``).
+
+Routing demand
+--------------
+
+East-west wires meet the least supply where macros leave them M6 alone. The
+nets crossing each line at global route after repair, against the tracks
+that the line crosses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - line
+     - nets, release 1.6
+     - tracks
+     - nets, release 1.3
+   * - each middle macro of the version table, M6
+     - 388, 377
+     - 525, of which 349 open with a stack on every pin, 437 with every
+       other stack
+     - 306, 325
+   * - centre line of the strip above the table (24.7 um), M2, M4, M6
+     - 437, 378, 265
+     - 640, 515, 386
+     - 485, 385, 269
+   * - centre line of the north band (7.7 um), M2, M4, M6
+     - 70, 80, 54
+     - 199, 160, 119
+     - 69, 83, 49
+   * - each RAM column, M6
+     - 317 to 548
+     - 1,332, of which 1,108 open
+     - 429 to 599
+
+With release 1.4's grid, a stack on every supply pin of the register files,
+the router can fill 314 of the M6 tracks over each middle macro of the
+version table. Release 1.1's netlist sent 306 and 325 nets across on release
+1.3, which routed just inside. The netlists synthesized for ECO 2's reference
+send more, 379 and 381 in stand-in A and 388 and 377 in the patched RTL. On
+stand-in A the first layout overflowed 227 tracks after repair, 152 of them
+over the version table and 6 over the banks. The same layout with the 256x32
+RAMs overflowed 187 tracks with 7 over the banks, so the wider RAMs are not
+the cause (run 34).
+
+The derivative therefore keeps every other stack on the register files, each
+with two more cuts from M6 to M7, the grid of release 1.5 (Grid and drop).
+The router can then fill 393 tracks over each macro. On stand-in A that
+left 19 tracks and one over bank 1, where the strip's east-west wires meet
+the bank logic's wires at the centre line, and the cap on the strip took
+that away. Parting the version table's pairs, which opened release 1.5's
+centre line, only moved the overflow onto the parted macros here (346
+tracks). On the kept settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - global route after repair
+     - stand-in A
+     - stand-in B
+     - release 1.6
+   * - overflow, over the banks
+     - 17 tracks, none
+     - 20 tracks, none
+     - 16 tracks, none
+   * - setup at SS
+     - +25.3 ps
+     - +34.8 ps
+     - +82.5 ps
+
+Placement seeds 2 and 3 on stand-in A gave 16 and 9 tracks, none over the
+banks. The gate to detailed routing is release 1.0's (at most 200 tracks,
+none over the banks, setup of -20 ps or better), and the derivative keeps
+it. On the patched RTL the router fills 25% of M2, 31% of M3, 34% of M4,
+24% of M5, 33% of M6 and 17% of M7 over the whole core.
+
+Grid and drop
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - grid
+     - release 1.4
+     - release 1.6
+   * - M7 straps, share of the tracks
+     - 59, 18.3%
+     - 59, 18.3%
+   * - M6 straps (pieces), share of the tracks
+     - 27 (67), 4.0%
+     - 27 (67), 4.0%
+   * - RAM stacks kept
+     - one in two
+     - one in two
+   * - register-file stacks kept, cuts from M6 to M7
+     - every stack, one cut
+     - one in two, three cuts 0.18 um apart
+
+The limit is 3% of 0.63 V. The locked limits count each 256x34 at 2.125 mW,
+the 2 mW of a 256x32 scaled by the word width, and each register file at 3
+mW. We estimated the drop with the router's static analysis on the grid,
+fed over every M7 strap as the sign-off feeds it. Cells drew the powers of
+release 1.5's sign-off by name and master, and the other cells shared what
+was left by area, so the cells draw release 1.5's total and the RAMs 2 mW
+more, 142.2 mW in all. The same estimate on release 1.5's routed layout read
+2.67% where its sign-off read 2.80%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - worst pins, estimate
+     - release 1.6
+     - release 1.5
+     - stand-in A with every register-file stack
+   * - register files
+     - 2.67%
+     - 2.67%
+     - 1.97%
+   * - tile-cache RAMs
+     - 1.72%
+     - 1.67%
+     - 1.72%
+   * - standard cells
+     - 2.09%
+     - 2.51%
+     - 2.18%
+
+The register files bind, at the figure of release 1.5's grid, and the
+sign-off should read about 2.8% on the derivative, against release 1.4's
+2.22% and 1.98%. That is 0.2 points under the limit, the margin that release
+1.5 signed off with. The parity logic adds 3.2% to the cells' area, whose
+power the estimate leaves out, and lies in the channels and strips, away
+from the register files. The RAMs' 2 mW more sit on their own stacks, 1.3
+points under the limit.
+
+Clock insertion
+---------------
+
+The clock enters at the middle of the south edge and the tree is release
+1.4's, with the same 28 macro clock pins. The patched RTL adds 351 sinks
+(2.5%), most of them in the bank channels and beside ``csr``. On the routed
+layouts of run 34, in the final stage's clock report, which ``make
+parity-check-clock-insertion`` repeats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``clk`` at SS with OCV
+     - release 1.6
+     - stand-in A
+     - release 1.4
+   * - sinks
+     - 14,408
+     - 14,056
+     - 14,057
+   * - worst, mean and least insertion
+     - 275.0, 251.5, 231.9 ps
+     - 275.4, 259.4, 247.2 ps
+     - 271.7, 249.9, 237.8 ps
+   * - skew
+     - 43.1 ps
+     - 28.2 ps
+     - 33.8 ps
+   * - RAM clock pins
+     - 244.3 to 263.5 ps
+     - 255.0 to 268.0 ps
+     -
+
+The estimate for the derivative was release 1.4's figure with a few ps more
+for the added sinks, and the first layout reads 275.0 ps against the 350 ps
+limit.
+
+Spare cells
+-----------
+
+The spare groups keep release 1.3's mix of 19 cells, the grid's reach of 22
+um from a group's centre and the 25 um that the plan's 100 ps allows (Spare
+cells). Re-derived on the wider bank array:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.6
+   * - groups
+     - 69: 39 on the grid, 30 for cover
+     - 68: 39 on the grid, 29 for cover
+   * - spare cells, area
+     - 1,311, 160.0 um2
+     - 1,292, 157.6 um2
+   * - worst distance from a cell to a spare of a kind
+     - 24.1 um (inverter)
+     - 23.2 um
+
+The narrower gaps between the columns change where the cover groups land, and
+one group fewer covers the core. ``SPARE_GROUPS`` is 68, which the spare check
+holds the layout to.
+
+The reach rests on the control units' setup slack. On the patched RTL's
+routed layout 1% of their 4,009 D pins have less than 94.4 ps at SS and 67
+have less than 100 ps, the worst 76.8 ps (``make parity-spare-slack``),
+against 121.5 ps and 17 on release 1.1 and 99.4 ps and 40 on release 1.5.
+The ten worst are eviction data registers of ``fill_evict`` and bit 31 of
+PARITY_ERRORS. The reach is kept. A change that joins one of the 67 pins
+needs a spare nearer than 25 um, or a gate earlier in the cone, as ECO 2's
+ready gate did, and it must meet the sign-off's slack in every case.
+
+The sign-off does not count a cell whose pins are all open, so the first use
+of release 1.3's TIEHI spare counted as an added cell (run 29). As in release
+1.5, the inputs of each group's NAND2 spares are on the group's TIEHI
+(``SPARE_TIEHI_KINDS``), so every spare is on a net from the start: the gates
+on the TIELO or the TIEHI, the tie cells on their gates and the flops on the
+clock, the scan enable and a chain. A later metal change then adds no cell by
+using one.
+
+Hold cells
+----------
+
+The derivative takes release 1.5's hold settings and their reasons (Hold
+cells): 10 ps in all three repairs and the kit's LVT HB delay cells let in.
+The parity paths need no more. The generation trees put four XOR levels
+between ``lane_data`` and the RAM's write pins, which hold them for 50 ps, and
+the check trees start from the RAM's 218 ps clock-to-output. By class, at FF
+alone (``make parity-hold-buffers``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - class
+     - release 1.6
+     - stand-in A
+     - release 1.5
+     - release 1.3
+   * - scan path
+     - 2,610
+     - 2,992
+     - 2,680
+     - 3,359
+   * - port input
+     - 697
+     - 623
+     - 771
+     - 1,194
+   * - register to register
+     - 668
+     - 448
+     - 686
+     - 2,040
+   * - register to macro
+     - 887
+     - 978
+     - 1,018
+     - 398
+   * - all
+     - 4,862, 309.1 um2
+     - 5,041, 318.8 um2
+     - 5,155, 327.7 um2
+     - 6,991, 567.9 um2
+
+The first routed layout of the patched RTL keeps +12.2 ps of hold at FF and
++80.8 ps of setup at SS in the flow's timer, with no routing violation.
