@@ -601,21 +601,22 @@ from runs that the table names.
 Parity derivative
 =================
 
-Before the derivative's RTL and layout were made, its Interface changes
+Before the derivative's RTL and layout were made final, its Interface changes
 (Interface of the depth-stencil feedback arbiter, Registers, with Tile-cache
 parity) and its plan (Design plan, Parity derivative) were reviewed against
 the requirements alone, by a review that had no part in writing them. The
-cases worked through were a masked quad write and a fill to the same word,
-every way in which a slot's words can be read or evicted after a core reset,
-a read error and an eviction error at one edge, an error and a clear of its
-bit, FREEZE against the new counter's increment, a core reset in mid-traffic,
-scan shift with the RAMs, the eviction's tile against reuse of its slot, and
-the slack of the parity paths at SS. Found consistent were the bit split and
-its detection of every single flip and of a word of all zeros, the stored
-word, CONFIG (0x01384020), the ERROR_INFO fields and the quad rebuilt from
-them, the record edges (r-1 for a return, g+3 and so at most c-1 for an
-eviction beat), the capture, clear and FREEZE rules, the argument that no
-word unwritten since a reset or left by ``shift`` is ever checked, the IDLE
+first pass took the Interface and the plan's functional subsections, and
+found P1 to P6. The cases worked through were a masked quad write and a fill
+to the same word, every way in which a slot's words can be read or evicted
+after a core reset, a read error and an eviction error at one edge, an error
+and a clear of its bit, FREEZE against the new counter's increment, a core
+reset in mid-traffic, scan shift with the RAMs, the eviction's tile against
+reuse of its slot, and the slack of the parity paths at SS. Found consistent
+were the bit split and its detection of every single flip, the stored word,
+CONFIG (0x01384020), the ERROR_INFO fields and the quad rebuilt from them,
+the record edges (r-1 for a return, g+3 and so at most c-1 for an eviction
+beat), the capture, clear and FREEZE rules, the argument that no word
+unwritten since a reset or left by ``shift`` is ever checked, the IDLE
 promise, the hit latency of 6, the tile of each kind at its record edge, and
 the plan's case for leaving the protocol and its models as they are. The
 recomputed figures agree: 480 and 512 XOR2, 32 AND2 and 351 flops for 356.9
@@ -624,6 +625,26 @@ files), a bank 27.86 um wide, 52.2% starting utilization, and arrivals of
 275, 523, 599 and 479 ps from the kit's SS tables (XOR2x1 34.9 ps at 2.9 fF
 and 48.8 ps at 5.8 fF, SDFHx1 73.0 ps, the RAM's flat 218 ps and 50 ps of
 setup).
+
+The second pass took the physical subsections with the figures of run 34, and
+the functional text as it then stood, which already carried changes for P1 to
+P6. Those changes were checked against the Interface: the mixed parity (group
+0 odd, group 1 even) is stated alike in both, and the 16-word bound, the 5-bit
+count and the derivation of c'+3 agree. Worked through were the wider columns
+against the crossbar's M6 tracks, the strap shares, routing demand per region,
+the grid and drop, the insertion, the spares and the hold cells, which gave P7
+to P9. Found consistent were the channels (10.27 um, above the 8 um pin
+channel) and back gaps (2.59 um, above ``BACK_GAP`` and kept out), the row
+areas and placed shares by region, the 224 of 1,332 M6 tracks that the RAM
+stacks close over a column (55 supply pins of each net a RAM, one stack in
+two) and the 997 that the router fills, against at most 548 crossing nets, the
+M7 share (59 straps, 18.3%) and the M6 share (4.0%), the fillable tracks over
+the version table (314 with every stack, 393 with one in two, against 388
+nets, the tightest line of the block), the drop at 2.125 mW a RAM (2 mW more
+for the 16 RAMs, register files binding at about 2.8% at sign-off), the
+insertion of 275.0 ps against 350 ps, the 68 spare groups (1,292 cells, 157.6
+um2) with every spare on a net from the start, and the hold cells by class
+(4,862, 309.1 um2) on release 1.5's settings.
 
 .. list-table::
    :header-rows: 1
@@ -703,4 +724,45 @@ setup).
        Interface lists a fault in the check logic under what parity does
        not find. If the part must prove its detection, a CONTROL bit that
        inverts P0 on writes is added to the Interface.
+     - open
+   * - P7
+     - The row given for the path from the word count into PARITY_ERRORS
+       (a prefix adder, 520 ps, 534 ps of spare) does not match run 34, in
+       which bit 31 of PARITY_ERRORS is among the ten worst D pins of the
+       control units, all under 100 ps at SS (the worst 76.8 ps). Either
+       synthesis built another adder or the worst path starts elsewhere, and
+       a metal change that joins the counter would be planned on about 450
+       ps that is not there.
+     - medium
+     - The plan gives the routed path to bit 31 (start point, levels,
+       slack) in place of the estimate, and the adder that synthesis built.
+     - open
+   * - P8
+     - The plan keeps the return chain and the eviction paths at release
+       1.4's timing because the RAM's output table is flat, yet in run 34
+       the eviction data registers of ``fill_evict`` make up most of the ten
+       worst D pins of the control units (under 100 ps), where release 1.1
+       had only the counters' top bits and one scoreboard register. The
+       clock report of the same run shows the skew up from 33.8 to 43.1 ps
+       and the least insertion down from 237.8 to 231.9 ps, and neither is
+       explained.
+     - medium
+     - The plan compares the paths from the RAMs into the eviction and
+       return registers with release 1.4 on routed wires, and names the
+       cause (capture clock, wire through the narrower channels, or the
+       parity cells placed there).
+     - open
+   * - P9
+     - Figure slips. With the 5-bit count ``csr`` gains 43 flops and the
+       patch 352 (the area table still gives 42 and 351), which is also the
+       sink count's rise over stand-in A (14,408 against 14,056), while the
+       351 given under Clock insertion is taken against release 1.4 with its
+       two more spare flops. Every RAM reaching 0.30 um further east puts the
+       array's east edge at 175.74 um, not 175.68 um, and release 1.4's
+       parts (8 RAMs, 4 channels of 10.84 um, 3 gaps of 3.16 um) add up to
+       119.72 um against the 119.77 um between its edges.
+     - low
+     - The area table reads 43 and 352 flops, the added sinks are counted
+       against stand-in A, and the array's edges and widths are taken from
+       the floorplan's DEF.
      - open
