@@ -216,12 +216,127 @@ def clips_of(folder):
     return sorted(numbered, key=lambda path: int(path.stem[6:]))
 
 
+def observe_folder(seed, folder, layout, checksum, grid, jobs):
+    """What a run folder drew, in the form of its record."""
+    status, notes = read_report(folder, layout, checksum)
+
+    # The sample's size is only in the note; with no note every window ran.
+    sample = [match for match in map(SAMPLE.search, notes) if match]
+    drawn_count, total = (int(sample[0].group(1)), int(sample[0].group(2))) if sample else (grid.count, grid.count)
+
+    paths = clips_of(folder)
+    clips = []
+    for path, result in zip(paths, place_all(paths, grid, jobs)):
+        if isinstance(result, Fault):
+            clips.append({"clip": str(path), "fault": str(result)})
+            continue
+        extent, window, off = result
+        clips.append({"clip": str(path), "column": window[0], "row": window[1],
+                      "extent_um": [round(float(value), 4) for value in extent], "off_shapes": int(off)})
+    return {"seed": seed, "run": str(folder), "layout": layout, "layout_sha256": checksum, "drc": status,
+            "sample": drawn_count, "windows": total,
+            "grid": {"columns": grid.columns, "rows": grid.rows, "margin_um": MARGIN_UM}, "clips": clips}
+
+
+# RECORDS
+# A record holds what one run drew, so that its folder can be deleted. It is
+# judged again on every count, as its folder would be.
+RECORD_FIELDS = {"seed": int, "run": str, "layout": str, "layout_sha256": str, "drc": str, "sample": int,
+                 "windows": int, "grid": dict, "clips": list, "faults": list, "verdict": str}
+RECORD_ROUNDING_UM = 0.0001
+
+
+def is_record(path):
+    return Path(path).suffix == ".json" and not Path(path).is_dir()
+
+
+def read_record(path, checksum, seed=None):
+    try:
+        record = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise Fault("cannot read the record %s: %s" % (path, error))
+    if not isinstance(record, dict):
+        raise Fault("the record %s is not a drc window record" % path)
+    for name, kind in RECORD_FIELDS.items():
+        if not isinstance(record.get(name), kind) or isinstance(record.get(name), bool):
+            raise Fault("the record %s is not a drc window record: %s is missing or not %s" % (path, name, kind.__name__))
+    grid = record["grid"]
+    if not all(isinstance(grid.get(name), int) for name in ("columns", "rows")) or not isinstance(grid.get("margin_um"), (int, float)):
+        raise Fault("the record %s is not a drc window record: its grid has no columns, rows and margin" % path)
+    for clip in record["clips"]:
+        placed = (isinstance(clip, dict) and isinstance(clip.get("clip"), str)
+                  and all(isinstance(clip.get(name), int) for name in ("column", "row", "off_shapes"))
+                  and isinstance(clip.get("extent_um"), list) and len(clip["extent_um"]) == 4
+                  and all(isinstance(value, (int, float)) for value in clip["extent_um"]))
+        failed = isinstance(clip, dict) and isinstance(clip.get("clip"), str) and isinstance(clip.get("fault"), str)
+        if not placed and not failed:
+            raise Fault("the record %s is not a drc window record: clip %s has neither a window nor a fault" % (path, clip))
+    if not all(isinstance(fault, str) for fault in record["faults"]):
+        raise Fault("the record %s is not a drc window record: its faults are not text" % path)
+    if record["layout_sha256"] != checksum:
+        raise Fault("%s was run on another layout: %s had sha256 %s, now %s"
+                    % (path, record["layout"], record["layout_sha256"][:12], checksum[:12]))
+    if seed is not None and record["seed"] != seed:
+        raise Fault("%s is the record of seed %d" % (path, record["seed"]))
+    return record
+
+
+def judge(record, grid):
+    """The faults of one run, and each clip that it placed with its window."""
+    faults, placed, drawn = [], [], {}
+    if record["drc"] != "pass":
+        faults.append("the drc check is %s" % record["drc"])
+    if record["windows"] != grid.count:
+        faults.append("the report counts %d windows on the die, the grid %d" % (record["windows"], grid.count))
+    if (record["grid"]["columns"], record["grid"]["rows"]) != (grid.columns, grid.rows) or record["grid"]["margin_um"] != MARGIN_UM:
+        faults.append("the window grid was %d x %d with a %g um margin, now %d x %d with %g um"
+                      % (record["grid"]["columns"], record["grid"]["rows"], record["grid"]["margin_um"],
+                         grid.columns, grid.rows, MARGIN_UM))
+    if len(record["clips"]) != record["sample"]:
+        faults.append("%d clips in %s/drc, the report ran the deck on %d" % (len(record["clips"]), record["run"], record["sample"]))
+
+    reach = MARGIN_UM + TOUCH_UM + RECORD_ROUNDING_UM
+    for clip in record["clips"]:
+        name = Path(clip["clip"]).name
+        if "fault" in clip:
+            faults.append(clip["fault"])
+            continue
+        window = clip["column"], clip["row"]
+        if not (0 <= window[0] < grid.columns and 0 <= window[1] < grid.rows):
+            faults.append("the clip %s on window (%d, %d) is off the window grid of %d x %d" % (clip["clip"], *window, grid.columns, grid.rows))
+            continue
+        left, bottom, right, top = grid.window(*window)
+        extent = clip["extent_um"]
+        if extent[0] < left - reach or extent[1] < bottom - reach or extent[2] > right + reach or extent[3] > top + reach:
+            faults.append("the clip %s is off the window grid: its extent %s misses window (%d, %d) grown by %.1f um"
+                          % (clip["clip"], " ".join("%.3f" % value for value in extent), *window, MARGIN_UM))
+            continue
+        if window in drawn:
+            faults.append("%s and %s are both on window (%d, %d)" % (Path(drawn[window]["clip"]).name, name, *window))
+        drawn[window] = clip
+        placed.append((window, clip))
+
+    # A fault found when the record was written stands, even where the record no longer shows its cause.
+    faults += [fault for fault in record.get("faults", []) if fault not in faults]
+    if record.get("verdict", "pass") != "pass" and not faults:
+        faults.append("the record's verdict is %s" % record["verdict"])
+    return faults, placed
+
+
+def write_record(path, record):
+    path = Path(path)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    partial = path.with_name(path.name + ".partial")
+    partial.write_text(json.dumps(record, indent=1) + "\n")
+    os.replace(partial, path)
+
+
 def parse_runs(texts):
     runs, seeds = [], set()
     for text in texts:
         seed, _, folder = text.partition("=")
         if not seed.isdigit() or not folder:
-            raise Fault("a run is SEED=FOLDER, not %r" % text)
+            raise Fault("a run is SEED=FOLDER or SEED=RECORD, not %r" % text)
         if int(seed) in seeds:
             raise Fault("seed %s is given twice" % seed)
         seeds.add(int(seed))
@@ -235,10 +350,11 @@ def main():
     parser.add_argument("--goal", type=float, default=0.0, help="least share of the windows drawn, in percent")
     parser.add_argument("--table", help="write each clip's extent and window to this TSV file")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--done", metavar="FOLDER", help="only tell whether FOLDER holds a drc run on this layout")
+    parser.add_argument("--done", metavar="RUN", help="only tell whether RUN (a folder or a record) holds a drc run on this layout")
+    parser.add_argument("--record", metavar="FILE", help="write what the one run folder given drew to FILE, as JSON")
     parser.add_argument("--require", metavar="SHAPES",
                         help="a list of wire shapes (net, layer and box in um a line) whose windows must all be drawn")
-    parser.add_argument("runs", nargs="*", metavar="SEED=FOLDER")
+    parser.add_argument("runs", nargs="*", metavar="SEED=RUN", help="a run folder or its record, under its seed")
     args = parser.parse_args()
 
     # With --done, 1 says that the folder needs a run, 2 that none can be made.
@@ -247,10 +363,13 @@ def main():
         checksum = sha256(layout)
     except Fault as fault:
         print("FAIL drc windows: %s" % fault)
-        return 2 if args.done else 1
+        return 2 if args.done or args.record else 1
     if args.done:
         try:
-            read_report(args.done, layout, checksum)
+            if is_record(args.done):
+                read_record(args.done, checksum)
+            else:
+                read_report(args.done, layout, checksum)
         except Fault as fault:
             print("no drc run of this layout: %s" % fault)
             return 1
@@ -261,58 +380,61 @@ def main():
         runs = parse_runs(args.runs)
         if not runs:
             raise Fault("no run folders given")
+        if args.record and (len(runs) != 1 or is_record(runs[0][1])):
+            raise Fault("--record takes one SEED=FOLDER")
         grid = Grid(die_outline(layout))
         required = required_windows(args.require, grid) if args.require else {}
     except Fault as fault:
         print("FAIL drc windows: %s" % fault)
-        return 1
+        return 2 if args.record else 1
+
+    # RECORD ONE RUN
+    # A run that failed is recorded with its faults, and no record is written
+    # where the report can't be read, so that the seed is drawn again.
+    if args.record:
+        seed, folder = runs[0]
+        try:
+            record = observe_folder(seed, folder, layout, checksum, grid, args.jobs)
+        except Fault as fault:
+            print("FAIL seed %d: %s; no record written" % (seed, fault))
+            return 2
+        faults, placed = judge(record, grid)
+        record.update(faults=faults, verdict="fail" if faults else "pass")
+        write_record(args.record, record)
+        for fault in faults:
+            print("FAIL seed %d: %s" % (seed, fault))
+        print("%s seed %d: drc %s, %d clips on %d windows, recorded in %s"
+              % ("FAILED:" if faults else "PASS", seed, record["drc"], len(record["clips"]), len({window for window, _ in placed}), args.record))
+        return 1 if faults else 0
 
     print("layout %s, sha256 %s" % (layout, checksum[:12]))
     print("die %.3f x %.3f um: %d columns x %d rows = %d windows of %.3f x %.3f um"
           % (grid.die[2] - grid.die[0], grid.die[3] - grid.die[1], grid.columns, grid.rows, grid.count, grid.width, grid.height))
 
+    # COUNT
     faults, covered, table = [], set(), []
     print("%6s  %-8s %6s %6s %8s %9s" % ("seed", "drc", "drawn", "new", "covered", "coverage"))
-    for seed, folder in runs:
+    for seed, run in runs:
         try:
-            status, notes = read_report(folder, layout, checksum)
+            if is_record(run):
+                record = read_record(run, checksum, seed)
+            else:
+                record = observe_folder(seed, run, layout, checksum, grid, args.jobs)
         except Fault as fault:
             faults.append("seed %d: %s" % (seed, fault))
             print("%6d  %-8s %6s %6s %8d %8.1f%%" % (seed, "unread", "-", "-", len(covered), 100 * len(covered) / grid.count))
             continue
-        if status != "pass":
-            faults.append("seed %d: the drc check is %s" % (seed, status))
-
-        # The sample's size is only in the note; with no note every window ran.
-        paths = clips_of(folder)
-        sample = [match for match in map(SAMPLE.search, notes) if match]
-        drawn_count, total = (int(sample[0].group(1)), int(sample[0].group(2))) if sample else (grid.count, grid.count)
-        broken = False
-        if total != grid.count:
-            faults.append("seed %d: the report counts %d windows on the die, the grid %d" % (seed, total, grid.count))
-            broken = True
-        if len(paths) != drawn_count:
-            faults.append("seed %d: %d clips in %s/drc, the report ran the deck on %d" % (seed, len(paths), folder, drawn_count))
-            broken = True
-
-        drawn = {}
-        for path, result in zip(paths, place_all(paths, grid, args.jobs)):
-            if isinstance(result, Fault):
-                faults.append("seed %d: %s" % (seed, result))
-                broken = True
-                continue
-            extent, window, off = result
-            if window in drawn:
-                faults.append("seed %d: %s and %s are both on window (%d, %d)" % (seed, drawn[window].name, path.name, *window))
-                broken = True
-            drawn[window] = path
-            table.append((seed, path, extent, window, grid.window(*window), off))
+        found, placed = judge(record, grid)
+        faults += ["seed %d: %s" % (seed, fault) for fault in found]
+        drawn = {window for window, _ in placed}
+        for window, clip in placed:
+            table.append((seed, clip["clip"], clip["extent_um"], window, grid.window(*window), clip["off_shapes"]))
 
         # A window counts once a run that passed drc, with every clip placed, has drawn it.
-        new = set(drawn) - covered
-        if status == "pass" and not broken:
+        new = drawn - covered
+        if not found:
             covered |= new
-        print("%6d  %-8s %6d %6d %8d %8.1f%%" % (seed, status, len(drawn), len(new), len(covered), 100 * len(covered) / grid.count))
+        print("%6d  %-8s %6d %6d %8d %8.1f%%" % (seed, record["drc"], len(drawn), len(new), len(covered), 100 * len(covered) / grid.count))
 
     if args.table:
         with open(args.table, "w") as out:

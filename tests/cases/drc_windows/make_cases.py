@@ -19,6 +19,21 @@ import klayout.db as db
 #   off_grid        the first clip's shapes moved by 5 um, about half a window, to the east
 #   nudged          the first clip's shapes moved by 50 nm to the north
 #   twice_drawn     the second clip is the first one again
+#
+# With --record, each record case is a copy of the good run's record with one
+# fault, in a file of its own.
+#
+#   record_other_layout   another DEF checksum
+#   record_drc_failed     the drc check failed
+#   record_off_grid       the first clip on a column past the east edge
+#   record_moved          the first clip's extent 5 um to the east of its window
+#   record_missing_clip   the last clip left out
+#   record_window_count   the report counted one window more on the die
+#   record_grid           a grid of one column more
+#   record_twice_drawn    the second clip on the first one's window
+#   record_kept_fault     a placement fault with a clean clip list
+#   record_no_clips       no clip list
+#   record_unread         cut off halfway
 
 
 def clip_paths(run):
@@ -60,9 +75,46 @@ def moved_clip(source, target, dx, dy):
     layout.write(str(target))
 
 
+def record_cases(good, out):
+    text = good.read_text()
+
+    def case(name, change):
+        record = json.loads(text)
+        change(record)
+        (out / (name + ".json")).write_text(json.dumps(record, indent=1))
+
+    case("record_other_layout", lambda record: record.update(layout_sha256="0" * 64))
+    case("record_drc_failed", lambda record: record.update(drc="fail"))
+    case("record_off_grid", lambda record: record["clips"][0].update(column=record["grid"]["columns"]))
+
+    def moved(record):
+        extent = record["clips"][0]["extent_um"]
+        extent[0] += 5.0
+        extent[2] += 5.0
+    case("record_moved", moved)
+
+    case("record_missing_clip", lambda record: record["clips"].pop())
+    case("record_window_count", lambda record: record.update(windows=record["windows"] + 1))
+    case("record_grid", lambda record: record["grid"].update(columns=record["grid"]["columns"] + 1))
+
+    def twice_drawn(record):
+        second, first = record["clips"][1], record["clips"][0]
+        second.update(column=first["column"], row=first["row"], extent_um=first["extent_um"])
+    case("record_twice_drawn", twice_drawn)
+
+    def kept_fault(record):
+        record["faults"].append("the clip %s holds no shapes" % record["clips"][2]["clip"])
+        record["verdict"] = "fail"
+    case("record_kept_fault", kept_fault)
+
+    case("record_no_clips", lambda record: record.pop("clips"))
+    (out / "record_unread.json").write_text(text[:len(text) // 2])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="a drc run folder that the check passes")
+    parser.add_argument("--record", help="the record of that run, from which the record cases are made")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     run, out = Path(args.run), Path(args.out)
@@ -101,6 +153,9 @@ def main():
     folder = copy_run(run, out, "twice_drawn")
     (folder / "drc" / clips[1].name).unlink()
     (folder / "drc" / clips[1].name).symlink_to(clips[0].resolve())
+
+    if args.record:
+        record_cases(Path(args.record), out)
     print("cases written to %s" % out)
 
 
