@@ -100,6 +100,14 @@ columns over the back-to-back pairs of banks 1 and 2 and of banks 2 and 3,
 and the rest over other bank and ordering-queue macros, where the draw's
 weight by signal wires is least.
 
+Later draws on the same layout (DEF md5 2335004f) redrew the six seeds that
+had stopped or left no report (41, 42 and 87 to 89, and 90 and 91, which had
+no folder) and added seeds 92 to 96, each recorded and its folder deleted
+once its windows were counted (``make drc-coverage``, 495 to 579 s a draw at
+three cores). Seed 95 drew window (7, 8), which brought the count to 280 of
+294 (95.2%) over 79 clean draws, seed 0 and seeds 1 to 42 and 61 to 96. The
+14 windows never drawn lie over the macros named above.
+
 An earlier layout of the derivative (run 32, A10) failed the first seeded
 draw on V6 spacing in the register files' stacks, a fault in 265 stacks that
 the whole sign-off's own 59 windows had not hit. The kept layout's stacks
@@ -124,8 +132,6 @@ Known limits of release 1.5
 
 Release 1.4's limits stand. The derivative adds these:
 
-- The seeded drc draws drew 279 of the derivative's 294 windows (94.9%),
-  one window short of the 95% asked for; the 15 left lie over macros.
 - The requirements' 50% starting utilization cannot hold in the slot; the
   derivative starts at 63.1% and ends at 68.3%, and the sign-off holds its
   die to the slot.

@@ -43,7 +43,7 @@ derivative). The abstract, models, netlist and SPEF are new.
 | power at SS on the workload (estimate) | reported | 140.3 mW | 141.1 mW | 33 |
 | standard-cell area, hold cells | | 11,272 um2; 5,155 cells, 328 um2 | 11,508 um2; 6,991 cells, 568 um2 | 32 |
 | no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | none | 33 |
-| DRC and LVS | no class beyond a stock block's | passed; 279 of 294 drc windows drawn over 67 clean draws (94.9%), one window short of the 95% asked | passed; 369 of 384 (96.1%) | 33 |
+| DRC and LVS | no class beyond a stock block's | passed; 280 of 294 drc windows drawn over 79 clean draws (95.2%) | passed; 369 of 384 (96.1%) | 33 |
 | read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | same | 33 |
 | registration, write and read throughput after a hold is released | >= 0.9 | 0.988, 0.979, 0.943 | same | 33 |
 | hit latency | <= 7 cycles | 6 | 6 | 33 |
