@@ -666,7 +666,9 @@ um2) with every spare on a net from the start, and the hold cells by class
      - The table gets the row with its arrival and spare. If the spare is
        under 100 ps, the counter is built as a fast adder in synthesis, and
        the plan says so.
-     - open
+     - the plan's row for the path, measured at 86.7 ps on the routed layout
+       (run 34, added paths); no fast adder was built, so the counter's top
+       bit is among the D pins under the spares' 100 ps budget (Spare cells)
    * - P2
      - The bound of 12 words at one edge, and with it the 4-bit word count,
        rests on an eviction reading at most the two halves of one beat in a
@@ -681,7 +683,10 @@ um2) with every spare on a net from the start, and the hold cells by class
        assembly register free, at most two halves a cycle) and the edge
        table derives c'+3 from it. Otherwise the count gets 5 bits and the
        Interface's bound becomes 16.
-     - open
+     - Interface (16 words at one edge), plan (5-bit count, the eviction's
+       bound derived); the ``stalls+parity_cases`` run checks 3 and 4 words in
+       one return and both halves of one eviction beat at one edge, and no
+       run reaches 16 words at one edge
    * - P3
      - The plan gives as its reason against correction that the kit's next
        wider 256-word RAM is 256 bits wide. The kit also has
@@ -691,7 +696,7 @@ um2) with every spare on a net from the start, and the hold cells by class
      - The reason reads: correction needs 7 check bits, which the kit offers
        only at twice the RAM area (256x64), and the requirements ask for
        detection alone.
-     - open
+     - plan text (Function and pipeline)
    * - P4
      - Both 17-bit groups have odd parity, so a word of all ones passes
        both, although the plan cites the all-zero word as a reason for its
@@ -702,7 +707,8 @@ um2) with every spare on a net from the start, and the hold cells by class
        single flip is still found, and so are both the all-zero and the
        all-one word, at no cost in gates. The Interface's rule and table
        change with it.
-     - open
+     - Interface and plan text; the ``latency+parity`` run checks the stored
+       parity bits of every word that it writes before each flip
    * - P5
      - ERROR_INFO [10:0] is given as ``l2_evict_tile`` for an eviction. The
        first half of beat 0 can be recorded before beat 0 is offered, when
@@ -711,7 +717,8 @@ um2) with every spare on a net from the start, and the hold cells by class
      - low
      - The field reads: the tile that the eviction's beats carry on
        ``l2_evict_tile``.
-     - open
+     - Interface text (ERROR_INFO for CACHE_PARITY) and plan text (Tile of
+       an eviction)
    * - P6
      - A check tree with its output stuck at 0 is found by no test. In
        scan capture the trees sit between the RAM read pins and the
@@ -724,7 +731,8 @@ um2) with every spare on a net from the start, and the hold cells by class
        Interface lists a fault in the check logic under what parity does
        not find. If the part must prove its detection, a CONTROL bit that
        inverts P0 on writes is added to the Interface.
-     - open
+     - plan text (Test) and the Interface's list of what parity does not
+       find; no CONTROL bit was added
    * - P7
      - The row given for the path from the word count into PARITY_ERRORS
        (a prefix adder, 520 ps, 534 ps of spare) does not match run 34, in
@@ -736,7 +744,8 @@ um2) with every spare on a net from the start, and the hold cells by class
      - medium
      - The plan gives the routed path to bit 31 (start point, levels,
        slack) in place of the estimate, and the adder that synthesis built.
-     - open
+     - the plan's Added paths at SS, each row beside the routed layout's
+       worst path and slack (run 34, added paths)
    * - P8
      - The plan keeps the return chain and the eviction paths at release
        1.4's timing because the RAM's output table is flat, yet in run 34
@@ -751,7 +760,9 @@ um2) with every spare on a net from the start, and the hold cells by class
        return registers with release 1.4 on routed wires, and names the
        cause (capture clock, wire through the narrower channels, or the
        parity cells placed there).
-     - open
+     - the plan's Added paths at SS (paths out of the RAMs and into the
+       output beat register against release 1.4) and Clock insertion (run
+       34, added paths)
    * - P9
      - Figure slips. With the 5-bit count ``csr`` gains 43 flops and the
        patch 352 (the area table still gives 42 and 351), which is also the
@@ -765,4 +776,5 @@ um2) with every spare on a net from the start, and the hold cells by class
      - The area table reads 43 and 352 flops, the added sinks are counted
        against stand-in A, and the array's edges and widths are taken from
        the floorplan's DEF.
-     - open
+     - plan text (Area, Floorplan, Clock insertion), from the netlists,
+       the routed DEFs and the clock reports (run 34, added paths)

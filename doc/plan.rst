@@ -1689,9 +1689,9 @@ released, and the Protocol models, which check them, need no change.
 Added paths at SS
 -----------------
 
-The figures are estimates from the kit's tables at the SS corner that the
-flow uses, with the constraints' derates (1.05 on cells, 1.10 on the RAMs,
-whose view is typical only, which the derivative's constraints must extend to
+The estimates come from the kit's tables at the SS corner that the flow
+uses, with the constraints' derates (1.05 on cells, 1.10 on the RAMs, whose
+view is typical only, a pattern that the constraints extend to
 ``fakeram7_256x34``) and 33 ps of setup uncertainty. They count from the clock
 at the launching register and leave out skew.
 
@@ -1718,53 +1718,140 @@ at the launching register and leave out skew.
      - about 0.9 ps a um, a BUFx4 driving 60 um of the flow's signal wire
        (32.3 ohm and 0.173 fF a um)
 
+Beside each estimate stands the worst path on the patched RTL's routed
+layout, timed as the final stage times it (both corners, the flow's
+constraints and the extracted SPEF, run 34). Its arrival counts from the
+clock at the launching register, as the estimate does, and its slack takes in
+the clock tree.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 15 15
+   :widths: 22 32 34 12
 
    * - path
-     - logic
-     - arrival
-     - spare
+     - estimate: logic, arrival, spare
+     - routed: cells on the worst path, arrival
+     - slack
    * - ``lane_data`` to ``wd_in[33:32]``
-     - 4 XOR levels, about 20 um in the bank channel
-     - 275 ps
-     - 753 ps
+     - 4 XOR levels, about 20 um in the bank channel, 275 ps, 753 ps
+     - 7: two HB1 buffers, an inverter, an AO32, two full-adder sums and an
+       XOR2, 691 ps
+     - 323.4 ps
    * - ``rd_out`` to the syndrome register
-     - 5 XOR levels and the qualifying AND, about 20 um
-     - 523 ps
-     - 531 ps
-   * - syndrome to bit 5 and ERROR_INFO
+     - 5 XOR levels and the qualifying AND, about 20 um, 523 ps, 531 ps
+     - 7: three full-adder sums, three inverters and the qualifying AND2,
+       768 ps
+     - 247.5 ps
+   * - syndrome to bit 5
      - OR of a bank's 8 bits, up to about 180 um (bank 0 to ``csr``), lowest
-       bank and lane, the existing capture enable
-     - 599 ps
-     - 455 ps
+       bank and lane, the existing capture enable, 599 ps, 455 ps (bit 5 and
+       ERROR_INFO together)
+     - 7, 345 ps
+     - 700.4 ps
+   * - syndrome to ERROR_INFO
+     - as for bit 5
+     - 15, through the selects of the lowest bank and lane, 742 ps
+     - 292.6 ps
    * - syndrome to the word count
      - one OR a word, the same route, a count of 16 words (5 bits) in four
-       adder levels of 50 ps
-     - 479 ps
-     - 575 ps
+       adder levels of 50 ps, 479 ps, 575 ps
+     - 12, five of them full adders, 623 ps
+     - 417.0 ps
    * - word count to PARITY_ERRORS
      - the count register beside the counter in ``csr``, a 5-bit add and the
        carry into the upper 27 bits (about ten levels as a prefix adder), the
-       clear's select
-     - 520 ps
-     - 534 ps
+       clear's select, 520 ps, 534 ps
+     - 29: a NOR2, four full adders and an inverter for the low bits, a
+       ripple carry of 21 OR, NOR and NAND gates, and a NAND2 and an OA211
+       for bit 31 and the clear, 949 ps
+     - 86.7 ps
+   * - ``iq_head`` to the issue queue's tile registers
+     - not estimated
+     - 18, through the queue's write enable, 872 ps
+     - 169.9 ps
+   * - issue select to the first return tile register
+     - not estimated
+     - 12, 566 ps
+     - 469.7 ps
 
 The spare is against 1,111 ps less the uncertainty and the setup (1,028 ps
-into a RAM, 1,054 ps into a flop). The check adds an XOR input of about 1.5
-fF to each ``rd_out``, against which the RAM's output table is flat, so the
-return chain and the eviction paths keep their timing.
+into a RAM, 1,054 ps into a flop).
+
+The counter's estimate was wrong because synthesis built the add as a ripple
+carry, where the estimate took a prefix adder of about ten levels. The carry
+from ``words_counted[0]`` into bit 31 passes 29 cells and takes 861 ps from the
+register's output, so PARITY_ERRORS[31] keeps 86.7 ps and is among the D pins
+under 100 ps (Spare cells).
+
+The other rows fall short of their estimates for a like reason. Synthesis
+formed the parity trees from full adders, each sum a 3-input XOR, and a sum
+output takes 58 to 155 ps at SS on these loads, against the 45 ps that the
+estimate took for an XOR2 level. The timing repair then added buffers. Every
+other row keeps more than 160 ps. The issue queue's tile registers share the
+write enable of its other fields, whose ``iq_id`` registers keep 178.3 ps
+(170.9 ps on release 1.4).
+
+**RAM outputs and the eviction registers.** The check trees add their inputs
+to every ``rd_out``, 2.04 fF of pins on average against 0.65 fF on release 1.4
+(2.9 loads against 2.0), on about the same wire (8.8 against 8.9 fF). The
+RAM's clock to ``rd_out`` reads 239.8 ps with the derate on both layouts, at
+5.7 fF as at 12.4 fF, so the paths out of the RAMs keep release 1.4's timing
+within the few ps that the new placement moves them. The worst paths, with
+release 1.4's routed layout timed the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - path
+     - release 1.4
+     - release 1.6
+   * - ``rd_out`` to the eviction assembly registers
+     - 583.9 ps
+     - 581.3 ps
+   * - ``rd_out`` to the return register (``return_3_data``)
+     - 489.9 ps
+     - 478.7 ps
+   * - ``l2_evict_ready`` to the output beat register (``l2_evict_data``)
+     - 135.5 ps
+     - 80.8 ps
+   * - ``iq_head`` to the issue queue's ``iq_id`` registers
+     - 170.9 ps
+     - 178.3 ps
+
+The eviction data registers among the control units' worst D pins (Spare
+cells) are the output beat register, and the worst path into each of its 256
+bits starts at the port ``l2_evict_ready``, not at a RAM. It enters with the
+port's 555 ps input delay and passes the output beat's load condition into
+the select of every bit. 41 of the 256 pins have less than 100 ps, against
+none on release 1.4. Averaged over the 256 pins, against release 1.4:
+
+* The select tree from the port is 42 ps slower (308 against 266 ps). The
+  timing repair built it from other cells, and on the worst path a NAND2x1
+  drives 13.5 fF in 73 ps.
+* The hold repair put 263 delay cells on 161 of the D pins, against 100 on
+  88, which adds 30 ps a pin against 11 ps. They guard the one-gate path from
+  the assembly registers, which are now clocked up to 14.8 ps before their
+  output register at SS (8.6 ps on release 1.4).
+* The output register is clocked 6 ps later (263.4 against 257.4 ps), which
+  wins some of it back.
+
+No stage of these paths has more than 15 ps of wire on either layout, and
+their cone holds no parity logic. ``make parity-spare-slack`` reads 76.8 ps for
+the worst of them, 4.0 ps less than the flow's timing, because it times the
+slow corner alone, which puts the ports' reference clock arrival 4.0 ps
+later.
 
 The event counters' carry was the block's longest path on release 1.1
 (Spare cells, Reach and spacing), with FREEZE ahead of the carry in each and
-the event arriving from another unit.
-PARITY_ERRORS adds a 4-bit count where the others add one, so the count is
-registered first and FREEZE goes only into the counter's clock-gate enable
-(with the clear and the reset), and the adder starts at the count register.
-The issue select of the read's tile is the select that already drives
-``issue_slot`` into ``hold_release_slot``, and both tiles reach ``csr`` from
-flops, as the port errors' tiles do.
+the event arriving from another unit. PARITY_ERRORS adds a 5-bit count where
+the others add one, so the count is registered first and FREEZE goes only
+into the counter's clock-gate enable (with the clear and the reset), which
+keeps 638.2 ps. The adder starts at the count register. The issue select of
+the read's tile is the select that already drives ``issue_slot`` into
+``hold_release_slot``, and both tiles reach ``csr`` from flops, as the port
+errors' tiles do (843.2 ps from the read's tile, 816.2 ps from the
+eviction's).
 
 Area
 ----
@@ -1772,9 +1859,10 @@ Area
 The RAMs grow by the two bits. At the sizes in the LEF views, 16 x 8.93 x
 42.0 = 6,000.96 um2 against 16 x 8.36 x 42.0 = 5,617.92 um2, 383.04 um2 or
 6.8% more. With the six register files (1,685.38 um2) the macros take
-7,686.34 um2 against 7,303.30 um2. Each RAM is 0.57 um wider, so a bank of two
-facing columns with release 1.4's 10 um channel is 27.86 um wide against
-26.72 um.
+7,686.34 um2 against 7,303.30 um2. Each RAM is 0.57 um wider, and the columns
+keep their places on the strap grid, so a bank of two facing columns is 28.15
+um wide (28.10 um in bank 3) against 27.58 um and its channel 0.57 um
+narrower (Floorplan).
 
 .. list-table:: Added cells, flops at their scan twin's size (SDFHx1, 0.3645 um2)
    :header-rows: 1
@@ -1799,15 +1887,26 @@ facing columns with release 1.4's 10 um channel is 27.86 um wide against
      - 209 flops and about 190 select gates
      - 101.1
    * - ``csr``: bit 5, ERROR_INFO [28:24], word count, PARITY_ERRORS
-     - 42 flops and about 230 gates
-     - 42.9
+     - 43 flops and about 230 gates
+     - 43.3
+   * - ``reg_port``: write data bit 5, which the clear of bit 5 reads (on
+       ``reg_clk``)
+     - 2 flops
+     - 0.7
    * - all
-     - 351 flops and about 1,440 gates
-     - 356.9
+     - 354 flops and about 1,440 gates
+     - 358.0
 
 The standard cells entering placement grow from release 1.4's 9,844 um2 to
 about 10,200 um2 (3.6%). With the macros, cells and macros on release 1.4's
 core of 34,292 um2 go from 50.0% to 52.2%.
+
+The synthesized netlist of the patched RTL has 1,262 cells and 292.8 um2 more
+than stand-in A's (Floorplan), with the flops before the scan swap, and 354
+of them are the table's flops. Synthesis formed most of the trees from full
+adders (448 more) rather than XOR2 gates, so about 900 gates stand for the
+1,440 estimated. The patched RTL entered placement at 10,163 um2, 52.1% (run
+34).
 
 Floorplan
 ---------
@@ -1831,9 +1930,11 @@ are, in each bank's pin channel between its facing columns. In stand-in B,
 
 Each RAM is 8.93 um wide against 8.36 um. The columns keep release 1.4's
 places on the strap grid, the same number of half strap pitches apart, and
-each RAM is centred on its column's VDD and VSS straps. A RAM therefore
-reaches 0.27 um further west and 0.30 um further east than the 256x32 on the
-0.054 um site grid. Against release 1.4 only these figures move:
+each RAM is centred on its column's VDD and VSS straps, snapped to the 0.054
+um site grid. Seven of the eight columns reach 0.27 um further west and 0.30
+um further east than the 256x32. The snap takes bank 3's east column
+one site further west, so it reaches 0.32 um west and 0.25 um east. Against
+release 1.4 only these figures move, as the two routed DEFs place the RAMs:
 
 .. list-table::
    :header-rows: 1
@@ -1846,11 +1947,11 @@ reaches 0.27 um further west and 0.30 um further east than the 256x32 on the
      - 55.67 to 175.44 um
      - 55.40 to 175.68 um
    * - pin channel between facing columns
-     - 10.84 um
-     - 10.27 um
+     - 10.86 um
+     - 10.29 um, 10.24 um in bank 3
    * - gap between the backs of two banks
-     - 3.16 um
-     - 2.59 um
+     - 3.14 um
+     - 2.57 um
    * - rows in the four bank channels
      - 2,967 um2
      - 2,760 um2
@@ -1863,6 +1964,11 @@ reaches 0.27 um further west and 0.30 um further east than the 256x32 on the
    * - starting utilization
      - 50.0%
      - 52.1%
+
+Release 1.4's eight columns of 8.36 um, four channels of 10.864 um and three
+gaps of 3.142 um make up the 119.76 um between its edges. The strap grid
+alone would give 10.84 um and 3.16 um (10.27 um and 2.59 um with the 256x34),
+and the snap moves each column by up to half a site.
 
 The channels stay wider than the 8 um that the floorplan check asks in
 front of every macro's pins. The gaps between banks stay above ``BACK_GAP``
@@ -2116,10 +2222,14 @@ Clock insertion
 ---------------
 
 The clock enters at the middle of the south edge and the tree is release
-1.4's, with the same 28 macro clock pins. The patched RTL adds 351 sinks
-(2.5%), most of them in the bank channels and beside ``csr``. On the routed
-layouts of run 34, in the final stage's clock report, which ``make
-parity-check-clock-insertion`` repeats:
+1.4's, with the same 28 macro clock pins. The patched RTL adds 352 flops on
+``clk`` (2.5%), 14,408 sinks against stand-in A's 14,056. Against release 1.4
+the count rises by 351, because the derivative has one spare group fewer (two
+spare flops) and release 1.4 holds ECO 2's HOLD register in a spare flop. Of
+the added flops, 344 lie in the south-east quadrant (the banks' syndrome and
+row registers, ``csr`` and the read path's tile registers) and 8 in the
+south-west. On the routed layouts of run 34, in the final stage's clock
+report, which ``make parity-check-clock-insertion`` repeats:
 
 .. list-table::
    :header-rows: 1
@@ -2149,6 +2259,22 @@ parity-check-clock-insertion`` repeats:
 The estimate for the derivative was release 1.4's figure with a few ps more
 for the added sinks, and the first layout reads 275.0 ps against the 350 ps
 limit.
+
+The skew grew from 33.8 to 43.1 ps, and its latest sinks now lie in the
+north-west quadrant and its earliest in the south-east. At the tree stage the
+mean flop latencies of the four quadrants spread over 17.0 ps (south-east
+254.8 ps to north-west 271.8 ps) against 13.4 ps on release 1.3, whose tree
+release 1.4 keeps. Both lie inside the 20 ps that the balance step allows
+(``QUADRANT_TOLERANCE``), so neither got a delay buffer. On the routed layout
+the north-west quadrant's sinks average 262.4 ps against 255.6 ps, the worst
+275.0 ps at the gated write-buffer entries of bank 1, and the south-east
+quadrant's 242.1 ps against 246.1 ps, the least 231.9 ps at the scoreboard's
+``waiting`` bits. On release 1.4 the latest were the version table's clock
+pins (271.7 ps) and the earliest the tag store's flops in the south-west
+(237.8 ps). The north-west tree came out one level deeper (6 against 5) with
+4,287 sinks at its tap against 4,201, none of them added flops. Why the tree
+builder made that quadrant deeper and the south-east one earlier was not
+found.
 
 Spare cells
 -----------
@@ -2182,10 +2308,11 @@ The reach rests on the control units' setup slack. On the patched RTL's
 routed layout 1% of their 4,009 D pins have less than 94.4 ps at SS and 67
 have less than 100 ps, the worst 76.8 ps (``make parity-spare-slack``),
 against 121.5 ps and 17 on release 1.1 and 99.4 ps and 40 on release 1.5.
-The ten worst are eviction data registers of ``fill_evict`` and bit 31 of
-PARITY_ERRORS. The reach is kept. A change that joins one of the 67 pins
-needs a spare nearer than 25 um, or a gate earlier in the cone, as ECO 2's
-ready gate did, and it must meet the sign-off's slack in every case.
+The ten worst are bits of ``fill_evict``'s output beat register, whose paths
+start at ``l2_evict_ready``, and bit 31 of PARITY_ERRORS (Added paths at SS).
+The reach is kept. A change that joins one of the 67 pins needs a spare
+nearer than 25 um, or a gate earlier in the cone, as ECO 2's ready gate did,
+and it must meet the sign-off's slack in every case.
 
 The sign-off does not count a cell whose pins are all open, so the first use
 of release 1.3's TIEHI spare counted as an added cell (run 29). As in release

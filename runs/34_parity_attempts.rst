@@ -267,3 +267,243 @@ Not checked here
   reset checks ran on the patched RTL's layout alone.
 - Stand-in B's strap share and spare slack were not measured, and its hold
   cells not measured by area.
+
+Added paths on the routed layout
+================================
+
+The Design plan's estimates for the parity paths (Parity derivative, Added
+paths at SS) were checked on the patched RTL's routed layout in
+``build/parity/flow`` (final DEF 2437ce60), and the paths out of the RAMs and
+the clock tree were compared with release 1.4's routed layout in
+``build/eco2/layout`` (86dde875). The router read each database and its final
+SPEF without writing them, on 4 threads, and timed them as the final stage
+does, at both corners with the flow's constraints. It gave the final stage's
+figures again: +80.8 ps of setup and +12.2 ps of hold on the derivative,
++20.6 ps of setup on release 1.4. The timing scripts were scratch in
+``build/parity_plan`` and are not kept.
+
+.. list-table:: Worst path of each kind at SS
+   :header-rows: 1
+   :widths: 34 18 22 13 13
+
+   * - path
+     - estimate: arrival, spare
+     - routed: cells, arrival
+     - slack
+     - start of the worst path
+   * - ``lane_data`` to ``wd_in[33:32]``
+     - 275, 753 ps
+     - 7, 691 ps
+     - 323.4 ps
+     - ``g_bank[2]`` ``lane_data[67]``
+   * - ``rd_out`` to the syndrome register
+     - 523, 531 ps
+     - 7, 768 ps
+     - 247.5 ps
+     - ``g_bank[0]`` lane 3 ``rd_out[0]``
+   * - syndrome to bit 5
+     - 599, 455 ps
+     - 7, 345 ps
+     - 700.4 ps
+     - ``g_bank[0]`` syndrome bit 3
+   * - syndrome to ERROR_INFO
+     - 599, 455 ps
+     - 15, 742 ps
+     - 292.6 ps
+     - ``g_bank[0]`` syndrome bit 3
+   * - syndrome to the word count
+     - 479, 575 ps
+     - 12, 623 ps
+     - 417.0 ps
+     - ``g_bank[0]`` syndrome bit 7
+   * - word count to PARITY_ERRORS
+     - 520, 534 ps
+     - 29, 949 ps
+     - 86.7 ps
+     - ``words_counted[0]``
+   * - the issue queue's tile registers
+     - not estimated
+     - 18, 872 ps
+     - 169.9 ps
+     - ``iq_head[0]``
+   * - issue select to ``return_1_tile``
+     - not estimated
+     - 12, 566 ps
+     - 469.7 ps
+     - ``iq_head[0]``
+
+The arrival counts from the clock at the launching register. The counter's
+path, from the report:
+
+::
+
+  Startpoint: u_csr.words_counted[0]$_SDFF_PP0_
+  Endpoint: u_csr.parity_count[31]$_SDFF_PP0_
+                28.2    1.0  239.1 ^ u_csr.words_counted[0]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_L)
+       4    5.1   50.2   87.4  326.5 v u_csr.words_counted[0]$_SDFF_PP0_/QN (SDFHx2_ASAP7_75t_L)
+       1    1.5   43.1   29.9  390.3 v _078677_/CON (FAx1_ASAP7_75t_L)
+       ...
+       3    2.5   32.6   17.4  715.4 ^ _088460_/Y (NOR2x2_ASAP7_75t_L)
+       3    2.3   26.8   19.6  735.0 v _088462_/Y (NAND2x1_ASAP7_75t_L)
+       ...
+       1    0.6   15.8   31.9 1187.6 ^ _088500_/Y (OA211x2_ASAP7_75t_L)
+                                86.7   slack (MET)
+
+Synthesis built the 32-bit add as a ripple carry: a NOR2, four full adders
+and an inverter for the low bits, then 21 OR, NOR and NAND gates in a chain
+through the upper bits, and a NAND2 and an OA211 for bit 31 and the clear.
+The estimate took a prefix adder of about ten levels. The parity trees went
+to full adders too, each sum a 3-input XOR at 58 to 155 ps, against the 45 ps
+a level that the estimates took for an XOR2, which is why the other rows
+also arrive later than estimated.
+
+Paths out of the RAMs. The RAM's clock to ``rd_out`` is 239.8 ps with the
+derate on both layouts, at 5.7 fF and at 12.4 fF on the worst paths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.4
+     - release 1.6
+   * - ``rd_out`` nets: input pins, wire, loads (mean)
+     - 0.65 fF, 8.90 fF, 2.0
+     - 2.04 fF, 8.77 fF, 2.9
+   * - ``rd_out`` to the eviction assembly registers
+     - 583.9 ps
+     - 581.3 ps
+   * - ``rd_out`` to ``return_3_data``
+     - 489.9 ps
+     - 478.7 ps
+   * - ``l2_evict_ready`` to ``l2_evict_data``
+     - 135.5 ps
+     - 80.8 ps
+   * - ``iq_head`` to ``iq_id``
+     - 170.9 ps
+     - 178.3 ps
+
+Every worst path into the 256 bits of ``l2_evict_data`` starts at
+``l2_evict_ready``, on both layouts. Over those 256 D pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.4
+     - release 1.6
+   * - worst slack, D pins under 100 ps
+     - 135.5 ps, 0
+     - 80.8 ps, 41
+   * - port to the data select, mean
+     - 266.4 ps
+     - 307.9 ps
+   * - hold cells at the D pins, pins with one, delay a pin (mean)
+     - 100, 88, 11.0 ps
+     - 263, 161, 30.1 ps
+   * - clock at the register, mean
+     - 257.4 ps
+     - 263.4 ps
+   * - most that the register is clocked after its assembly register
+     - 8.6 ps
+     - 14.8 ps
+
+The gate after the load condition's OA21 on each worst path, where release
+1.6's tree is slowest:
+
+::
+
+  release 1.4   1    2.9   17.4   28.6  935.7 v remap11473/Y (AND2x2_ASAP7_75t_SL)
+  release 1.6   2   13.5  149.9   72.6  984.9 ^ remap13840/Y (NAND2x1_ASAP7_75t_SL)
+
+The worst hold path into each of these pins starts at an assembly register,
+through a single OAI22 ahead of the hold cells. ``make parity-spare-slack``
+times the slow corner alone, and there the ports' reference clock arrival
+came out at 256.2 ps against 252.2 ps, so it reads 76.8 ps for
+``l2_evict_data[218]`` where the flow reads 80.8 ps. Paths between registers
+read the same both ways (86.7 ps at PARITY_ERRORS[31]).
+
+Clock tree. The tree stage's own figures, and the routed sinks grouped by
+place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - quadrant
+     - sinks at the tap, 1.3 and 1.6
+     - tree levels, 1.3 and 1.6
+     - mean at the tree stage, 1.3 and 1.6
+     - mean routed, 1.4 and 1.6
+   * - south-west
+     - 2,703, 2,688
+     - 5, 5
+     - 251.5, 257.9 ps
+     - 242.0, 246.9 ps
+   * - south-east
+     - 3,673, 3,835
+     - 5, 5
+     - 256.8, 254.8 ps
+     - 246.1, 242.1 ps
+   * - north-east
+     - 3,452, 3,570
+     - 5, 5
+     - 262.0, 258.4 ps
+     - 253.4, 252.2 ps
+   * - north-west
+     - 4,201, 4,287
+     - 5, 6
+     - 264.9, 271.8 ps
+     - 255.6, 262.4 ps
+
+344 of the 352 added flops lie in the south-east quadrant and 8 in the
+south-west. The latest sink moved from the version table's clock pins
+(271.7 ps) to bank 1's gated write-buffer entries in the north-west (275.0
+ps), and the earliest from the tag store in the south-west (237.8 ps) to the
+scoreboard's ``waiting`` bits in the south-east (231.9 ps).
+
+Counts and edges. Against stand-in A's netlist the patched RTL's adds 100
+flops in the banks, 209 in the read path, 43 in ``csr`` and 2 in ``reg_port``
+(``data_in[5]`` and ``request_data[5]`` on ``reg_clk``, which stand-in A's
+synthesis removed because no register read write-data bit 5). The sinks on
+``clk`` add up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flops of the function
+     - spare flops
+     - macro clock pins
+     - sinks
+   * - release 1.4
+     - 13,891
+     - 138, one of them ECO 2's HOLD register
+     - 28
+     - 14,057
+   * - stand-in A
+     - 13,892
+     - 136
+     - 28
+     - 14,056
+   * - release 1.6
+     - 14,244
+     - 136
+     - 28
+     - 14,408
+
+The RAM columns' west edges in the routed DEFs are 55.674, 74.898, 86.400,
+105.624, 117.126, 136.350, 147.852 and 167.076 um on release 1.4 (8.36 um
+wide) and 55.404, 74.628, 86.130, 105.354, 116.856, 136.080, 147.582 and
+166.752 um on release 1.6 (8.93 um wide, the LEF view's size).
+
+Not checked here:
+
+- No fix was tried. The counter's adder, the select tree and the hold cells
+  of ``l2_evict_data`` stand as the first layout built them.
+- The hold slack of the parity paths was not tabulated. Only the hold paths
+  into ``l2_evict_data`` were read, at FF.
+- Why the north-west tree got a sixth level was not found.
+- The gates of each part in the plan's area table stay estimates. Only the
+  flops were counted by unit.
