@@ -307,3 +307,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,272
      - `Release 1.5, clean clone <33_release_1_5.rst>`_
+   * - 34
+     - parity derivative on release 1.4's die: attempts on two stand-in netlists (overflow 227 to 17 tracks at global route), then the patched RTL with the kept settings, routed clean, with its added paths measured
+     - +80.8 (flow)
+     - 0
+     - +12.2 (flow)
+     - 16, none over the banks
+     - 0
+     - 11,724
+     - `Parity derivative: attempts to the route <34_parity_attempts.rst>`_
