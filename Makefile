@@ -163,7 +163,7 @@ CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-c
                hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
                views-tables-cases model-differences-case check-spares-cases check-register-places-cases \
                eco2-check-lef-case eco2-mutants-selftest check-pin-order-cases check-pin-places-cases \
-               parity-check-lef-case
+               parity-check-lef-case parity-power-ir-case
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
 signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final compact-final parity-synth parity-final
@@ -197,6 +197,7 @@ signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final
 	signoff run $(PARITY_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory parity-own-checks || status=1; \
 	$(MAKE) --no-print-directory check-pin-places || status=1; \
+	$(MAKE) --no-print-directory parity-power-ir || status=1; \
 	$(MAKE) --no-print-directory views-parity || status=1; \
 	exit $$status
 

@@ -251,3 +251,39 @@ parity-spare-slack: $(PARITY_LAYOUT)/final.odb
 	  $(call pnr_run,scripts/spare_plan.tcl,$(PARITY_DIR)/plan/slack.log) > /dev/null \
 	  || { tail -n 5 $(PARITY_DIR)/plan/slack.log; exit 1; }
 	@cat $(PARITY_DIR)/plan/slack.rpt
+
+# POWER AND DROP WITH THE DERIVATIVE'S MACRO POWERS
+# The derivative's locked limits include the block's, whose power table lists
+# the 256x32 RAM, and the sign-off's power run stops on a listed macro that
+# the layout lacks (signoff/pending). This stand-in runs the sign-off's power
+# and drop checks alone on a copy of the configuration whose limits are the
+# block's with that one entry replaced by the 256x34 RAM's locked power. It
+# signs nothing off.
+PARITY_POWER_DIR      = $(PARITY_DIR)/power_ir
+PARITY_POWER_LIMITS  ?= signoff/dsfb.limits.toml
+PARITY_POWER_ENTRY    = $(shell grep -m1 '^$(PARITY_RAM) *=' signoff/dsfb_parity.limits.toml)
+
+.PHONY: parity-power-ir parity-power-ir-config parity-power-ir-case
+parity-power-ir-config:
+	@rm -rf $(PARITY_POWER_DIR)/config && mkdir -p $(PARITY_POWER_DIR)/config
+	@test -n "$(PARITY_POWER_ENTRY)" || { echo "FAIL power stand-in: signoff/dsfb_parity.limits.toml gives $(PARITY_RAM) no power"; exit 1; }
+	@test $$(grep -c '^fakeram7_256x32 *=' $(PARITY_POWER_LIMITS)) -eq 1 \
+	  || { echo "FAIL power stand-in: $(PARITY_POWER_LIMITS) does not list fakeram7_256x32 once"; exit 1; }
+	@sed 's/^fakeram7_256x32 *=.*/$(PARITY_POWER_ENTRY)/' $(PARITY_POWER_LIMITS) > $(PARITY_POWER_DIR)/config/power.limits.toml
+	@sed 's#^include = .*#include = "$(PARITY_POWER_DIR)/config/power.limits.toml"#' $(PARITY_CONFIG) \
+	  > $(PARITY_POWER_DIR)/config/dsfb_parity.toml
+	@signoff validate $(PARITY_POWER_DIR)/config/dsfb_parity.toml
+	@echo "power stand-in: $(PARITY_POWER_ENTRY) in place of the 256x32 entry"
+
+parity-power-ir: parity-power-ir-config
+	signoff run $(PARITY_POWER_DIR)/config/dsfb_parity.toml -j $(SIGNOFF_CORES) --only power,ir --out $(PARITY_POWER_DIR)/run
+
+# The stand-in must refuse limits that do not list the entry it replaces.
+parity-power-ir-case:
+	@mkdir -p $(PARITY_DIR)/cases
+	@grep -v '^fakeram7_256x32 *=' signoff/dsfb.limits.toml > $(PARITY_DIR)/cases/no_ram_power.limits.toml
+	@if $(MAKE) --no-print-directory parity-power-ir-config PARITY_POWER_LIMITS=$(PARITY_DIR)/cases/no_ram_power.limits.toml \
+	    PARITY_POWER_DIR=$(PARITY_DIR)/cases/power_ir > $(PARITY_DIR)/cases/no_ram_power.log 2>&1; then \
+	  echo "FAIL no_ram_power: the stand-in took limits without the 256x32 entry"; exit 1; fi
+	@grep -q "does not list fakeram7_256x32 once" $(PARITY_DIR)/cases/no_ram_power.log || { cat $(PARITY_DIR)/cases/no_ram_power.log; exit 1; }
+	@echo "rejected no_ram_power: $$(grep -m1 'FAIL' $(PARITY_DIR)/cases/no_ram_power.log)"

@@ -95,6 +95,28 @@ dsfb_eco2,setup_slack_ns,0.037064
 dsfb_eco2,synth_cells,58939
 dsfb_eco2,timed_endpoints,60586
 dsfb_eco2,wire_length_um,766194
+dsfb_parity,bench_hit_latency_cycles,6
+dsfb_parity,bench_one_tile_read_quads_per_cycle,1
+dsfb_parity,bench_one_tile_write_quads_per_cycle,1
+dsfb_parity,bench_parity_flips_injected,544
+dsfb_parity,bench_parity_flips_missed,0
+dsfb_parity,bench_read_quads_per_cycle,0.948
+dsfb_parity,bench_release_read_quads_per_cycle,0.929
+dsfb_parity,bench_release_registrations_per_cycle,0.985
+dsfb_parity,bench_release_write_quads_per_cycle,0.932
+dsfb_parity,bench_write_quads_per_cycle,0.989
+dsfb_parity,cell_area_um2,11723.5
+dsfb_parity,core_area_um2,34292.2
+dsfb_parity,die_area_um2,35943.8
+dsfb_parity,excepted_endpoints,1512
+dsfb_parity,exceptions,10
+dsfb_parity,hold_slack_ns,0.011027
+dsfb_parity,max_delays_ns,11.111
+dsfb_parity,period_ns,1.111
+dsfb_parity,setup_slack_ns,0.083169
+dsfb_parity,synth_cells,60201
+dsfb_parity,timed_endpoints,62022
+dsfb_parity,wire_length_um,775349
 dsfb_spare,bench_hit_latency_cycles,6
 dsfb_spare,bench_one_tile_read_quads_per_cycle,1
 dsfb_spare,bench_one_tile_write_quads_per_cycle,1
