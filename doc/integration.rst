@@ -243,6 +243,47 @@ is new and replaces release 1.4's views (run 33):
 - Spare cells: 55 groups of 19 for changes in metal alone, as in release 1.3;
   each group's NAND2 spares have their inputs on its TIEHI.
 
+Release 1.6, the parity derivative
+==================================
+
+Release 1.6 has release 1.4's function with two parity bits on every
+tile-cache sample, and is laid out anew on release 1.4's die. It is not
+signed off yet: its power and drop checks cannot run under its locked limits
+(README, Parity derivative), and the figures below come from runs 34 and 35.
+
+- Abstract: ``dsfb.lef`` is release 1.4's byte for byte (``make
+  parity-check-lef``), so the slot, the pins, the supply straps and the
+  chip's routes to the block stay as they are. Each signal pin has release
+  1.4's layer and shape (``make check-pin-places``).
+- Timing models, netlist and SPEF: new, written and checked by the procedure
+  of release 1.2.1, and they replace release 1.4's. Every port is within
+  0.58 ps of flat timing. The chip's flat timing of the block's ports must be
+  run again.
+- Registers (Interface, Registers and Tile-cache parity): CONFIG [24] PARITY
+  reads 1, which tells the derivative from releases 1.0 to 1.5. ERROR bit 5
+  (CACHE_PARITY) is set for a tile-cache word read out with a parity group in
+  error. ERROR_INFO then holds the tile, the RAM word (bank row), the lane,
+  the bank, the groups in error and whether an eviction or a texture return
+  read the word. PARITY_ERRORS at 0x0F counts every such word.
+- Software: parity detects and reports, and corrects nothing. The data of a
+  texture return or an eviction leave as stored, so a word in error has
+  already gone to the shader or to the L2 when the bit is seen. On CACHE_PARITY,
+  software reads ERROR_INFO, treats the tile it names as corrupt (the
+  surface content of that tile in the L2, if the report is for an eviction,
+  and the returned quad for a texture read), writes 1 to bit 5 to clear it,
+  and reads PARITY_ERRORS to learn whether more words were found than the
+  one that ERROR_INFO holds. A word in error is found again at each read-out
+  until it is written again, so a flush or a rewrite of the tile ends the
+  reports. The version table and ordering queue have no parity.
+- Clock, scan and spares: the tree is built anew (275.0 ps worst insertion at
+  SS), 16 chains as before with new lengths and order, so scan patterns must
+  be generated again. The parity trees lie between RAM pins and flops and are
+  not reached by scan. 68 spare groups are placed as in release 1.3.
+- Power and drop: with the 256x34 RAM counted at 2.125 mW, the workload
+  takes 142.7 mW at SS and the drop is 2.79% on VDD and 2.81% on VSS, fed
+  along every M7 strap (``make parity-power-ir``, a measurement outside the
+  sign-off, run 35).
+
 Stack
 =====
 

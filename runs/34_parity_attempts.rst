@@ -206,6 +206,12 @@ had changed, and its final DEF kept md5 86dde875.
 The patched RTL
 ===============
 
+Before the layout, release 1.4's bench, with only its CONFIG value changed
+to 0x01384020, passed its 12 runs on the patched RTL, and the trace of every
+core output at every ``clk`` edge and of ``reg_ack`` and ``reg_rdata`` at
+every ``reg_clk`` edge equalled release 1.4's RTL in all 12 runs, apart from
+the CONFIG reads. The parity logic therefore changes no port's timing.
+
 Once ``eco/parity.patch`` stood, ``make parity-synth`` gave 60,223 cells, and
 the patched RTL was laid out once with the kept settings in
 ``build/parity/flow`` (``make parity-final``, 8 threads, 3.5 minutes):

@@ -18,6 +18,8 @@ with the project's own and view checks passing (run 33). The release note
 and the Integration notes (`doc/integration.rst`) what the chip gets. The
 main limit of every release: the block meets its drop limit only if the chip
 feeds every M7 strap along its length (Integration notes, Supplies).
+The parity derivative (release 1.6) is laid out and checked but is not
+signed off and not released (Parity derivative below).
 
 ## Release 1.5
 
@@ -58,6 +60,45 @@ estimates, because the kit gives the macros a typical timing view only.
 The requirements' 50% starting utilization cannot hold in the slot, which the
 Design plan states; the derivative's outline is held to the slot instead.
 
+## Parity derivative (release 1.6, not signed off)
+
+Release 1.6 is to be release 1.4's function with two parity bits on every
+tile-cache sample, in the kit's 256x34 RAMs, laid out anew at 900 MHz on
+release 1.4's die with its ports, pins and abstract (Design plan, Parity
+derivative; Interface, Tile-cache parity). Its layout passes every check of
+the sign-off but power and drop, which cannot run under its locked limits:
+they include the block's power table, which lists the 256x32 RAM that this
+layout no longer has, and an included file cannot be overridden
+(`signoff/pending`). With the 256x34's locked power in that entry's place,
+the sign-off's own power and drop checks read 142.7 mW and 2.81% (`make
+parity-power-ir`, run 35). The derivative is therefore not signed off. No
+seeded drc draw and no clean-clone release run have been made on it yet.
+
+| target | limit | release 1.6 | release 1.4 | run |
+|---|---|---|---|---|
+| die, ports, pins, pin order and outline against release 1.4 | unchanged | unchanged, abstract byte for byte | | 35 |
+| core, starting and final utilization | | 226.80 x 151.20 um, 52.1% and 56.6% | 49.7% and 54.9% | 34 |
+| tile-cache RAMs | | 16 fakeram7_256x34, 6,001 um2 | 16 fakeram7_256x32, 5,618 um2 | 34 |
+| core clock, setup at SS with 5% OCV and 33 ps | 1.111 ns, slack >= 0 | +83.2 ps (func), +4.50 ns (shift) | +37.1 ps, +4.51 ns | 35 |
+| hold at SS, TT and FF with 8 ps | slack >= 0 | +30.6, +18.1, +11.0 ps | +31.2, +21.6, +13.3 ps | 35 |
+| clock insertion delay at SS, every sink and macro clock pin | <= 350 ps | 275.0 ps worst | 271.7 ps | 34 |
+| SLVT share of cells | <= 32% | 3.2% of 75,670 | 3.5% of 74,216 | 35 |
+| M7 and M6 strap track shares | <= 25% and <= 15% | 18.3% and 4.0% | 18.3% and 4.0% | 35 |
+| static IR drop per rail at SS, workload | <= 3% | not signed off (open); 2.79% VDD, 2.81% VSS with the 256x34's power in place | 2.22%, 1.98% | 35 |
+| power at SS on the workload (estimate) | reported | not signed off (open); 142.7 mW the same way | 141.1 mW | 35 |
+| standard-cell area, hold cells | | 11,724 um2; 4,862 cells, 309 um2 | 11,508 um2; 6,991 cells, 568 um2 | 34, 35 |
+| no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | none | 35 |
+| DRC and LVS | no class beyond a stock block's | passed; 77 of 384 drc windows drawn, no seeded draw yet | passed; 369 of 384 (96.1%) | 35 |
+| flipped bits, each read back | >= 544 injected, 0 missed | 544 injected, 0 missed | | 35 |
+| read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | same | 35 |
+| registration, write and read throughput after a hold is released | >= 0.9 | 0.985, 0.932, 0.929 | 0.988, 0.979, 0.943 | 35 |
+| hit latency | <= 7 cycles | 6 | 6 | 35 |
+| mutants over all modules, in control logic | >= 85%, >= 70% | 90% (27 of 30), 85% (17 of 20) | same | 35 |
+| coverage of lines and branches | >= 90% | 100% and 99.75% | 100% and 99.7% | 35 |
+| equivalence of the routed netlist with the patched RTL as synthesized | proved | proved | proved | 35 |
+| timing models against flat timing, every port | within 2 ps or 1% | within 0.58 ps | 0.33 ps | 35 |
+| chip trial in R0, MX, MY and R180 | every pin routed | 1,017 of 1,017, no violation | same | 35 |
+
 ## Releases
 
 | release | commit | what it is | run |
@@ -84,12 +125,12 @@ compact-image`).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file |
-| `models/` | behavioural models of the two macro types |
+| `models/` | behavioural models of the three macro types, the 256x34 RAM's with a bench-only way to flip a stored bit |
 | `tb/` | self-checking testbench, reference model, scan-shift and reset benches |
 | `model/` | protocol models (`make model`, outside CI) |
-| `eco/` | the RTL and bench patches of ECO 1 (`freeze.patch`, releases 1.1 to 1.3) and ECO 2 (`hold.patch`, release 1.4, applied after ECO 1's), each applied to a copy |
+| `eco/` | the RTL and bench patches of ECO 1 (`freeze.patch`, releases 1.1 to 1.3), ECO 2 (`hold.patch`, release 1.4, applied after ECO 1's) and the parity derivative (`parity.patch`, release 1.6, applied after both), each applied to a copy |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the stack derivation and one Tcl script a layout stage, with its settings, the 1.0 GHz grade's (`settings_1g.tcl`), the spare-cell stepping's (`settings_spare.tcl`, with the spare stage `spares.tcl` and release 1.1's register places `register_places_1_1.txt`), the compact derivative's (`settings_compact.tcl`, with release 1.4's pin order `pin_order_1_4.txt`) and the ECO stages (`eco1_*.tcl`, `eco2_*.tcl`) |
+| `flow/` | the stack derivation and one Tcl script a layout stage, with its settings, the 1.0 GHz grade's (`settings_1g.tcl`), the spare-cell stepping's (`settings_spare.tcl`, with the spare stage `spares.tcl` and release 1.1's register places `register_places_1_1.txt`), the compact derivative's (`settings_compact.tcl`, with release 1.4's pin order `pin_order_1_4.txt`), the parity derivative's (`settings_parity.tcl`, with release 1.4's pin shapes `pin_places_1_4.txt`) and the ECO stages (`eco1_*.tcl`, `eco2_*.tcl`) |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `tests/` | bad inputs of the project's checks (`cases/`) and the probe of the model writer (`probes/`) |
 | `signoff/` | the sign-off configuration of each release, the locked limits and the list of open items (`pending`) |
@@ -109,31 +150,42 @@ The test command, which CI runs, is:
 
     make test
 
-It builds the derived stack and both patched copies first, and then runs
+It builds the derived stack and the three patched copies first, and then runs
 groups of steps side by side, each step's output in `build/ci/` and printed
 whole in a fixed order at the end: the RTL lint and the stack derivation's
 check on bad inputs, the search of the bank arbiter's wait bound and its bad
 case, the sign-off of the RTL and bench with coverage and mutants and the
-same on both patched copies, the mutants of ECO 2's new logic, the lock
-checks of the grade's, the stepping's and ECO 2's configurations, the flow
+same on the three patched copies, the mutants of ECO 2's and of the parity
+derivative's new logic, the lock checks of the grade's, the stepping's,
+ECO 2's and both derivatives' configurations, the flow
 through global placement with its floorplan and scan check, the equivalence
 of the placed netlist with the RTL and the early sign-off, the grade's
 synthesis and placement with its early sign-off, the stepping's placed
 base, started from the committed register places, with its spare check and
-early sign-off, and the compact derivative's placed base with its floorplan,
-scan and spare checks, its early sign-off and its lock check.
+early sign-off, and the compact and parity derivatives' placed bases, each
+with its floorplan, scan and spare checks and its early sign-off.
 Other targets: `make sim`, `make synth`, `make place`, `make final`, `make
 model`, and:
 
-- `make signoff` builds all six layouts from a clean checkout to GDS, runs
+- `make signoff` builds all seven layouts from a clean checkout to GDS, runs
   the sign-off command with the release bars on each configuration
   (`signoff/dsfb.toml` for release 1.0, `signoff/dsfb_eco1.toml` for ECO 1,
   `signoff/dsfb_1g.toml` for the grade, `signoff/dsfb_spare.toml` for the
   spare-cell stepping, `signoff/dsfb_eco2.toml` for ECO 2,
-  `signoff/dsfb_compact.toml` for the compact derivative), the project's
-  own checks on the six layouts, the register places' and pin order's
-  checks, and the views of releases 1.1 to 1.5. It fails if any of them
-  fails, unless `signoff/pending` lists the check as open.
+  `signoff/dsfb_compact.toml` for the compact derivative,
+  `signoff/dsfb_parity.toml` for the parity derivative), the project's
+  own checks on the seven layouts, the register places', pin order's and
+  pin shapes' checks, the parity derivative's power and drop stand-in, and
+  the views of releases 1.1 to 1.6. It fails if any of them fails, unless
+  `signoff/pending` lists the check as open; under the release bars an
+  open item of the sign-off fails too, so it fails on the parity
+  derivative's power and drop (Parity derivative above).
+- `make parity-final` synthesizes the patched copy and lays out the parity
+  derivative (release 1.6) in `build/parity/`; `make parity-own-checks`,
+  `make views-parity` (with the abstract's outline and pins compared with
+  release 1.4's), `make equiv-parity`, `make check-pin-places`, `make
+  parity-power-ir`, `make parity-hold-buffers`, `make parity-spare-slack`,
+  `make parity-image` and `make parity-mutants` check, measure and draw it.
 - `make compact-final` lays out the compact derivative (release 1.5) in
   `build/compact/`; `make compact-own-checks`, `make views-compact`, `make
   equiv-compact`, `make check-pin-order`, `make compact-hold-buffers`, `make
@@ -172,7 +224,8 @@ model`, and:
 - `make drc-coverage` runs the sign-off's drc check under further seeds on
   release 1.1's layout (or another's, given its configuration and folders,
   as runs 24, 29 and 33 show) and counts the windows drawn, and those that hold
-  a listed wire (`DRC_REQUIRE`).
+  a listed wire (`DRC_REQUIRE`). Each draw leaves a record of its windows and
+  its folder is then deleted.
 - `make check-cases` shows each of the project's layout and view checks
   failing on its bad inputs.
 - `make chip-feed-ir`, `make hold-buffers` and `make floorplan-image` write the
