@@ -316,3 +316,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,724
      - `Parity derivative: attempts to the route <34_parity_attempts.rst>`_
+   * - 35
+     - parity derivative's whole sign-off with the record: every check passed but power and drop, which the locked limits stop (open); measured outside the sign-off at 142.7 mW and 2.81%; views, own checks and equivalence passed
+     - +83.2
+     - 0
+     - +11.0
+     -
+     - 0
+     - 11,724
+     - `Parity derivative, sign-off <35_parity_signoff.rst>`_
