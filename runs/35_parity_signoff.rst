@@ -101,6 +101,16 @@ of flat timing (``scan_out[3]`` clock-to-output at SS), and the chip trial
 routed all 1,017 signal pins in R0, MX, MY and R180. ``make check-pin-places``
 found the committed pin shapes equal to release 1.4's DEF.
 
+Older releases
+==============
+
+With the derivative's flow hooks and the constraints' new RAM pattern in
+place, ``make final eco-final grade-final spare-final eco2-final
+compact-final`` in the working build synthesized releases 1.0, ECO 1's and
+ECO 2's copies and the grade again and reran every stage of the six layouts
+(15 minutes at 4 threads). Every final DEF kept its checksum: f3f6c857,
+a5ac7a94, 34ae3a33, 32f62008, 86dde875 and 2335004f.
+
 Not done here
 =============
 

@@ -74,6 +74,8 @@ the sign-off's own power and drop checks read 142.7 mW and 2.81% (`make
 parity-power-ir`, run 35). The derivative is therefore not signed off. No
 seeded drc draw and no clean-clone release run have been made on it yet.
 
+![release 1.4 and release 1.6 at one scale](runs/images/35_parity_beside_1_4.png)
+
 | target | limit | release 1.6 | release 1.4 | run |
 |---|---|---|---|---|
 | die, ports, pins, pin order and outline against release 1.4 | unchanged | unchanged, abstract byte for byte | | 35 |
@@ -118,7 +120,8 @@ with the pictures: `runs/images/16_final.png` (release 1.0's layout),
 groups), `runs/images/29_eco2_spares.png` (ECO 2's spares and rerouted
 nets, written by `make eco2-image`) and `runs/images/32_compact_beside_1_4.png`
 (the compact derivative beside release 1.4 at one scale, written by `make
-compact-image`).
+compact-image`) and `runs/images/35_parity_beside_1_4.png` (the parity
+derivative beside release 1.4, written by `make parity-image`).
 
 ## Layout of the repository
 
