@@ -81,9 +81,17 @@ eco2-mutants-selftest:
 
 # PARITY DERIVATIVE
 # The same check on the parity derivative's patched copy (release 1.6), with
-# mutants of its parity logic in tests/cases/parity_mutants.
-.PHONY: parity-mutants
+# mutants of its parity logic. A mutant takes about a minute, so CI runs the
+# 12 in tests/cases/parity_mutants, one or more for each part of the logic
+# and those that only one run catches; make parity-mutants-more runs the
+# other 18 (run 36).
+PARITY_MUTANT_CASES ?= tests/cases/parity_mutants
+
+.PHONY: parity-mutants parity-mutants-more
 parity-mutants:
 	$(MAKE) --no-print-directory eco2-mutants ECO2_MUTANT_SRC=build/parity/src ECO2_MUTANT_PREPARE=parity-src \
 	  ECO2_MUTANT_MODELS="models/fakeram7_256x34.sv models/fakeregfile_128x64.sv" \
-	  ECO2_MUTANT_CASES=tests/cases/parity_mutants ECO2_MUTANT_DIR=build/parity/mutants/parity_mutants
+	  ECO2_MUTANT_CASES=$(PARITY_MUTANT_CASES) ECO2_MUTANT_DIR=build/parity/mutants/$(notdir $(PARITY_MUTANT_CASES))
+
+parity-mutants-more:
+	$(MAKE) --no-print-directory parity-mutants PARITY_MUTANT_CASES=tests/cases/parity_mutants_more
