@@ -56,13 +56,15 @@ signoff-early: $(BUILD)/flow/placed.def
 # cores. With little other load, a function run took 2.5 to 3.4 cores on
 # average and an early run 1.4 to 1.9, with six timing sessions at its peak.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := eco2_mutants parity_mutants eco1_function function parity_function eco2 compact parity grade release \
+CI_GROUPS := eco2_mutants parity_mutants_csr parity_mutants_banks eco1_function function parity_function eco2 compact parity grade release \
              stepping short
 
 CI_STEPS_eco2_mutants := eco2-mutants
 CI_THREADS_eco2_mutants := 4
-CI_STEPS_parity_mutants := parity-mutants
-CI_THREADS_parity_mutants := 4
+CI_STEPS_parity_mutants_csr := parity-mutants-csr
+CI_THREADS_parity_mutants_csr := 3
+CI_STEPS_parity_mutants_banks := parity-mutants-banks
+CI_THREADS_parity_mutants_banks := 3
 CI_STEPS_eco1_function := signoff-eco-function
 CI_THREADS_eco1_function := 1
 CI_STEPS_function := signoff-function

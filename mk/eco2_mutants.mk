@@ -81,17 +81,21 @@ eco2-mutants-selftest:
 
 # PARITY DERIVATIVE
 # The same check on the parity derivative's patched copy (release 1.6), with
-# mutants of its parity logic. A mutant takes about a minute, so CI runs the
-# 12 in tests/cases/parity_mutants, one or more for each part of the logic
-# and those that only one run catches; make parity-mutants-more runs the
-# other 18 (run 36).
-PARITY_MUTANT_CASES ?= tests/cases/parity_mutants
+# 30 mutants of its parity logic in three sets: the register unit's
+# (parity_mutants_csr), the banks', return path's and eviction's
+# (parity_mutants_banks), and 18 more (parity_mutants_more). A mutant takes
+# about a minute and a half, so CI runs the first two sets side by side and
+# leaves the third out (run 36). make parity-mutants runs all three.
+PARITY_MUTANT_SETS  := csr banks more
+PARITY_MUTANT_CASES ?= tests/cases/parity_mutants_csr
 
-.PHONY: parity-mutants parity-mutants-more
-parity-mutants:
+.PHONY: parity-mutants parity-mutants-set $(addprefix parity-mutants-,$(PARITY_MUTANT_SETS))
+parity-mutants: $(addprefix parity-mutants-,$(PARITY_MUTANT_SETS))
+
+$(addprefix parity-mutants-,$(PARITY_MUTANT_SETS)): parity-mutants-%:
+	$(MAKE) --no-print-directory parity-mutants-set PARITY_MUTANT_CASES=tests/cases/parity_mutants_$*
+
+parity-mutants-set:
 	$(MAKE) --no-print-directory eco2-mutants ECO2_MUTANT_SRC=build/parity/src ECO2_MUTANT_PREPARE=parity-src \
 	  ECO2_MUTANT_MODELS="models/fakeram7_256x34.sv models/fakeregfile_128x64.sv" \
 	  ECO2_MUTANT_CASES=$(PARITY_MUTANT_CASES) ECO2_MUTANT_DIR=build/parity/mutants/$(notdir $(PARITY_MUTANT_CASES))
-
-parity-mutants-more:
-	$(MAKE) --no-print-directory parity-mutants PARITY_MUTANT_CASES=tests/cases/parity_mutants_more
