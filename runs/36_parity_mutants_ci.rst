@@ -80,3 +80,34 @@ Weak points seen here:
 - Every mutant is caught by one of the two parity runs, 11 by
   ``stalls+parity_cases`` alone. No mutant of the parity logic's reset was
   written.
+
+CI
+==
+
+CI was timed twice from a clean clone of main, with an empty build folder
+and home, by the commands of ``.ci/run`` after its package step (``make
+tools-check`` and ``make test THREADS=8``), with nothing else running on the
+machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - parity mutants in CI
+     - longest step
+     - all groups ended
+   * - b4458e2
+     - one set of 12, 4 threads
+     - ``parity-mutants`` 1,223 s, 1.3 cores
+     - 1,224 s, 26 steps passed
+   * - 1d50964
+     - two sets of 6 side by side, 3 threads each
+     - ``parity-mutants-csr`` 905 s, 0.9 cores
+     - 908 s, 27 steps passed
+
+With the sets side by side, the mutant groups end with the sign-off's
+function runs (725 to 762 s) and ECO 2's mutants (816 s). The load average
+reached 70 on the 15 cores in the first minutes, when every group builds at
+once, so each step ran slower than alone. The first run, at 20.4 minutes, was
+over the 20 minutes asked for; the second, at 15.1 minutes, is the CI as
+committed.

@@ -325,3 +325,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,724
      - `Parity derivative, sign-off <35_parity_signoff.rst>`_
+   * - 36
+     - parity derivative's 30 mutants, all caught after two bench additions; CI from a clean clone in 908 s with the mutants in two sets side by side (1,224 s with one set)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Parity derivative, mutants and CI <36_parity_mutants_ci.rst>`_

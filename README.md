@@ -167,6 +167,7 @@ synthesis and placement with its early sign-off, the stepping's placed
 base, started from the committed register places, with its spare check and
 early sign-off, and the compact and parity derivatives' placed bases, each
 with its floorplan, scan and spare checks and its early sign-off.
+From a clean clone on this machine it took 908 s (run 36).
 Other targets: `make sim`, `make synth`, `make place`, `make final`, `make
 model`, and:
 
