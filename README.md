@@ -158,8 +158,8 @@ groups of steps side by side, each step's output in `build/ci/` and printed
 whole in a fixed order at the end: the RTL lint and the stack derivation's
 check on bad inputs, the search of the bank arbiter's wait bound and its bad
 case, the sign-off of the RTL and bench with coverage and mutants and the
-same on the three patched copies, the mutants of ECO 2's and of the parity
-derivative's new logic, the lock checks of the grade's, the stepping's,
+same on the three patched copies, the mutants of ECO 2's new logic and 12
+of the parity derivative's 30 in two sets side by side, the lock checks of the grade's, the stepping's,
 ECO 2's and both derivatives' configurations, the flow
 through global placement with its floorplan and scan check, the equivalence
 of the placed netlist with the RTL and the early sign-off, the grade's
