@@ -111,10 +111,26 @@ ECO 2's copies and the grade again and reran every stage of the six layouts
 (15 minutes at 4 threads). Every final DEF kept its checksum: f3f6c857,
 a5ac7a94, 34ae3a33, 32f62008, 86dde875 and 2335004f.
 
+DRC windows
+===========
+
+The whole run drew 77 of the die's 384 windows. Seeded draws on the same
+layout (``make drc-coverage BUILD=build/parity
+DRC_CONFIG=signoff/dsfb_parity.toml DRC_WHOLE=build/signoff/dsfb_parity``,
+seeds 1 to 49, four or five at a time at three cores, about 9.5 minutes
+each) were every one clean, each recorded and its folder deleted. With seed
+0 they drew 360 of the 384 windows (93.8%), five short of the 95% asked for.
+Seeds 41 to 49 added 3 windows between them. The 24 not drawn:
+
+::
+
+  (20, 0) (0, 1) (11, 7) (12, 7) (9, 8) (12, 8) (15, 8) (12, 9) (14, 9) (15, 9)
+  (11, 10) (12, 10) (12, 11) (8, 12) (8, 13) (15, 13) (21, 13) (23, 13)
+  (1, 14) (6, 14) (8, 14) (23, 14) (0, 15) (2, 15)
+
 Not done here
 =============
 
-- No seeded drc draw was made on this layout: the whole run drew 77 of the
-  die's 384 windows.
+- The seeded drc draws stand at 93.8% of the windows, under the 95% asked.
 - No clean-clone release run of the seven configurations was made.
 - The sign-off's power and drop checks did not run (above).

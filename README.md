@@ -71,8 +71,9 @@ they include the block's power table, which lists the 256x32 RAM that this
 layout no longer has, and an included file cannot be overridden
 (`signoff/pending`). With the 256x34's locked power in that entry's place,
 the sign-off's own power and drop checks read 142.7 mW and 2.81% (`make
-parity-power-ir`, run 35). The derivative is therefore not signed off. No
-seeded drc draw and no clean-clone release run have been made on it yet.
+parity-power-ir`, run 35). The derivative is therefore not signed off.
+Seeded drc draws have drawn 360 of its 384 windows (93.8%), short of the 95%
+asked, and no clean-clone release run has been made on it yet.
 
 ![release 1.4 and release 1.6 at one scale](runs/images/35_parity_beside_1_4.png)
 
@@ -90,7 +91,7 @@ seeded drc draw and no clean-clone release run have been made on it yet.
 | power at SS on the workload (estimate) | reported | not signed off (open); 142.7 mW the same way | 141.1 mW | 35 |
 | standard-cell area, hold cells | | 11,724 um2; 4,862 cells, 309 um2 | 11,508 um2; 6,991 cells, 568 um2 | 34, 35 |
 | no shape on M8, M9, V7, V8 or V9 in the GDS | none | none | none | 35 |
-| DRC and LVS | no class beyond a stock block's | passed; 77 of 384 drc windows drawn, no seeded draw yet | passed; 369 of 384 (96.1%) | 35 |
+| DRC and LVS | no class beyond a stock block's | passed; 360 of 384 drc windows drawn over 50 clean draws (93.8%), short of 95% | passed; 369 of 384 (96.1%) | 35 |
 | flipped bits, each read back | >= 544 injected, 0 missed | 544 injected, 0 missed | | 35 |
 | read and write throughput on the workload | >= 0.9 quads a cycle | 0.948 and 0.989 | same | 35 |
 | registration, write and read throughput after a hold is released | >= 0.9 | 0.985, 0.932, 0.929 | 0.988, 0.979, 0.943 | 35 |
