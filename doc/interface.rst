@@ -509,6 +509,8 @@ and without its bank grants and retire:
    * - sequence checks waiting for their slot's version entry
      - 3 or more of 4
 
+It is high otherwise, so a bank buffer peaks at 6 writes and the retire queue
+at 32.
 Writes to a tile whose fill is not complete wait in these buffers, so a slow
 fill can hold ``be_ready`` low. It is also low during a core reset and the
 version-table clear. Under read traffic on one bank the writes still make
@@ -622,7 +624,10 @@ beats of the next tile may follow the last beat of the previous one at once.
 
 * A tile is requested only when it is given a new slot, so it is never
   requested again before its eighth beat.
-* Fills are requested in the order in which their slots were allocated.
+* Fills are requested in the order in which their slots were allocated. A
+  read miss allocates when it gets its slot (Texture read and return), so the
+  fills of read misses follow no fixed order relative to the acceptance of
+  their reads.
   ``l2_req_valid`` is low for at least one cycle after each accepted request.
 * The block requests a fill of a tile only after the last beat of any eviction
   of that tile has been accepted. While such a request waits, the requests
@@ -709,13 +714,14 @@ An access is a four-phase handshake on ``reg_clk``:
 The request crosses into the core through two-flop synchronizers, and the
 access takes effect at one core edge between the ``reg_clk`` edge that first
 samples ``reg_req`` high and the one at which ``reg_ack`` is first high. A read
-returns the register as it stood at that core edge.
+returns the register as it stood in the cycle that ends at that core edge.
 
 With the core out of reset, ``reg_ack`` rises no later than the eighth
 ``reg_clk`` edge after the edge that first samples ``reg_req`` high, and falls no
 later than the sixth edge after the edge that first samples ``reg_req`` low.
 ``reg_rdata`` is zero while ``reg_ack`` is low, and after a write its value
-carries no meaning.
+carries no meaning. An edge named for ``reg_ack`` is the first ``reg_clk`` edge
+that samples its new value.
 
 Registers
 =========
@@ -905,8 +911,8 @@ Counters
 --------
 
 Every counter is 32 bits and wraps. A write of any value clears it. An event
-whose increment falls in the core cycle of the clear is not counted. A counter
-counts its event within 16 clk cycles of it, and for READS, WRITES,
+whose increment falls in the core cycle of the clear is not counted. An event
+at core edge t is counted at an edge from t+1 to t+16. For READS, WRITES,
 REGISTRATIONS, FILLS and EVICTIONS the event is the port transfer named in the
 table.
 
@@ -1326,6 +1332,7 @@ runs that inject errors on purpose.
   without waiting for any fill request or fill beat to be transferred. A fill
   requested after the last beat of an eviction of the same tile returns the
   data of that eviction. No other agent writes this slice's tiles in the L2.
+  It answers each accepted request without waiting for a later one.
 * The neighbours' interface logic is reset by ``rst_n``, and the register-port
   requester by ``reg_rst_n``, each with two synchronizer stages, so both sides
   void the same transfers.
