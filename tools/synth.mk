@@ -57,3 +57,28 @@ synth-depth: $(TECH_DIR)/stack.checked
 	  > $(DEPTH_DIR)/synth.log 2>&1 || { tail -40 $(DEPTH_DIR)/synth.log; exit 1; }
 	grep -h -E "FLOW-04[0-2]" $(DEPTH_DIR)/synth.log
 	head -4 $(DEPTH_DIR)/cells.rpt
+
+# INDEX WARNINGS
+# A size cast that keeps its signed operand's sign (SV-003) and a read that
+# can pass the end of a vector (SV-276) leave the netlist free to build any
+# value where the RTL's simulation gives x. The frozen RTL's synthesis
+# (release 1.0's) carries both at the bank arbiter, and the check must reject
+# it, and a log that is not there.
+SYNTH_INDEX_WARNINGS := SV-003|SV-276
+SYNTH_WARNINGS_BAD ?= build/synth
+
+.PHONY: synth-warnings synth-warnings-cases
+synth-warnings:
+	@test -s $(SYNTH_DIR)/synth.log || { echo "FAIL synthesis warnings: no log at $(SYNTH_DIR)/synth.log"; exit 1; }
+	@grep -q "PROOF-001" $(SYNTH_DIR)/synth.log \
+	  || { echo "FAIL synthesis warnings: $(SYNTH_DIR)/synth.log has no self-check line, so the run did not end"; exit 1; }
+	@if grep -E "^Warning: \[($(SYNTH_INDEX_WARNINGS))" $(SYNTH_DIR)/synth.log; then \
+	  echo "FAIL synthesis warnings: $(SYNTH_DIR)/synth.log warns of an index or select that can name no place"; exit 1; fi
+	@echo "PASS synthesis warnings: no index or select in $(SYNTH_DIR)/synth.log that can name no place"
+
+synth-warnings-cases: $(SYNTH_WARNINGS_BAD)/dsfb.v
+	@for case in $(SYNTH_WARNINGS_BAD) $(SYNTH_WARNINGS_BAD)/missing; do \
+	  if $(MAKE) --no-print-directory synth-warnings SYNTH_DIR=$$case > $(SYNTH_WARNINGS_BAD)/warnings_case.log 2>&1; then \
+	    echo "FAIL synthesis warnings cases: $$case passed"; exit 1; fi; \
+	  echo "rejected $$case: $$(grep -m1 '^FAIL' $(SYNTH_WARNINGS_BAD)/warnings_case.log)"; \
+	done
