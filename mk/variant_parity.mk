@@ -1,10 +1,12 @@
 # PARITY DERIVATIVE (RELEASE 1.6)
-# This file must sort after the files whose variables its prerequisites use.
+# Release 1.5.1's RTL with tile-cache parity (the parity patch after the
+# compact derivative's three), on release 1.4's die with its pins. This file
+# must sort after the files whose variables its prerequisites use.
 
 PARITY_DIR      := build/parity
 PARITY_SRC      := $(PARITY_DIR)/src
-PARITY_PATCHES  := $(ECO2_PATCHES) eco/parity.patch
-PARITY_SOURCES  := $(ECO2_SOURCES)
+PARITY_PATCHES  := $(COMPACT_PATCHES) eco/parity.patch
+PARITY_SOURCES  := $(COMPACT_SOURCES)
 PARITY_SYNTH    := $(PARITY_DIR)/synth
 PARITY_SETTINGS := flow/settings_parity.tcl
 PARITY_CONFIG   := signoff/dsfb_parity.toml
@@ -42,9 +44,9 @@ parity-src: $(PARITY_SRC)/design.json
 parity-synth: $(PARITY_SYNTH)/dsfb.v
 
 # PATCHED COPY
-ifeq ($(wildcard eco/parity.patch),)
+ifneq ($(words $(wildcard $(PARITY_PATCHES))),$(words $(PARITY_PATCHES)))
 $(PARITY_SRC)/design.json:
-	@echo "parity-src: eco/parity.patch does not exist yet, so the derivative has no RTL to build"; exit 1
+	@echo "parity-src: $(filter-out $(wildcard $(PARITY_PATCHES)),$(PARITY_PATCHES)) does not exist yet, so the derivative has no RTL to build"; exit 1
 else
 $(PARITY_SRC)/design.json: $(call flow_sums,$(PARITY_PATCHES) $(PARITY_SOURCES))
 	rm -rf $(PARITY_SRC)
@@ -108,20 +110,30 @@ parity-check-spares-final: $(PARITY_LAYOUT)/final.odb
 
 # RELEASE 1.4'S PINS
 # The floorplan takes every signal pin's shape from the committed file, which
-# must equal the pins of release 1.4's rebuilt DEF. The DEF is read where it
-# lies and is not built here.
-PIN_PLACES_DEF ?= $(ECO2_LAYOUT)/final.def
+# must equal the pins of release 1.0's rebuilt DEF, since releases 1.1 to 1.4
+# kept release 1.0's pins. The DEF is read where it lies and is not built
+# here.
+PIN_PLACES_DEF ?= $(FLOW_RESULTS)/final.def
 PIN_PLACES_DIR = $(PARITY_DIR)/pin_places
+PIN_PLACES_FILE ?= $(PARITY_PINS)
+PIN_PLACES_RELEASE ?= 1.4
 
 .PHONY: check-pin-places
 check-pin-places:
 	@test -s $(PIN_PLACES_DEF) || { echo "FAIL pin places: no DEF at $(PIN_PLACES_DEF)"; exit 1; }
 	@rm -rf $(PIN_PLACES_DIR) && mkdir -p $(PIN_PLACES_DIR)
-	@$(PYTHON_EXE) scripts/pin_places.py $(PIN_PLACES_DEF) $(PIN_PLACES_DIR)/pin_places.txt
-	@diff $(PARITY_PINS) $(PIN_PLACES_DIR)/pin_places.txt > $(PIN_PLACES_DIR)/differences.txt \
+	@$(PYTHON_EXE) scripts/pin_places.py $(PIN_PLACES_DEF) $(PIN_PLACES_DIR)/pin_places.txt $(PIN_PLACES_RELEASE)
+	@diff $(PIN_PLACES_FILE) $(PIN_PLACES_DIR)/pin_places.txt > $(PIN_PLACES_DIR)/differences.txt \
 	  || { head -n 8 $(PIN_PLACES_DIR)/differences.txt; \
-	       echo "FAIL pin places: $(PARITY_PINS) differs from the pins in $(PIN_PLACES_DEF)"; exit 1; }
-	@echo "PASS pin places: $(PARITY_PINS) holds the pins in $(PIN_PLACES_DEF)"
+	       echo "FAIL pin places: $(PIN_PLACES_FILE) differs from the pins in $(PIN_PLACES_DEF)"; exit 1; }
+	@echo "PASS pin places: $(PIN_PLACES_FILE) holds the pins in $(PIN_PLACES_DEF)"
+
+# The compact derivative's pins against the committed pins of release 1.5,
+# whose slot it takes. Its floorplan places them from the pin order.
+.PHONY: check-compact-pin-places
+check-compact-pin-places:
+	$(MAKE) --no-print-directory check-pin-places PIN_PLACES_DEF=$(COMPACT_LAYOUT)/final.def \
+	  PIN_PLACES_FILE=flow/pin_places_1_5.txt PIN_PLACES_RELEASE=1.5 PIN_PLACES_DIR=$(COMPACT_DIR)/pin_places
 
 # A copy of the DEF with the first signal pin moved up by an M4 track, and a
 # DEF that is not there. The copy is deleted after its case.
@@ -152,7 +164,7 @@ check-pin-places-cases:
 # routed netlist.
 PARITY_OWN_CHECKS := parity-check-outline parity-check-clock-insertion parity-check-strap-share \
                      parity-check-vt-share parity-check-gds-layers parity-check-v1-corners \
-                     parity-check-spares-final parity-scan-shift parity-xcheck
+                     parity-check-spares-final parity-scan-shift parity-xcheck parity-xcheck-generic
 
 .PHONY: parity-own-checks $(PARITY_OWN_CHECKS) views-parity parity-check-lef parity-check-lef-case \
         equiv-parity parity-hold-buffers
@@ -167,8 +179,14 @@ parity-check-gds-layers parity-check-v1-corners: parity-check-%:
 parity-scan-shift:
 	$(PARITY_MAKE) scan-shift NETLIST=$(PARITY_LAYOUT)/final.v SCAN_RUN=$(PARITY_DIR)/scan
 
+.PHONY: parity-xcheck-generic
+parity-xcheck-generic: $(PARITY_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck-generic XCHECK_GENERIC_RTL="$(PARITY_RTL)" MODEL_FILES="$(PARITY_MODELS)" \
+	  XCHECK_BENCH=$(PARITY_SRC)/tb/xcheck/xcheck_tb.sv XCHECK_RUN=$(PARITY_DIR)/xcheck_generic
+
 parity-xcheck: $(PARITY_LAYOUT)/final.v
 	$(MAKE) --no-print-directory xcheck NETLIST=$(PARITY_LAYOUT)/final.v XCHECK_RUN=$(PARITY_DIR)/xcheck \
+	  XCHECK_BENCH=$(PARITY_SRC)/tb/xcheck/xcheck_tb.sv \
 	  MODEL_FILES="$(PARITY_MODELS)"
 
 # HOLD CELLS
@@ -178,7 +196,7 @@ parity-hold-buffers:
 # HAND-OFF VIEWS OF RELEASE 1.6
 # Written and checked by the procedure of release 1.2.1. The chip places the
 # derivative in release 1.4's slot, so the abstract's outline and pins, the
-# supply pins among them, must be release 1.4's.
+# supply pins among them, must be release 1.4's, which are release 1.0's.
 PARITY_VIEWS := $(PARITY_DIR)/views
 
 views-parity: parity-final
@@ -189,12 +207,12 @@ views-parity: parity-final
 # The abstract holds the outline, the pins and one obstruction over the
 # whole outline on each layer, and no cell of the layout, so the outline and
 # every PIN block are compared.
-PARITY_LEF_BEFORE ?= $(ECO2_VIEWS)/dsfb.lef
+PARITY_LEF_BEFORE ?= $(VIEWS_DIR)/dsfb.lef
 PARITY_LEF_AFTER ?= $(PARITY_VIEWS)/dsfb.lef
 lef_pins = awk '/^  (SIZE|PIN) / { keep = 1 } /^  OBS/ { keep = 0 } keep' $(1)
 
 parity-check-lef:
-	@test -s $(PARITY_LEF_BEFORE) || { echo "LEF CHECK FAIL: no abstract of release 1.4 at $(PARITY_LEF_BEFORE)"; exit 1; }
+	@test -s $(PARITY_LEF_BEFORE) || { echo "LEF CHECK FAIL: no abstract of release 1.0 at $(PARITY_LEF_BEFORE)"; exit 1; }
 	@test -s $(PARITY_LEF_AFTER) || { echo "LEF CHECK FAIL: no abstract of release 1.6 at $(PARITY_LEF_AFTER)"; exit 1; }
 	@mkdir -p $(PARITY_DIR)/lef_check
 	@$(call lef_pins,$(PARITY_LEF_BEFORE)) > $(PARITY_DIR)/lef_check/before.txt
@@ -225,19 +243,20 @@ equiv-parity: $(PARITY_LAYOUT)/final.v $(PARITY_SYNTH)/dsfb.v $(PARITY_SYNTH)/re
 	  EQUIV_GOLDEN_NETLIST=$(PARITY_SYNTH)/dsfb.v EQUIV_NETLIST=$(PARITY_LAYOUT)/final.v EQUIV_DIR=$(PARITY_DIR)/equiv
 
 # PICTURE
-# The derivative beside release 1.4, at the same scale as the compact
-# derivative's picture. Release 1.4's scaled picture comes from that rule.
+# The derivative beside release 1.0, whose die it keeps, at the same scale as
+# the compact derivative's picture. Release 1.0's scaled picture comes from
+# that rule.
 .PHONY: parity-image
-parity-image: $(PARITY_LAYOUT)/beside_1_4.png
+parity-image: $(PARITY_LAYOUT)/beside_1_0.png
 
 $(PARITY_LAYOUT)/final_scaled.png: $(PARITY_LAYOUT)/final.def scripts/layout_image.tcl
 	TILE_CACHE_RAM=$(PARITY_RAM) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=$(COMPACT_IMAGE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 1 -exit scripts/layout_image.tcl \
 	  > $(PARITY_LAYOUT)/logs/final_scaled.log 2>&1
 
-$(PARITY_LAYOUT)/beside_1_4.png: $(ECO2_LAYOUT)/final_scaled.png $(PARITY_LAYOUT)/final_scaled.png scripts/beside_image.py
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(ECO2_LAYOUT)/final_scaled.png \
-	  -rd left_title="release 1.4" -rd right=$(PARITY_LAYOUT)/final_scaled.png -rd right_title="release 1.6" -rd out=$@
+$(PARITY_LAYOUT)/beside_1_0.png: $(FLOW_RESULTS)/final_scaled.png $(PARITY_LAYOUT)/final_scaled.png scripts/beside_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(FLOW_RESULTS)/final_scaled.png \
+	  -rd left_title="release 1.0" -rd right=$(PARITY_LAYOUT)/final_scaled.png -rd right_title="release 1.6" -rd out=$@
 
 # SLACK OF THE CONTROL UNITS
 # The setup slack at SS of the control units' D pins on the derivative's
@@ -252,38 +271,7 @@ parity-spare-slack: $(PARITY_LAYOUT)/final.odb
 	  || { tail -n 5 $(PARITY_DIR)/plan/slack.log; exit 1; }
 	@cat $(PARITY_DIR)/plan/slack.rpt
 
-# POWER AND DROP WITH THE DERIVATIVE'S MACRO POWERS
-# The derivative's locked limits include the block's, whose power table lists
-# the 256x32 RAM, and the sign-off's power run stops on a listed macro that
-# the layout lacks (signoff/pending). This stand-in runs the sign-off's power
-# and drop checks alone on a copy of the configuration whose limits are the
-# block's with that one entry replaced by the 256x34 RAM's locked power. It
-# signs nothing off.
-PARITY_POWER_DIR      = $(PARITY_DIR)/power_ir
-PARITY_POWER_LIMITS  ?= signoff/dsfb.limits.toml
-PARITY_POWER_ENTRY    = $(shell grep -m1 '^$(PARITY_RAM) *=' signoff/dsfb_parity.limits.toml)
-
-.PHONY: parity-power-ir parity-power-ir-config parity-power-ir-case
-parity-power-ir-config:
-	@rm -rf $(PARITY_POWER_DIR)/config && mkdir -p $(PARITY_POWER_DIR)/config
-	@test -n "$(PARITY_POWER_ENTRY)" || { echo "FAIL power stand-in: signoff/dsfb_parity.limits.toml gives $(PARITY_RAM) no power"; exit 1; }
-	@test $$(grep -c '^fakeram7_256x32 *=' $(PARITY_POWER_LIMITS)) -eq 1 \
-	  || { echo "FAIL power stand-in: $(PARITY_POWER_LIMITS) does not list fakeram7_256x32 once"; exit 1; }
-	@sed 's/^fakeram7_256x32 *=.*/$(PARITY_POWER_ENTRY)/' $(PARITY_POWER_LIMITS) > $(PARITY_POWER_DIR)/config/power.limits.toml
-	@sed 's#^include = .*#include = "$(PARITY_POWER_DIR)/config/power.limits.toml"#' $(PARITY_CONFIG) \
-	  > $(PARITY_POWER_DIR)/config/dsfb_parity.toml
-	@signoff validate $(PARITY_POWER_DIR)/config/dsfb_parity.toml
-	@echo "power stand-in: $(PARITY_POWER_ENTRY) in place of the 256x32 entry"
-
-parity-power-ir: parity-power-ir-config
-	signoff run $(PARITY_POWER_DIR)/config/dsfb_parity.toml -j $(SIGNOFF_CORES) --only power,ir --out $(PARITY_POWER_DIR)/run
-
-# The stand-in must refuse limits that do not list the entry it replaces.
-parity-power-ir-case:
-	@mkdir -p $(PARITY_DIR)/cases
-	@grep -v '^fakeram7_256x32 *=' signoff/dsfb.limits.toml > $(PARITY_DIR)/cases/no_ram_power.limits.toml
-	@if $(MAKE) --no-print-directory parity-power-ir-config PARITY_POWER_LIMITS=$(PARITY_DIR)/cases/no_ram_power.limits.toml \
-	    PARITY_POWER_DIR=$(PARITY_DIR)/cases/power_ir > $(PARITY_DIR)/cases/no_ram_power.log 2>&1; then \
-	  echo "FAIL no_ram_power: the stand-in took limits without the 256x32 entry"; exit 1; fi
-	@grep -q "does not list fakeram7_256x32 once" $(PARITY_DIR)/cases/no_ram_power.log || { cat $(PARITY_DIR)/cases/no_ram_power.log; exit 1; }
-	@echo "rejected no_ram_power: $$(grep -m1 'FAIL' $(PARITY_DIR)/cases/no_ram_power.log)"
+# INDEX WARNINGS OF THE SYNTHESIS
+.PHONY: parity-synth-warnings
+parity-synth-warnings: $(PARITY_NETLIST)
+	$(MAKE) --no-print-directory synth-warnings SYNTH_DIR=$(PARITY_SYNTH)

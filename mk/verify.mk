@@ -95,6 +95,7 @@ XCHECK_DIR := build/xcheck
 XCHECK_RUN ?= $(XCHECK_DIR)/run
 XCHECK_SEED ?= 1
 XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_BENCH ?= tb/xcheck/xcheck_tb.sv
 XCHECK_SPEC := doc/interface.rst
 XCHECK_CASES := $(basename $(notdir $(wildcard tests/cases/xcheck/*.patch)))
 XCHECK_DESIGN = $(if $(NETLIST),$(GATE_MODELS) $(NETLIST),$(XCHECK_RTL) $(MODEL_FILES) tb/scan/clock_gates.sv)
@@ -104,7 +105,7 @@ minimum_reset = awk '/^Minimum lengths/ { table = 1 } \
   table && $$1 == "*" && $$2 == "-" && $$3 == "``$(1)``" && NF == 3 { \
     getline; if ($$1 == "-" && $$3 == "``$(2)``" && $$4 == "cycles") print $$2; exit }' $(XCHECK_SPEC)
 
-.PHONY: xcheck xcheck-selftest
+.PHONY: xcheck xcheck-selftest xcheck-generic
 
 xcheck: $(if $(NETLIST),$(CELL_MODELS))
 	@core_cycles=$$($(call minimum_reset,rst_n,clk) || true); \
@@ -116,7 +117,7 @@ xcheck: $(if $(NETLIST),$(CELL_MODELS))
 	  test -s $$file || { echo "XCHECK FAIL: $$file is missing"; exit 1; }; \
 	done; \
 	rm -rf $(XCHECK_RUN) && mkdir -p $(XCHECK_RUN); \
-	printf '%s\n' $(XCHECK_DESIGN) tb/xcheck/xcheck_tb.sv > $(XCHECK_RUN)/files.f; \
+	printf '%s\n' $(XCHECK_DESIGN) $(XCHECK_BENCH) > $(XCHECK_RUN)/files.f; \
 	echo "$(or $(NETLIST),RTL) from x: rst_n low $$core_cycles clk cycles, reg_rst_n low $$reg_cycles reg_clk cycles"; \
 	start=$$(date +%s); \
 	status=0; \
@@ -163,3 +164,24 @@ xcheck-selftest:
 	  done; \
 	done
 	@echo "XCHECK SELFTEST PASS: $(words $(XCHECK_CASES)) of $(words $(XCHECK_CASES)) damaged designs rejected"
+
+# RESET X CHECK ON A GENERIC NETLIST
+# The RTL elaborated into word-level cells and flattened by Yosys, the macros
+# and the clock-gate cell kept as blackboxes, and then the X check on it. A
+# select that can name no place gives x in this netlist and the x spreads,
+# where an if in the RTL's simulation takes it as false, so this run sees what
+# the RTL run cannot (the bank arbiter's signed index). The synthesis's own
+# reference netlist was run this way and showed no unknown.
+XCHECK_GENERIC_RTL ?= $(XCHECK_RTL)
+XCHECK_BLACKBOXES = $(basename $(notdir $(MODEL_FILES) $(SIM_CELLS)))
+
+xcheck-generic:
+	@rm -rf $(XCHECK_RUN)/generic && mkdir -p $(XCHECK_RUN)/generic
+	@TMPDIR=/tmp yosys -q -l $(XCHECK_RUN)/generic/yosys.log \
+	  -p "read_slang --top dsfb $(addprefix --blackboxed-module ,$(XCHECK_BLACKBOXES)) $(MODEL_FILES) $(SIM_CELLS) \
+	      $(XCHECK_GENERIC_RTL); hierarchy -top dsfb; proc; flatten; opt_clean; \
+	      write_verilog -noattr $(XCHECK_RUN)/generic/dsfb_generic.v" > /dev/null \
+	  || { tail -n 20 $(XCHECK_RUN)/generic/yosys.log; echo "XCHECK FAIL: the generic netlist was not written"; exit 1; }
+	@test $$(grep -c '^module ' $(XCHECK_RUN)/generic/dsfb_generic.v) -eq 1 \
+	  || { echo "XCHECK FAIL: $(XCHECK_RUN)/generic/dsfb_generic.v does not hold dsfb alone"; exit 1; }
+	$(MAKE) --no-print-directory xcheck NETLIST= XCHECK_RTL=$(XCHECK_RUN)/generic/dsfb_generic.v XCHECK_RUN=$(XCHECK_RUN)/generic/run

@@ -1,31 +1,33 @@
 include = "signoff/dsfb_compact.limits.toml"
 name = "dsfb_compact"
-design = "build/eco2/src/design.json"
+design = "build/compact/src/design.json"
 patience = 3
 
-# COMPACT DERIVATIVE (RELEASE 1.5)
-# Release 1.4's function (the RTL with both patches, synthesized anew with
-# full scan and clock gating) laid out at 900 MHz on a die of 207.36 x 138.24
-# um, 80% of the die of releases 1.0 to 1.4, for the chip's cost-down slot.
+# COMPACT DERIVATIVE (RELEASE 1.5.1)
+# Release 1.4's function with the defect fixes (the RTL with the freeze, hold
+# and fixes patches, synthesized anew with full scan and clock gating) laid
+# out at 900 MHz on release 1.5's die of 207.36 x 138.24 um, 80% of the die
+# of releases 1.0 to 1.4, for the chip's cost-down slot.
 
 [vars]
-synth = "build/eco2/synth"
+synth = "build/compact/synth"
 layout = "build/compact/flow"
-release = "build/eco2/layout"
+release = "build/flow"
 
 [files]
 synth = "$synth/dsfb.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# FROZEN AGAINST RELEASE 1.4
-# The chip keeps its wiring to the slice: the same ports, on the same edges in
-# the same order. Pin shapes and outline change with the smaller die, and the
-# rest is a new layout.
+# FROZEN AGAINST RELEASE 1.0
+# The chip keeps its wiring to the slice: the ports of releases 1.0 to 1.4, on
+# the same edges in the same order. Pin shapes and outline are those of
+# release 1.5's smaller die, which make check-compact-pin-places holds to the
+# committed pins of release 1.5, and the rest is a new layout.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pin_order"]
-reason = "pins, outline, netlist, logic, placement and clock_tree are a new layout of release 1.4's function on the smaller die of the cost-down slot"
+reason = "pins, outline, netlist, logic, placement and clock_tree are a new layout of release 1.4's function with the defect fixes on the smaller die of the cost-down slot"
 
 # SEVEN-LAYER STACK
 # The technology LEF and extraction rules are derived from the kit at build time

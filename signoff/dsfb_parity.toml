@@ -4,33 +4,34 @@ design = "build/parity/src/design.json"
 patience = 3
 
 # PARITY DERIVATIVE (RELEASE 1.6)
-# Release 1.4's function with two parity bits on every tile-cache sample (the
-# third patch after ECO 2's two, synthesized anew with full scan and clock
-# gating), its 16 tile-cache RAMs the 256x34, laid out at 900 MHz on release
-# 1.4's die with release 1.4's ports and pins.
+# Release 1.5.1's RTL with two parity bits on every tile-cache sample (the
+# parity patch after the freeze, hold and fixes patches, synthesized anew with
+# full scan and clock gating), its 16 tile-cache RAMs the 256x34, laid out at
+# 900 MHz on release 1.4's die with release 1.4's ports and pins.
 
 [vars]
 synth = "build/parity/synth"
 layout = "build/parity/flow"
-release = "build/eco2/layout"
+release = "build/flow"
 
 [files]
 synth = "$synth/dsfb.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# FROZEN AGAINST RELEASE 1.4
+# FROZEN AGAINST RELEASE 1.0
 # A drop-in for release 1.4's slot in the chip: the same ports, pin shapes,
-# pin order and outline. The rest is a new layout of the new function.
+# pin order and outline, which releases 1.1 to 1.4 kept from release 1.0. The
+# rest is a new layout of the new function.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "netlist, logic, placement and clock_tree are a new layout of release 1.4's function with tile-cache parity, whose 16 RAMs are the wider 256x34"
+reason = "netlist, logic, placement and clock_tree are a new layout of release 1.4's function with the defect fixes and tile-cache parity, whose 16 RAMs are the wider 256x34"
 
 # SEVEN-LAYER STACK
 # The technology LEF and extraction rules are derived from the kit at build time
 # without M8, M9 and their vias; the cells are the kit's. The 256x32 RAM's
-# abstract is read only so that release 1.4's DEF, the frozen check's start,
+# abstract is read only so that release 1.0's DEF, the frozen check's start,
 # can be read.
 [platform]
 lef = ["build/tech/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
