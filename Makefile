@@ -28,9 +28,9 @@ help:
 	@echo "make grade-final the 1.0 GHz grade (release 1.2): release 1.1's function laid out anew"
 	@echo "make spare-final the spare-cell stepping (release 1.3): release 1.1's netlist laid out anew with spares"
 	@echo "make eco2-final ECO 2 (release 1.4) in metal alone on the routed database of release 1.3"
-	@echo "make compact-final the compact derivative (release 1.5): release 1.4's function on a die 20% smaller"
-	@echo "make parity-final the parity derivative (release 1.6): release 1.4's function with parity in the tile cache"
-	@echo "make signoff    all seven layouts from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make compact-final the compact derivative (release 1.5.1): release 1.4's function with the defect fixes on a die 20% smaller"
+	@echo "make parity-final the parity derivative (release 1.6): release 1.5.1's RTL with parity in the tile cache"
+	@echo "make signoff    releases 1.5.1 and 1.6 from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -56,8 +56,8 @@ signoff-early: $(BUILD)/flow/placed.def
 # cores. With little other load, a function run took 2.5 to 3.4 cores on
 # average and an early run 1.4 to 1.9, with six timing sessions at its peak.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := eco2_mutants parity_mutants_csr parity_mutants_banks eco1_function function parity_function eco2 compact parity grade release \
-             stepping short
+CI_GROUPS := eco2_mutants parity_mutants_csr parity_mutants_banks function compact_function parity_function \
+             compact parity release short
 
 CI_STEPS_eco2_mutants := eco2-mutants
 CI_THREADS_eco2_mutants := 4
@@ -65,38 +65,32 @@ CI_STEPS_parity_mutants_csr := parity-mutants-csr
 CI_THREADS_parity_mutants_csr := 3
 CI_STEPS_parity_mutants_banks := parity-mutants-banks
 CI_THREADS_parity_mutants_banks := 3
-CI_STEPS_eco1_function := signoff-eco-function
-CI_THREADS_eco1_function := 1
 CI_STEPS_function := signoff-function
 CI_THREADS_function := 1
+CI_STEPS_compact_function := signoff-compact-function
+CI_THREADS_compact_function := 1
 CI_STEPS_parity_function := signoff-parity-function
 CI_THREADS_parity_function := 1
-CI_STEPS_eco2 := signoff-eco2-lock signoff-eco2-function
-CI_THREADS_eco2 := 1
-CI_STEPS_compact := compact-place signoff-compact-early
+CI_STEPS_compact := compact-place compact-synth-warnings compact-xcheck-generic signoff-compact-early
 CI_THREADS_compact := 2
-CI_STEPS_parity := parity-place signoff-parity-early
+CI_STEPS_parity := parity-place parity-synth-warnings parity-xcheck-generic signoff-parity-early
 CI_THREADS_parity := 2
-CI_STEPS_grade := grade-place signoff-grade-early
-CI_THREADS_grade := 3
-CI_STEPS_release := place equiv-placed signoff-early
+CI_STEPS_release := place equiv-placed synth-warnings-cases signoff-early
 CI_THREADS_release := 3
-CI_STEPS_stepping := spare-place signoff-spare-early
-CI_THREADS_stepping := 2
-CI_STEPS_short := lint check-stack-cases model-bank model-bank-case signoff-grade-lock signoff-spare-lock \
-                  signoff-compact-lock signoff-parity-lock
+CI_STEPS_short := lint check-stack-cases model-bank model-bank-case signoff-compact-lock signoff-parity-lock \
+                  xcheck-generic-case
 CI_THREADS_short := 1
 
 CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_STEPS_$(group)))
 
 # SHARED INPUTS
-# The derived stack, the three patched copies, and the content sums that the
-# release's, the grade's, the stepping's and the derivatives' makes all read.
-# The copy's RTL must be there before its sums, hence the second call.
-CI_SUMS = $(call flow_sums,$(wildcard flow/*.tcl flow/*.txt) $(FLOW_SDC) tools/synth.tcl $(FLOW_TECH) $(ECO_RTL))
+# The derived stack, the patched copies, and the content sums that the
+# release's and the derivatives' makes all read. The copies' RTL must be
+# there before their sums, hence the second call.
+CI_SUMS = $(call flow_sums,$(wildcard flow/*.tcl flow/*.txt) $(FLOW_SDC) tools/synth.tcl $(FLOW_TECH) $(COMPACT_RTL))
 
 .PHONY: ci-shared ci-sums
-ci-shared: $(TECH_DIR)/stack.checked $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(PARITY_SRC)/design.json
+ci-shared: $(TECH_DIR)/stack.checked $(ECO2_SRC)/design.json $(COMPACT_SRC)/design.json $(PARITY_SRC)/design.json
 	$(MAKE) --no-print-directory ci-sums
 
 ci-sums: $(CI_SUMS)
@@ -139,67 +133,48 @@ equiv-placed: $(BUILD)/flow/placed.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/flow/placed.v
 
 # SIGN-OFF OF THE WHOLE BLOCK
-# Release 1.0 is rebuilt and signed off as it was, then ECO 1 is made on its
-# routed database and signed off with its own configuration, and then the
-# 1.0 GHz grade (release 1.2) is synthesized and laid out in its own folder
-# and signed off with its own, and so is the spare-cell stepping (release
-# 1.3) from release 1.1's netlist, and ECO 2 (release 1.4), made in metal
-# alone on the stepping's routed database, and the compact derivative
-# (release 1.5), release 1.4's function laid out anew on a smaller die. All
-# six run with the release bars: nothing may stand open, and the mutant score
-# counts the design's own bench alone. Add --record to SIGNOFF_FLAGS to write
-# the figures to runs/signoff.csv. The project's own checks cover the targets
-# that the sign-off command does not measure, on all six layouts, and the view
-# checks read the hand-off views of releases 1.1 to 1.5 as the chip will (make
-# views writes those of release 1.0). The stepping's committed register places
-# are compared with release 1.1's rebuilt DEF, and the derivative's committed
-# pin order with release 1.4's. A check that fails is open, not
-# failed, while signoff/pending lists it under its own name (a key without a
-# colon). Every step runs, and make fails at the end if one failed.
+# The two current releases are built from a clean checkout and signed off,
+# each with its own configuration: the compact derivative (release 1.5.1)
+# and the parity derivative (release 1.6), both from the RTL with the defect
+# fixes. Release 1.0, the frozen design, is rebuilt first with its views,
+# since both configurations are frozen against its DEF (its ports, pins and
+# pin order are those of releases 1.1 to 1.4), and the parity derivative's
+# abstract must equal its abstract. Both run with the release bars: nothing
+# may stand open, and the mutant score counts the design's own bench alone.
+# Add --record to SIGNOFF_FLAGS to write the figures to runs/signoff.csv.
+# The project's own checks cover the targets that the sign-off command does
+# not measure, on both layouts, and the view checks read their hand-off
+# views as the chip will. A check that fails is open, not failed, while
+# signoff/pending lists it under its own name (a key without a colon). Every
+# step runs, and make fails at the end if one failed. The ECOs and the older
+# layouts that the two releases no longer need are built at their release
+# commits (README, Releases).
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := check-outline check-clock-insertion check-strap-share check-vt-share \
               check-gds-layers check-v1-corners scan-shift-final xcheck
 VIEW_CHECKS := check-abstract check-timing-models check-chip-trial
 CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-cases \
-               hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases grade-check-macros-cases \
-               views-tables-cases model-differences-case check-spares-cases check-register-places-cases \
-               eco2-check-lef-case eco2-mutants-selftest check-pin-order-cases check-pin-places-cases \
-               parity-check-lef-case parity-power-ir-case
+               hold-buffers-cases chip-feed-ir-cases model-bank-case drc-windows-cases \
+               views-tables-cases model-differences-case check-spares-cases \
+               eco2-mutants-selftest check-pin-order-cases check-pin-places-cases \
+               parity-check-lef-case synth-warnings-cases xcheck-generic-case
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final eco-synth eco-final grade-final spare-final eco2-synth eco2-final compact-final parity-synth parity-final
+signoff: final views compact-synth compact-final parity-synth parity-final
 	@status=0; \
-	echo "=== release 1.0: $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "=== release 1.1: $(ECO_CONFIG)"; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory views-eco || status=1; \
-	echo "=== release 1.2: $(GRADE_CONFIG)"; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
-	$(MAKE) --no-print-directory views-grade || status=1; \
-	echo "=== release 1.3: $(SPARE_CONFIG)"; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory spare-own-checks || status=1; \
-	$(MAKE) --no-print-directory check-register-places || status=1; \
-	$(MAKE) --no-print-directory views-spare || status=1; \
-	echo "=== release 1.4: $(ECO2_CONFIG)"; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	$(MAKE) --no-print-directory views-eco2 || status=1; \
-	echo "=== release 1.5: $(COMPACT_CONFIG)"; \
+	echo "=== release 1.5.1: $(COMPACT_CONFIG)"; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-synth-warnings || status=1; \
 	$(MAKE) --no-print-directory check-pin-order || status=1; \
+	$(MAKE) --no-print-directory check-compact-pin-places || status=1; \
 	$(MAKE) --no-print-directory views-compact || status=1; \
 	echo "=== release 1.6: $(PARITY_CONFIG)"; \
 	signoff run $(PARITY_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory parity-own-checks || status=1; \
+	$(MAKE) --no-print-directory parity-synth-warnings || status=1; \
 	$(MAKE) --no-print-directory check-pin-places || status=1; \
-	$(MAKE) --no-print-directory parity-power-ir || status=1; \
 	$(MAKE) --no-print-directory views-parity || status=1; \
 	exit $$status
 

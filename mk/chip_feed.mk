@@ -2,8 +2,8 @@
 # The powers are those of a sign-off run, whose folder also holds the report
 # and the drop files that the feed over every pin is compared with.
 CHIP_FEED_DIR ?= $(BUILD)/chip_feed
-CHIP_FEED_POWER ?= $(BUILD)/signoff/dsfb/power/instances.tsv
-CHIP_FEED_LAYOUT ?= $(BUILD)/flow/final.odb
+CHIP_FEED_POWER ?= $(BUILD)/signoff/dsfb_compact/power/instances.tsv
+CHIP_FEED_LAYOUT ?= $(BUILD)/compact/flow/final.odb
 CHIP_FEED_PITCHES ?= 7.68 40 50
 CHIP_FEED_BUMP ?= 10
 CHIP_FEED_SOURCES ?=

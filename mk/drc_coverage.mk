@@ -7,7 +7,7 @@
 # The draw favours windows with more signal wires, so those over and beside
 # the macros come up rarely. On release 1.0's layout three draws reached 42%
 # of the windows, and about 75 draws are expected for 95%.
-DRC_CONFIG ?= signoff/dsfb_eco1.toml
+DRC_CONFIG ?= $(COMPACT_CONFIG)
 DRC_SEEDS ?= $(shell seq 1 90)
 DRC_GOAL ?= 95
 DRC_CORES ?= 4
@@ -84,12 +84,12 @@ drc-coverage: $(addprefix drc-seed-,$(DRC_SEEDS))
 	  | tee $(DRC_COVERAGE_DIR)/coverage.log
 
 # BAD INPUTS
-# The cases are copies of the whole sign-off run of release 1.0, each with one
-# fault, and each must fail the script with the message given. The record
+# The cases are copies of the whole sign-off run of release 1.5.1, each with
+# one fault, and each must fail the script with the message given. The record
 # cases are copies of that run's record, and records that the script wrote of
 # the bad folders, which must fail as their folders do.
-DRC_CASES_CONFIG ?= signoff/dsfb.toml
-DRC_CASES_RUN ?= $(BUILD)/signoff/dsfb
+DRC_CASES_CONFIG ?= $(COMPACT_CONFIG)
+DRC_CASES_RUN ?= $(BUILD)/signoff/dsfb_compact
 DRC_CASES = $(DRC_COVERAGE_DIR)/cases
 DRC_CASES_WINDOWS = $(PYTHON_EXE) scripts/drc_windows.py --config $(DRC_CASES_CONFIG) --jobs $(DRC_CORES)
 
