@@ -29,6 +29,13 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+# The incremental route places only the nets that the repair touched, and can
+# leave them over the banks where the first route had found room. A layout
+# that sets ROUTE_AFTER_REPAIR to full routes every net again.
+if {$ROUTE_AFTER_REPAIR eq "full"} {
+    global_route -allow_congestion -verbose -congestion_report_file [file join $RESULTS_DIR $ROUTE_CONGESTION_REPORT]
+}
+
 estimate_parasitics -global_routing
 report_stage_timing "global route, repaired" $WORST_PATHS
 report_worst_slack -min -digits 1

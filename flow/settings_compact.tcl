@@ -88,3 +88,8 @@ set PIN_ORDER_FILE flow/pin_order_1_4.txt
 # on every routed attempt, 75 and 77 ps on the two that started under 0 ps
 # (run 32).
 set ROUTE_START_SLACK -40
+
+# Release 1.5.1's repair on global routes left 2 tracks over bank 0's south
+# edge, on lane read data bound for the return chain, after the incremental
+# route, where the first route had found room for them (run 37).
+set ROUTE_AFTER_REPAIR full

@@ -16,6 +16,7 @@ set ROUTE_SETUP_MARGIN 10       ;# ps, repair on global routes
 set ROUTE_HOLD_MARGIN 15
 set ROUTE_OVERFLOW_LIMIT 200    ;# tracks after repair, and none over the banks
 set ROUTE_START_SLACK -20       ;# ps of setup at SS on global routes
+set ROUTE_AFTER_REPAIR incremental ;# or full: every net routed again after the repair
 
 # ECO ON THE ROUTED DATABASE
 set ECO_SETUP_MARGIN 5          ;# ps
