@@ -25,7 +25,11 @@ Sizes
 
 Every size is cut to the smallest value at which the case it serves can still
 happen. The window keeps its shape: half the sequence space is the ready band,
-and the pending cap stays below the error band.
+and the pending cap stays below the error band. The slot thresholds keep the
+order of the design, so the free target is at least what a read miss needs, and
+the slots that writers cannot pin are at least that many. With two slots a read
+miss can only need one free slot, so the reserve for registrations is shown by
+``messages_turns`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +40,10 @@ and the pending cap stays below the error band.
      - model
    * - slots, of which writers may pin
      - 64, 56
-     - 2, 1 (3, 2 in ``messages_two_writers``)
+     - 2, 1 (3, 2 in ``messages_two_writers``, 3, 1 in ``messages_turns``)
    * - tiles
      - 2,048
-     - 3 (2 in the pipeline model)
+     - 3 (2 or 4 in some runs, 2 in the pipeline model)
    * - scoreboard entries
      - ``SB_DEPTH`` (32)
      - 1 (2 in ``pipeline_three_reads``)
@@ -54,10 +58,19 @@ and the pending cap stays below the error band.
      - 2
    * - write buffer and retire queue
      - per bank and in order
-     - one queue of 2 (3 with two writers)
+     - one queue of 2 (1 in ``fault_miss_handover``)
    * - ageing of bank requesters
      - 4 cycles
      - 1 grant
+   * - free slots a read miss needs, free slots a registration needs
+     - 4, 3
+     - 1, 1 (2, 1 in ``messages_turns``)
+   * - registrations that allocate between two read misses while a miss waits
+     - 3
+     - 1
+   * - free target of the background replacement
+     - 6
+     - 1 (2 in ``messages_turns``)
    * - quads a tile, banks, beats a fill or eviction
      - 16, 4, 8
      - 1, 1, 1
@@ -94,13 +107,31 @@ registration sequence, a wrong write sequence, a write with nothing registered
 and a read beyond the registrations.
 
 The design side registers, checks and queues writes, looks up reads, allocates
-and replaces slots, requests fills, writes fill beats, reads out victims and
-flush tiles, lands and retires writes, broadcasts retires and fill completions,
+slots, frees them in the background, requests fills, writes fill beats, reads
+out victims and flush tiles, lands and retires writes, broadcasts retires and fill completions,
 wakes entries and replays the overflow list. Fill beats, eviction reads, writes
 and reads share one bank with the ageing rule. Every message is received by a
 rule that checks that its receiver expects it: a fill beat for a slot that is
 not waiting, a retire with nothing in flight, a wake-up of an entry with no
 reads, or a read reaching a slot that lost its tile stops the run.
+
+The slot rules are those of release 1.5.1.
+
+* Every read holds its slot from the lookup that finds or allocates it until
+  it reads the bank, also on the overflow list.
+* A read miss allocates only when ``MISS_FREE`` slots are free and no earlier
+  miss waits for a slot. Otherwise it joins the list of waiting misses without
+  a slot, and allocation goes to the head of that list.
+* A registration that allocates needs ``REG_FREE`` free slots. While a miss
+  waits, at most ``REG_FREE`` registrations allocate after the last read miss
+  that allocated, and then no registration is accepted until a read miss
+  allocates. This stands for ``rast_ready`` held low with three registrations
+  already let in.
+* A slot is freed only while fewer than ``FREE_TARGET`` are free, and only if
+  it is replaceable. After a fill completes while misses wait without a slot,
+  nothing is replaced until each of those misses has been decided again.
+* With ``INPUT_BUFFER`` a read waits between acceptance and lookup, and a tile
+  that such a read names is not replaced.
 
 Properties:
 
@@ -108,6 +139,14 @@ Properties:
   pinned, a slot is never replaced while a read holds it, a held slot keeps its
   tile, the hold count equals the reads that hold the slot, and a tile has one
   slot.
+* Refill. A tile is not allocated again while a read that was accepted before
+  its last fill completed, and could have been served from it, still waits.
+  A read without a slot carries a ghost bit that every fill completion of its
+  tile sets. A held slot cannot be replaced, so a read that holds one needs no
+  bit.
+* Turns. While a miss waits without a slot, at most ``REG_FREE`` registrations
+  allocate between two read-miss allocations (a ghost count), and waiting
+  misses hold no slot.
 * Data. A filled row holds its own tile at its committed version, an absent
   tile's write-back copy equals its version-table entry, a fill brings the
   committed version, a clean tile's copy matches, a victim quad is intact when
@@ -130,7 +169,10 @@ read holding back its own fragment's write, an empty write waiting for its
 fill, writes of two tiles queued together, a full write buffer, an eviction
 read aged ahead of a ready read, a fill beat waiting for the victim read, a
 fill request waiting for its tile's write-back, an orphan write accepted in
-place of a registered one and a flush read owed while a write is queued.
+place of a registered one and a flush read owed while a write is queued. The
+new runs add a registration held for the turn of a waiting miss, a fill
+completed while a slotless miss of its tile waits behind another waiting miss,
+and a replacement held for a read in the input buffer.
 
 Pipeline model
 ==============
@@ -156,11 +198,16 @@ that no read joins an entry in the cycle the entry wakes, that a tile is never
 allocated twice, that a served read has seen its version retire, and that every
 read returns.
 
+The pipeline model has no slot limit, so it holds none of the slot rules of
+release 1.5.1. Its evictions already spare every tile that a read names,
+including a read still on the port.
+
 Results
 =======
 
-Run with ``make model`` on 2 threads, which takes about seven minutes with the
-compiles. ``make model-faults`` takes about five.
+Run on 2 threads each, ``make -j4 model model-faults`` takes five and a half
+minutes with the compiles. The longest single run is ``fault_replay`` at 171 s,
+and ``messages`` takes 160 s.
 
 .. list-table::
    :header-rows: 1
@@ -172,37 +219,52 @@ compiles. ``make model-faults`` takes about five.
      - seconds
    * - ``messages``
      - 3 tiles, 2 slots (1 for writers), 2 reads, 1 entry
-     - 959,545
-     - 164
+     - 1,123,610
+     - 160
    * - ``messages_cross_tile``
      - as ``messages`` with 2 tiles, and reads that hold back writes of
        another tile
-     - 194,748
-     - 28
+     - 238,290
+     - 26
    * - ``messages_two_writers``
-     - 3 tiles, 3 slots (2 for writers), 1 read, queue of 3
-     - 465,050
-     - 100
+     - 3 tiles, 3 slots (2 for writers), 1 read, write queue of 2, backend
+       queue of 3
+     - 635,365
+     - 97
    * - ``messages_errors``
      - as ``messages`` with 1 read and 2 port errors
-     - 146,984
-     - 17
+     - 547,372
+     - 50
    * - ``messages_flush``
      - as ``messages`` with 1 read and flush
-     - 178,627
-     - 18
+     - 1,113,160
+     - 89
+   * - ``messages_turns``
+     - 4 tiles, 3 slots (1 for writers), 1 read, a miss needs 2 free slots
+       and a registration 1, free target 2
+     - 145,771
+     - 24
+   * - ``messages_buffer``
+     - as ``messages`` with 2 tiles and the input buffer
+     - 713,403
+     - 78
    * - ``pipeline``
      - 2 tiles, 2 reads, 1 entry
      - 24,996
-     - 2
+     - 1
    * - ``pipeline_three_reads``
      - 2 tiles, 3 reads, 2 entries
      - 170,379
-     - 20
+     - 15
 
-Every run passes with the rules of the plan and the one change given under
+The write queue of ``messages_two_writers`` is 2 and its backend queue 3, to
+keep the run under 300 s.
+
+Every run passes with the rules of the plan and the changes given under
 Findings. The fault runs, each with one rule removed or set
-back to the plan, stop as follows.
+back to the plan, stop as follows. The five new ones took 80 s
+(``fault_miss_handover``), 13 s (``fault_pause``), 3 s (``fault_turns``) and
+under 1 s each (``fault_overflow_hold``, ``fault_buffer``).
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +282,7 @@ back to the plan, stop as follows.
    * - read-hold count (S3)
      - slot replaced before its reads reached the bank
      - A read misses tile 1 and allocates the spare slot. The fill lands and
-       wakes it, and before its replay a registration of tile 2 takes the
-       slot.
+       wakes it, and before its replay the slot is freed.
    * - overflow replay on retires (R3)
      - every read returns (liveness)
      - Tile 1 has versions 1 and 2 registered. A read of version 2 holds the
@@ -261,6 +322,32 @@ back to the plan, stop as follows.
      - A read overflows behind the one entry and its tile's fill completes,
        with no replay.
 
+   * - hold on the overflow list (1.5.1)
+     - tile filled again while a read it could serve waits
+     - Read B hits tile 0 while its fill is open, finds the entry taken by a
+       read of tile 1 and lets go of its hold on the overflow list. Both fills
+       complete, the write of tile 0 retires and slot 0 is freed, and a
+       registration of tile 0 allocates it again while B waits.
+   * - replacement pause (1.5.1)
+     - tile filled again while a read it could serve waits
+     - Read B misses tile 2 with no slot free and waits. A registration of
+       tile 2 takes the next freed slot and its fill completes. Once the
+       write retires the slot is freed again before B is replayed, and B
+       allocates tile 2 a second time.
+   * - turns of registrations and misses (1.5.1)
+     - waiting miss passed by more registrations than the reserve
+     - With three slots a read of tile 0 finds one slot free and waits. A
+       registration of tile 0 and then one of tile 1 allocate, the second
+       one after the turn had passed to the miss.
+   * - replacement guard for the input buffer (1.5.1)
+     - tile filled again while a read it could serve waits
+     - A read of tile 1 waits in the input buffer while tile 1 is filled and
+       its write retires. Tile 1 is freed, and the read's lookup allocates
+       it again.
+   * - replay of the misses behind one that stops waiting (1.5.1)
+     - every read returns (liveness)
+     - The trace under Findings.
+
 The traces are in ``build/model/fault_*.log`` after ``make model-faults``.
 
 Findings
@@ -286,7 +373,8 @@ models now check:
 * If no entry is free it joins the overflow list and keeps its hold on the slot
   it allocated. It is replayed on the fill completion, like every overflow
   read, and then finds its tile filled.
-* Every other read that moves to the overflow list gives up its hold, as now.
+* Every other read that moved to the overflow list gave up its hold. Release
+  1.5.1 keeps that hold too (below).
 
 With the change every run passes. A read miss then needs a slot but no entry,
 and the slots that writers cannot pin are enough for misses to go on.
@@ -307,6 +395,54 @@ are easy to take for optimisations.
   the interface allows and saw them flagged, so the bench checker must keep
   that band and the bench requester must keep to the limit.
 
+Slot rules of release 1.5.1
+---------------------------
+
+With the rules of release 1.5.1 as the plan states them, the ``messages`` run
+stops with the liveness property "every read returns". The trace, with two
+slots, three tiles and one entry:
+
+#. A registration of tile 1 allocates slot 1. Read A misses tile 0, allocates
+   slot 0 and sleeps under the fill entry. Read B hits tile 1, finds no entry
+   and goes to the overflow list holding slot 1.
+#. Both fills complete, A returns, and the write of tile 1 retires. A
+   registration of tile 0 pins slot 0.
+#. A is sent again, for tile 2. No slot is free, so A waits without a slot.
+   The write of tile 0 retires, which marks the overflow list for replay, and
+   slot 0 is freed.
+#. A registration of tile 2 allocates slot 0 before A is replayed. This is
+   the registration's turn, so ``rast_ready`` stays low while a miss waits.
+#. B is replayed and returns, slot 1 is freed, the fill of tile 2 completes
+   and its write retires.
+#. B is sent again, for tile 1. Slot 1 is free, but A waits ahead of it, so B
+   joins the overflow list behind A without a slot.
+#. A is replayed from the earlier mark, finds tile 2 resident, takes its hold
+   and returns.
+
+B is now the only waiting miss and a slot is free, but nothing replays the
+list. Every write has retired, no fill is open, no slot or entry frees, and
+``rast_ready`` is low until a read miss allocates. B waits for ever.
+
+The rule that fails is the queueing of new misses behind waiting ones (Read
+miss) together with the replay events of the overflow list. A miss that stops
+waiting by finding its tile resident allocates nothing, so no fill completion
+follows, and the misses behind it are not replayed. The turns rule then keeps
+out the registrations whose retires would otherwise replay the list. It needs
+B to join the list after the event that marked A and before A's replay. The
+design can do this when the ordering queue serves a woken list first and B
+takes the lookup meanwhile.
+
+The design therefore replays the overflow list when a waiting miss hits or
+allocates (Design plan, Overflow list), which the model switch
+``MISS_HANDOVER`` holds: when a waiting miss leaves the list without
+allocating, the misses behind it are replayed. With it every run passes. The
+fault run ``fault_miss_handover`` keeps the counterexample.
+
+The other rules of release 1.5.1 hold. The hold on the overflow list, the
+replacement pause and the guard for reads in the input buffer each prevent a
+second fill of a tile while a read that its fill could serve still waits, and
+the turns bound the registrations that pass a waiting miss.
+
 Decisions
 =========
 
@@ -315,9 +451,19 @@ Decisions
   (tile, version). A fill completion wakes fill entries, a retire wakes
   version entries.
 * A read holds its slot from the lookup that finds or allocates it until it
-  reads the bank, except on the overflow list as above.
-* The victim is any replaceable slot, even while a free one exists. This covers
-  background freeing and every replacement order.
+  reads the bank, also on the overflow list.
+* Slots are freed by a rule of their own, at any time while fewer than
+  ``FREE_TARGET`` are free, and in any order among replaceable slots. A freed
+  dirty slot keeps the victim quad until its eviction read, and allocation
+  takes any free slot.
+* The pause is held as a bit on each waiting miss, set at a fill completion
+  and cleared when the miss is decided again. The design counts the misses
+  instead, and the count matches because the list is replayed in order.
+* A waiting miss keeps its place in the list of misses when it fails again.
+  Only the head may allocate, and a new miss allocates only when no miss
+  waits.
+* A read in the input buffer is a read state of its own, in runs with
+  ``INPUT_BUFFER``. Elsewhere the lookup follows the acceptance at once.
 * The L2 takes its copy of a tile when it accepts the fill request. A request
   for a tile whose eviction is still owed or queued waits, and goes out when
   the L2 takes that eviction.
@@ -329,7 +475,8 @@ Decisions
 * Aged bank requesters are served oldest first, in fixed order among equals.
   The plan takes turns. Both bound the wait of an aged requester to two more
   grants, which the model asserts.
-* Replays of woken and overflow reads may happen in any order.
+* Replays of woken and overflow reads may happen in any order. This includes
+  the turns of the ordering queue between a woken list and the overflow list.
 * Liveness is Rumur's: from every reachable state the goal can be reached. It
   needs no fairness and finds deadlocks and inescapable livelocks, but not a
   livelock that some order of events escapes. The livelock of S3 is therefore
@@ -349,8 +496,14 @@ What the models leave out
   path are left to the bench.
 * The version-table load of a miss and the write check that waits for it. The
   entry is loaded at allocation.
-* The free list, ``FREE_TARGET`` and the order of background replacement,
-  which the free choice of victim covers.
+* The order of the free list and of the candidate scan (clean tiles first,
+  going round), which the free choice of the slot to free covers. The slots
+  under the flush walk are not skipped.
+* The limit of 28 open fills, the version-table load queue and the drop of
+  ``rast_ready`` after a load has waited 3 cycles. A read miss allocates
+  whenever enough slots are free.
+* The two registrations that ``rast_ready`` lets in after it falls. They are
+  folded into the ``REG_FREE`` share between misses.
 * The depths of the fill, eviction and issue queues, and the back-pressure they
   give.
 * The error register contents, ERROR_INFO, the counters, RAST_RESERVED, the
@@ -359,6 +512,13 @@ What the models leave out
   when none is busy.
 * ``tex_req_id`` reuse, list order inside an entry and the 256-entry ordering
   queue, which cannot fill.
+* Fairness. Rumur's liveness cannot show that a miss gets its slot while
+  registrations go on for ever, so the ghost count bounds the registrations
+  that pass it instead.
+* Runs with three reads and three tiles, in which a miss can wait behind two
+  others, grew past 2.4 million states in 150 s and are not shipped. A fill
+  completing while a slotless miss of its tile waits behind another miss is
+  reached in ``messages``, with two reads.
 * In the pipeline model: slot exhaustion, read holds, evictions of a tile that
   a read refers to, port errors, the replay decided from the slot's entry
   without a lookup, and the two-entry skid buffer (one request waits on the

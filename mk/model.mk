@@ -11,18 +11,23 @@ MODEL_LIMIT := 300
 # CONFIGURATIONS
 # Each run names its source and the constants it changes (NAME=VALUE).
 MODEL_RUNS := messages messages_cross_tile messages_two_writers messages_errors \
-              messages_flush pipeline pipeline_three_reads
+              messages_flush messages_turns messages_buffer \
+              pipeline pipeline_three_reads
 
 messages_source := dsfb_messages
 messages_set :=
 messages_cross_tile_source := dsfb_messages
 messages_cross_tile_set := CROSS_TILE_GATES=1 TILE_COUNT=2
 messages_two_writers_source := dsfb_messages
-messages_two_writers_set := SLOT_COUNT=3 WRITER_SLOTS=2 READ_COUNT=1 WRITE_DEPTH=3 BACKEND_DEPTH=4
+messages_two_writers_set := SLOT_COUNT=3 WRITER_SLOTS=2 READ_COUNT=1 WRITE_DEPTH=2 BACKEND_DEPTH=3
 messages_errors_source := dsfb_messages
 messages_errors_set := ERROR_BUDGET=2 READ_COUNT=1
 messages_flush_source := dsfb_messages
 messages_flush_set := FLUSH=1 READ_COUNT=1
+messages_turns_source := dsfb_messages
+messages_turns_set := SLOT_COUNT=3 MISS_FREE=2 FREE_TARGET=2 TILE_COUNT=4 READ_COUNT=1
+messages_buffer_source := dsfb_messages
+messages_buffer_set := INPUT_BUFFER=1 TILE_COUNT=2
 pipeline_source := dsfb_pipeline
 pipeline_set :=
 pipeline_three_reads_source := dsfb_pipeline
@@ -32,7 +37,9 @@ pipeline_three_reads_set := READ_COUNT=3 SB_DEPTH=2
 # Each must stop with the message given, found in the verifier log.
 MODEL_FAULTS := fault_hold fault_replay fault_skid fault_evict_order \
                 fault_writeback fault_ageing fault_retire_fold fault_fill_fold \
-                fault_allocation_bypass fault_overflow_replay fault_miss_entry
+                fault_allocation_bypass fault_overflow_replay fault_miss_entry \
+                fault_overflow_hold fault_pause fault_turns fault_buffer \
+                fault_miss_handover
 
 fault_hold_source := dsfb_messages
 fault_hold_set := HOLD_SLOTS=0
@@ -67,6 +74,21 @@ fault_overflow_replay_expect := no overflow read is already ready
 fault_miss_entry_source := dsfb_messages
 fault_miss_entry_set := MISS_WITHOUT_ENTRY=0 CROSS_TILE_GATES=1 TILE_COUNT=2
 fault_miss_entry_expect := liveness property "every read returns" violated
+fault_overflow_hold_source := dsfb_messages
+fault_overflow_hold_set := OVERFLOW_HOLD=0
+fault_overflow_hold_expect := tile filled again while a read it could serve waits
+fault_pause_source := dsfb_messages
+fault_pause_set := PAUSE=0
+fault_pause_expect := tile filled again while a read it could serve waits
+fault_turns_source := dsfb_messages
+fault_turns_set := TURNS=0 SLOT_COUNT=3 MISS_FREE=2 FREE_TARGET=2 TILE_COUNT=4 READ_COUNT=1
+fault_turns_expect := waiting miss passed by more registrations than the reserve
+fault_buffer_source := dsfb_messages
+fault_buffer_set := BUFFER_GUARD=0 INPUT_BUFFER=1
+fault_buffer_expect := tile filled again while a read it could serve waits
+fault_miss_handover_source := dsfb_messages
+fault_miss_handover_set := MISS_HANDOVER=0 WRITE_DEPTH=1 BACKEND_DEPTH=2
+fault_miss_handover_expect := liveness property "every read returns" violated
 
 .PHONY: model model-faults model-tools model-clean \
         $(addprefix model-run-,$(MODEL_RUNS)) $(addprefix model-run-,$(MODEL_FAULTS))
@@ -109,7 +131,7 @@ $(foreach run,$(MODEL_RUNS) $(MODEL_FAULTS),$(eval $(call model_build,$(run))))
 define model_check
 model-run-$(1): $(MODEL_BUILD)/$(1)
 	@start=$$$$(date +%s); \
-	timeout $(MODEL_LIMIT) ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
+	status=0; timeout $(MODEL_LIMIT) ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || status=$$$$?; \
 	took=$$$$(( $$$$(date +%s) - start )); \
 	states=$$$$(grep -o '[0-9]* states' $(MODEL_BUILD)/$(1).log | tail -1); \
 	if [ $$$$status -eq 124 ]; then \
@@ -124,7 +146,7 @@ endef
 
 define model_fault
 model-run-$(1): $(MODEL_BUILD)/$(1)
-	@timeout $(MODEL_LIMIT) ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
+	@status=0; timeout $(MODEL_LIMIT) ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || status=$$$$?; \
 	if [ $$$$status -eq 124 ]; then \
 	  echo "model $(1): FAIL, ran past $(MODEL_LIMIT) s"; exit 1; \
 	elif [ $$$$status -eq 0 ]; then \

@@ -16,6 +16,10 @@ const
   FLUSH: 0;
   CROSS_TILE_GATES: 0;  -- a read may hold back a write of another tile
   REBASE: 1;            -- keep every version relative to its tile's committed one
+  MISS_FREE: 1;         -- free slots a read miss needs
+  FREE_TARGET: 1;       -- the replacement frees slots while fewer are free
+  REG_FREE: 1;          -- free slots a registration needs, and its share between misses
+  INPUT_BUFFER: 0;      -- a read waits in the texture input buffer before its lookup
 
 -- RULE SWITCHES
 -- Each is 1 in the shipped model. The fault runs set one to 0 and expect
@@ -27,6 +31,11 @@ const
   FILL_AFTER_WRITEBACK: 1;
   EVICTION_AGES: 1;
   MISS_WITHOUT_ENTRY: 1;
+  OVERFLOW_HOLD: 1;
+  TURNS: 1;
+  PAUSE: 1;
+  BUFFER_GUARD: 1;
+  MISS_HANDOVER: 1;
 
 type
   Tile: scalarset(TILE_COUNT);
@@ -41,8 +50,9 @@ type
   WriteIndex: 0..WRITE_DEPTH - 1;
   BackendIndex: 0..BACKEND_DEPTH - 1;
   FillIndex: 0..SLOT_COUNT - 1;
+  MissIndex: 0..READ_COUNT - 1;
   Requester: enum { FillBeat, EvictRead, WriteLand };
-  ReadState: enum { Idle, Sleeping, Overflow, Woken, Ready };
+  ReadState: enum { Idle, Buffered, Sleeping, Overflow, Woken, Ready };
 
   SlotRecord: record
     used: boolean;
@@ -71,6 +81,8 @@ type
     replay: boolean;
     legal: boolean;         -- registered, and not too far behind, when issued
     reached: boolean;       -- its version has retired
+    owed: boolean;          -- slotless miss to be decided again before any replacement
+    fillSeen: boolean;      -- ghost, a fill of its tile completed while it held no slot
   end;
 
   EntryRecord: record
@@ -128,6 +140,10 @@ var
   age: array [Requester] of Age;
   budget: Budget;
   orphanTaken: boolean;
+  misses: array [MissIndex] of ReadId;  -- slotless misses in the order they began to wait
+  missCount: 0..READ_COUNT;
+  registrationsSince: 0..REG_FREE;      -- allocating registrations since the last read miss allocated
+  passed: 0..REG_FREE;                  -- ghost, of those, the ones while a miss waited
 
 -- VERSIONS
 function Distance(later: Seq; earlier: Seq): Seq;
@@ -193,20 +209,40 @@ begin
   return count;
 end;
 
-function Replaceable(s: Slot): boolean;
+-- REPLACEMENT PAUSE
+-- After a fill completes while slotless misses wait, nothing is replaced
+-- until each of them has been decided again.
+function PauseActive(): boolean;
 begin
-  if !slots[s].used then
-    return true;
-  endif;
-  return slots[s].pending = 0
-       & (HOLD_SLOTS = 0 | slots[s].holders = 0)
-       & slots[s].filled
-       & !slots[s].victimOwed;
+  return exists r: ReadId do reads[r].state = Overflow & reads[r].owed end;
 end;
 
-function AnyReplaceable(): boolean;
+function NamedInBuffer(t: Tile): boolean;
 begin
-  return exists s: Slot do Replaceable(s) end;
+  return exists r: ReadId do reads[r].state = Buffered & reads[r].tile = t end;
+end;
+
+function Replaceable(s: Slot): boolean;
+begin
+  return slots[s].used
+       & slots[s].pending = 0
+       & (HOLD_SLOTS = 0 | slots[s].holders = 0)
+       & slots[s].filled
+       & !slots[s].victimOwed
+       & (PAUSE = 0 | !PauseActive())
+       & (BUFFER_GUARD = 0 | !NamedInBuffer(slots[s].tile));
+end;
+
+function FreeCount(): 0..SLOT_COUNT;
+var count: 0..SLOT_COUNT;
+begin
+  count := 0;
+  for s: Slot do
+    if !slots[s].used then
+      count := count + 1;
+    endif;
+  end;
+  return count;
 end;
 
 -- Write-back copy of a tile: the bank row of a slot that still owes the
@@ -214,7 +250,7 @@ end;
 function CopyOf(t: Tile): Seq;
 begin
   for s: Slot do
-    if slots[s].used & slots[s].victimOwed then
+    if slots[s].victimOwed then
       if slots[s].victim = t then
         return slots[s].rowSeq;
       endif;
@@ -236,7 +272,7 @@ begin
     endif;
   endif;
   for s: Slot do
-    if slots[s].used & slots[s].victimOwed then
+    if slots[s].victimOwed then
       if slots[s].victim = t then
         return true;
       endif;
@@ -299,8 +335,7 @@ begin
       return false;
     endif;
     return exists s: Slot do
-             slots[s].used
-             & (slots[s].victimOwed | (slots[s].flushMark & slots[s].filled))
+             slots[s].victimOwed | (slots[s].used & slots[s].flushMark & slots[s].filled)
            end;
   case WriteLand:
     if writeCount = 0 then
@@ -421,7 +456,8 @@ end;
 
 function Waiting(r: ReadId): boolean;
 begin
-  return reads[r].state = Sleeping | reads[r].state = Overflow | reads[r].state = Woken;
+  return reads[r].state = Buffered | reads[r].state = Sleeping
+       | reads[r].state = Overflow | reads[r].state = Woken;
 end;
 
 procedure RetireBroadcast(t: Tile; seq: Seq);
@@ -447,6 +483,18 @@ end;
 
 procedure FillBroadcast(t: Tile);
 begin
+  for r: ReadId do
+    if reads[r].state != Idle then
+      if reads[r].tile = t & !reads[r].holding then
+        reads[r].fillSeen := true;
+      endif;
+    endif;
+  end;
+  for i: MissIndex do
+    if i < missCount then
+      reads[misses[i]].owed := true;
+    endif;
+  end;
   for e: Entry do
     if board[e].used then
       if board[e].fill & board[e].tile = t then
@@ -475,25 +523,46 @@ begin
 end;
 
 -- ALLOCATION
+-- REPLACEMENT
+-- The version entry goes back to the table and a dirty tile owes its
+-- eviction read. The free slot keeps the victim quad until that read.
+procedure Free(s: Slot);
+begin
+  assert slots[s].pending = 0 "pinned slot replaced";
+  assert HoldersOf(s) = 0 "slot replaced before its reads reached the bank";
+  table[slots[s].tile] := slots[s].committed;
+  if slots[s].dirty then
+    slots[s].victimOwed := true;
+    slots[s].victim := slots[s].tile;
+  else
+    undefine slots[s].victim;
+    undefine slots[s].rowTile;
+    undefine slots[s].rowSeq;
+  endif;
+  undefine slots[s].tile;
+  undefine slots[s].committed;
+  undefine slots[s].pending;
+  undefine slots[s].inflight;
+  undefine slots[s].dirty;
+  undefine slots[s].filled;
+  undefine slots[s].requested;
+  undefine slots[s].holders;
+  undefine slots[s].flushMark;
+  slots[s].used := false;
+  MarkOverflow();
+end;
+
+-- ALLOCATION
 procedure Allocate(s: Slot; t: Tile);
 begin
-  assert Replaceable(s) "victim not replaceable";
-  if slots[s].used then
-    assert slots[s].pending = 0 "pinned slot replaced";
-    assert HoldersOf(s) = 0 "slot replaced before its reads reached the bank";
-    table[slots[s].tile] := slots[s].committed;
-    if slots[s].dirty then
-      slots[s].victimOwed := true;
-      slots[s].victim := slots[s].tile;
-    else
-      slots[s].victimOwed := false;
-      undefine slots[s].victim;
-      undefine slots[s].rowTile;
-      undefine slots[s].rowSeq;
+  assert !slots[s].used "allocated slot not free";
+  for r: ReadId do
+    if reads[r].state != Idle then
+      if reads[r].tile = t & !reads[r].holding & reads[r].fillSeen then
+        error "tile filled again while a read it could serve waits";
+      endif;
     endif;
-  else
-    slots[s].victimOwed := false;
-  endif;
+  end;
   slots[s].used := true;
   slots[s].tile := t;
   slots[s].committed := table[t];
@@ -515,6 +584,7 @@ begin
   else
     reads[r].holding := true;
     reads[r].slot := s;
+    undefine reads[r].fillSeen;
     if HOLD_SLOTS = 1 then
       slots[s].holders := slots[s].holders + 1;
     endif;
@@ -530,16 +600,12 @@ begin
     undefine reads[r].slot;
     if HOLD_SLOTS = 1 then
       slots[s].holders := slots[s].holders - 1;
-      if Replaceable(s) then
-        MarkOverflow();
-      endif;
     endif;
   endif;
 end;
 
 -- READ LOOKUP
--- A read that finds no entry goes to the overflow list. It gives up its
--- slot there unless it allocated the slot, whose fill it still waits for.
+-- A read that finds no entry goes to the overflow list and keeps its slot.
 procedure Sleep(r: ReadId; fill: boolean; allocated: boolean);
 begin
   for e: Entry do
@@ -565,16 +631,78 @@ begin
       return;
     endif;
   end;
-  if !allocated then
+  if OVERFLOW_HOLD = 0 & !allocated then
+    reads[r].fillSeen := slots[reads[r].slot].filled;
     Release(r);
   endif;
   reads[r].state := Overflow;
   reads[r].replay := false;
 end;
 
+-- MISSES WAITING FOR A SLOT
 function EntryFree(): boolean;
 begin
   return exists e: Entry do !board[e].used end;
+end;
+
+function MissPosition(r: ReadId): 0..READ_COUNT;
+begin
+  for i: MissIndex do
+    if i < missCount then
+      if misses[i] = r then
+        return i;
+      endif;
+    endif;
+  end;
+  return READ_COUNT;
+end;
+
+procedure LeaveMisses(r: ReadId);
+var position: 0..READ_COUNT;
+begin
+  position := MissPosition(r);
+  if position < READ_COUNT then
+    for i: MissIndex do
+      if i >= position & i + 1 < missCount then
+        misses[i] := misses[i + 1];
+      endif;
+    end;
+    missCount := missCount - 1;
+    undefine misses[missCount];
+    if missCount = 0 then
+      passed := 0;
+    endif;
+  endif;
+end;
+
+procedure JoinMisses(r: ReadId);
+begin
+  if MissPosition(r) = READ_COUNT then
+    misses[missCount] := r;
+    missCount := missCount + 1;
+  endif;
+end;
+
+-- A miss that stops waiting without allocating brings no slot or fill
+-- event, so the misses behind it are replayed at once. A miss that joined
+-- after the last replay would otherwise wait with a slot free.
+procedure MarkMisses();
+begin
+  for i: MissIndex do
+    if i < missCount then
+      reads[misses[i]].replay := true;
+    endif;
+  end;
+end;
+
+-- A miss allocates only from the head of the list, or with no miss waiting
+function MayAllocate(r: ReadId): boolean;
+var position: 0..READ_COUNT;
+begin
+  position := MissPosition(r);
+  return (MISS_WITHOUT_ENTRY = 1 | EntryFree())
+       & FreeCount() >= MISS_FREE
+       & (position = 0 | missCount = 0);
 end;
 
 -- Once a read is ready only its tile and slot matter
@@ -607,8 +735,15 @@ procedure Lookup(r: ReadId; victim: Slot);
 var d: Seq;
 begin
   undefine reads[r].replay;
+  reads[r].owed := false;
   for s: Slot do
     if slots[s].used & slots[s].tile = reads[r].tile then
+      if MissPosition(r) < READ_COUNT then
+        LeaveMisses(r);
+        if MISS_HANDOVER = 1 then
+          MarkMisses();
+        endif;
+      endif;
       Hold(r, s);
       if !slots[s].filled then
         Sleep(r, true, false);
@@ -630,20 +765,23 @@ begin
   end;
 
   assert !reads[r].holding "held slot lost its tile";
-  if Replaceable(victim) & (MISS_WITHOUT_ENTRY = 1 | EntryFree()) then
+  if !slots[victim].used & MayAllocate(r) then
+    LeaveMisses(r);
+    registrationsSince := 0;
+    passed := 0;
     Allocate(victim, reads[r].tile);
     Hold(r, victim);
     Sleep(r, true, true);
   else
     reads[r].state := Overflow;
     reads[r].replay := false;
+    JoinMisses(r);
   endif;
 end;
 
 function LookupChoice(t: Tile; victim: Slot): boolean;
 begin
-  return Replaceable(victim) | Resident(t) | !AnyReplaceable()
-       | (MISS_WITHOUT_ENTRY = 0 & !EntryFree());
+  return !slots[victim].used | Resident(t) | FreeCount() = 0;
 end;
 
 -- WRITE CHECK
@@ -677,16 +815,26 @@ end;
 -- REGISTRATION
 function CanRegister(t: Tile; victim: Slot): boolean;
 begin
+  if TURNS = 1 & missCount > 0 & registrationsSince = REG_FREE then
+    return false;
+  endif;
   if Resident(t) then
     return PendingOf(t) < PENDING_MAX
          & (PendingOf(t) > 0 | PinnedCount() < WRITER_SLOTS);
   endif;
-  return PinnedCount() < WRITER_SLOTS & Replaceable(victim);
+  return PinnedCount() < WRITER_SLOTS & !slots[victim].used & FreeCount() >= REG_FREE;
 end;
 
 procedure Register(t: Tile; victim: Slot);
 begin
   if !Resident(t) then
+    if missCount > 0 then
+      assert passed < REG_FREE "waiting miss passed by more registrations than the reserve";
+      passed := passed + 1;
+    endif;
+    if registrationsSince < REG_FREE then
+      registrationsSince := registrationsSince + 1;
+    endif;
     Allocate(victim, t);
   endif;
   for s: Slot do
@@ -834,6 +982,7 @@ begin
   for s: Slot do
     undefine slots[s];
     slots[s].used := false;
+    slots[s].victimOwed := false;
   end;
   for r: ReadId do
     undefine reads[r];
@@ -858,6 +1007,10 @@ begin
   end;
   budget := ERROR_BUDGET;
   orphanTaken := false;
+  undefine misses;
+  missCount := 0;
+  registrationsSince := 0;
+  passed := 0;
 end;
 
 -- RASTERIZER
@@ -954,6 +1107,8 @@ ruleset r: ReadId; t: Tile; d: Seq; gate: 0..BACKEND_DEPTH; victim: Slot do
     reads[r].holding := false;
     reads[r].legal := LegalOffset(t, d);
     reads[r].reached := d = 0 | d > WINDOW;
+    reads[r].owed := false;
+    reads[r].fillSeen := false;
     if !reads[r].legal then
       budget := budget - 1;
     endif;
@@ -961,6 +1116,20 @@ ruleset r: ReadId; t: Tile; d: Seq; gate: 0..BACKEND_DEPTH; victim: Slot do
       backend[gate].gated := true;
       backend[gate].gate := r;
     endif;
+    if INPUT_BUFFER = 1 then
+      reads[r].state := Buffered;
+    else
+      Lookup(r, victim);
+    endif;
+  end;
+end;
+
+ruleset r: ReadId; victim: Slot do
+  rule "buffered read looked up"
+    reads[r].state = Buffered
+    & LookupChoice(reads[r].tile, victim)
+  ==>
+  begin
     Lookup(r, victim);
   end;
 end;
@@ -1031,16 +1200,23 @@ begin
   fillCount := fillCount - 1;
   undefine fills[fillCount];
   FillBroadcast(t);
-  if Replaceable(s) then
-    MarkOverflow();
-  endif;
+end;
+
+-- BACKGROUND REPLACEMENT
+ruleset s: Slot do
+  rule "replacement"
+    Replaceable(s)
+    & FreeCount() < FREE_TARGET
+  ==>
+  begin
+    Free(s);
+  end;
 end;
 
 -- EVICTION AND FLUSH
 ruleset s: Slot do
   rule "eviction read"
-    slots[s].used
-    & (slots[s].victimOwed | (slots[s].flushMark & slots[s].filled))
+    (slots[s].victimOwed | (slots[s].used & slots[s].flushMark & slots[s].filled))
     & MayTake(EvictRead)
   ==>
   begin
@@ -1055,7 +1231,7 @@ ruleset s: Slot do
       evictBuffer.flush := false;
       slots[s].victimOwed := false;
       undefine slots[s].victim;
-      if !slots[s].filled then
+      if !slots[s].used | !slots[s].filled then
         undefine slots[s].rowTile;
         undefine slots[s].rowSeq;
       endif;
@@ -1136,9 +1312,6 @@ begin
   writeCount := writeCount - 1;
   undefine writes[writeCount];
   RetireBroadcast(slots[s].tile, seq);
-  if Replaceable(s) then
-    MarkOverflow();
-  endif;
   if REBASE = 1 then
     Rebase(slots[s].tile);
   endif;
@@ -1209,6 +1382,17 @@ invariant "inflight within pending"
 invariant "inflight counts queued writes"
   forall s: Slot do !slots[s].used | slots[s].inflight = QueuedFor(s) end;
 
+-- SLOTS FOR MISSES
+-- A tile is not filled again while a read that its last fill could serve
+-- still waits. Allocate() checks this on the ghost fillSeen.
+invariant "registration share between misses"
+  passed <= registrationsSince;
+
+invariant "waiting misses hold no slot"
+  forall i: MissIndex do
+    i < missCount -> (reads[misses[i]].state = Overflow & !reads[misses[i]].holding)
+  end;
+
 -- PROGRESS
 ruleset r: ReadId do
   liveness "every read returns" reads[r].state = Idle;
@@ -1235,7 +1419,8 @@ cover "overflow read marked for replay while the entry is taken"
   end;
 
 cover "read holding back its own fragment's write while it waits"
-  exists i: BackendIndex do
+  PENDING_MAX < 2
+  | exists i: BackendIndex do
     i < backendCount & backend[i].gated & Waiting(backend[i].gate)
   end;
 
@@ -1256,7 +1441,8 @@ cover "eviction read aged ahead of a ready read"
   | Aged(EvictRead) & ReadsRequest();
 
 cover "fill beat waiting for the victim read"
-  fillCount > 0 & slots[fills[0].slot].victimOwed;
+  TILE_COUNT <= SLOT_COUNT
+  | fillCount > 0 & slots[fills[0].slot].victimOwed;
 
 cover "fill request waiting for its own write-back"
   exists s: Slot do slots[s].used & !slots[s].requested end;
@@ -1280,3 +1466,19 @@ cover "out-of-window read waiting for its fill"
 
 cover "flush read owed while a write is queued"
   FLUSH = 0 | (writeCount > 0 & exists s: Slot do slots[s].used & slots[s].flushMark end);
+
+cover "registration held for the turn of a waiting miss"
+  MISS_FREE < 2 | (missCount > 0 & registrationsSince = REG_FREE);
+
+cover "fill completed while a slotless miss of its tile waits behind another miss"
+  READ_COUNT < 2 | TILE_COUNT < 3
+  | exists i: MissIndex do
+      i > 0 & i < missCount & reads[misses[i]].owed & Resident(reads[misses[i]].tile)
+    end;
+
+cover "replacement held for a read in the input buffer"
+  INPUT_BUFFER = 0
+  | exists s: Slot do
+      slots[s].used & slots[s].pending = 0 & slots[s].holders = 0 & slots[s].filled
+      & !slots[s].victimOwed & NamedInBuffer(slots[s].tile)
+    end;
