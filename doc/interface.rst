@@ -449,13 +449,16 @@ pins.
      - more than 28
    * - wait of a read miss's version-table load for the table port
      - 3 cycles
+   * - read misses waiting for a slot, when a registration has allocated a
+       slot since the last read miss allocated one (release 1.5.1)
+     - 1 or more
    * - CONTROL.HOLD (release 1.4)
      - 1
 
 Pending therefore peaks at 62 and writer pins at 56. ``rast_ready`` is also low
 during a core reset and the version-table clear. It rises again as writes
-retire and fills and evictions complete, provided the neighbours keep to the
-assumptions below.
+retire, fills and evictions complete and waiting read misses allocate,
+provided the neighbours keep to the assumptions below.
 
 A write of CONTROL that sets HOLD is applied at a core edge E (Registers,
 Registration hold). HOLD is 1 in the cycle that begins at edge E, so
@@ -542,7 +545,15 @@ is resident and its fill complete:
      - TEX_WINDOW recorded, served now as if ready
 
 A read whose tile is not resident allocates a slot, requests the fill, and is
-decided when the fill completes. A full scoreboard does not delay the
+decided when the fill completes. From release 1.5.1 it allocates when at
+least 4 slots are free, at most 28 fills are allocated and not complete, the
+version-table load queue has room and no earlier miss waits for a slot.
+Otherwise it waits on the overflow list without a slot and tries again at each
+replay. While a miss waits, read misses and registrations take turns for the
+slots that are freed, and misses get them in the order in which they began to
+wait. Releases 1.0 to 1.5 let a miss allocate without regard to earlier misses
+and give registrations no turns, so registrations of new tiles can hold a miss
+off for as long as they go on. A full scoreboard does not delay the
 allocation or the fill request, even when every entry is taken by reads that
 wait for writes held back until the miss returns. The allocated slot is not
 replaced before the read is served. Waiting reads sit in the ordering queue,
@@ -601,6 +612,12 @@ every tile until the background replacement starts (under L2 fill and
 eviction). The testbench reports the worst such case as ``FIGURE
 hit_latency_cycles``.
 
+A read miss has no bound in cycles, because its slot waits for the
+replacement, which can wait for evictions and fills at the L2. While misses
+wait for slots, at most three registrations allocate a slot between two read
+misses' allocations. Misses are not returned in the order of their
+acceptance.
+
 At peak the block accepts one read and one write in every cycle, when reads find
 their tiles resident and ready and writes find theirs registered and filled. On
 the workload the testbench measures ``FIGURE read_quads_per_cycle`` and ``FIGURE
@@ -646,9 +663,14 @@ never interleave.
 
 Tiles are replaced in the background. The block keeps 6 slots free
 (``FREE_TARGET`` in ``dsfb_pkg``). While fewer are free it may replace any
-resident tile whose fill is complete, whose pending count is 0, on which no
-read waits (a read miss on the overflow list waits on the slot it allocated)
-and which is not being evicted, clean tiles first. A replacement is
+resident tile whose fill is complete, whose pending count is 0, which no read
+holds and which is not being evicted, clean tiles first. A read holds its
+tile from its lookup until it reads the bank, also while it waits on the
+overflow list, and a tile named by a read still in the texture input buffer is
+kept too. After a fill completes while read misses wait for a slot, no tile is
+replaced until each of those misses has been decided again. Releases 1.0 to
+1.5 let a read on the overflow list that holds no allocated slot lose its
+tile, which is then filled again. A replacement is
 not tied to the allocation that used up the slot and can come some cycles
 after it, and a later read or registration of the replaced tile requests its
 fill again. Until 59 tiles have been allocated after a core reset the pool is
@@ -938,7 +960,7 @@ Tile-cache parity
 On release 1.6 the tile cache stores every sample as a 34-bit word with two
 parity bits, checks every word that it reads out, and records each word in
 error in ERROR, ERROR_INFO and PARITY_ERRORS. Nothing else changes. Every
-port keeps release 1.4's transfers and timing, the data leave as stored, and
+port keeps release 1.5.1's transfers and timing, the data leave as stored, and
 an error stops, repeats or corrects nothing. CONFIG [24] (PARITY) reads 1.
 Releases 1.0 to 1.5 have no parity. They read CONFIG [24] and ERROR bit 5 as
 0, and 0x0F is unlisted there.

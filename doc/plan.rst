@@ -31,9 +31,11 @@ A read of a tile that is not resident allocates a slot, requests the fill from
 the L2 and sleeps until the fill completes.
 
 The tile cache holds 64 tiles in four banks of four 256x32 lanes. Writers may
-pin at most 56 slots, which leaves 8 for read misses, so a read can always get a
-slot eventually and no cycle of waits can form through the cache. Dirty tiles
-are written back to the L2 when replaced or flushed.
+pin at most 56 slots. A read miss that finds no slot waits on the overflow
+list, and while one waits, registrations and read misses take turns for the
+slots that the replacement frees, so every miss gets a slot after a bounded
+number of allocations and no cycle of waits can form through the cache. Dirty
+tiles are written back to the L2 when replaced or flushed.
 
 The figures that drive the design are one read and one write per cycle at peak,
 at least 0.9 of each sustained on the workload, a hit returned within 7 cycles,
@@ -159,14 +161,24 @@ Read miss
 
 A read that finds no slot in cycle 2 allocates one from the free list when at
 least 4 slots are free (the rest are kept for registrations), at most 28 fills
-are queued and the version-table load queue (2 entries) has room. A free
+are queued, the version-table load queue (2 entries) has room and no earlier
+miss waits for a slot. A free
 scoreboard entry is not needed. The slot takes the tile, the read's hold, and a
 fill request. The read sleeps under the fill entry of its tile, or joins the
 overflow list if no entry is free. An overflowed miss keeps its hold on the slot,
 and the overflow replay at the fill completion finds the tile filled. A read of
 a tile that a registration or another read allocated at edge 1, which its
-lookup could not see, takes that slot instead. If allocation is not possible,
+lookup could not see, takes that slot and its hold instead. If allocation is not possible,
 the read joins the overflow list without a slot.
+
+Registrations would otherwise take every slot that the replacement frees, so
+the free count would stay under 4 and a miss would wait as long as the
+rasterizer sends new tiles. While a miss waits without a slot, registrations
+and read misses therefore take turns. Once a registration has allocated,
+``rast_ready`` is held low until a read miss has allocated, so at most the
+three registrations already let in allocate between two read misses. A new
+miss that finds misses waiting joins the overflow list behind them, and slots
+go to waiting misses in the order in which they began to wait.
 
 A miss must not wait for an entry. Every entry can be taken by reads of
 versions whose writes queue at the backend behind a write that the miss's own
@@ -183,8 +195,9 @@ Registration
 #. Edge 0. The registration enters the ``rast_ingress`` input register.
 #. Cycle 1. The tag CAM looks up its tile. On a hit pending rises by one at
    edge 1, and a tile that goes from 0 to 1 is pinned. On a miss the next free
-   slot takes the tile with pending 1, or the slot of a read miss of the same
-   tile in the same cycle, and the version-table read of the tile is issued.
+   slot takes the tile with pending 1, or the slot that a read miss of the
+   same tile allocates in the same cycle, and the version-table read of the
+   tile is issued.
 #. Cycle 2. The table word is registered at edge 2.
 #. Cycle 3. The sequence check uses committed + pending + 1, with committed
    from the table for a miss, and the committed version is written into the
@@ -194,7 +207,8 @@ A write accepted at edge 1 looks up its tile in cycle 2, so it finds the
 registration in force. ``rast_ready`` is registered and the registration of the
 next edge may already be on the port, so the ready leaves room for two more.
 It needs, after this cycle, at most 54 writer pins, no tile at pending 61 or
-above, at least 3 free slots and at most 28 fills queued. Retires of the cycle
+above, at least 3 free slots and at most 28 fills queued, and no waiting read
+miss whose turn it is (Read miss). Retires of the cycle
 are left out of the pins and pending to keep the term short, which only holds
 the ready low a cycle longer. Pending therefore peaks at 62, one below the
 limit of the 6-bit count.
@@ -237,7 +251,10 @@ Replacement
 Slots are freed in the background. Each cycle the tag store picks a candidate
 among the replaceable slots (not pinned, no read holding it, loaded, filled, not
 evicting), clean tiles first, going round from the slot after the last one
-freed. The slot under the flush walk and the next one are skipped. While fewer
+freed. The candidate's tag is registered with it and compared with the tiles of
+the reads in the input skid buffer, whose lookups a replay can hold off for
+many cycles. A candidate kept for such a read is left out of the next pick,
+so that the search moves on to other slots. The slot under the flush walk and the next one are skipped. While fewer
 than ``FREE_TARGET`` (6) slots are free, the candidate is checked again against
 the lookups of this cycle and then freed. Its tag is invalidated, its version
 entry is written back to the version table, a dirty tile is queued for eviction,
@@ -367,7 +384,13 @@ Overflow list
 
 A read that finds no free scoreboard entry, or no slot to allocate, joins the
 overflow list. The list is replayed on every retire and every fill completion,
-and whenever a slot or a scoreboard entry frees, with the same bypass. The
+and whenever a slot or a scoreboard entry frees, with the same bypass. When a
+woken list and the overflow list both wait, the ordering queue takes whole
+lists in turn, so a stream of wake-ups cannot hold off the overflow replay,
+and a woken list waits for at most one walk of the overflow list. A waiting
+miss that hits or allocates also replays the list. A miss queued behind it
+while its list was walked would otherwise wait for a later event, and while
+``rast_ready`` is held for its turn none may come (Protocol models). The
 replay on retires is needed because reads for version 1 may overflow while the
 scoreboard is full of reads for version 2, and then no entry would ever free.
 
@@ -378,18 +401,23 @@ Slot reservation
   56 slots may be pinned by writers.
 * Each slot has a count of the reads that hold it. Every read that finds the
   slot at its lookup adds one, and so does a read miss that allocates it. The
-  read takes one away when it reads the bank or moves to the overflow list. A
-  slot with a count above zero is not replaced.
-* A read miss that allocated its slot keeps its hold on the overflow list, and
-  takes it away only when it reads the bank. Its replays from the overflow list
-  add no second hold and do not allocate again.
+  read takes one away only when it reads the bank, also after a time on the
+  overflow list. A slot with a count above zero is not replaced.
+* Replays of a read that holds its slot add no second hold and do not
+  allocate again.
+* A read miss without a slot holds nothing. After a fill completes while such
+  misses wait, no slot is replaced until as many slotless misses as waited at
+  the completion have been decided again, each taking its hold if its tile is
+  now resident. The overflow list is replayed in order, and a slotless miss
+  decided again goes to its tail, so those decisions are of the misses that
+  waited. Reads that hold slots are not counted.
 * A slot is replaceable when it is not pinned, holds no read, has its version
   entry and its fill, and is not being evicted.
 
-The rule asks only that reads allocated to a slot or replaying into it hold it.
-The RTL holds the slot for every read between lookup and bank, which costs
-nothing more, because a read that sleeps on a version sleeps on a pinned tile
-anyway.
+A read on the overflow list must keep its hold, because its tile can be freed
+under it before the replay reaches it: by the replacement once the reads that
+hold it have read the bank, or once the last retire unpins it. The tile would
+then be filled a second time while the read waits.
 
 The read-hold count prevents a livelock in which a replayed overflow read takes
 a slot that was just filled for another read, before that read's replay.
@@ -429,7 +457,8 @@ collide. What they decided, and what the specification must therefore keep:
   waits for a version under the entry of (tile, version). A fill completion
   wakes only fill entries and a retire only version entries.
 * A read holds its slot from the lookup that finds or allocates it until it
-  reads the bank, and lets go when it moves to the overflow list. A miss
+  reads the bank, also on the overflow list, where releases 1.0 to 1.5 let go
+  of it. A miss
   allocates whether or not a scoreboard entry is free, and one that finds none
   joins the overflow list keeping the hold on the slot it allocated. A miss
   that waited for an entry could deadlock behind its own fragment's write.
@@ -443,6 +472,12 @@ collide. What they decided, and what the specification must therefore keep:
   a write that has landed and not yet retired. The interface promises neither
   order.
 * An aged bank requester waits for at most two further grants.
+* With the slot rules of release 1.5.1, a read on the overflow list keeps its
+  hold, the replacement pause and the guard for reads in the input buffer keep
+  a tile from being filled again while a read that its fill could serve waits,
+  and the turns let at most the registration reserve pass a waiting miss. A
+  waiting miss that hits or allocates must replay the overflow list, or a miss
+  queued behind it during the walk can wait for ever.
 
 The models leave out a second FLUSH write during a flush, which is when the
 walk must wait on a tile that its eviction is still reading (Flush), so that
@@ -538,6 +573,10 @@ unread. The macros are not on any chain.
 Clock gates (``ICGx1`` behind ``clock_gate``) sit on the write buffers, the L2
 buffers, the scoreboard entries and the counters. Their test enable is
 ``scan_en``.
+
+Shift leaves any state in the flops. The RTL's invariant checks therefore stop
+when ``scan_en`` rises and start again only after a core reset taken with
+``scan_en`` low.
 
 Memories
 ========
@@ -1530,17 +1569,45 @@ so the first route of the derivative must show no pin-access fault. A block
 that signs off at +8 ps leaves the chip 2 to 4 ps, so the chip trial times
 hold again. Releases 1.0 to 1.4 keep their settings.
 
+Defect fixes
+============
+
+Release 1.5.1 is release 1.5 with four defects of the RTL fixed, laid out anew
+on release 1.5's die with its pins, and release 1.6 carries the same fixes.
+They are a patch of their own (``eco/fixes.patch``), applied to a copy of the
+frozen RTL after the freeze and hold patches and before the parity patch, so
+releases 1.0 to 1.5 keep their sources.
+
+* Read misses starved by registrations. Registrations took every slot that
+  the replacement freed, so a miss never saw 4 free. Misses and registrations
+  now take turns (Read miss), and the ordering queue takes woken lists and the
+  overflow list in turn (Overflow list).
+* Reads on the overflow list losing their slot. A read that moved to the
+  overflow list, or a miss that found no slot, held nothing, so its tile could
+  be replaced before its replay and filled again. Reads now keep their holds,
+  and a fill completion pauses the replacement for slotless misses (Slot
+  reservation, Replacement).
+* The bank arbiter's signed index. The aged requesters were indexed with a
+  size cast of a signed sum, which keeps the sign, so the write requester (2)
+  named no entry. Synthesis tied its grant off, and an aged or full write
+  buffer never owned its bank in the netlist. The index is now unsigned, as is
+  the eviction queue's, which was built the same way (Bank sharing).
+* Invariant checks in shift (Modes and scan).
+
+The fixes add 35 registers and no path through the hit or the retire
+broadcast.
+
 Parity derivative
 =================
 
-Release 1.6 is release 1.4's function with parity in the tile cache
+Release 1.6 is release 1.5.1's RTL with parity in the tile cache
 (Interface, Registers, Tile-cache parity). Each of the 16 lane RAMs becomes
 the kit's ``fakeram7_256x34``, which has the pins of the 256x32 with two more
 data bits, and the block is laid out anew at 900 MHz on release 1.4's die
 (231.12 x 155.52 um) with release 1.4's ports and pins. The RTL is release
-1.4's, both patches applied to a copy, with a third patch
-(``eco/parity.patch``) applied after them, so releases 1.0 to 1.5 keep their
-sources.
+1.4's, the freeze, hold and fixes patches applied to a copy, with a fourth
+patch (``eco/parity.patch``) applied after them, so releases 1.0 to 1.5 keep
+their sources.
 
 Function and pipeline
 ---------------------
