@@ -778,3 +778,105 @@ um2) with every spare on a net from the start, and the hold cells by class
        the floorplan's DEF.
      - plan text (Area, Floorplan, Clock insertion), from the netlists,
        the routed DEFs and the clock reports (run 34, added paths)
+
+Defect fixes
+============
+
+After the four defects of release 1.5.1 were fixed in the RTL, the changed
+plan and Interface (Design plan, Read miss, Overflow list, Slot reservation,
+Replacement, Modes and scan; Interface, Texture read and return, Registration,
+L2 fill and eviction) were reviewed against the requirements alone, by a
+review that had no part in writing them or the RTL. Worked through were the
+slot counts against the 56 writer pins, the registration reserve of 3 and
+``FREE_TARGET``, the fill queue (29 and 2 in flight against 32 entries), the
+turns against a fragment that holds back its own writes, the pause against
+flush, evictions and resets, the hold rule on the overflow list, and the hit
+latency and the IDLE promise. Found consistent were the pin and pending peaks
+(56 and 62), the bound of three registrations between two read misses, the
+absence of a deadlock with the reading fragment holding back writes (at least
+8 slots unpinned, and every read that holds a slot on the overflow list has a
+replay coming), the bound on the pause (one walk of the overflow list after
+the in-flight fills drain), the flush walk during a pause, the reset of the
+new control state, and the bank arbiter's bound of 8 cycles. The rows below
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan said that the slotless misses are the next reads replayed
+       from the overflow list. Reads that hold slots can stand ahead of them,
+       so a pause that counted any replays could end on those reads, and a
+       tile whose last write retires just after its fill could be replaced
+       before the waiting miss of it is decided again.
+     - medium
+     - The pause counts only decisions of slotless misses, as the RTL did
+       from the start, and the plan says so (Slot reservation).
+     - the reference's check in every run that no read still waits at a
+       later fill of its tile, and the ``overflow+refill`` run
+   * - F2
+     - A candidate kept for a read in the input buffer was offered again in
+       every cycle, since the pick starts from the same place and takes clean
+       tiles first. While replays held the lookup, no slot was freed at all,
+       and with misses waiting ``rast_ready`` stayed low.
+     - medium
+     - A candidate kept for a buffered read is left out of the next pick
+       (RTL, Replacement).
+     - no run drives this case; the 12 runs pass with the change
+   * - F3
+     - The new replay and ordering rules were not model-checked.
+     - medium
+     - The message model holds the rules of release 1.5.1: holds on the
+       overflow list, the queue of waiting misses, the turns, the pause and
+       the guard for reads in the input buffer. It found one more case, a
+       miss queued behind a waiting miss that then leaves by a hit, which
+       nothing replayed. A waiting miss that hits or allocates now replays
+       the overflow list (RTL, Overflow list).
+     - ``make model`` (9 runs pass) and ``make model-faults`` (16 fault runs,
+       5 of them for the new rules, each stopped with its failure); no bench
+       test reaches the model's hang at full size (run 37)
+   * - F4
+     - Release 1.5.1 was not defined in the plan, and the Interface stated
+       the new rules for every release, with release 1.6 said to keep release
+       1.4's transfers.
+     - medium
+     - The plan has a section for the fixes, which release 1.6 carries, and
+       the Interface marks the new rules with their release.
+     - plan and Interface text
+   * - F5
+     - The Interface left out the version-table load queue among the
+       conditions for a miss to allocate.
+     - low
+     - Added.
+     - Interface text
+   * - F6
+     - The plan's text let the invariant checks start again when ``scan_en``
+       falls after a second shift without a reset.
+     - low
+     - The text says that a rise of ``scan_en`` stops them until a core reset
+       taken with ``scan_en`` low, as the RTL does.
+     - the ``resets+shift`` run
+   * - F7
+     - A read that takes its slot through the allocation bypass neither finds
+       nor allocates it, so by the text it held nothing. A registration was
+       said to share the slot of any read miss of its tile in its cycle,
+       although such a miss may now be refused.
+     - low
+     - The text says that the bypass read takes the slot and its hold, and
+       that a registration shares the slot that a read miss allocates in the
+       same cycle, both as the RTL does.
+     - plan text
+   * - F8
+     - The Interface said that ``rast_ready`` rises again as writes retire
+       and fills and evictions complete, the plan's Registration did not list
+       the turn among the ready terms, and the turns of woken and overflow
+       lists were not said to be by list.
+     - low
+     - The three texts are completed.
+     - Interface and plan text

@@ -1987,6 +1987,11 @@ trees of Function and pipeline (992 XOR gates) and 32 syndrome flops. The
 settings were decided on them, and the patched RTL's netlist (60,223 cells)
 was then laid out once to the routed layout with those settings.
 
+Release 1.6 is the same settings laid out on the netlist with the defect
+fixes (59,660 cells, run 38). The figures of this and the following
+subsections are those of run 34's layout, and the released layout's are in
+the release note.
+
 The data flow is release 1.4's, so the arrangement is kept: registration and
 write ingress in the west strip, texture ingress and return, the scoreboard
 and the ordering queue in the east strip, the four banks in the centre, the
