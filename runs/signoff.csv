@@ -36,26 +36,26 @@ dsfb_1g,synth_cells,57831
 dsfb_1g,timed_endpoints,60264
 dsfb_1g,wire_length_um,775694
 dsfb_compact,bench_hit_latency_cycles,6
-dsfb_compact,bench_one_tile_read_quads_per_cycle,1
+dsfb_compact,bench_one_tile_read_quads_per_cycle,0.999
 dsfb_compact,bench_one_tile_write_quads_per_cycle,1
-dsfb_compact,bench_read_quads_per_cycle,0.948
-dsfb_compact,bench_release_read_quads_per_cycle,0.943
-dsfb_compact,bench_release_registrations_per_cycle,0.988
-dsfb_compact,bench_release_write_quads_per_cycle,0.979
-dsfb_compact,bench_write_quads_per_cycle,0.989
-dsfb_compact,cell_area_um2,11271.6
+dsfb_compact,bench_read_quads_per_cycle,0.947
+dsfb_compact,bench_release_read_quads_per_cycle,0.954
+dsfb_compact,bench_release_registrations_per_cycle,0.991
+dsfb_compact,bench_release_write_quads_per_cycle,0.974
+dsfb_compact,bench_write_quads_per_cycle,0.983
+dsfb_compact,cell_area_um2,11315.8
 dsfb_compact,core_area_um2,27191.1
 dsfb_compact,die_area_um2,28665.4
 dsfb_compact,excepted_endpoints,1356
 dsfb_compact,exceptions,10
-dsfb_compact,hold_slack_ns,0.011723
+dsfb_compact,hold_slack_ns,0.012118
 dsfb_compact,max_delays_ns,11.111
 dsfb_compact,period_ns,1.111
-dsfb_compact,power_mw,140.245
-dsfb_compact,setup_slack_ns,0.034659
-dsfb_compact,synth_cells,58939
-dsfb_compact,timed_endpoints,60450
-dsfb_compact,wire_length_um,719595
+dsfb_compact,power_mw,140.429
+dsfb_compact,setup_slack_ns,0.06681
+dsfb_compact,synth_cells,57509
+dsfb_compact,timed_endpoints,60598
+dsfb_compact,wire_length_um,716641
 dsfb_eco1,bench_hit_latency_cycles,6
 dsfb_eco1,bench_one_tile_read_quads_per_cycle,1
 dsfb_eco1,bench_one_tile_write_quads_per_cycle,1
@@ -96,27 +96,28 @@ dsfb_eco2,synth_cells,58939
 dsfb_eco2,timed_endpoints,60586
 dsfb_eco2,wire_length_um,766194
 dsfb_parity,bench_hit_latency_cycles,6
-dsfb_parity,bench_one_tile_read_quads_per_cycle,1
+dsfb_parity,bench_one_tile_read_quads_per_cycle,0.999
 dsfb_parity,bench_one_tile_write_quads_per_cycle,1
 dsfb_parity,bench_parity_flips_injected,544
 dsfb_parity,bench_parity_flips_missed,0
-dsfb_parity,bench_read_quads_per_cycle,0.948
-dsfb_parity,bench_release_read_quads_per_cycle,0.929
+dsfb_parity,bench_read_quads_per_cycle,0.947
+dsfb_parity,bench_release_read_quads_per_cycle,0.95
 dsfb_parity,bench_release_registrations_per_cycle,0.985
-dsfb_parity,bench_release_write_quads_per_cycle,0.932
-dsfb_parity,bench_write_quads_per_cycle,0.989
-dsfb_parity,cell_area_um2,11723.5
+dsfb_parity,bench_release_write_quads_per_cycle,0.914
+dsfb_parity,bench_write_quads_per_cycle,0.983
+dsfb_parity,cell_area_um2,11738.2
 dsfb_parity,core_area_um2,34292.2
 dsfb_parity,die_area_um2,35943.8
 dsfb_parity,excepted_endpoints,1512
 dsfb_parity,exceptions,10
-dsfb_parity,hold_slack_ns,0.011027
+dsfb_parity,hold_slack_ns,0.011855
 dsfb_parity,max_delays_ns,11.111
 dsfb_parity,period_ns,1.111
-dsfb_parity,setup_slack_ns,0.083169
-dsfb_parity,synth_cells,60201
-dsfb_parity,timed_endpoints,62022
-dsfb_parity,wire_length_um,775349
+dsfb_parity,power_mw,143.084
+dsfb_parity,setup_slack_ns,0.031716
+dsfb_parity,synth_cells,59638
+dsfb_parity,timed_endpoints,62182
+dsfb_parity,wire_length_um,789256
 dsfb_spare,bench_hit_latency_cycles,6
 dsfb_spare,bench_one_tile_read_quads_per_cycle,1
 dsfb_spare,bench_one_tile_write_quads_per_cycle,1
