@@ -161,8 +161,10 @@ CHECK_CASES := check-abstract-cases check-timing-models-cases check-chip-trial-c
                parity-check-lef-case synth-warnings-cases xcheck-generic-case
 
 .PHONY: signoff own-checks view-checks check-cases scan-shift-final
-signoff: final views compact-synth compact-final parity-synth parity-final
+signoff: final compact-synth compact-final parity-synth parity-final
 	@status=0; \
+	echo "=== release 1.0's views"; \
+	$(MAKE) --no-print-directory views || status=1; \
 	echo "=== release 1.5.1: $(COMPACT_CONFIG)"; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
