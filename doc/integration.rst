@@ -18,9 +18,13 @@ Release 1.4 is release 1.3 with ECO 2, CONTROL.HOLD, made in metal alone: its
 views come from ``make views-eco2`` into ``build/eco2/views/``, with release
 1.3's abstract, and the section on release 1.4 gives what differs. Release
 1.5 is release 1.4's function laid out anew on a die 20% smaller for the
-chip's cost-down slot: its views come from ``make views-compact`` into
-``build/compact/views/``, and the section on release 1.5 gives what differs.
-Behaviour
+chip's cost-down slot, and release 1.5.1 is release 1.5 with four defects of
+the RTL fixed, laid out anew in the same slot: its views come from ``make
+views-compact`` into ``build/compact/views/`` (release 1.5's at commit
+227ec87), and the sections on releases 1.5 and 1.5.1 give what differs.
+Release 1.6 is release 1.5.1's RTL with parity in the tile cache, on release
+1.4's die: its views come from ``make views-parity`` into
+``build/parity/views/``. Behaviour
 at the ports is given in the Interface of the depth-stencil feedback
 arbiter, and the design itself in the Design plan.
 Figures below name the run of the run table that measured them.
@@ -243,24 +247,56 @@ is new and replaces release 1.4's views (run 33):
 - Spare cells: 55 groups of 19 for changes in metal alone, as in release 1.3;
   each group's NAND2 spares have their inputs on its TIEHI.
 
+Release 1.5.1, the defect fixes
+===============================
+
+Release 1.5.1 is a drop-in for release 1.5: the outline, the ports, their
+order and every signal pin's layer and shape are release 1.5's (``make
+check-compact-pin-places`` against release 1.5's pins, the sign-off's frozen
+check against release 1.0's ports and order). The registers and the software
+interface are unchanged. What differs for the chip (run 38):
+
+- Read misses and registrations: a read miss that finds fewer than 4 slots
+  free now waits its turn on the overflow list, and while one waits
+  ``rast_ready`` falls after a registration of a new tile has allocated, until
+  a read miss has allocated (Interface, Registration and Texture read and
+  return). A rasterizer that streams registrations of new tiles therefore
+  sees ``rast_ready`` low more often under read misses, and a read miss no
+  longer waits for the stream to pause.
+- A read that waits on the overflow list is served from the fill that it
+  waited for, so a tile is no longer fetched from the L2 a second time for it.
+  FILLS and the L2 traffic fall by those fills.
+- The bank arbiter's netlist gives an aged or full write buffer its turn at
+  the bank, as the Interface states, so ``be_ready`` stays high more often
+  under fill and eviction traffic on one bank.
+- Timing models, netlist and SPEF: new, written and checked by the procedure
+  of release 1.2.1, and they replace release 1.5's. The chip's flat timing of
+  the block's ports must be run again.
+- Clock and scan: the tree is built anew (262.7 ps worst insertion at SS), 16
+  chains as before with new lengths and order, so scan patterns must be
+  generated again. The spare groups are placed as in release 1.5.
+- Supplies: release 1.5's grid. Fed along every M7 strap, the drop at SS is
+  2.80% on both rails, against 3%, and the power on the workload 140.4 mW
+  (estimates). Release 1.5's limits on the chip's feed (section above) apply.
+
 Release 1.6, the parity derivative
 ==================================
 
-Release 1.6 has release 1.4's function with two parity bits on every
-tile-cache sample, and is laid out anew on release 1.4's die. It is not
-signed off yet: its power and drop checks cannot run under its locked limits
-(README, Parity derivative), and the figures below come from runs 34 and 35.
+Release 1.6 has release 1.5.1's RTL with two parity bits on every tile-cache
+sample, and is laid out anew on release 1.4's die (run 38).
 
-- Abstract: ``dsfb.lef`` is release 1.4's byte for byte (``make
-  parity-check-lef``), so the slot, the pins, the supply straps and the
-  chip's routes to the block stay as they are. Each signal pin has release
-  1.4's layer and shape (``make check-pin-places``).
+- Abstract: ``dsfb.lef`` has the outline and the pins of release 1.0, which
+  releases 1.1 to 1.4 kept, byte for byte (``make parity-check-lef``), so the
+  slot, the pins, the supply straps and the chip's routes to the block stay as
+  they are. Each signal pin has release 1.4's layer and shape (``make
+  check-pin-places``).
+- Function: release 1.5.1's, with its changes to read misses, registrations
+  and the bank arbiter (section above), and parity.
 - Timing models, netlist and SPEF: new, written and checked by the procedure
-  of release 1.2.1, and they replace release 1.4's. Every port is within
-  0.58 ps of flat timing. The chip's flat timing of the block's ports must be
-  run again.
+  of release 1.2.1, and they replace release 1.4's. The chip's flat timing of
+  the block's ports must be run again.
 - Registers (Interface, Registers and Tile-cache parity): CONFIG [24] PARITY
-  reads 1, which tells the derivative from releases 1.0 to 1.5. ERROR bit 5
+  reads 1, which tells the derivative from releases 1.0 to 1.5.1. ERROR bit 5
   (CACHE_PARITY) is set for a tile-cache word read out with a parity group in
   error. ERROR_INFO then holds the tile, the RAM word (bank row), the lane,
   the bank, the groups in error and whether an eviction or a texture return
@@ -275,14 +311,14 @@ signed off yet: its power and drop checks cannot run under its locked limits
   one that ERROR_INFO holds. A word in error is found again at each read-out
   until it is written again, so a flush or a rewrite of the tile ends the
   reports. The version table and ordering queue have no parity.
-- Clock, scan and spares: the tree is built anew (275.0 ps worst insertion at
-  SS), 16 chains as before with new lengths and order, so scan patterns must
-  be generated again. The parity trees lie between RAM pins and flops and are
-  not reached by scan. 68 spare groups are placed as in release 1.3.
+- Clock, scan and spares: the tree is built anew (266.8 ps worst
+  insertion at SS), 16 chains as before with new lengths and order, so scan
+  patterns must be generated again. The parity trees lie between RAM pins and
+  flops and are not reached by scan. 68 spare groups are placed as in
+  release 1.3.
 - Power and drop: with the 256x34 RAM counted at 2.125 mW, the workload
-  takes 142.7 mW at SS and the drop is 2.79% on VDD and 2.81% on VSS, fed
-  along every M7 strap (``make parity-power-ir``, a measurement outside the
-  sign-off, run 35).
+  takes 143.1 mW at SS and the drop is 2.79% on VDD and 2.81% on VSS, fed along every M7
+  strap (estimates, from the sign-off).
 
 Stack
 =====

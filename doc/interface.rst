@@ -547,13 +547,11 @@ is resident and its fill complete:
 A read whose tile is not resident allocates a slot, requests the fill, and is
 decided when the fill completes. From release 1.5.1 it allocates when at
 least 4 slots are free, at most 28 fills are allocated and not complete, the
-version-table load queue has room and no earlier miss waits for a slot.
-Otherwise it waits on the overflow list without a slot and tries again at each
+version-table load queue has room and no earlier miss waits for a slot, and
+otherwise waits on the overflow list without a slot and tries again at each
 replay. While a miss waits, read misses and registrations take turns for the
-slots that are freed, and misses get them in the order in which they began to
-wait. Releases 1.0 to 1.5 let a miss allocate without regard to earlier misses
-and give registrations no turns, so registrations of new tiles can hold a miss
-off for as long as they go on. A full scoreboard does not delay the
+freed slots, the misses in the order in which they began to wait (releases
+1.0 to 1.5 have no turns). A full scoreboard does not delay the
 allocation or the fill request, even when every entry is taken by reads that
 wait for writes held back until the miss returns. The allocated slot is not
 replaced before the read is served. Waiting reads sit in the ordering queue,
