@@ -2,6 +2,170 @@
 Release notes
 =============
 
+Releases 1.5.1 and 1.6
+======================
+
+Release 1.5.1 is release 1.5 with four defects of the RTL fixed, laid out
+anew in release 1.5's slot. Release 1.6 is the parity derivative, on the same
+fixed RTL, laid out anew on release 1.4's die. Both are commit 6c1a905.
+Releases 1.0 to 1.5 are unchanged and rebuild at their own commits.
+
+The fixes
+---------
+
+The fixes are one patch, ``eco/fixes.patch``, applied to a copy of the frozen
+RTL and bench after the freeze and hold patches and before the parity patch
+(Design plan, Defect fixes). Each defect has a test in the project's bench or
+X check that fails without the fix (run 37).
+
+- A read miss starved by registrations. Registrations of new tiles took every
+  slot that the replacement freed, and a miss, which needs 4 free, waited for
+  as long as the rasterizer sent new tiles. A miss that finds no slot now
+  waits on the overflow list, later misses queue behind it, and registrations
+  and read misses take turns for the freed slots, with ``rast_ready`` held low
+  after a registration's allocation until a read miss has allocated. Test:
+  ``fill_evict+miss_slot``.
+- Reads on the overflow list losing their slot. A read that moved to the
+  overflow list, or a miss that found no slot, held nothing on its tile, which
+  could then be replaced before the replay and filled again. Reads keep their
+  holds until they read the bank, a fill completion pauses the replacement
+  until the misses waiting without a slot have been decided again, and a tile
+  named by a read still in the input buffer is kept. Tests: the reference's
+  refill check in every run and ``overflow+refill``.
+- The bank arbiter's signed index. The aged requesters were indexed with a
+  size cast of a signed sum, so the write requester named no entry and
+  synthesis tied its grant off: an aged or full write buffer never owned its
+  bank in the netlist. The index is unsigned, as is the eviction queue's,
+  which was built the same way, and ``make compact-synth-warnings`` holds the
+  synthesis log free of such selects. Test: the X check's bench now drives an
+  aged write buffer, run on a generic netlist of the RTL (``make
+  compact-xcheck-generic``).
+- Invariant checks in shift. The RTL's assertions judged the state that scan
+  shift leaves. They stop when ``scan_en`` rises and start again after a core
+  reset taken with ``scan_en`` low. Test: ``resets+shift``.
+
+The changed plan had the project's design review, 8 findings (Design review,
+Defect fixes), and the message model was extended to the new slot rules. It
+found one more hang, a miss queued behind a waiting miss that leaves by a
+hit, and a waiting miss that hits or allocates now replays the overflow list.
+
+The layouts
+-----------
+
+Both layouts keep their release's settings. Release 1.5.1 routes every net
+again after the repair on global routes, since the incremental route left 2
+tracks of overflow over bank 0 (run 37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5.1
+     - release 1.5
+     - release 1.6
+   * - die
+     - 207.36 x 138.24 um, 28,665 um2
+     - same
+     - 231.12 x 155.52 um, 35,944 um2
+   * - synthesized cells, registers
+     - 57,531, 13,994
+     - 58,961, 13,959
+     - 59,660, 14,348
+   * - standard-cell area, placed cells
+     - 11,316 um2, 73,626
+     - 11,272 um2, 74,221
+     - 11,738 um2, 76,599
+   * - hold cells (flow's hold repair)
+     - 5,051
+     - 5,155
+     - 5,248
+   * - setup at SS (func, shift)
+     - +66.8 ps, +4.43 ns
+     - +34.7 ps, +4.44 ns
+     - +31.7 ps, +4.44 ns
+   * - hold at SS, TT and FF
+     - +32.6, +19.6, +12.1 ps
+     - +33.8, +18.7, +11.7 ps
+     - +35.9, +19.7, +11.9 ps
+   * - clock insertion, worst sink
+     - 262.7 ps
+     - 255.1 ps
+     - 266.8 ps
+   * - SLVT share
+     - 6.3%
+     - 3.3%
+     - 3.9%
+   * - power at SS on the workload (estimate)
+     - 140.4 mW
+     - 140.3 mW
+     - 143.1 mW
+   * - static drop at SS, VDD and VSS
+     - 2.80% and 2.80%
+     - 2.80% and 2.80%
+     - 2.79% and 2.81%
+   * - M7 and M6 strap shares
+     - 18.0% and 3.6%
+     - 18.0% and 3.6%
+     - 18.3% and 4.0%
+   * - read and write throughput on the workload
+     - 0.947 and 0.983
+     - 0.948 and 0.989
+     - 0.947 and 0.983
+   * - registration, write and read after a hold is released
+     - 0.991, 0.974, 0.954
+     - 0.988, 0.979, 0.943
+     - 0.985, 0.914, 0.950
+   * - mutants over all modules, in control logic
+     - 27 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+   * - worst port difference, timing model against flat
+     - 0.36 ps
+     - 0.55 ps
+     - 0.59 ps
+   * - final DEF md5
+     - 39618f98
+     - 2335004f
+     - 4bb46aba
+
+The figures are the sign-off's of run 38, but the synthesized and hold
+cells, which are the synthesis's and the flow's, and the insertion, shares
+and model differences, which are the project's own checks. Release 1.5's are
+from run 33.
+
+Release run
+-----------
+
+From a clean clone of 6c1a905 beside the locked limits, with an empty build
+folder and home, one unbroken ``make signoff`` (2,736 s) rebuilt release 1.0
+and both releases (final DEF md5 f3f6c857, 39618f98 and 4bb46aba), wrote
+release 1.0's views, and ended SIGNOFF PASS under the release bars on
+``dsfb_compact`` and ``dsfb_parity``, 30 checks passed each, with every own
+check and view check passing, the synthesis index, pin order and pin shape
+checks passing, and the abstract of release 1.6 equal in outline and pins to
+release 1.0's. ``make check-cases`` then rejected all 92 bad inputs. ``signoff/pending`` holds no open row (run 38).
+
+Known limits of releases 1.5.1 and 1.6
+--------------------------------------
+
+Release 1.5's limits stand for release 1.5.1, and release 1.4's for release
+1.6. These are added:
+
+- A read miss has no bound in cycles (Interface, Latency and throughput).
+  While misses wait for slots, registrations of new tiles get fewer slots,
+  so ``rast_ready`` is low more often under read misses.
+- The drop is 2.80% on release 1.5.1 and 2.81% on release 1.6, and both rest
+  on every M7 strap being fed along its length.
+- Seeded drc draws beyond the whole sign-off run's own windows were not made
+  on these layouts: 59 of release 1.5.1's 294 windows and 77 of release
+  1.6's 384 were drawn, all clean.
+- The model's hang of a miss queued behind a waiting miss has no bench test,
+  and no two-state bench test fails on the old bank arbiter's netlist (run
+  37).
+- Release 1.6's control units have 30 D pins under the spares' 100 ps of
+  setup slack, the worst 34.4 ps at a counter's top bit, and its parity trees
+  are not reached by scan.
+
 Release 1.5
 ===========
 

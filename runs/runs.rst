@@ -334,3 +334,21 @@ global router's count of overflowing tracks. Area is standard-cell area.
      -
      -
      - `Parity derivative, mutants and CI <36_parity_mutants_ci.rst>`_
+   * - 37
+     - defect fixes: a test for each of four RTL defects, failing before the fixes and passing after; the message model extended, with one more hang found and fixed; releases 1.5.1 and 1.6 routed clean, the compact one after a full route following the repair
+     - +59.2, +34.4 (flow)
+     - 0
+     - +12.4, +12.4 (flow)
+     - 81 and 15, none over the banks
+     - 0
+     - 11,316; 11,738
+     - `Defect fixes: tests, fixes, models and layouts <37_defect_fixes.rst>`_
+   * - 38
+     - releases 1.5.1 and 1.6: whole sign-off with the record, SIGNOFF PASS on both; own checks, views, equivalence and check cases passed; CI from a clean clone in 745 s; release run from a clean clone of 6c1a905, SIGNOFF PASS under the release bars on both in 2,736 s
+     - +66.8, +31.7
+     - 0
+     - +12.1, +11.9
+     -
+     - 0
+     - 11,316; 11,738
+     - `Releases 1.5.1 and 1.6, sign-off <38_release_1_5_1_and_1_6.rst>`_
