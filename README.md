@@ -59,8 +59,9 @@ pins, a drop-in for its slot.
 | timing models against flat timing, every port | within 2 ps or 1% | within 0.36 ps | within 0.55 ps | 38 |
 | chip trial in R0, MX, MY and R180 | every pin routed | 1,017 of 1,017, no violation | 1,017 of 1,017 | 38 |
 
-Figures for paths, power and drop that involve the SRAM macros are
-estimates, because the kit gives the macros a typical timing view only. The
+Release 1.5's figures are run 33's. Figures for paths, power and drop that
+involve the SRAM macros are estimates, because the kit gives the macros a
+typical timing view only. The
 requirements' 50% starting utilization cannot hold in the slot, which the
 Design plan states. The hold cells are the flow's hold repair's (``make
 compact-hold-buffers``).
@@ -98,6 +99,9 @@ Interface, Tile-cache parity).
 | equivalence of the routed netlist with the patched RTL as synthesized | proved | proved | proved | 38 |
 | timing models against flat timing, every port | within 2 ps or 1% | within 0.59 ps | 0.33 ps | 38 |
 | chip trial in R0, MX, MY and R180 | every pin routed | 1,017 of 1,017, no violation | same | 38 |
+
+Release 1.4's figures are run 31's. The derivative's power and drop are
+estimates, as for release 1.5.1.
 
 ## Open points
 
