@@ -93,7 +93,7 @@ CI
 ==
 
 CI from a clean clone of 540b020 passed 25 steps in 745 s, with the
-parity derivative's two mutant sets as the longest steps (742 and 730 s). An earlier clean clone of
+parity derivative's two mutant sets as the longest steps (742 and 730 s), and one of c2ff3e1, with the release's documents, in 711 s. An earlier clean clone of
 770156f passed the same 25 steps in 1,134 s while two layouts ran beside it.
 
 Release run
