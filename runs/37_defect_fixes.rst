@@ -55,11 +55,10 @@ unknown either, so the check runs on a netlist that Yosys writes from the RTL
 (``proc``, ``flatten``), where the select's x reaches the arbiter's owner.
 No two-state bench test was found that the old netlist fails.
 
-The synthesis log of the arbiter, before (the same at line 65 of the
-derivative's ``cache_bank.sv``) and after::
-
-  Warning: [SV-003/6.24.1] build/eco2/src/rtl/cache_bank.sv:60: this size cast keeps the sign of its operand: below 0 the index names no place, where some simulators take it as unsigned
-  Warning: [SV-276] build/eco2/src/rtl/cache_bank.sv:60: this read of aged can pass the end of [3:0]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
+Synthesis warned twice at the arbiter's select before the fix, of a size
+cast that keeps its operand's sign and of a read that can pass the end of
+``aged`` (``tools/excerpts/defect_fixes.txt`` holds the lines), at line 60 of
+``cache_bank.sv`` and at line 65 of the derivative's.
 
 After the fix neither appears, in the compact or the parity copy (``make
 compact-synth-warnings``, ``make parity-synth-warnings``), and the one
