@@ -214,12 +214,15 @@ $(COMPACT_LAYOUT)/final_scaled.png: $(COMPACT_LAYOUT)/final.def scripts/layout_i
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=$(COMPACT_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -threads 1 -exit scripts/layout_image.tcl > $(COMPACT_LAYOUT)/logs/final_scaled.log 2>&1
 
-$(FLOW_RESULTS)/final_scaled.png: $(FLOW_RESULTS)/final.def scripts/layout_image.tcl
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=$(COMPACT_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -threads 1 -exit scripts/layout_image.tcl > $(FLOW_LOGS)/final_scaled.log 2>&1
+# Release 1.0's folder, whatever folder a make call on a derivative names
+RELEASE_LAYOUT := build/flow
 
-$(COMPACT_LAYOUT)/beside_1_0.png: $(FLOW_RESULTS)/final_scaled.png $(COMPACT_LAYOUT)/final_scaled.png scripts/beside_image.py
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(FLOW_RESULTS)/final_scaled.png -rd left_title="release 1.0" \
+$(RELEASE_LAYOUT)/final_scaled.png: $(RELEASE_LAYOUT)/final.def scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=$(COMPACT_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/layout_image.tcl > $(RELEASE_LAYOUT)/logs/final_scaled.log 2>&1
+
+$(COMPACT_LAYOUT)/beside_1_0.png: $(RELEASE_LAYOUT)/final_scaled.png $(COMPACT_LAYOUT)/final_scaled.png scripts/beside_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(RELEASE_LAYOUT)/final_scaled.png -rd left_title="release 1.0" \
 	  -rd right=$(COMPACT_LAYOUT)/final_scaled.png -rd right_title="release 1.5.1" -rd out=$@
 
 # SLACK OF THE CONTROL UNITS

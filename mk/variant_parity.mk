@@ -254,8 +254,8 @@ $(PARITY_LAYOUT)/final_scaled.png: $(PARITY_LAYOUT)/final.def scripts/layout_ima
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 1 -exit scripts/layout_image.tcl \
 	  > $(PARITY_LAYOUT)/logs/final_scaled.log 2>&1
 
-$(PARITY_LAYOUT)/beside_1_0.png: $(FLOW_RESULTS)/final_scaled.png $(PARITY_LAYOUT)/final_scaled.png scripts/beside_image.py
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(FLOW_RESULTS)/final_scaled.png \
+$(PARITY_LAYOUT)/beside_1_0.png: $(RELEASE_LAYOUT)/final_scaled.png $(PARITY_LAYOUT)/final_scaled.png scripts/beside_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(RELEASE_LAYOUT)/final_scaled.png \
 	  -rd left_title="release 1.0" -rd right=$(PARITY_LAYOUT)/final_scaled.png -rd right_title="release 1.6" -rd out=$@
 
 # SLACK OF THE CONTROL UNITS
