@@ -550,8 +550,10 @@ least 4 slots are free, at most 28 fills are allocated and not complete, the
 version-table load queue has room and no earlier miss waits for a slot, and
 otherwise waits on the overflow list without a slot and tries again at each
 replay. While a miss waits, read misses and registrations take turns for the
-freed slots, the misses in the order in which they began to wait (releases
-1.0 to 1.5 have no turns). A full scoreboard does not delay the
+freed slots, the misses in the order in which they began to wait, so a
+waiting miss is passed by no miss that began to wait after it. Releases 1.0
+to 1.5 have no turns, and releases 1.5.1 and 1.6 can give a freed slot to a
+miss that began to wait after another. A full scoreboard does not delay the
 allocation or the fill request, even when every entry is taken by reads that
 wait for writes held back until the miss returns. The allocated slot is not
 replaced before the read is served. Waiting reads sit in the ordering queue,
@@ -613,8 +615,8 @@ hit_latency_cycles``.
 A read miss has no bound in cycles, because its slot waits for the
 replacement, which can wait for evictions and fills at the L2. While misses
 wait for slots, at most three registrations allocate a slot between two read
-misses' allocations. Misses are not returned in the order of their
-acceptance.
+misses' allocations, and a miss waits only for the misses ahead of it and
+these turns. Misses are not returned in the order of their acceptance.
 
 At peak the block accepts one read and one write in every cycle, when reads find
 their tiles resident and ready and writes find theirs registered and filled. On
@@ -623,10 +625,12 @@ write_quads_per_cycle``, and each must be at least 0.9.
 
 ``tex_req_ready`` is registered and is high while the two-entry input buffer
 has room for the read on the port and one more. Reads leave the buffer for the
-lookup, except while a replayed read takes the lookup, which goes first, or
+lookup, except while a replayed read takes the lookup, which goes first,
 while the issue queue holds 14 or more of its 16 reads (ready reads waiting
-for their bank). ``tex_req_ready`` is also low during a core reset and the
-version-table clear.
+for their bank), or, while read misses wait for a slot, from the moment the
+overflow list is due for a replay until its last read has left for the
+lookup (releases 1.5.2 and 1.6.1). ``tex_req_ready`` is also low during a
+core reset and the version-table clear.
 
 L2 fill and eviction
 ====================
@@ -639,10 +643,12 @@ beats of the next tile may follow the last beat of the previous one at once.
 
 * A tile is requested only when it is given a new slot, so it is never
   requested again before its eighth beat.
-* Fills are requested in the order in which their slots were allocated. A
-  read miss allocates when it gets its slot (Texture read and return), so the
-  fills of read misses follow no fixed order relative to the acceptance of
-  their reads.
+* Fills are requested in the order in which their slots were allocated. On
+  releases 1.5.2 and 1.6.1 read misses get their slots in the order in which
+  their reads were accepted (Texture read and return), so their fills are
+  requested in that order, with the fills of registrations between them. On
+  earlier releases the fills of read misses follow no fixed order relative to
+  the acceptance of their reads.
   ``l2_req_valid`` is low for at least one cycle after each accepted request.
 * The block requests a fill of a tile only after the last beat of any eviction
   of that tile has been accepted. While such a request waits, the requests
@@ -771,7 +777,7 @@ reset, and a register-port reset changes none of them.
      - RO
      - [7:0] SB_DEPTH, [15:8] slots, [23:16] writer slots;
        [24] PARITY, 1 when the tile cache has parity (release 1.6)
-     - 0x00384020 (32, 64, 56), 0x01384020 on release 1.6
+     - 0x00384020 (32, 64, 56), 0x01384020 from release 1.6
    * - 0x02
      - CONTROL
      - RW
@@ -860,7 +866,7 @@ a write that cleared it was applied at the edge that began the cycle.
 Errors
 ------
 
-Each port error, and on release 1.6 a word in error in the tile cache, sets
+Each port error, and from release 1.6 a word in error in the tile cache, sets
 its bit in ERROR, and the bit stays set until a write of 1 to it. A new error
 and a clear of the same bit in one core cycle leave the bit set.
 
@@ -955,13 +961,14 @@ it.
 Tile-cache parity
 -----------------
 
-On release 1.6 the tile cache stores every sample as a 34-bit word with two
+From release 1.6 the tile cache stores every sample as a 34-bit word with two
 parity bits, checks every word that it reads out, and records each word in
 error in ERROR, ERROR_INFO and PARITY_ERRORS. Nothing else changes. Every
-port keeps release 1.5.1's transfers and timing, the data leave as stored, and
-an error stops, repeats or corrects nothing. CONFIG [24] (PARITY) reads 1.
-Releases 1.0 to 1.5 have no parity. They read CONFIG [24] and ERROR bit 5 as
-0, and 0x0F is unlisted there.
+port keeps the transfers and timing of the same RTL without parity (release
+1.5.1 for release 1.6, release 1.5.2 for release 1.6.1), the data leave as
+stored, and an error stops, repeats or corrects nothing. CONFIG [24] (PARITY)
+reads 1. Releases 1.0 to 1.5.2 have no parity. They read CONFIG [24] and
+ERROR bit 5 as 0, and 0x0F is unlisted there.
 
 .. list-table:: Stored word
    :header-rows: 1

@@ -178,7 +178,10 @@ and read misses therefore take turns. Once a registration has allocated,
 ``rast_ready`` is held low until a read miss has allocated, so at most the
 three registrations already let in allocate between two read misses. A new
 miss that finds misses waiting joins the overflow list behind them, and slots
-go to waiting misses in the order in which they began to wait.
+go to waiting misses in the order in which they began to wait. The list holds
+them in that order (Overflow list), and once a slotless miss of a walk goes
+back to the list, the slotless misses after it in the same walk go back too,
+whatever the free count, the fill count and the load queue then allow.
 
 A miss must not wait for an entry. Every entry can be taken by reads of
 versions whose writes queue at the backend behind a write that the miss's own
@@ -394,6 +397,20 @@ while its list was walked would otherwise wait for a later event, and while
 replay on retires is needed because reads for version 1 may overflow while the
 scoreboard is full of reads for version 2, and then no entry would ever free.
 
+While misses wait for a slot, the list must keep them in the order in which
+they began to wait, so two rules hold:
+
+* New reads stay in the input buffer from the moment the list is due for a
+  replay until its last read has left for the lookup. A new miss decided
+  during the walk would otherwise join the next list ahead of the walk's
+  misses that go back to it.
+* The list is not taken while a new read or a read of the last overflow walk
+  is still to be decided. Such a read would be the first of the next list,
+  ahead of the older reads taken with this one.
+
+The first read of each overflow walk carries a mark, which ends the block of
+the walk before (Read miss).
+
 Slot reservation
 ----------------
 
@@ -477,7 +494,9 @@ collide. What they decided, and what the specification must therefore keep:
   a tile from being filled again while a read that its fill could serve waits,
   and the turns let at most the registration reserve pass a waiting miss. A
   waiting miss that hits or allocates must replay the overflow list, or a miss
-  queued behind it during the walk can wait for ever.
+  queued behind it during the walk can wait for ever. The models give slots
+  from the head of the list of waiting misses, the order that releases 1.5.2
+  and 1.6.1 keep and releases 1.5.1 and 1.6 did not.
 
 The models leave out a second FLUSH write during a flush, which is when the
 walk must wait on a tile that its eviction is still reading (Flush), so that
@@ -1574,9 +1593,11 @@ Defect fixes
 
 Release 1.5.1 is release 1.5 with four defects of the RTL fixed, laid out anew
 on release 1.5's die with its pins, and release 1.6 carries the same fixes.
-They are a patch of their own (``eco/fixes.patch``), applied to a copy of the
-frozen RTL after the freeze and hold patches and before the parity patch, so
-releases 1.0 to 1.5 keep their sources.
+Releases 1.5.2 and 1.6.1 add a fifth and are laid out anew on the dies of
+releases 1.5.1 and 1.6. The fixes are a patch of their own
+(``eco/fixes.patch``), applied to a copy of the frozen RTL after the freeze
+and hold patches and before the parity patch, so releases 1.0 to 1.5 keep
+their sources.
 
 * Read misses starved by registrations. Registrations took every slot that
   the replacement freed, so a miss never saw 4 free. Misses and registrations
@@ -1593,15 +1614,23 @@ releases 1.0 to 1.5 keep their sources.
   buffer never owned its bank in the netlist. The index is now unsigned, as is
   the eviction queue's, which was built the same way (Bank sharing).
 * Invariant checks in shift (Modes and scan).
+* Waiting misses served out of order (releases 1.5.2 and 1.6.1). A slotless
+  miss that failed its turn went to the tail of the list while the next one
+  allocated, and a new read decided during a walk, or a read of the last walk
+  decided after the list was taken, went ahead of older misses. Under a
+  steady stream of misses one could wait without bound. The walk now stops
+  allocating at the first miss that goes back, and the list keeps its order
+  (Read miss, Overflow list).
 
-The fixes add 35 registers and no path through the hit or the retire
+The fixes add 39 registers and no path through the hit or the retire
 broadcast.
 
 Parity derivative
 =================
 
 Release 1.6 is release 1.5.1's RTL with parity in the tile cache
-(Interface, Registers, Tile-cache parity). Each of the 16 lane RAMs becomes
+(Interface, Registers, Tile-cache parity), and release 1.6.1 is release
+1.5.2's with the same parity. Each of the 16 lane RAMs becomes
 the kit's ``fakeram7_256x34``, which has the pins of the 256x32 with two more
 data bits, and the block is laid out anew at 900 MHz on release 1.4's die
 (231.12 x 155.52 um) with release 1.4's ports and pins. The RTL is release
@@ -1987,10 +2016,10 @@ trees of Function and pipeline (992 XOR gates) and 32 syndrome flops. The
 settings were decided on them, and the patched RTL's netlist (60,223 cells)
 was then laid out once to the routed layout with those settings.
 
-Release 1.6 is the same settings laid out on the netlist with the defect
-fixes (59,660 cells, run 38). The figures of this and the following
-subsections are those of run 34's layout, and the released layout's are in
-the release note.
+Releases 1.6 and 1.6.1 are the same settings laid out on the netlists with
+the defect fixes (59,660 cells, run 38, and 59,670 cells, run 39). The
+figures of this and the following subsections are those of run 34's layout,
+and the released layouts' are in the release note.
 
 The data flow is release 1.4's, so the arrangement is kept: registration and
 write ingress in the west strip, texture ingress and return, the scoreboard

@@ -443,6 +443,12 @@ replacement pause and the guard for reads in the input buffer each prevent a
 second fill of a tile while a read that its fill could serve still waits, and
 the turns bound the registrations that pass a waiting miss.
 
+The model lets a waiting miss allocate only from the head of its list of
+slotless misses, kept in the order in which they began to wait. The RTL of
+releases 1.5.1 and 1.6 did not keep that order on the overflow list, which
+the model does not represent as a linked list, and releases 1.5.2 and 1.6.1
+do (Design plan, Overflow list). The order itself rests on the testbench.
+
 Decisions
 =========
 
