@@ -28,9 +28,9 @@ help:
 	@echo "make grade-final the 1.0 GHz grade (release 1.2): release 1.1's function laid out anew"
 	@echo "make spare-final the spare-cell stepping (release 1.3): release 1.1's netlist laid out anew with spares"
 	@echo "make eco2-final ECO 2 (release 1.4) in metal alone on the routed database of release 1.3"
-	@echo "make compact-final the compact derivative (release 1.5.1): release 1.4's function with the defect fixes on a die 20% smaller"
-	@echo "make parity-final the parity derivative (release 1.6): release 1.5.1's RTL with parity in the tile cache"
-	@echo "make signoff    releases 1.5.1 and 1.6 from a clean checkout to GDS, then sign-off, own checks and views"
+	@echo "make compact-final the compact derivative (release 1.5.2): release 1.4's function with the defect fixes on a die 20% smaller"
+	@echo "make parity-final the parity derivative (release 1.6.1): release 1.5.2's RTL with parity in the tile cache"
+	@echo "make signoff    releases 1.5.2 and 1.6.1 from a clean checkout to GDS, then sign-off, own checks and views"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -134,8 +134,8 @@ equiv-placed: $(BUILD)/flow/placed.v
 
 # SIGN-OFF OF THE WHOLE BLOCK
 # The two current releases are built from a clean checkout and signed off,
-# each with its own configuration: the compact derivative (release 1.5.1)
-# and the parity derivative (release 1.6), both from the RTL with the defect
+# each with its own configuration: the compact derivative (release 1.5.2)
+# and the parity derivative (release 1.6.1), both from the RTL with the defect
 # fixes. Release 1.0, the frozen design, is rebuilt first with its views,
 # since both configurations are frozen against its DEF (its ports, pins and
 # pin order are those of releases 1.1 to 1.4), and the parity derivative's
@@ -165,14 +165,14 @@ signoff: final compact-synth compact-final parity-synth parity-final
 	@status=0; \
 	echo "=== release 1.0's views"; \
 	$(MAKE) --no-print-directory views || status=1; \
-	echo "=== release 1.5.1: $(COMPACT_CONFIG)"; \
+	echo "=== release 1.5.2: $(COMPACT_CONFIG)"; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-synth-warnings || status=1; \
 	$(MAKE) --no-print-directory check-pin-order || status=1; \
 	$(MAKE) --no-print-directory check-compact-pin-places || status=1; \
 	$(MAKE) --no-print-directory views-compact || status=1; \
-	echo "=== release 1.6: $(PARITY_CONFIG)"; \
+	echo "=== release 1.6.1: $(PARITY_CONFIG)"; \
 	signoff run $(PARITY_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory parity-own-checks || status=1; \
 	$(MAKE) --no-print-directory parity-synth-warnings || status=1; \

@@ -84,7 +84,7 @@ drc-coverage: $(addprefix drc-seed-,$(DRC_SEEDS))
 	  | tee $(DRC_COVERAGE_DIR)/coverage.log
 
 # BAD INPUTS
-# The cases are copies of the whole sign-off run of release 1.5.1, each with
+# The cases are copies of the whole sign-off run of release 1.5.2, each with
 # one fault, and each must fail the script with the message given. The record
 # cases are copies of that run's record, and records that the script wrote of
 # the bad folders, which must fail as their folders do.

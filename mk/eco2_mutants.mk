@@ -80,7 +80,7 @@ eco2-mutants-selftest:
 	@grep -E '^(survived|eco2-mutants:)' build/eco2/mutants/selftest.log
 
 # PARITY DERIVATIVE
-# The same check on the parity derivative's patched copy (release 1.6), with
+# The same check on the parity derivative's patched copy (release 1.6.1), with
 # 30 mutants of its parity logic in three sets: the register unit's
 # (parity_mutants_csr), the banks', return path's and eviction's
 # (parity_mutants_banks), and 18 more (parity_mutants_more). A mutant takes

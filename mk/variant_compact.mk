@@ -1,4 +1,4 @@
-# COMPACT DERIVATIVE (RELEASE 1.5.1)
+# COMPACT DERIVATIVE (RELEASE 1.5.2)
 # Release 1.4's function with the defect fixes (the RTL with the freeze, hold
 # and fixes patches, synthesized anew with full scan and clock gating) laid
 # out at 900 MHz on release 1.5's die, 20% smaller than that of releases 1.0
@@ -144,7 +144,7 @@ compact-xcheck: $(COMPACT_LAYOUT)/final.v
 compact-hold-buffers:
 	$(COMPACT_MAKE) hold-buffers REPORTS_DIR=$(COMPACT_DIR)/reports
 
-# HAND-OFF VIEWS OF RELEASE 1.5.1
+# HAND-OFF VIEWS OF RELEASE 1.5.2
 # Written and checked by the procedure of release 1.2.1: GDS, abstract with the
 # new outline and pins, timing models at SS, TT and FF, netlist, SPEF,
 # constraints, and the chip trial.
@@ -223,7 +223,7 @@ $(RELEASE_LAYOUT)/final_scaled.png: $(RELEASE_LAYOUT)/final.def scripts/layout_i
 
 $(COMPACT_LAYOUT)/beside_1_0.png: $(RELEASE_LAYOUT)/final_scaled.png $(COMPACT_LAYOUT)/final_scaled.png scripts/beside_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(RELEASE_LAYOUT)/final_scaled.png -rd left_title="release 1.0" \
-	  -rd right=$(COMPACT_LAYOUT)/final_scaled.png -rd right_title="release 1.5.1" -rd out=$@
+	  -rd right=$(COMPACT_LAYOUT)/final_scaled.png -rd right_title="release 1.5.2" -rd out=$@
 
 # SLACK OF THE CONTROL UNITS
 # The setup slack at SS of the control units' D pins on the derivative's

@@ -1,5 +1,5 @@
-# PARITY DERIVATIVE (RELEASE 1.6)
-# Release 1.5.1's RTL with tile-cache parity (the parity patch after the
+# PARITY DERIVATIVE (RELEASE 1.6.1)
+# Release 1.5.2's RTL with tile-cache parity (the parity patch after the
 # compact derivative's three), on release 1.4's die with its pins. This file
 # must sort after the files whose variables its prerequisites use.
 
@@ -193,7 +193,7 @@ parity-xcheck: $(PARITY_LAYOUT)/final.v
 parity-hold-buffers:
 	$(PARITY_MAKE) hold-buffers REPORTS_DIR=$(PARITY_DIR)/reports
 
-# HAND-OFF VIEWS OF RELEASE 1.6
+# HAND-OFF VIEWS OF RELEASE 1.6.1
 # Written and checked by the procedure of release 1.2.1. The chip places the
 # derivative in release 1.4's slot, so the abstract's outline and pins, the
 # supply pins among them, must be release 1.4's, which are release 1.0's.
@@ -213,7 +213,7 @@ lef_pins = awk '/^  (SIZE|PIN) / { keep = 1 } /^  OBS/ { keep = 0 } keep' $(1)
 
 parity-check-lef:
 	@test -s $(PARITY_LEF_BEFORE) || { echo "LEF CHECK FAIL: no abstract of release 1.0 at $(PARITY_LEF_BEFORE)"; exit 1; }
-	@test -s $(PARITY_LEF_AFTER) || { echo "LEF CHECK FAIL: no abstract of release 1.6 at $(PARITY_LEF_AFTER)"; exit 1; }
+	@test -s $(PARITY_LEF_AFTER) || { echo "LEF CHECK FAIL: no abstract of release 1.6.1 at $(PARITY_LEF_AFTER)"; exit 1; }
 	@mkdir -p $(PARITY_DIR)/lef_check
 	@$(call lef_pins,$(PARITY_LEF_BEFORE)) > $(PARITY_DIR)/lef_check/before.txt
 	@$(call lef_pins,$(PARITY_LEF_AFTER)) > $(PARITY_DIR)/lef_check/after.txt
@@ -256,7 +256,7 @@ $(PARITY_LAYOUT)/final_scaled.png: $(PARITY_LAYOUT)/final.def scripts/layout_ima
 
 $(PARITY_LAYOUT)/beside_1_0.png: $(RELEASE_LAYOUT)/final_scaled.png $(PARITY_LAYOUT)/final_scaled.png scripts/beside_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r scripts/beside_image.py -rd left=$(RELEASE_LAYOUT)/final_scaled.png \
-	  -rd left_title="release 1.0" -rd right=$(PARITY_LAYOUT)/final_scaled.png -rd right_title="release 1.6" -rd out=$@
+	  -rd left_title="release 1.0" -rd right=$(PARITY_LAYOUT)/final_scaled.png -rd right_title="release 1.6.1" -rd out=$@
 
 # SLACK OF THE CONTROL UNITS
 # The setup slack at SS of the control units' D pins on the derivative's

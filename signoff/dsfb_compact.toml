@@ -3,7 +3,7 @@ name = "dsfb_compact"
 design = "build/compact/src/design.json"
 patience = 3
 
-# COMPACT DERIVATIVE (RELEASE 1.5.1)
+# COMPACT DERIVATIVE (RELEASE 1.5.2)
 # Release 1.4's function with the defect fixes (the RTL with the freeze, hold
 # and fixes patches, synthesized anew with full scan and clock gating) laid
 # out at 900 MHz on release 1.5's die of 207.36 x 138.24 um, 80% of the die
