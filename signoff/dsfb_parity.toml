@@ -3,8 +3,8 @@ name = "dsfb_parity"
 design = "build/parity/src/design.json"
 patience = 3
 
-# PARITY DERIVATIVE (RELEASE 1.6)
-# Release 1.5.1's RTL with two parity bits on every tile-cache sample (the
+# PARITY DERIVATIVE (RELEASE 1.6.1)
+# Release 1.5.2's RTL with two parity bits on every tile-cache sample (the
 # parity patch after the freeze, hold and fixes patches, synthesized anew with
 # full scan and clock gating), its 16 tile-cache RAMs the 256x34, laid out at
 # 900 MHz on release 1.4's die with release 1.4's ports and pins.
