@@ -352,3 +352,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,316; 11,738
      - `Releases 1.5.1 and 1.6, sign-off <38_release_1_5_1_and_1_6.rst>`_
+   * - 39
+     - waiting misses in order: a bench test failing before the fix and passing after, a first version of the fix that failed it on the parity copy, releases 1.5.2 and 1.6.1 laid out once each and signed off with the record; the parity layout's gate-level run found a race in the bench, mended; SIGNOFF PASS on both
+     - +51.1, +66.5
+     - 0
+     - +12.0, +12.2
+     - 59 and 13, none over the banks
+     - 0
+     - 11,295; 11,713
+     - `Waiting misses in order: test, fix and layouts <39_miss_order.rst>`_

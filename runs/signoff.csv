@@ -36,26 +36,26 @@ dsfb_1g,synth_cells,57831
 dsfb_1g,timed_endpoints,60264
 dsfb_1g,wire_length_um,775694
 dsfb_compact,bench_hit_latency_cycles,6
-dsfb_compact,bench_one_tile_read_quads_per_cycle,0.999
+dsfb_compact,bench_one_tile_read_quads_per_cycle,0.971
 dsfb_compact,bench_one_tile_write_quads_per_cycle,1
-dsfb_compact,bench_read_quads_per_cycle,0.947
-dsfb_compact,bench_release_read_quads_per_cycle,0.954
-dsfb_compact,bench_release_registrations_per_cycle,0.991
-dsfb_compact,bench_release_write_quads_per_cycle,0.974
-dsfb_compact,bench_write_quads_per_cycle,0.983
-dsfb_compact,cell_area_um2,11315.8
+dsfb_compact,bench_read_quads_per_cycle,0.928
+dsfb_compact,bench_release_read_quads_per_cycle,0.948
+dsfb_compact,bench_release_registrations_per_cycle,0.987
+dsfb_compact,bench_release_write_quads_per_cycle,0.951
+dsfb_compact,bench_write_quads_per_cycle,0.99
+dsfb_compact,cell_area_um2,11294.7
 dsfb_compact,core_area_um2,27191.1
 dsfb_compact,die_area_um2,28665.4
 dsfb_compact,excepted_endpoints,1356
 dsfb_compact,exceptions,10
-dsfb_compact,hold_slack_ns,0.012118
+dsfb_compact,hold_slack_ns,0.01197
 dsfb_compact,max_delays_ns,11.111
 dsfb_compact,period_ns,1.111
-dsfb_compact,power_mw,140.429
-dsfb_compact,setup_slack_ns,0.06681
-dsfb_compact,synth_cells,57509
-dsfb_compact,timed_endpoints,60598
-dsfb_compact,wire_length_um,716641
+dsfb_compact,power_mw,140.578
+dsfb_compact,setup_slack_ns,0.051052
+dsfb_compact,synth_cells,57946
+dsfb_compact,timed_endpoints,60628
+dsfb_compact,wire_length_um,718608
 dsfb_eco1,bench_hit_latency_cycles,6
 dsfb_eco1,bench_one_tile_read_quads_per_cycle,1
 dsfb_eco1,bench_one_tile_write_quads_per_cycle,1
@@ -96,28 +96,28 @@ dsfb_eco2,synth_cells,58939
 dsfb_eco2,timed_endpoints,60586
 dsfb_eco2,wire_length_um,766194
 dsfb_parity,bench_hit_latency_cycles,6
-dsfb_parity,bench_one_tile_read_quads_per_cycle,0.999
+dsfb_parity,bench_one_tile_read_quads_per_cycle,0.971
 dsfb_parity,bench_one_tile_write_quads_per_cycle,1
 dsfb_parity,bench_parity_flips_injected,544
 dsfb_parity,bench_parity_flips_missed,0
-dsfb_parity,bench_read_quads_per_cycle,0.947
-dsfb_parity,bench_release_read_quads_per_cycle,0.95
-dsfb_parity,bench_release_registrations_per_cycle,0.985
-dsfb_parity,bench_release_write_quads_per_cycle,0.914
-dsfb_parity,bench_write_quads_per_cycle,0.983
-dsfb_parity,cell_area_um2,11738.2
+dsfb_parity,bench_read_quads_per_cycle,0.928
+dsfb_parity,bench_release_read_quads_per_cycle,0.921
+dsfb_parity,bench_release_registrations_per_cycle,0.979
+dsfb_parity,bench_release_write_quads_per_cycle,0.951
+dsfb_parity,bench_write_quads_per_cycle,0.99
+dsfb_parity,cell_area_um2,11713.3
 dsfb_parity,core_area_um2,34292.2
 dsfb_parity,die_area_um2,35943.8
 dsfb_parity,excepted_endpoints,1512
 dsfb_parity,exceptions,10
-dsfb_parity,hold_slack_ns,0.011855
+dsfb_parity,hold_slack_ns,0.012181
 dsfb_parity,max_delays_ns,11.111
 dsfb_parity,period_ns,1.111
-dsfb_parity,power_mw,143.084
-dsfb_parity,setup_slack_ns,0.031716
-dsfb_parity,synth_cells,59638
-dsfb_parity,timed_endpoints,62182
-dsfb_parity,wire_length_um,789256
+dsfb_parity,power_mw,143.091
+dsfb_parity,setup_slack_ns,0.066495
+dsfb_parity,synth_cells,59648
+dsfb_parity,timed_endpoints,62212
+dsfb_parity,wire_length_um,778551
 dsfb_spare,bench_hit_latency_cycles,6
 dsfb_spare,bench_one_tile_read_quads_per_cycle,1
 dsfb_spare,bench_one_tile_write_quads_per_cycle,1
