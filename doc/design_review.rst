@@ -880,3 +880,10 @@ are its findings.
      - low
      - The three texts are completed.
      - Interface and plan text
+
+The review did not find that the overflow list lost the order of waiting
+misses: a miss that failed its turn went to the tail while the next one
+allocated, and new reads and reads of the last walk could be parked ahead of
+older misses. The model keeps the misses in a queue of its own and so could
+not show it. Releases 1.5.2 and 1.6.1 mend it (Design plan, Defect fixes),
+and the bench's ``miss_order`` test covers it.

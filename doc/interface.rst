@@ -777,7 +777,7 @@ reset, and a register-port reset changes none of them.
      - RO
      - [7:0] SB_DEPTH, [15:8] slots, [23:16] writer slots;
        [24] PARITY, 1 when the tile cache has parity (release 1.6)
-     - 0x00384020 (32, 64, 56), 0x01384020 from release 1.6
+     - 0x00384020 (32, 64, 56), 0x01384020 on releases 1.6 and 1.6.1
    * - 0x02
      - CONTROL
      - RW
@@ -866,9 +866,9 @@ a write that cleared it was applied at the edge that began the cycle.
 Errors
 ------
 
-Each port error, and from release 1.6 a word in error in the tile cache, sets
-its bit in ERROR, and the bit stays set until a write of 1 to it. A new error
-and a clear of the same bit in one core cycle leave the bit set.
+Each port error, and on releases 1.6 and 1.6.1 a word in error in the tile
+cache, sets its bit in ERROR, and the bit stays set until a write of 1 to it.
+A new error and a clear of the same bit in one core cycle leave the bit set.
 
 .. list-table::
    :header-rows: 1
@@ -961,14 +961,14 @@ it.
 Tile-cache parity
 -----------------
 
-From release 1.6 the tile cache stores every sample as a 34-bit word with two
-parity bits, checks every word that it reads out, and records each word in
-error in ERROR, ERROR_INFO and PARITY_ERRORS. Nothing else changes. Every
-port keeps the transfers and timing of the same RTL without parity (release
-1.5.1 for release 1.6, release 1.5.2 for release 1.6.1), the data leave as
-stored, and an error stops, repeats or corrects nothing. CONFIG [24] (PARITY)
-reads 1. Releases 1.0 to 1.5.2 have no parity. They read CONFIG [24] and
-ERROR bit 5 as 0, and 0x0F is unlisted there.
+On releases 1.6 and 1.6.1 the tile cache stores every sample as a 34-bit word
+with two parity bits, checks every word that it reads out, and records each
+word in error in ERROR, ERROR_INFO and PARITY_ERRORS. Nothing else changes.
+Every port keeps the transfers and timing of the same RTL without parity
+(release 1.5.1 for release 1.6, release 1.5.2 for release 1.6.1), the data
+leave as stored, and an error stops, repeats or corrects nothing. CONFIG [24]
+(PARITY) reads 1. Releases 1.0 to 1.5.2 have no parity. They read CONFIG [24]
+and ERROR bit 5 as 0, and 0x0F is unlisted there.
 
 .. list-table:: Stored word
    :header-rows: 1
