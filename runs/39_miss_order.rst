@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Waiting misses in order: test, fix and layouts
-=============================================
+==============================================
 
 Read misses that waited for a slot were not served in the order in which
 they began to wait, so one miss could be passed without bound (releases
@@ -107,8 +107,8 @@ out. The check bounds the order, not the wait in cycles.
 Throughput and latency
 ======================
 
-New reads that wait in the input buffer during walks cost some read
-throughput where misses wait.
+New reads wait in the input buffer during walks of the overflow list while
+misses wait, and read throughput fell.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +142,8 @@ throughput where misses wait.
 The workload run on four more seeds gave reads of 0.938 to 0.947 before and
 0.928 to 0.942 after on the compact copy. The reads in the input buffer
 waited in 78 cycles of the workload run, all before its one-tile phase, so
-that phase's drop from 0.999 to 0.971 comes from the state that the earlier
-traffic leaves, not from the wait. Its cause was not traced further.
+that phase's drop from 0.999 to 0.971 does not come from waits in it. Its
+cause was not traced.
 
 Layouts
 =======

@@ -361,3 +361,12 @@ global router's count of overflowing tracks. Area is standard-cell area.
      - 0
      - 11,295; 11,713
      - `Waiting misses in order: test, fix and layouts <39_miss_order.rst>`_
+   * - 40
+     - releases 1.5.2 and 1.6.1: CI from a clean clone in 1,045 s; release run from a clean clone of 29e81cd, SIGNOFF PASS under the release bars on both in 3,432 s, the same final DEFs; check cases passed
+     - +51.1, +66.5
+     - 0
+     - +12.0, +12.2
+     -
+     - 0
+     - 11,295; 11,713
+     - `Releases 1.5.2 and 1.6.1, CI and release run <40_release_1_5_2_and_1_6_1.rst>`_
