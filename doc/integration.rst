@@ -19,12 +19,15 @@ views come from ``make views-eco2`` into ``build/eco2/views/``, with release
 1.3's abstract, and the section on release 1.4 gives what differs. Release
 1.5 is release 1.4's function laid out anew on a die 20% smaller for the
 chip's cost-down slot, and release 1.5.1 is release 1.5 with four defects of
-the RTL fixed, laid out anew in the same slot: its views come from ``make
-views-compact`` into ``build/compact/views/`` (release 1.5's at commit
-227ec87), and the sections on releases 1.5 and 1.5.1 give what differs.
+the RTL fixed, laid out anew in the same slot (release 1.5's views at commit
+227ec87).
 Release 1.6 is release 1.5.1's RTL with parity in the tile cache, on release
-1.4's die: its views come from ``make views-parity`` into
-``build/parity/views/``. Behaviour
+1.4's die. Releases 1.5.2 and 1.6.1 add a fifth fix to releases 1.5.1 and
+1.6 and replace them: their views come from ``make views-compact`` into
+``build/compact/views/`` and from ``make views-parity`` into
+``build/parity/views/`` (those of releases 1.5.1 and 1.6 at commit 6c1a905),
+and the sections from release 1.5 on give what differs.
+Behaviour
 at the ports is given in the Interface of the depth-stencil feedback
 arbiter, and the design itself in the Design plan.
 Figures below name the run of the run table that measured them.
@@ -319,6 +322,41 @@ sample, and is laid out anew on release 1.4's die (run 38).
 - Power and drop: with the 256x34 RAM counted at 2.125 mW, the workload
   takes 143.1 mW at SS and the drop is 2.79% on VDD and 2.81% on VSS, fed along every M7
   strap (estimates, from the sign-off).
+
+Releases 1.5.2 and 1.6.1, waiting misses in order
+=================================================
+
+Release 1.5.2 is release 1.5.1 with the fifth defect fix (Design plan, Defect
+fixes), laid out anew as a drop-in for release 1.5.1: the outline, the ports,
+their order and every signal pin's layer and shape are release 1.5's, as
+before. Release 1.6.1 is release 1.6 with the same fix, laid out anew on
+release 1.4's die with release 1.0's abstract outline and pins. The
+registers and the software interface are unchanged. What differs for the
+chip (run 39):
+
+- Read misses: a miss that waits for a slot is passed by no miss that began
+  to wait after it, so read misses get their slots, and request their fills,
+  in the order in which their reads were accepted (Interface, Texture read
+  and return, and L2 fill and eviction). A miss still has no bound in
+  cycles, but it waits only for the misses ahead of it and the
+  registrations' turns.
+- Texture input: while read misses wait for a slot, new reads stay in the
+  input buffer from the moment the overflow list is due for a replay until
+  its last read has left for the lookup, so ``tex_req_ready`` is low a few
+  cycles more under read misses (Interface, Latency and throughput).
+- Timing models, netlist and SPEF: new, written and checked by the procedure
+  of release 1.2.1, and they replace those of releases 1.5.1 and 1.6. The
+  chip's flat timing of the block's ports must be run again.
+- Clock and scan: both trees are built anew (257.8 ps and 273.4 ps worst
+  insertion at SS), 16 chains as before with new lengths and order, so scan
+  patterns must be generated again. The spare groups are placed as before.
+  Release 1.6.1's control units have 12 D pins under the spares' 100 ps of
+  setup slack, the worst 58.5 ps.
+- Supplies: the grids of releases 1.5.1 and 1.6. Fed along every M7 strap,
+  the drop at SS is 2.80% on both rails of release 1.5.2 and 2.88% (VDD) and
+  2.81% (VSS) on release 1.6.1, against 3%, and the power on the workload
+  140.6 and 143.1 mW (estimates). Release 1.5's limits on the chip's feed
+  apply to release 1.5.2.
 
 Stack
 =====

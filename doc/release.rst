@@ -2,6 +2,183 @@
 Release notes
 =============
 
+Releases 1.5.2 and 1.6.1
+========================
+
+Release 1.5.2 is release 1.5.1 with a fifth defect of the RTL fixed, laid
+out anew in release 1.5's slot, and release 1.6.1 is release 1.6 with the
+same fix, laid out anew on release 1.4's die. Both are commit 29e81cd and
+replace releases 1.5.1 and 1.6, which rebuild at 6c1a905. Releases 1.0 to
+1.5 are unchanged.
+
+The fix
+-------
+
+Read misses that waited for a slot were not served in the order in which
+they began to wait. A replayed miss that failed its turn went to the tail of
+the overflow list while the next miss of the walk allocated, and a new read
+decided during a walk, or a read of the last walk decided after the list was
+taken, went ahead of older misses, so under a stream of misses one could be
+passed without bound. A walk now stops allocating at the first slotless miss
+that goes back to the list. While misses wait, new reads stay in the input
+buffer while the list is due or walked, and the list is not taken until the
+reads ahead of it are decided (Design plan, Defect fixes, Read miss and
+Overflow list). The fix is in ``eco/fixes.patch`` with the other four, and
+the parity patch applies after it as before.
+
+Test: ``miss_order``, in the ``overflow+refill+miss_order`` run. After a
+reset, 58 misses in a row must request their fills in tile order, and in a
+30,000-cycle stream of registrations and reads over every tile no fill may
+go to a read accepted before one already served, nor pass a read miss whose
+tile was never requested. It fails on releases 1.5.1 and 1.6 and passes on
+both new releases (run 39).
+
+For the chip, read misses now request their fills in the order in which
+their reads were accepted, and ``tex_req_ready`` is low a few cycles more
+while misses wait (Integration notes).
+
+The layouts
+-----------
+
+Both layouts keep their release's settings and were made once each, by a
+new run from the synthesized RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5.2
+     - release 1.5.1
+     - release 1.6.1
+     - release 1.6
+   * - die
+     - 207.36 x 138.24 um, 28,665 um2
+     - same
+     - 231.12 x 155.52 um, 35,944 um2
+     - same
+   * - synthesized cells, registers
+     - 57,968, 13,998
+     - 57,531, 13,994
+     - 59,670, 14,352
+     - 59,660, 14,348
+   * - standard-cell area, placed cells
+     - 11,295 um2, 73,787
+     - 11,316 um2, 73,626
+     - 11,713 um2, 76,258
+     - 11,738 um2, 76,599
+   * - hold cells (flow's hold repair)
+     - 5,305
+     - 5,051
+     - 5,395
+     - 5,248
+   * - setup at SS (func, shift)
+     - +51.1 ps, +4.45 ns
+     - +66.8 ps, +4.43 ns
+     - +66.5 ps, +4.48 ns
+     - +31.7 ps, +4.44 ns
+   * - hold at SS, TT and FF
+     - +30.2, +18.5, +12.0 ps
+     - +32.6, +19.6, +12.1 ps
+     - +31.2, +19.3, +12.2 ps
+     - +35.9, +19.7, +11.9 ps
+   * - clock insertion, worst sink
+     - 257.8 ps
+     - 262.7 ps
+     - 273.4 ps
+     - 266.8 ps
+   * - SLVT share
+     - 9.8%
+     - 6.3%
+     - 5.2%
+     - 3.9%
+   * - power at SS on the workload (estimate)
+     - 140.6 mW
+     - 140.4 mW
+     - 143.1 mW
+     - 143.1 mW
+   * - static drop at SS, VDD and VSS
+     - 2.80% and 2.80%
+     - 2.80% and 2.80%
+     - 2.88% and 2.81%
+     - 2.79% and 2.81%
+   * - M7 and M6 strap shares
+     - 18.0% and 3.6%
+     - 18.0% and 3.6%
+     - 18.3% and 4.0%
+     - 18.3% and 4.0%
+   * - read and write throughput on the workload
+     - 0.928 and 0.990
+     - 0.947 and 0.983
+     - 0.928 and 0.990
+     - 0.947 and 0.983
+   * - registration, write and read after a hold is released
+     - 0.987, 0.951, 0.948
+     - 0.991, 0.974, 0.954
+     - 0.979, 0.951, 0.921
+     - 0.985, 0.914, 0.950
+   * - mutants over all modules, in control logic
+     - 26 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 100%, 99.76%
+     - 100%, 99.76%
+     - 100%, 99.77%
+     - 100%, 99.77%
+   * - worst port difference, timing model against flat
+     - 0.86 ps
+     - 0.36 ps
+     - 0.36 ps
+     - 0.59 ps
+   * - final DEF md5
+     - 5ffd8a70
+     - 39618f98
+     - 2ea1596c
+     - 4bb46aba
+
+The figures are the sign-off's of run 39, but the synthesized and hold
+cells, which are the synthesis's and the flow's, and the insertion, shares,
+SLVT share and model differences, which are the project's own checks.
+The figures of releases 1.5.1 and 1.6 are from run 38.
+
+Release run
+-----------
+
+From a clean clone of 29e81cd beside the locked limits, with an empty build
+folder and home, one unbroken ``make signoff`` (3,432 s) rebuilt release 1.0
+and both releases (final DEF md5 f3f6c857, 5ffd8a70 and 2ea1596c, those of
+run 39), wrote release 1.0's views, and ended SIGNOFF PASS under the release
+bars on ``dsfb_compact`` and ``dsfb_parity``, 30 checks passed each, with the
+record check within 2% of run 39's rows, every own check and view check
+passing, the synthesis index, pin order and pin shape checks passing, and
+the abstract of release 1.6.1 equal in outline and pins to release 1.0's.
+``make check-cases`` then rejected all 92 bad inputs. ``signoff/pending``
+holds no open row (run 40).
+
+Known limits of releases 1.5.2 and 1.6.1
+----------------------------------------
+
+The limits of releases 1.5.1 and 1.6 below stand, with these changes:
+
+- A read miss still has no bound in cycles. The bench holds the order of
+  the misses' fills, and in its stream of misses one waited up to 27,309
+  edges behind the misses ahead of it.
+- Read throughput on the workload is 0.928 against 0.947. New reads waited
+  in the input buffer during walks of the overflow list in 78 cycles of that
+  run, and its one-tile phase reads 0.971 against 0.999 with no such wait in
+  it. Neither drop was traced further.
+- Six mutants survive on each copy, the five of earlier releases and the
+  reset value of bank 0's arbiter ages, which gives the same port transfers
+  in every bench run (run 39). The draw over all modules stands at 86.7%.
+- Release 1.6.1's control units have 12 D pins under the spares' 100 ps of
+  setup slack, the worst 58.5 ps (release 1.6: 30, the worst 34.4 ps).
+- The drop is 2.80% on release 1.5.2 and 2.88% on release 1.6.1 (VDD), 0.12
+  points under the limit, fed along every M7 strap.
+- Seeded drc draws beyond the whole sign-off run's own windows were not made
+  on these layouts: 59 of release 1.5.2's 294 windows and 77 of release
+  1.6.1's 384 were drawn, all clean.
+
 Releases 1.5.1 and 1.6
 ======================
 
