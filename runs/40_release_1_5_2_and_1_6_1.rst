@@ -11,7 +11,8 @@ derivative's two mutant sets (1,042 and 1,029 s, against 742 and 730 s in
 run 38) and ECO 2's mutants (833 s). The miss_order test runs in the
 derivatives' function steps (651 and 664 s), and the mutant sets use runs
 that it does not change. The cause of the longer mutant sets was not traced;
-nothing else ran beside them.
+nothing else ran beside them. A second clean clone, of aa93fa2 with the
+release's documents, passed the same 25 steps in 908 s.
 
 Release run
 ===========
